@@ -1,0 +1,229 @@
+=================
+rss design review
+=================
+
+The architecture was reviewed before design work by readers who had no part in
+it and were given only the requirements and the architecture. They worked
+concrete cases through it and reported only faults they could show. Rows R1 to
+R18 come from the first reading and rows C1 to C6 from a second reading. The fixes are part of *rss specification* and *rss
+interface*. Each row names the run that covers it. ``test=`` names a
+testbench run, ``model`` a Murphi model, and the other runs are layout runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A core reset alone restarts our credit counters at zero. If the queue
+       manager was idle it has no word left to free, so ``parse_ready``
+       stays low for good. If it keeps running, retires of words sent before
+       the reset take the new counts to zero early, and a draining slot
+       flips too soon.
+     - high
+     - ``qm_link_up``, low from the reset to the end of initialization. The
+       queue manager sends nothing while it is low, never retires a word sent
+       before it fell, and returns its whole credit when it rises.
+     - ``test=reset_core``, in mid-traffic and mid-migration, with a transfer
+       in the first cycle after the reset
+   * - R2
+     - ``core_rst_n`` falls 0.4 ns after an edge at which ``parse_ready`` is
+       high and both lanes are valid. The parser sees the pair delivered at
+       the next edge, and the reset of stage A drops it.
+     - high
+     - The outputs that grant a transfer are gated after their register by
+       the reset, in the synchronized form of C4.
+     - ``test=reset_core``, with an assertion that no transfer is granted
+       after the reset takes effect
+   * - R3
+     - A slot replays its last entry while another descriptor of its bucket
+       is being parked at Q. The list reads empty, the slot releases, and the
+       park lands in an idle slot, where it is lost or later replayed to the
+       wrong queue.
+     - high
+     - A park reserves its entry at Q, release waits for a list that is
+       empty with reserved entries counted, and replay reads only entries
+       whose write has landed.
+     - ``model rss_pipeline``, ``test=review1``
+   * - R4
+     - An old queue that drains slowly fills its slot's share of the hold
+       buffer to the acceptance reserve. Acceptance stops, so the slot never
+       aborts, and the whole port waits for one core.
+     - high
+     - One shared pool of 32 chunks of eight entries. A slot that has not
+       yet asked for its flip aborts when a park would take the pool below
+       the reserve, and the bucket is not picked again for two epochs.
+     - ``test=abort``, with a stalled old queue, checking order and the stall
+       length
+   * - R5
+     - A count saturates at 4,095 while 5,400 descriptors of its bucket wait.
+       After 4,095 retires it reads zero, the slot flips, and 1,305 older
+       descriptors are overtaken.
+     - high
+     - Saturation is sticky and never reports zero, a probe that finds 4,095
+       aborts the move, and a move of the recorded saturated bucket is
+       refused. The queue manager holds at most 4,095 words of a bucket and
+       retires every word once, drops included.
+     - ``test=saturate``
+   * - R6
+     - Bank queues of depth 8 with a threshold cannot cover the events
+       already between acceptance and the bank, and nothing holds back
+       retires. A retire burst to one bank overflows it and loses updates,
+       which breaks the zero report.
+     - high
+     - Queue entries are credits, taken at acceptance and at the retire
+       FIFO's exit, with the reserve of C3. The depth comes from the queue
+       model.
+     - queue model, ``test=credits`` with retire bursts to one bank and an
+       overflow assertion
+   * - R7
+     - The rebalancer and an APB write program the same bucket into two free
+       slots in one cycle. Both checks pass, and the flow is reordered or
+       dispatched twice.
+     - high
+     - One programming port, one request a cycle, APB first, checked against
+       the active slots and the previous grant. A rebalancer request that
+       meets an APB one waits a cycle.
+     - ``test=review1``
+   * - R8
+     - One flow at two descriptors a cycle for a 2^20-cycle epoch puts 2^21
+       into a 20-bit load.
+     - medium
+     - The epoch length is at most, and by default, 2^19-1 cycles.
+     - ``test=review2``, one bucket at full rate for a whole epoch
+   * - R9
+     - At eight slots the west band lands at 64 to 69% utilization and at
+       sixteen it does not fit. The unit estimate also adds up to 50,500
+       cells, not 48,000.
+     - medium
+     - Outline derived again from the unit estimate, band widths from each
+       band's cells at 50% plus its macros, and a band of its own for the
+       rebalancer and R.
+     - trial placement, density map and utilization by band
+   * - R10
+     - Feeding the grid at single points on a 40 um alternating bump pitch
+       gives an estimated drop of 3.7 to 6.2% over the bank band.
+     - high
+     - Each rail has its own bumps on a 40 um pitch, offset by half a pitch
+       and fed over a 16 um footprint. M8 and M9 are densest over the banks.
+     - IR estimate on the trial placement, then the sign-off drop check
+   * - R11
+     - The strip was drawn 13 um deep, deeper than the 55% rule gives, which
+       hands the queue manager more than it asked for.
+     - medium
+     - The depth is computed from the frozen cell area as
+       W - (C/0.55 + M)/H.
+     - reshape run, strip depth against utilization after the reshape
+   * - R12
+     - Two half-rate flows in one bank keep its queue busy in every cycle. A
+       sweep that waits for an idle cycle never reads that bank, the epoch
+       never ends and the loads saturate.
+     - medium
+     - A sweep is an event with a queue entry of its own, like a probe.
+     - ``test=review2``, two full-rate flows in one bank across an epoch end
+   * - R13
+     - One epoch's bucket load was compared with half a four-epoch gap. With
+       the hot queue at 1,000 an epoch and the cold one at 200, both of the
+       hot queue's buckets moved within two epochs and then swapped back. An
+       idle port moved zero-load buckets from a queue to itself.
+     - medium
+     - The gap is in one-epoch loads, and a move needs a nonzero load and two
+       different queues.
+     - ``test=rebalance``, skewed load over several epochs
+   * - R14
+     - With release waiting for no descriptor of the bucket between A and Q,
+       a bucket with 80 to 90% of the traffic parks again between replay
+       bursts, and one slot was held for up to 150,000 cycles.
+     - medium
+     - Replay has priority over acceptance until the list is injected, and
+       release needs an empty list, the last replay past Q and a flip three
+       cycles old.
+     - ``model rss_pipeline``, ``test=migration`` with a bucket carrying most
+       of the traffic
+   * - R15
+     - Cycles with only lane 1 valid leave the queue manager's two lane
+       inputs at different depths. If it drains them separately, a later
+       descriptor of a bucket overtakes an earlier one.
+     - medium
+     - The queue manager must enqueue to each queue in dispatch-cycle order,
+       lane 0 first.
+     - every run, with a queue-manager model that enqueues in that order and
+       a per-bucket order check, ``test=workload``
+   * - R16
+     - The history was only added to, so epoch 4 added onto epoch 0 and the
+       scores grew without bound.
+     - medium
+     - The first add to a queue in a sweep replaces the field.
+     - ``test=rebalance``, more than four epochs
+   * - R17
+     - A queue whose core is offline scores zero and becomes the cold queue,
+       and hot buckets are moved onto it.
+     - medium
+     - The cold queue is chosen among those that ``QUEUE_EN`` allows.
+     - ``test=rebalance``, with a masked queue
+   * - R18
+     - The 256 table reads of a sweep, as one burst, hold ``parse_ready`` low
+       for 256 cycles.
+     - low
+     - The reads are spaced at least 16 cycles apart and their cost is
+       stated. The throughput figure is counted outside sweeps.
+     - ``test=workload``
+   * - C1
+     - Release is decided in a cycle in which a new descriptor of the bucket
+       is at T and has matched the still-active slot. At Q it parks into a
+       slot that has gone idle and is lost.
+     - high
+     - Release also needs no descriptor at T matching the bucket.
+     - ``model rss_pipeline``, ``test=review2``
+   * - C2
+     - A slot that has already flipped reaches the pool reserve while late
+       arrivals are appended during its replay. Aborting then sends the rest
+       to the old queue, while the table and the earlier replays point at
+       the new one.
+     - high
+     - A slot may abort only before it asks for its flip. After that, parks
+       go into the reserve, acceptance is held, and the replay to the new
+       queue finishes.
+     - ``test=abort``, ``model rss_messages``
+   * - C3
+     - Acceptance checked the bank credits of the pair being accepted, whose
+       banks are known only at stage A, and the decision is registered. Two
+       pairs can land in a bank with fewer credits than that, and retires
+       can take the last ones meanwhile, so the bank queue overflows.
+     - high
+     - ``parse_ready`` is low while any bank has fewer than four free
+       credits (two pairs in one bank), and retires and replays never take
+       those four.
+     - ``test=credits``
+   * - C4
+     - Gating the grant outputs with the raw reset makes them fall at any
+       point in a cycle. Near an edge the parser or queue manager samples a
+       changing signal and the two sides disagree on whether a transfer
+       happened. The path from the reset pin to those outputs also escapes
+       the port budgets.
+     - high
+     - Reset assertion is synchronized as well as release, and the outputs
+       are gated by the synchronized reset register, so they change only
+       after a ``core_clk`` edge.
+     - ``test=reset_core``
+   * - C5
+     - A queue that receives no load in a sweep keeps the field written four
+       epochs earlier, so a queue that went idle keeps a stale score.
+     - medium
+     - At the end of each sweep, every queue with no add gets zero in that
+       field.
+     - ``test=rebalance``
+   * - C6
+     - The hot and cold queues were picked during the sweep that fills their
+       history, and the epoch after a move still counts the moved bucket
+       partly on the hot queue. The rebalancer moves a second bucket off the
+       same queue and overshoots.
+     - medium
+     - Hot and cold come from the previous sweep's scan. After a move nothing
+       is picked until a whole epoch that began after its release has been
+       swept and scanned.
+     - ``test=rebalance``

@@ -1,0 +1,617 @@
+=============
+rss interface
+=============
+
+The rss block takes two descriptors a cycle from the packet parser on its west
+edge and dispatches each, tagged with its bucket and core queue, to the queue
+manager on its east edge. The queue manager retires every word it was sent
+back to us by bucket tag, and software sees and steers the block through APB
+registers on the south edge. The parser and queue manager links run on
+``core_clk`` (1.120 ns). The registers are reached on ``apb_pclk`` (10 ns),
+which is asynchronous to it. The structure behind these ports is described in
+*rss specification*.
+
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 8 10 44
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Notes
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - 1.120 ns
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - active low, synchronized on both edges
+   * - ``parse_valid``
+     - in
+     - 2
+     - core
+     - one bit a lane, lane 0 the older of a pair
+   * - ``parse_hash0``, ``parse_hash1``
+     - in
+     - 32
+     - core
+     - flow hash, of which only the bucket ``hash[10:0]`` is used
+   * - ``parse_desc0``, ``parse_desc1``
+     - in
+     - 48
+     - core
+     - buffer descriptor, passed through unchanged
+   * - ``parse_ready``
+     - out
+     - 1
+     - core
+     - shared by both lanes, gated by the core reset
+   * - ``qm_disp_valid``
+     - out
+     - 2
+     - core
+     - one bit a lane, gated by the core reset
+   * - ``qm_disp_word0``, ``qm_disp_word1``
+     - out
+     - 67
+     - core
+     - dispatch word (see below)
+   * - ``qm_disp_credit``
+     - in
+     - 2
+     - core
+     - one dispatch credit a cycle per lane
+   * - ``qm_retire_valid``
+     - in
+     - 2
+     - core
+     - one retire a cycle per lane
+   * - ``qm_retire_tag0``, ``qm_retire_tag1``
+     - in
+     - 11
+     - core
+     - bucket tag of the retired word
+   * - ``qm_retire_credit``
+     - out
+     - 2
+     - core
+     - one retire credit a cycle per lane, gated by the core reset
+   * - ``qm_link_up``
+     - out
+     - 1
+     - core
+     - registered, gated by the core reset
+   * - ``apb_pclk``
+     - in
+     - 1
+     -
+     - 10 ns, asynchronous to ``core_clk``
+   * - ``apb_presetn``
+     - in
+     - 1
+     - async
+     - active low, synchronized on both edges
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - apb
+     -
+   * - ``apb_paddr``
+     - in
+     - 12
+     - apb
+     - byte address, bits 1:0 ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - apb
+     -
+   * - ``apb_prdata``
+     - out
+     - 32
+     - apb
+     -
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1
+     - apb
+     - ``apb_pready`` is gated by the APB reset
+   * - ``irq``
+     - out
+     - 1
+     - apb
+     - level, active high
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1
+     -
+     - 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     -
+     - chains 0 to 14 on ``core_clk``, chain 15 on ``apb_pclk``
+   * - ``scan_out``
+     - out
+     - 16
+     -
+     - 0 in the RTL, driven once the chains are stitched in the layout
+
+Every input is registered before it is used and every output comes from a
+register. The port timing budgets are given in *rss specification*, section
+Timing.
+
+
+Dispatch word
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Content
+   * - 66:56
+     - bucket
+     - ``hash[10:0]`` of the descriptor
+   * - 55:48
+     - queue
+     - core queue: the bucket's table entry, or a moving bucket's new queue
+       for a replay
+   * - 47:0
+     - desc
+     - the descriptor as accepted
+
+The queue of bucket b is byte ``b[2:0]`` (bits ``8k+7:8k`` for k = ``b[2:0]``)
+of table word ``b[10:3]``. After a core reset bucket b maps to queue
+b mod 256, so bucket 0x2A5 goes to queue 0xA5.
+
+
+Parser link
+===========
+
+A lane's word is transferred at a ``core_clk`` edge at which
+``parse_valid[i]`` and ``parse_ready`` are both high. ``parse_ready`` does not
+depend on ``parse_valid``, and the parser may change or withdraw a word while
+``parse_ready`` is low. Descriptors of one cycle are older on lane 0, and a
+cycle with only lane 1 valid carries one descriptor.
+
+``parse_ready`` is low in any cycle in which the block cannot take a pair
+(credits, bank queues, hold space, replay, a table access, a probe bubble, or
+reset and initialization). With dispatch and retire credits returned at full
+rate, buckets spread evenly, no slot active, no epoch sweep running and no APB
+table access, ``parse_ready`` stays high and the block takes two descriptors
+every cycle. An epoch sweep costs one acceptance cycle in 16 for at least
+4,096 cycles, and every table write (a flip or a ``TBL_DATA`` write) costs two.
+
+
+Dispatch link
+=============
+
+``qm_disp_valid[i]`` high in a cycle presents ``qm_disp_word[i]`` for that
+cycle. There is no ready. The block presents a word on lane i only against a
+credit that the queue manager has returned on ``qm_disp_credit[i]``, so the
+queue manager must take every word presented. Each lane has its own credit
+counter, which holds at most 63. The queue manager returns at most one credit
+a lane a cycle, and never more than 63 in total on a lane.
+
+A lane needs about 12 credits plus the queue manager's own turnaround in
+cycles to run at one word a cycle, because a credit returned at edge c is
+reused by a word that the queue manager sees about ten cycles later. A credit
+of 63 covers any turnaround up to 50 cycles.
+
+A descriptor whose bucket no slot holds when it reaches stage Q leaves on its
+own lane exactly five cycles after it was accepted: accepted at edge k, it is
+presented in the cycle after edge k+5. The limit is 6. Replayed descriptors
+leave up to two a cycle, the older on lane 0, and have no latency bound.
+
+
+Retire link
+===========
+
+``qm_retire_valid[i]`` high in a cycle retires one word whose bucket is
+``qm_retire_tag[i]``. There is no ready. Each lane has a 16-entry retire FIFO.
+The queue manager holds 16 retire credits per lane after link-up, spends one
+for each retire it sends on that lane, and gets one back for each pulse on
+``qm_retire_credit[i]``. The block sends at most one pulse a lane a cycle.
+
+
+Link-up rule
+============
+
+``qm_link_up`` is low from the cycle after a core reset takes effect until the
+initialization sweep ends. While it is low the queue manager sends no credit
+and no retire, and the block ignores both if they come. When it rises, the
+queue manager returns its whole dispatch credit, one per lane a cycle, and
+starts again with 16 retire credits a lane. Our counters start from zero.
+A credit or retire is counted when it is sampled at an edge that ends a
+cycle in which ``qm_link_up`` was high, the first such cycle included.
+
+The queue manager must:
+
+* take every dispatch word presented,
+* enqueue dispatch words to each queue in dispatch-cycle order, lane 0 first,
+* retire every dispatched word exactly once with its bucket tag, including a
+  word it drops,
+* hold at most 4,095 words of any one bucket,
+* send no credit and no retire while ``qm_link_up`` is low, and never retire a
+  word that was dispatched before ``qm_link_up`` fell,
+* send a retire only against a retire credit, and at most one retire and one
+  dispatch credit a lane a cycle.
+
+
+Ordering and migration
+======================
+
+These are the properties that a scoreboard checks at the ports:
+
+* Every accepted descriptor is dispatched exactly once with its bucket and
+  descriptor unchanged, unless a core reset takes effect first.
+* Descriptors of one bucket are dispatched in the order they were accepted,
+  lane 0 first within a pair.
+* When a word of bucket b goes to a queue other than that of b's previous
+  word, every earlier word of b has already been retired on the retire link.
+* A bucket changes queue only through a move (``MOVE`` or the rebalancer) or a
+  direct ``TBL_DATA`` write. A direct write takes effect at once without a
+  drain, so the two properties above do not hold across it for that bucket.
+
+A move of bucket b to queue q parks b's new arrivals, waits until b's
+in-flight count has reached zero, rewrites b's table entry in both copies,
+then replays the parked descriptors to q and goes back to idle. While the
+parked list is replayed, ``parse_ready`` is low. An aborted move replays to the
+old queue, leaves the table unchanged, sets ``ERR.ABORT`` and counts in
+``ABORT_CNT``. A move aborts when its probe finds b's count saturated, or when
+the hold buffer runs out of room before the move has asked for its table
+write.
+
+
+Registers
+=========
+
+Access
+------
+
+The APB port follows the APB3 signalling of the *AMBA APB Protocol
+Specification* (``PREADY`` and ``PSLVERR``, without ``PPROT`` and
+``PSTRB``). Every write writes a whole word. An access is a setup phase
+(``apb_psel`` high, ``apb_penable`` low) followed by an access phase that ends
+at the first ``apb_pclk`` edge with ``apb_pready`` high, where
+``apb_prdata`` and ``apb_pslverr`` are valid. ``apb_prdata`` is 0 for a write
+and for an access that ends in error.
+
+The bridge registers the request at the end of the setup phase and passes it
+to the core-side register file by a four-phase request and acknowledge pair
+through two-flop synchronizers. The core acts within a few ``core_clk``
+cycles, and the acknowledge takes two or three ``apb_pclk`` edges to come back,
+so a register access usually ends after three or four wait states. An access
+that follows another closely also waits for the previous handshake to return
+to zero. The bounds for verification are:
+
+* An access to a register other than ``MOVE`` and ``TBL_DATA`` ends within 8
+  ``apb_pclk`` cycles of the start of its access phase.
+* ``MOVE`` and ``TBL_DATA`` can wait for the programming port, an outstanding
+  probe or the table port, and end within 32 cycles.
+* While the core is in reset or initialization, an access ends in the first
+  access-phase cycle with ``apb_pslverr`` high.
+
+An access to an unmapped address ends with ``apb_pslverr`` high and has no
+effect. A write to a read-only register is ignored and ends without error.
+Bits not listed read as 0 and ignore writes, and write-only bits read as 0.
+
+Map
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 17 8 14 51
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x0001_5253
+     - [31:0] block identifier
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``REBAL_EN``, enables rebalancer moves
+   * - 0x008
+     - ``EPOCH_LEN``
+     - RW
+     - 0x7_FFFF
+     - [18:0] epoch length in ``core_clk`` cycles, at least 8,192 (a
+       smaller write stores 8,192)
+   * - 0x00C
+     - ``MOVE_LIMIT``
+     - RW
+     - 1
+     - [3:0] most rebalancer moves an epoch (0 stops them)
+   * - 0x010
+     - ``STATUS``
+     - RO
+     - 0x0000_0001
+     - [0] ``INIT_DONE``, [15:8] active slots, [31:16] epoch number (wraps)
+   * - 0x014
+     - ``ERR``
+     - RW1C
+     - 0
+     - [0] ``UNDERFLOW``, [1] ``SATURATED``, [2] ``ABORT``
+   * - 0x018
+     - ``IRQ_EN``
+     - RW
+     - 0
+     - [2:0] enables for the ``ERR`` bits
+   * - 0x01C
+     - ``UNDERFLOW_CNT``
+     - RO
+     - 0
+     - [15:0] clamped retires, saturating
+   * - 0x020
+     - ``SAT_BUCKET``
+     - RO
+     - 0
+     - [31] valid, [10:0] first saturated bucket
+   * - 0x024
+     - ``MOVE_CNT``
+     - RO
+     - 0
+     - [15:0] completed moves (wraps)
+   * - 0x028
+     - ``ABORT_CNT``
+     - RO
+     - 0
+     - [15:0] aborted moves (wraps)
+   * - 0x02C
+     - ``REBAL_LAST``
+     - RO
+     - 0
+     - [31] valid, [26:16] bucket, [15:8] old queue, [7:0] new queue of the
+       last move the rebalancer programmed
+   * - 0x030
+     - ``MOVE``
+     - WO
+     - 0
+     - [26:16] bucket, [7:0] new queue of a move request
+   * - 0x034
+     - ``MOVE_STATUS``
+     - RO
+     - 0
+     - [0] last ``MOVE`` accepted, [1] last ``MOVE`` refused, [7:4] slot
+       granted
+   * - 0x040 + 4i
+     - ``SLOT_i``, i < ``DRAIN_SLOTS``
+     - RO
+     - 0
+     - [31] active, [30:28] state, [26:16] bucket, [7:0] new queue
+   * - 0x0C0 + 4j
+     - ``QUEUE_EN_j``, j = 0 to 7
+     - RW
+     - 0xFFFF_FFFF
+     - bit k allows queue 32j+k as a cold queue
+   * - 0x100
+     - ``TBL_ADDR``
+     - RW
+     - 0
+     - [10:0] bucket
+   * - 0x104
+     - ``TBL_DATA``
+     - RW
+     - 0
+     - [7:0] queue of bucket ``TBL_ADDR``
+
+All registers are in the core domain and take their reset values on a core
+reset. An APB reset leaves them as they are. ``STATUS`` reads 0x0000_0001 when
+it first becomes readable after a core reset.
+
+``ERR`` bits are set by the hardware and cleared by writing 1. A set in the
+same cycle as a clearing write wins. ``SATURATED`` is set when a count first
+reaches 4,095, and ``SAT_BUCKET`` records the first such bucket until the next
+core reset, whatever is written to ``ERR``. ``UNDERFLOW`` is set, and
+``UNDERFLOW_CNT`` counts, when a retire would take a count below zero.
+
+``irq`` is ``|(ERR & IRQ_EN)`` taken through a two-flop synchronizer and an
+output register in the APB domain. It rises within four ``apb_pclk`` cycles
+of the ``ERR`` bit, and may stay high for up to four cycles after the write
+that clears the bit has ended. It is low while the APB domain is in reset.
+
+A write to ``MOVE`` is a request to move the bucket to the new queue. It ends
+without error when a slot is granted, and with ``apb_pslverr`` high when the
+request is refused. Either way ``MOVE_STATUS`` shows the outcome, with
+``[7:4]`` holding the slot for an accepted request. ``MOVE_CNT`` counts moves
+that flipped the table and released, whoever requested them. A move to the
+queue the bucket already has is accepted and goes through the same steps.
+
+``SLOT_i`` reads 0 while the slot is idle. The state field is coded as
+follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Code
+     - State
+     - Meaning
+   * - 0
+     - IDLE
+     - free
+   * - 1
+     - DRAIN
+     - waiting for the probe answer, then for the count to reach zero
+   * - 2
+     - FLIP
+     - table write requested or in progress
+   * - 3
+     - REPLAY
+     - replaying to the new queue
+   * - 4
+     - ABORT_REPLAY
+     - replaying to the old queue after an abort
+
+A read of ``TBL_DATA`` returns the queue of bucket ``TBL_ADDR`` from T0. A
+write sets that bucket's queue in both table copies. The epoch and the
+rebalancer use whatever the table holds at the time of their read.
+
+``EPOCH_LEN`` is compared with the running epoch in every cycle, so a value
+below the time already elapsed ends the epoch as soon as the previous sweep
+has finished. ``QUEUE_EN`` is read when the hot and cold queues are chosen
+after a sweep. Clearing ``CTRL.REBAL_EN`` stops new rebalancer requests, and a
+move already granted runs to its end.
+
+
+Resets
+======
+
+Both resets are active low and synchronized on assertion and release by two
+flops on their own clock. Each must be held low for at least three cycles of
+its clock, with the clock running. In ``scan_mode`` the raw reset is used
+directly.
+
+Core reset alone
+----------------
+
+The core reset takes effect at the second or third ``core_clk`` edge after
+``core_rst_n`` falls (edge r). ``parse_ready``, ``qm_disp_valid``,
+``qm_retire_credit`` and ``qm_link_up`` are low right after edge r. A transfer
+completed at edge r or earlier happened before the reset, and none is granted
+after it. Every descriptor not dispatched by edge r is discarded, as are
+retires and credits sampled at edge r or later.
+
+While the core is in reset, the pipelines, slots, hold buffer, credit
+counters, retire FIFOs, error state and registers are cleared. When
+``core_rst_n`` rises, the release takes two or three edges and an
+initialization sweep of 256 cycles follows. It zeroes the counts, loads and
+history and writes the default mapping into both table copies.
+``qm_link_up`` rises and ``STATUS.INIT_DONE`` becomes 1 when the sweep ends,
+no later than 300 ``core_clk`` cycles after ``core_rst_n`` rises.
+
+A credit that the queue manager returns in the first cycle with
+``qm_link_up`` high is counted. ``parse_ready`` rises once each lane holds two
+credits, and a pair offered in the first cycle that ``parse_ready`` is high is
+accepted and dispatched five cycles later with the default mapping.
+
+The APB domain goes on running. An access while the core is in reset or
+initialization ends at once with ``apb_pslverr`` high and ``apb_prdata`` 0,
+and has no effect. An access in progress when the core reset arrives ends
+either without error or with ``apb_pslverr``, and leaves nothing behind,
+because the reset restores every register and the sweep rewrites the table.
+The bridge sees ``INIT_DONE`` through a synchronizer. An access whose setup
+phase ends four or more ``apb_pclk`` edges after ``qm_link_up`` rises is served
+normally, and an earlier one is either served or refused with
+``apb_pslverr`` and no effect. The sweep lasts 287 ns and the bridge needs
+about 35 ns to see the core go down, so it always withdraws a pending request
+before the core can act on it again.
+
+APB reset alone
+---------------
+
+The APB reset takes effect at the second or third ``apb_pclk`` edge after
+``apb_presetn`` falls. ``apb_pready`` is low right after that edge, and stays
+low while the APB domain is in reset. ``irq`` is low meanwhile. Only the
+bridge and the APB side of its synchronizers are reset. Core traffic, the
+registers and any move in progress go on.
+
+An access interrupted by the APB reset takes effect at most once, with the
+address and data that were written, or not at all. Its read data is lost.
+After the release the bridge waits for the core's acknowledge to fall before
+it starts another access. An access whose setup phase starts in the first
+cycle after ``apb_presetn`` rises is held with ``apb_pready`` low until the
+bridge is out of reset and the old handshake has ended, and is then served
+normally.
+
+
+Scan
+====
+
+In functional mode ``scan_en`` and ``scan_mode`` are 0. In shift mode both are
+1 and both clocks run at 10 ns. Chains 0 to 14 shift on ``core_clk`` and chain
+15 on ``apb_pclk``, from ``scan_in[n]`` to ``scan_out[n]``. Synchronizer flops
+are not in any chain.
+
+
+Collisions
+==========
+
+Where two requests can meet on one address or resource, the outcome is as
+follows. Where the order is free, either order is correct and a testbench
+must accept both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Requests that meet
+     - Outcome
+   * - Two lanes carry descriptors of one bucket in one cycle
+     - Both read the same queue, both are counted, and lane 0 is the older.
+       If a slot holds the bucket, both are parked, lane 0 first.
+   * - Two retires of one bucket in one cycle
+     - Both are applied.
+   * - A dispatch and a retire on one counter word in one cycle
+     - Both are applied, merged into one update, in free order. A zero that
+       exists only between the two is not reported.
+   * - A flip and a lane read of the same table word
+     - They never share a cycle, because a table write holds acceptance for
+       its read and write cycles. A read before the flip returns the old
+       queue, and the descriptor is parked by the slot, which is still
+       active. A read after it returns the new queue. The other seven buckets
+       of the word keep their queues.
+   * - Two table writes to one word (flips, a ``TBL_DATA`` write)
+     - Done one after the other in free order. Both take effect.
+   * - A flip and a ``TBL_DATA`` read or a sweep read of the same word
+     - Done one after the other in free order. A sweep read before the flip
+       adds the bucket's load to the old queue's history, after it to the new
+       queue's.
+   * - APB and rebalancer slot requests in one cycle
+     - APB is served first. The rebalancer request is checked in the next
+       cycle against the APB grant, and is refused if it names the same
+       bucket.
+   * - APB ``TBL_DATA`` write to a bucket that a slot holds (active, or
+       granted in the same or previous cycle)
+     - Refused with ``apb_pslverr``, no effect.
+   * - APB ``MOVE`` for a bucket that a slot holds (active, or granted in the
+       previous cycle)
+     - Refused with ``apb_pslverr``. ``MOVE_STATUS[1]`` is set.
+   * - APB ``MOVE`` for the bucket in ``SAT_BUCKET``
+     - Refused with ``apb_pslverr``.
+   * - APB ``MOVE`` for a bucket that saturated after the first
+     - Accepted. The probe finds 4,095 and the move aborts (``ERR.ABORT``,
+       ``ABORT_CNT``), leaving the table unchanged.
+   * - APB ``MOVE`` with no free slot
+     - Refused with ``apb_pslverr``.
+   * - Two probes to one bank
+     - A bank has one probe entry, and only one probe is outstanding per
+       bank. A rebalancer request whose bank has a probe outstanding is
+       refused and retried later. An APB ``MOVE`` in that case is held, with
+       ``apb_pready`` low, until the first probe has been answered, and is
+       then checked as usual.
+   * - A sweep and an event on one counter word
+     - Both are applied. Each dispatch adds to the load of one epoch only,
+       and whether an event that meets the sweep falls in the old or the new
+       epoch is free. The sweep does not change counts.
+   * - A retire that would take a count below zero
+     - The count stays at zero, ``ERR.UNDERFLOW`` is set and
+       ``UNDERFLOW_CNT`` grows by at least one. Because events merge, the
+       exact increment and the later count are not defined.
+   * - An ``ERR`` clearing write and a new error in one cycle
+     - The bit stays set.
+   * - A replay and a new pair at acceptance
+     - The replay goes first, and ``parse_ready`` is low until the whole list
+       is injected.
+   * - APB access during core reset or initialization
+     - Ends at once with ``apb_pslverr`` and no effect (see Resets).
+   * - Credit or retire while ``qm_link_up`` is low
+     - Ignored.
