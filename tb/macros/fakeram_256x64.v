@@ -1,0 +1,22 @@
+// Model of fakeram_256x64 with the pins of its LEF
+module fakeram_256x64 (
+  output reg  [63:0]   rd_out,
+  input  wire [7:0]    addr_in,
+  input  wire          we_in,
+  input  wire [63:0]   wd_in,
+  input  wire          clk,
+  input  wire          ce_in
+);
+
+  reg [63:0] mem [0:255];
+
+  // A read of the address being written returns the old word. With ce_in
+  // low the output keeps its last value.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
