@@ -28,7 +28,6 @@ package rss_pkg;
   localparam int HOLD_CHUNK_W = 5;
   localparam int HOLD_CHUNK_ENTRIES = 8;
   localparam int HOLD_ENTRIES = HOLD_CHUNKS * HOLD_CHUNK_ENTRIES;
-  localparam int HOLD_RESERVE = 8;
 
   // credits and retire path
   localparam int DISP_CREDIT_W = 6;
