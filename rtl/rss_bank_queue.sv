@@ -1,9 +1,10 @@
 // Coalescing event queue of one counter bank.
-// The newest WINDOW entries sit in a small window where an incoming group of the same word adds its
-// deltas, and older entries wait in a plain ring that is read only at its head. A group that finds
-// no entry of its word in the window, or would overflow a delta field, takes a new entry. The probe
-// and the sweep wait in entries of their own as ordered markers: each counts down the entries that
-// were queued ahead of it and issues when its count reaches zero, ahead of the next entry.
+// Entries wait in a plain ring that is read only at its head. The newest WINDOW entries also have a
+// copy in a small window, where an incoming group of the same word adds its deltas, and the sum is
+// written back into the ring entry. A group that finds no entry of its word in the window, or would
+// overflow a delta field, takes a new entry. The probe and the sweep wait in entries of their own as
+// ordered markers: each counts down the entries queued ahead of it and issues when its count reaches
+// zero or the ring is empty.
 module rss_bank_queue
   import rss_pkg::*;
 #(
@@ -47,14 +48,13 @@ module rss_bank_queue
   output logic [2:0]                  credit_merge
 );
 
-  // The ring is split into four interleaved columns, so each column takes at most one of the
-  // (up to four) entries spilled from the window in a cycle. A credit holds an entry, and the ring
-  // only fills while the window is full, so the ring needs DEPTH - WINDOW entries, rounded up.
-  localparam int RING = ((DEPTH - WINDOW + 3) / 4) * 4;
+  // The ring is split into four interleaved columns with one write port each. New entries take
+  // consecutive positions, so they never share a column. A merge writes back into a window entry's
+  // column, and is only allowed when the new entries of the cycle cannot reach that column.
+  localparam int RING = ((DEPTH + 3) / 4) * 4;
   localparam int ROWS = RING / 4;
   localparam int PTR_W = $clog2(RING);
   localparam int LEVEL_W = $clog2(DEPTH + 1);
-  localparam int CAND = WINDOW + 4;
   localparam logic [DELTA_W:0] DELTA_MAX = (DELTA_W+1)'(2**DELTA_W - 1);
 
   typedef struct packed {
@@ -65,15 +65,21 @@ module rss_bank_queue
     logic [DELTA_W-1:0]     ret1;
   } entry_t;
 
-  // window, oldest in slot 0
-  entry_t [WINDOW-1:0]          window;
-  logic [$clog2(WINDOW+1)-1:0]  window_count;
+  function automatic logic [PTR_W-1:0] ring_step(input logic [PTR_W-1:0] ptr, input logic [2:0] n);
+    logic [PTR_W:0] sum;
+    sum = (PTR_W+1)'(ptr) + (PTR_W+1)'(n);
+    if (sum >= (PTR_W+1)'(RING)) begin
+      sum = sum - (PTR_W+1)'(RING);
+    end
+    return sum[PTR_W-1:0];
+  endfunction
 
-  // ring
+  // ring and window; window slot s mirrors the ring entry WINDOW - s places behind the tail
   entry_t [3:0][ROWS-1:0]       ring;
   logic [PTR_W-1:0]             head;
   logic [PTR_W-1:0]             tail;
   logic [LEVEL_W-1:0]           ring_count;
+  entry_t [WINDOW-1:0]          window;
 
   // markers
   logic                         probe_valid;
@@ -89,18 +95,12 @@ module rss_bank_queue
   logic   probe_due;
   logic   sweep_due;
   logic   issue_entry;
-  logic   from_ring;
-  logic   from_window;
-  entry_t ring_head;
   entry_t issued;
 
-  assign probe_due = probe_valid && probe_wait == '0;
-  assign sweep_due = sweep_pending && sweep_wait == '0;
-  assign from_ring = ring_count != '0;
-  assign issue_entry = !probe_due && !sweep_due && (from_ring || window_count != '0);
-  assign from_window = issue_entry && !from_ring;
-  assign ring_head = ring[head[1:0]][head[PTR_W-1:2]];
-  assign issued = from_ring ? ring_head : window[0];
+  assign probe_due = probe_valid && (probe_wait == '0 || ring_count == '0);
+  assign sweep_due = sweep_pending && (sweep_wait == '0 || ring_count == '0);
+  assign issue_entry = !probe_due && !sweep_due && ring_count != '0;
+  assign issued = ring[head[1:0]][head[PTR_W-1:2]];
 
   assign op_valid = probe_due || sweep_due || issue_entry;
   assign op_addr = probe_due ? probe_addr : (sweep_due ? sweep_pending_addr : issued.addr);
@@ -115,16 +115,19 @@ module rss_bank_queue
   assign credit_issue = issue_entry;
 
   // merge into the newest window entry of the word
-  // The entry leaving the window for the bank this cycle takes no more deltas.
-  logic [3:0]                  delta_group;
-  entry_t [3:0]                group_entry;
-  logic [3:0][WINDOW-1:0]      newest;
-  logic [3:0]                  merged;
-  logic [WINDOW-1:0][3:0]      merge_from;
+  // The entry that the bank takes this cycle takes no more deltas.
+  logic [3:0]             delta_group;
+  logic [2:0]             group_count;
+  entry_t [3:0]           group_entry;
+  logic [3:0][WINDOW-1:0] newest;
+  logic [3:0]             merged;
+  logic [WINDOW-1:0]      slot_merged;
 
   always_comb begin
+    group_count = '0;
     for (int g = 0; g < 4; g++) begin
       delta_group[g] = grp_valid[g] && !grp_probe[g];
+      group_count = group_count + 3'(delta_group[g]);
       group_entry[g].addr = grp_addr[g];
       group_entry[g].disp0 = DELTA_W'(grp_disp0[g]);
       group_entry[g].ret0 = DELTA_W'(grp_ret0[g]);
@@ -137,9 +140,10 @@ module rss_bank_queue
       found = 1'b0;
       newest[g] = '0;
       for (int s = WINDOW - 1; s >= 0; s--) begin
-        if (!found && delta_group[g] && s < int'(window_count) && window[s].addr == grp_addr[g]) begin
+        if (!found && delta_group[g] && 32'(ring_count) >= WINDOW - s && window[s].addr == grp_addr[g]) begin
           found = 1'b1;
-          newest[g][s] = !(s == 0 && from_window) &&
+          newest[g][s] = !(issue_entry && 32'(ring_count) == WINDOW - s) &&
+            32'(group_count) <= 5 - WINDOW + s &&
             {1'b0, window[s].disp0} + (DELTA_W+1)'(grp_disp0[g]) <= DELTA_MAX &&
             {1'b0, window[s].ret0} + (DELTA_W+1)'(grp_ret0[g]) <= DELTA_MAX &&
             {1'b0, window[s].disp1} + (DELTA_W+1)'(grp_disp1[g]) <= DELTA_MAX &&
@@ -148,18 +152,10 @@ module rss_bank_queue
       end
       merged[g] = |newest[g];
     end
-
-    for (int s = 0; s < WINDOW; s++) begin
-      for (int g = 0; g < 4; g++) begin
-        merge_from[s][g] = newest[g][s];
-      end
-    end
   end
 
-  // window entries with their merges, shifted past an issued entry
+  // window entries with their merges
   entry_t [WINDOW-1:0] window_sum;
-  entry_t [WINDOW-1:0] window_left;
-  logic [2:0]          left_count;
 
   always_comb begin
     for (int s = 0; s < WINDOW; s++) begin
@@ -171,8 +167,10 @@ module rss_bank_queue
       add_ret0 = '0;
       add_disp1 = '0;
       add_ret1 = '0;
+      slot_merged[s] = 1'b0;
       for (int g = 0; g < 4; g++) begin
-        if (merge_from[s][g]) begin
+        if (newest[g][s]) begin
+          slot_merged[s] = 1'b1;
           add_disp0 = add_disp0 | grp_disp0[g];
           add_ret0 = add_ret0 | grp_ret0[g];
           add_disp1 = add_disp1 | grp_disp1[g];
@@ -185,14 +183,6 @@ module rss_bank_queue
       window_sum[s].disp1 = window[s].disp1 + DELTA_W'(add_disp1);
       window_sum[s].ret1 = window[s].ret1 + DELTA_W'(add_ret1);
     end
-    for (int s = 0; s < WINDOW; s++) begin
-      if (from_window) begin
-        window_left[s] = (s + 1 < WINDOW) ? window_sum[(s + 1) % WINDOW] : '0;
-      end else begin
-        window_left[s] = window_sum[s];
-      end
-    end
-    left_count = 3'(window_count) - 3'(from_window);
   end
 
   // new entries in group order
@@ -218,83 +208,84 @@ module rss_bank_queue
     end
   end
 
-  // queue order after this cycle: window leftovers, then new entries
-  // The oldest spill_count of them go to the ring, the rest stay in the window.
-  entry_t [CAND-1:0]  order;
-  logic [3:0]         total;
-  logic [2:0]         spill_count;
-  logic [2:0]         keep_count;
-
-  always_comb begin
-    for (int i = 0; i < CAND; i++) begin
-      order[i] = '0;
-      if (i < WINDOW && 3'(i) < left_count) begin
-        order[i] = window_left[i % WINDOW];
-      end
-      for (int j = 0; j < 4; j++) begin
-        if (i >= j && 3'(i - j) == left_count) begin
-          order[i] = alloc[j];
-        end
-      end
-    end
-    total = 4'(left_count) + 4'(alloc_count);
-    keep_count = (total > 4'(WINDOW)) ? 3'(WINDOW) : total[2:0];
-    spill_count = 3'(total - 4'(keep_count));
-  end
-
-  // window update
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      window_count <= '0;
-    end else begin
-      window_count <= ($clog2(WINDOW+1))'(keep_count);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < WINDOW; s++) begin
-      window[s] <= order[(int'(spill_count) + s) % CAND];
-    end
-  end
-
-  function automatic logic [PTR_W-1:0] ring_step(input logic [PTR_W-1:0] ptr, input logic [2:0] n);
-    logic [PTR_W:0] sum;
-    sum = (PTR_W+1)'(ptr) + (PTR_W+1)'(n);
-    if (sum >= (PTR_W+1)'(RING)) begin
-      sum = sum - (PTR_W+1)'(RING);
-    end
-    return sum[PTR_W-1:0];
-  endfunction
-
-  // ring update, one write a column
+  // ring writes, one a column: new entries from the tail on, merged window entries one row behind
+  // The column offsets and rows are kept in registers, decoded from the next tail, so the write
+  // enables do not wait for the tail's fan-out.
+  logic [3:0][1:0]       column_index;
+  logic [3:0][ROWS-1:0]  column_row;
   entry_t [3:0]          column_data;
-  logic [3:0]            column_write;
-  logic [3:0][PTR_W-3:0] column_row;
+  logic [3:0]            column_new;
+  logic [3:0]            column_merge;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      logic [1:0] index;
-      index = 2'(c) - tail[1:0];
-      column_data[c] = order[index];
-      column_write[c] = {1'b0, index} < spill_count;
-      column_row[c] = (PTR_W-2)'(ring_step(tail, {1'b0, index}) >> 2);
+      column_data[c] = alloc[column_index[c]];
+      column_new[c] = {1'b0, column_index[c]} < alloc_count;
+      column_merge[c] = 1'b0;
+      for (int s = 0; s < WINDOW; s++) begin
+        if (slot_merged[s] && column_index[c] == 2'(4 - WINDOW + s)) begin
+          column_data[c] = window_sum[s];
+          column_merge[c] = 1'b1;
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
       for (int r = 0; r < ROWS; r++) begin
-        if (column_write[c] && column_row[c] == (PTR_W-2)'(r)) begin
+        if ((column_new[c] && column_row[c][r]) || (column_merge[c] && column_row[c][(r + 1) % ROWS])) begin
           ring[c][r] <= column_data[c];
         end
       end
     end
   end
 
-  logic [LEVEL_W-1:0] queued_after;
+  logic [PTR_W-1:0] tail_next;
 
-  assign queued_after = ring_count - LEVEL_W'(issue_entry && from_ring) + LEVEL_W'(spill_count)
-                        + LEVEL_W'(keep_count);
+  assign tail_next = ring_step(tail, alloc_count);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int c = 0; c < 4; c++) begin
+        column_index[c] <= 2'(c);
+        column_row[c] <= ROWS'(1);
+      end
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        logic [1:0]       index;
+        logic [PTR_W-3:0] row;
+        index = 2'(c) - tail_next[1:0];
+        row = (PTR_W-2)'(ring_step(tail_next, {1'b0, index}) >> 2);
+        column_index[c] <= index;
+        column_row[c] <= ROWS'(1) << row;
+      end
+    end
+  end
+
+  // window copies follow the tail
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < WINDOW; s++) begin
+      for (int n = 0; n <= 4; n++) begin
+        if (alloc_count == 3'(n)) begin
+          if (n + s >= WINDOW) begin
+            window[s] <= alloc[(n + s - WINDOW) % 4];
+          end else begin
+            window[s] <= window_sum[(n + s) % WINDOW];
+          end
+        end
+      end
+    end
+  end
+
+  // A new marker counts every group of its cycle as an entry ahead of it, merged or not, which keeps
+  // the merge decisions off its count. It may wait behind later entries, and issues once the ring
+  // is empty at the latest.
+  logic [LEVEL_W-1:0] queued_after;
+  logic [LEVEL_W-1:0] marker_wait;
+
+  assign queued_after = ring_count - LEVEL_W'(issue_entry) + LEVEL_W'(alloc_count);
+  assign marker_wait = ring_count - LEVEL_W'(issue_entry) + LEVEL_W'(group_count);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -302,15 +293,15 @@ module rss_bank_queue
       tail <= '0;
       ring_count <= '0;
     end else begin
-      if (issue_entry && from_ring) begin
+      if (issue_entry) begin
         head <= ring_step(head, 3'd1);
       end
-      tail <= ring_step(tail, spill_count);
-      ring_count <= ring_count - LEVEL_W'(issue_entry && from_ring) + LEVEL_W'(spill_count);
+      tail <= tail_next;
+      ring_count <= queued_after;
     end
   end
 
-  // markers, placed behind every entry queued by the end of this cycle
+  // markers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       probe_valid <= 1'b0;
@@ -320,22 +311,22 @@ module rss_bank_queue
     end else begin
       if (probe_due) begin
         probe_valid <= 1'b0;
-      end else if (probe_valid && issue_entry) begin
+      end else if (probe_valid && issue_entry && probe_wait != '0) begin
         probe_wait <= probe_wait - 1'b1;
       end
       if (|(grp_valid & grp_probe)) begin
         probe_valid <= 1'b1;
-        probe_wait <= queued_after;
+        probe_wait <= marker_wait;
       end
 
       if (sweep_due && !probe_due) begin
         sweep_pending <= 1'b0;
-      end else if (sweep_pending && issue_entry) begin
+      end else if (sweep_pending && issue_entry && sweep_wait != '0) begin
         sweep_wait <= sweep_wait - 1'b1;
       end
       if (sweep_valid) begin
         sweep_pending <= 1'b1;
-        sweep_wait <= queued_after;
+        sweep_wait <= marker_wait;
       end
     end
   end
@@ -363,18 +354,21 @@ module rss_bank_queue
   end
 
 `ifndef SYNTHESIS
-  logic [LEVEL_W:0] occupancy;
+  // occupancy, read by the testbench
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [LEVEL_W-1:0] occupancy;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign occupancy = (LEVEL_W+1)'(ring_count) + (LEVEL_W+1)'(window_count);
+  assign occupancy = ring_count;
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (32'(ring_count) - 32'(issue_entry && from_ring) + 32'(spill_count) <= RING)
-        else $error("rss_bank_queue %0d: ring overflow", BANK_ID);
-      assert (32'(queued_after) <= DEPTH && 32'(occupancy) <= DEPTH)
+      assert (32'(ring_count) - 32'(issue_entry) + 32'(alloc_count) <= DEPTH)
         else $error("rss_bank_queue %0d: more entries than credits", BANK_ID);
-      assert (!(ring_count != '0 && 32'(window_count) != WINDOW))
-        else $error("rss_bank_queue %0d: ring holds entries while the window has room", BANK_ID);
+      for (int s = 0; s < WINDOW; s++) begin
+        assert (!(slot_merged[s] && 32'(alloc_count) > 3 - WINDOW + s))
+          else $error("rss_bank_queue %0d: merge and new entry in one column", BANK_ID);
+      end
       assert ($countones(grp_valid & grp_probe) <= 1)
         else $error("rss_bank_queue %0d: two probes in one cycle", BANK_ID);
       assert (!(|(grp_valid & grp_probe) && probe_valid && !probe_due))

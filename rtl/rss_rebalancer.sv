@@ -131,10 +131,25 @@ module rss_rebalancer
   assign touched_clear = epoch_end;
   assign touched_set = phase == PH_FOLD && step[0];
 
+  // The queue of the next bucket is registered a step ahead, so the touched lookup starts from a
+  // register. The lookup itself stays in the read step, after the previous write step has set its bit.
+  logic [QUEUE_W-1:0] look_queue;
+  logic [2:0]         look_index;
+
+  assign look_index = step[3:1] + 3'd1;
+
+  always_ff @(posedge clk) begin
+    if (phase == PH_FETCH && tm_rd_ack) begin
+      look_queue <= tm_rd_data[QUEUE_W-1:0];
+    end else if (phase == PH_FOLD && step[0]) begin
+      look_queue <= table_word[8 * look_index +: 8];
+    end
+  end
+
   always_ff @(posedge clk) begin
     write_queue <= fold_queue;
     write_load <= fold_load;
-    write_first <= !touched[fold_queue];
+    write_first <= !touched[look_queue];
   end
 
   rss_clock_gate u_touched_gate (
@@ -150,6 +165,16 @@ module rss_rebalancer
     end else if (touched_set) begin
       touched[write_queue] <= 1'b1;
     end
+  end
+
+  // The scan looks a queue up in its read step and uses the result in its write step, as a mask
+  // of the fields that count towards the score.
+  logic       scan_touched;
+  logic [3:0] scan_keep;
+
+  always_ff @(posedge clk) begin
+    scan_touched <= touched[scan_queue];
+    scan_keep <= {4{touched[scan_queue]}} | ~(4'b0001 << field);
   end
 
   // fold value and zero fill
@@ -189,7 +214,7 @@ module rss_rebalancer
         end
       end
       PH_SCAN: begin
-        hist_ce = !step[0] || !touched[scan_queue];
+        hist_ce = !step[0] || !scan_touched;
         hist_we = step[0];
         hist_addr = scan_queue;
         hist_wdata = zero_wdata;
@@ -339,7 +364,9 @@ module rss_rebalancer
 
   always_ff @(posedge clk) begin
     logic [127:0] fields;
-    fields = touched[scan_queue] ? hist_rdata : zero_wdata;
+    for (int f = 0; f < 4; f++) begin
+      fields[HIST_FIELD_W*f +: HIST_FIELD_W] = hist_rdata[HIST_FIELD_W*f +: HIST_FIELD_W] & {HIST_FIELD_W{scan_keep[f]}};
+    end
     score <= SCORE_W'(fields[31:0]) + SCORE_W'(fields[63:32]) + SCORE_W'(fields[95:64]) + SCORE_W'(fields[127:96]);
     score_last <= fields[HIST_FIELD_W*field +: HIST_FIELD_W];
     score_queue <= scan_queue;

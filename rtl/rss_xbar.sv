@@ -176,24 +176,44 @@ module rss_xbar
   logic [BANKS-1:0]               credit_issue;
   logic [BANKS-1:0][2:0]          credit_merge;
 
-  function automatic logic [CREDIT_W+1:0] credit_level(input int k);
-    logic [CREDIT_W+1:0] level;
-    level = (CREDIT_W+2)'(free_credits[k]) + (CREDIT_W+2)'(credit_issue[k]) +
-            (CREDIT_W+2)'(credit_merge[k]) +
-            (CREDIT_W+2)'(lane_joins && bank_of(src_bucket[1]) == BANK_W'(k));
-    for (int i = 0; i < 2; i++) begin
-      level = level + (CREDIT_W+2)'(give_valid[i] && give_bank[i] == BANK_W'(k));
-      level = level - (CREDIT_W+2)'(ret_charged[i] && head_bank[i] == BANK_W'(k));
-    end
-    for (int i = 0; i < 4; i++) begin
-      level = level - (CREDIT_W+2)'(take_valid[i] && take_bank[i] == BANK_W'(k));
-    end
-    return level;
-  endfunction
+  // Returns and debits are counted apart. The next count and each level check are formed for every
+  // debit count in parallel and the debit count picks the answer, so the take decode stays off the
+  // adders.
+  localparam int CREDIT_LEVELS = 4;
+  localparam int LEVEL_VALUE [CREDIT_LEVELS] = '{OPEN_LEVEL, SPARE_LEVEL, POP_ONE_LEVEL, POP_TWO_LEVEL};
+
+  logic [BANKS-1:0][CREDIT_W:0]             credit_base;
+  logic [BANKS-1:0][2:0]                    credit_spent;
+  logic [BANKS-1:0][CREDIT_LEVELS-1:0]      level_met;
 
   always_comb begin
     for (int k = 0; k < BANKS; k++) begin
-      free_next[k] = CREDIT_W'(credit_level(k));
+      logic [3:0] gained;
+      gained = 4'(credit_issue[k]) + 4'(credit_merge[k]) +
+               4'(lane_joins && bank_of(src_bucket[1]) == BANK_W'(k)) +
+               4'(give_valid[0] && give_bank[0] == BANK_W'(k)) +
+               4'(give_valid[1] && give_bank[1] == BANK_W'(k));
+      credit_base[k] = (CREDIT_W+1)'(free_credits[k]) + (CREDIT_W+1)'(gained);
+      credit_spent[k] = 3'(ret_charged[0] && head_bank[0] == BANK_W'(k)) +
+                        3'(ret_charged[1] && head_bank[1] == BANK_W'(k)) +
+                        3'(take_valid[0] && take_bank[0] == BANK_W'(k)) +
+                        3'(take_valid[1] && take_bank[1] == BANK_W'(k)) +
+                        3'(take_valid[2] && take_bank[2] == BANK_W'(k)) +
+                        3'(take_valid[3] && take_bank[3] == BANK_W'(k));
+      begin
+        logic [7:0][CREDIT_W-1:0] left;
+        for (int n = 0; n < 8; n++) begin
+          left[n] = CREDIT_W'(credit_base[k] - (CREDIT_W+1)'(n));
+        end
+        free_next[k] = left[credit_spent[k]];
+      end
+      for (int v = 0; v < CREDIT_LEVELS; v++) begin
+        logic [7:0] met;
+        for (int n = 0; n < 8; n++) begin
+          met[n] = credit_base[k] >= (CREDIT_W+1)'(LEVEL_VALUE[v] + n);
+        end
+        level_met[k][v] = met[credit_spent[k]];
+      end
     end
   end
 
@@ -209,10 +229,10 @@ module rss_xbar
       all_open = 1'b1;
       for (int k = 0; k < BANKS; k++) begin
         free_credits[k] <= free_next[k];
-        all_open = all_open && free_next[k] >= CREDIT_W'(OPEN_LEVEL);
-        bank_spare[k] <= free_next[k] >= CREDIT_W'(SPARE_LEVEL);
-        pop_one_ok[k] <= free_next[k] >= CREDIT_W'(POP_ONE_LEVEL);
-        pop_two_ok[k] <= free_next[k] >= CREDIT_W'(POP_TWO_LEVEL);
+        all_open = all_open && level_met[k][0];
+        bank_spare[k] <= level_met[k][1];
+        pop_one_ok[k] <= level_met[k][2];
+        pop_two_ok[k] <= level_met[k][3];
       end
       banks_open <= all_open;
     end
@@ -510,10 +530,9 @@ module rss_xbar
   always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int k = 0; k < BANKS; k++) begin
-        logic [CREDIT_W+1:0] level;
-        level = credit_level(k);
-        assert (!level[CREDIT_W+1] && 32'(level) <= BANK_QUEUE_DEPTH)
-          else $error("rss_xbar: bank %0d credits out of range (%0d)", k, $signed(level));
+        assert (credit_base[k] >= (CREDIT_W+1)'(credit_spent[k]) &&
+                32'(credit_base[k]) - 32'(credit_spent[k]) <= BANK_QUEUE_DEPTH)
+          else $error("rss_xbar: bank %0d credits out of range", k);
       end
     end
   end
