@@ -1,10 +1,10 @@
 // Coalescing event queue of one counter bank.
-// Entries wait in a plain ring that is read only at its head. The newest WINDOW entries also have a
-// copy in a small window, where an incoming group of the same word adds its deltas, and the sum is
-// written back into the ring entry. A group that finds no entry of its word in the window, or would
-// overflow a delta field, takes a new entry. The probe and the sweep wait in entries of their own as
-// ordered markers: each counts down the entries queued ahead of it and issues when its count reaches
-// zero or the ring is empty.
+// At most two event groups arrive in a cycle, and they wait in a plain ring that is read only at its
+// head. The newest two entries also have a copy in a small window, where an incoming group of the
+// same word adds its deltas, and the sum is written back into the ring entry. A group that finds no
+// entry of its word in the window, or would overflow a delta field, takes a new entry. The probe and
+// the sweep wait in entries of their own as ordered markers: each counts down the entries queued
+// ahead of it and issues when its count reaches zero or the ring is empty.
 module rss_bank_queue
   import rss_pkg::*;
 #(
@@ -16,7 +16,7 @@ module rss_bank_queue
   input  logic                        clk,
   input  logic                        rst_n,
 
-  // event groups of this bank, one word each
+  // event groups of this bank by crossbar source, one word each, two at most
   input  logic [3:0]                  grp_valid,
   input  logic [3:0][BANK_ADDR_W-1:0] grp_addr,
   input  logic [3:0][1:0]             grp_disp0,
@@ -45,17 +45,25 @@ module rss_bank_queue
 
   // credits: an entry issued this cycle, and groups merged in the last cycle
   output logic                        credit_issue,
-  output logic [2:0]                  credit_merge
+  output logic [1:0]                  credit_merge
 );
 
-  // The ring is split into four interleaved columns with one write port each. New entries take
-  // consecutive positions, so they never share a column. A merge writes back into a window entry's
-  // column, and is only allowed when the new entries of the cycle cannot reach that column.
-  localparam int RING = ((DEPTH + 3) / 4) * 4;
-  localparam int ROWS = RING / 4;
+  // The ring is split into two interleaved columns with one write port each. The two new entries
+  // of a cycle take consecutive positions, so they never share a column. A merge writes back into
+  // the column of its window entry, and is only allowed when no new entry of the cycle lands there.
+  localparam int COLUMNS = 2;
+  localparam int RING = ((DEPTH + COLUMNS - 1) / COLUMNS) * COLUMNS;
+  localparam int ROWS = RING / COLUMNS;
   localparam int PTR_W = $clog2(RING);
+  localparam int ROW_W = PTR_W - 1;
   localparam int LEVEL_W = $clog2(DEPTH + 1);
   localparam logic [DELTA_W:0] DELTA_MAX = (DELTA_W+1)'(2**DELTA_W - 1);
+  localparam int OLDER = 0;
+  localparam int NEWEST = 1;
+
+  if (WINDOW != 2) begin : g_window_check
+    $error("rss_bank_queue: the merge rule is written for a window of two entries");
+  end
 
   typedef struct packed {
     logic [BANK_ADDR_W-1:0] addr;
@@ -65,7 +73,7 @@ module rss_bank_queue
     logic [DELTA_W-1:0]     ret1;
   } entry_t;
 
-  function automatic logic [PTR_W-1:0] ring_step(input logic [PTR_W-1:0] ptr, input logic [2:0] n);
+  function automatic logic [PTR_W-1:0] ring_step(input logic [PTR_W-1:0] ptr, input logic [1:0] n);
     logic [PTR_W:0] sum;
     sum = (PTR_W+1)'(ptr) + (PTR_W+1)'(n);
     if (sum >= (PTR_W+1)'(RING)) begin
@@ -75,11 +83,11 @@ module rss_bank_queue
   endfunction
 
   // ring and window; window slot s mirrors the ring entry WINDOW - s places behind the tail
-  entry_t [3:0][ROWS-1:0]       ring;
-  logic [PTR_W-1:0]             head;
-  logic [PTR_W-1:0]             tail;
-  logic [LEVEL_W-1:0]           ring_count;
-  entry_t [WINDOW-1:0]          window;
+  entry_t [COLUMNS-1:0][ROWS-1:0] ring;
+  logic [PTR_W-1:0]               head;
+  logic [PTR_W-1:0]               tail;
+  logic [LEVEL_W-1:0]             ring_count;
+  entry_t [WINDOW-1:0]            window;
 
   // markers
   logic                         probe_valid;
@@ -100,7 +108,7 @@ module rss_bank_queue
   assign probe_due = probe_valid && (probe_wait == '0 || ring_count == '0);
   assign sweep_due = sweep_pending && (sweep_wait == '0 || ring_count == '0);
   assign issue_entry = !probe_due && !sweep_due && ring_count != '0;
-  assign issued = ring[head[1:0]][head[PTR_W-1:2]];
+  assign issued = ring[head[0]][head[PTR_W-1:1]];
 
   assign op_valid = probe_due || sweep_due || issue_entry;
   assign op_addr = probe_due ? probe_addr : (sweep_due ? sweep_pending_addr : issued.addr);
@@ -114,43 +122,65 @@ module rss_bank_queue
   assign op_sweep = sweep_due && !probe_due;
   assign credit_issue = issue_entry;
 
+  // pack the delta groups into two inputs, in source order
+  logic [3:0]         delta_group;
+  logic [1:0][3:0]    pick;
+  logic [1:0]         in_valid;
+  entry_t [1:0]       in_entry;
+  logic [1:0]         group_count;
+
+  always_comb begin
+    logic [1:0] seen;
+    seen = '0;
+    for (int g = 0; g < 4; g++) begin
+      delta_group[g] = grp_valid[g] && !grp_probe[g];
+      pick[0][g] = delta_group[g] && seen == 2'd0;
+      pick[1][g] = delta_group[g] && seen == 2'd1;
+      seen = seen + 2'(delta_group[g]);
+    end
+
+    for (int c = 0; c < 2; c++) begin
+      in_valid[c] = |pick[c];
+      in_entry[c] = '0;
+      for (int g = 0; g < 4; g++) begin
+        if (pick[c][g]) begin
+          in_entry[c].addr = in_entry[c].addr | grp_addr[g];
+          in_entry[c].disp0 = in_entry[c].disp0 | DELTA_W'(grp_disp0[g]);
+          in_entry[c].ret0 = in_entry[c].ret0 | DELTA_W'(grp_ret0[g]);
+          in_entry[c].disp1 = in_entry[c].disp1 | DELTA_W'(grp_disp1[g]);
+          in_entry[c].ret1 = in_entry[c].ret1 | DELTA_W'(grp_ret1[g]);
+        end
+      end
+    end
+    group_count = 2'(in_valid[0]) + 2'(in_valid[1]);
+  end
+
   // merge into the newest window entry of the word
-  // The entry that the bank takes this cycle takes no more deltas.
-  logic [3:0]             delta_group;
-  logic [2:0]             group_count;
-  entry_t [3:0]           group_entry;
-  logic [3:0][WINDOW-1:0] newest;
-  logic [3:0]             merged;
+  // The entry that the bank takes this cycle takes no more deltas. A merge into the older window
+  // entry shares its column with the first new entry, so it needs the other input to merge as well.
+  logic [1:0][WINDOW-1:0] hit;
+  logic [1:0][WINDOW-1:0] fits;
+  logic [1:0]             to_newest;
+  logic [1:0]             to_older;
+  logic [1:0]             merged;
   logic [WINDOW-1:0]      slot_merged;
 
   always_comb begin
-    group_count = '0;
-    for (int g = 0; g < 4; g++) begin
-      delta_group[g] = grp_valid[g] && !grp_probe[g];
-      group_count = group_count + 3'(delta_group[g]);
-      group_entry[g].addr = grp_addr[g];
-      group_entry[g].disp0 = DELTA_W'(grp_disp0[g]);
-      group_entry[g].ret0 = DELTA_W'(grp_ret0[g]);
-      group_entry[g].disp1 = DELTA_W'(grp_disp1[g]);
-      group_entry[g].ret1 = DELTA_W'(grp_ret1[g]);
-    end
-
-    for (int g = 0; g < 4; g++) begin
-      logic found;
-      found = 1'b0;
-      newest[g] = '0;
-      for (int s = WINDOW - 1; s >= 0; s--) begin
-        if (!found && delta_group[g] && 32'(ring_count) >= WINDOW - s && window[s].addr == grp_addr[g]) begin
-          found = 1'b1;
-          newest[g][s] = !(issue_entry && 32'(ring_count) == WINDOW - s) &&
-            32'(group_count) <= 5 - WINDOW + s &&
-            {1'b0, window[s].disp0} + (DELTA_W+1)'(grp_disp0[g]) <= DELTA_MAX &&
-            {1'b0, window[s].ret0} + (DELTA_W+1)'(grp_ret0[g]) <= DELTA_MAX &&
-            {1'b0, window[s].disp1} + (DELTA_W+1)'(grp_disp1[g]) <= DELTA_MAX &&
-            {1'b0, window[s].ret1} + (DELTA_W+1)'(grp_ret1[g]) <= DELTA_MAX;
-        end
+    for (int c = 0; c < 2; c++) begin
+      for (int s = 0; s < WINDOW; s++) begin
+        hit[c][s] = in_valid[c] && 32'(ring_count) >= WINDOW - s && window[s].addr == in_entry[c].addr;
+        fits[c][s] = !(issue_entry && 32'(ring_count) == WINDOW - s) &&
+          {1'b0, window[s].disp0} + {1'b0, in_entry[c].disp0} <= DELTA_MAX &&
+          {1'b0, window[s].ret0} + {1'b0, in_entry[c].ret0} <= DELTA_MAX &&
+          {1'b0, window[s].disp1} + {1'b0, in_entry[c].disp1} <= DELTA_MAX &&
+          {1'b0, window[s].ret1} + {1'b0, in_entry[c].ret1} <= DELTA_MAX;
       end
-      merged[g] = |newest[g];
+      to_newest[c] = hit[c][NEWEST] && fits[c][NEWEST];
+    end
+    for (int c = 0; c < 2; c++) begin
+      to_older[c] = !hit[c][NEWEST] && hit[c][OLDER] && fits[c][OLDER] &&
+                    (group_count == 2'd1 || to_newest[1 - c]);
+      merged[c] = to_newest[c] || to_older[c];
     end
   end
 
@@ -159,71 +189,49 @@ module rss_bank_queue
 
   always_comb begin
     for (int s = 0; s < WINDOW; s++) begin
-      logic [1:0] add_disp0;
-      logic [1:0] add_ret0;
-      logic [1:0] add_disp1;
-      logic [1:0] add_ret1;
-      add_disp0 = '0;
-      add_ret0 = '0;
-      add_disp1 = '0;
-      add_ret1 = '0;
+      entry_t delta;
+      delta = '0;
       slot_merged[s] = 1'b0;
-      for (int g = 0; g < 4; g++) begin
-        if (newest[g][s]) begin
+      for (int c = 0; c < 2; c++) begin
+        if (s == NEWEST ? to_newest[c] : to_older[c]) begin
           slot_merged[s] = 1'b1;
-          add_disp0 = add_disp0 | grp_disp0[g];
-          add_ret0 = add_ret0 | grp_ret0[g];
-          add_disp1 = add_disp1 | grp_disp1[g];
-          add_ret1 = add_ret1 | grp_ret1[g];
+          delta = delta | in_entry[c];
         end
       end
       window_sum[s].addr = window[s].addr;
-      window_sum[s].disp0 = window[s].disp0 + DELTA_W'(add_disp0);
-      window_sum[s].ret0 = window[s].ret0 + DELTA_W'(add_ret0);
-      window_sum[s].disp1 = window[s].disp1 + DELTA_W'(add_disp1);
-      window_sum[s].ret1 = window[s].ret1 + DELTA_W'(add_ret1);
+      window_sum[s].disp0 = window[s].disp0 + delta.disp0;
+      window_sum[s].ret0 = window[s].ret0 + delta.ret0;
+      window_sum[s].disp1 = window[s].disp1 + delta.disp1;
+      window_sum[s].ret1 = window[s].ret1 + delta.ret1;
     end
   end
 
-  // new entries in group order
-  logic [3:0]         need_entry;
-  logic [3:0][1:0]    rank;
-  logic [2:0]         alloc_count;
-  entry_t [3:0]       alloc;
+  // new entries in source order
+  logic [1:0]   need_entry;
+  logic [1:0]   alloc_count;
+  entry_t [1:0] alloc;
 
-  always_comb begin
-    alloc_count = '0;
-    for (int g = 0; g < 4; g++) begin
-      need_entry[g] = delta_group[g] && !merged[g];
-      rank[g] = alloc_count[1:0];
-      alloc_count = alloc_count + 3'(need_entry[g]);
-    end
-    for (int r = 0; r < 4; r++) begin
-      alloc[r] = '0;
-      for (int g = 0; g < 4; g++) begin
-        if (need_entry[g] && rank[g] == 2'(r)) begin
-          alloc[r] = alloc[r] | group_entry[g];
-        end
-      end
-    end
-  end
+  assign need_entry = in_valid & ~merged;
+  assign alloc_count = 2'(need_entry[0]) + 2'(need_entry[1]);
+  assign alloc[0] = need_entry[0] ? in_entry[0] : in_entry[1];
+  assign alloc[1] = in_entry[1];
 
   // ring writes, one a column: new entries from the tail on, merged window entries one row behind
   // The column offsets and rows are kept in registers, decoded from the next tail, so the write
-  // enables do not wait for the tail's fan-out.
-  logic [3:0][1:0]       column_index;
-  logic [3:0][ROWS-1:0]  column_row;
-  entry_t [3:0]          column_data;
-  logic [3:0]            column_new;
-  logic [3:0]            column_merge;
+  // enables do not wait for the fan-out of the tail.
+  logic [COLUMNS-1:0]           column_index;
+  logic [COLUMNS-1:0][ROWS-1:0] column_row;
+  entry_t [COLUMNS-1:0]         column_data;
+  logic [COLUMNS-1:0]           column_new;
+  logic [COLUMNS-1:0]           column_merge;
 
   always_comb begin
-    for (int c = 0; c < 4; c++) begin
+    for (int c = 0; c < COLUMNS; c++) begin
       column_data[c] = alloc[column_index[c]];
       column_new[c] = {1'b0, column_index[c]} < alloc_count;
       column_merge[c] = 1'b0;
       for (int s = 0; s < WINDOW; s++) begin
-        if (slot_merged[s] && column_index[c] == 2'(4 - WINDOW + s)) begin
+        if (slot_merged[s] && column_index[c] == 1'(COLUMNS - WINDOW + s)) begin
           column_data[c] = window_sum[s];
           column_merge[c] = 1'b1;
         end
@@ -232,7 +240,7 @@ module rss_bank_queue
   end
 
   always_ff @(posedge clk) begin
-    for (int c = 0; c < 4; c++) begin
+    for (int c = 0; c < COLUMNS; c++) begin
       for (int r = 0; r < ROWS; r++) begin
         if ((column_new[c] && column_row[c][r]) || (column_merge[c] && column_row[c][(r + 1) % ROWS])) begin
           ring[c][r] <= column_data[c];
@@ -247,16 +255,16 @@ module rss_bank_queue
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int c = 0; c < 4; c++) begin
-        column_index[c] <= 2'(c);
+      for (int c = 0; c < COLUMNS; c++) begin
+        column_index[c] <= 1'(c);
         column_row[c] <= ROWS'(1);
       end
     end else begin
-      for (int c = 0; c < 4; c++) begin
-        logic [1:0]       index;
-        logic [PTR_W-3:0] row;
-        index = 2'(c) - tail_next[1:0];
-        row = (PTR_W-2)'(ring_step(tail_next, {1'b0, index}) >> 2);
+      for (int c = 0; c < COLUMNS; c++) begin
+        logic             index;
+        logic [ROW_W-1:0] row;
+        index = 1'(c) ^ tail_next[0];
+        row = ROW_W'(ring_step(tail_next, {1'b0, index}) >> 1);
         column_index[c] <= index;
         column_row[c] <= ROWS'(1) << row;
       end
@@ -266,12 +274,12 @@ module rss_bank_queue
   // window copies follow the tail
   always_ff @(posedge clk) begin
     for (int s = 0; s < WINDOW; s++) begin
-      for (int n = 0; n <= 4; n++) begin
-        if (alloc_count == 3'(n)) begin
+      for (int n = 0; n <= 2; n++) begin
+        if (alloc_count == 2'(n)) begin
           if (n + s >= WINDOW) begin
-            window[s] <= alloc[(n + s - WINDOW) % 4];
+            window[s] <= alloc[n + s - WINDOW];
           end else begin
-            window[s] <= window_sum[(n + s) % WINDOW];
+            window[s] <= window_sum[n + s];
           end
         end
       end
@@ -294,7 +302,7 @@ module rss_bank_queue
       ring_count <= '0;
     end else begin
       if (issue_entry) begin
-        head <= ring_step(head, 3'd1);
+        head <= ring_step(head, 2'd1);
       end
       tail <= tail_next;
       ring_count <= queued_after;
@@ -349,7 +357,7 @@ module rss_bank_queue
     if (!rst_n) begin
       credit_merge <= '0;
     end else begin
-      credit_merge <= 3'(merged[0]) + 3'(merged[1]) + 3'(merged[2]) + 3'(merged[3]);
+      credit_merge <= 2'(merged[0]) + 2'(merged[1]);
     end
   end
 
@@ -363,24 +371,20 @@ module rss_bank_queue
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      assert ($countones(grp_valid) <= 2)
+        else $error("rss_bank_queue %0d: more than two groups in one cycle", BANK_ID);
       assert (32'(ring_count) - 32'(issue_entry) + 32'(alloc_count) <= DEPTH)
         else $error("rss_bank_queue %0d: more entries than credits", BANK_ID);
-      for (int s = 0; s < WINDOW; s++) begin
-        assert (!(slot_merged[s] && 32'(alloc_count) > 3 - WINDOW + s))
-          else $error("rss_bank_queue %0d: merge and new entry in one column", BANK_ID);
-      end
+      assert (!(slot_merged[OLDER] && alloc_count != 2'd0))
+        else $error("rss_bank_queue %0d: merge and new entry in one column", BANK_ID);
       assert ($countones(grp_valid & grp_probe) <= 1)
         else $error("rss_bank_queue %0d: two probes in one cycle", BANK_ID);
       assert (!(|(grp_valid & grp_probe) && probe_valid && !probe_due))
         else $error("rss_bank_queue %0d: second probe while one is waiting", BANK_ID);
       assert (!(sweep_valid && sweep_pending && !(sweep_due && !probe_due)))
         else $error("rss_bank_queue %0d: second sweep while one is waiting", BANK_ID);
-      for (int g = 0; g < 4; g++) begin
-        for (int h = g + 1; h < 4; h++) begin
-          assert (!(delta_group[g] && delta_group[h] && grp_addr[g] == grp_addr[h]))
-            else $error("rss_bank_queue %0d: two groups of one word", BANK_ID);
-        end
-      end
+      assert (!(in_valid[0] && in_valid[1] && in_entry[0].addr == in_entry[1].addr))
+        else $error("rss_bank_queue %0d: two groups of one word", BANK_ID);
     end
   end
 `endif

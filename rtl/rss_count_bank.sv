@@ -1,9 +1,9 @@
-// One counter bank: read a word, add the merged deltas, write it back in the next cycle.
-// An op whose word is still in flight takes the sum from the write-back register (previous op) or
-// from its delayed copy (the op before that, whose write the read missed), so back-to-back updates
-// of one word run at one op a cycle. A count of 4095 is sticky, a count below zero is clamped to
-// zero, and every write-back reports the halves whose count is zero (a saturated count is never
-// zero, so the report only looks at the written count).
+// One counter bank: read a word, add the merged deltas and write the sum back in the same cycle.
+// An op that reads the word written in its own read cycle gets the old data, so it takes the sum
+// from the forwarding register instead, and back-to-back updates of one word run at one op a cycle.
+// A count of 4095 is sticky, a count below zero is clamped to zero, and every write-back reports
+// the halves whose count is zero (a saturated count is never zero, so the report only looks at the
+// written count).
 module rss_count_bank
   import rss_pkg::*;
 #(
@@ -38,7 +38,7 @@ module rss_count_bank
   output logic [SLOT_ID_W-1:0]   ans_slot,
   output logic [COUNT_W-1:0]     ans_count,
 
-  // swept loads {load1, load0}
+  // swept loads {load1, load0}, not registered
   output logic                   sweep_valid,
   output logic [2*LOAD_W-1:0]    sweep_load,
 
@@ -59,8 +59,6 @@ module rss_count_bank
   logic [DELTA_W-1:0]     read_disp1;
   logic [DELTA_W-1:0]     read_ret1;
   logic                   read_probe;
-  logic                   read_probe_half;
-  logic [SLOT_ID_W-1:0]   read_probe_slot;
   logic                   read_sweep;
 
   // add stage
@@ -69,17 +67,14 @@ module rss_count_bank
   logic [1:0][DELTA_W:0]  add_count_delta;
   logic [1:0][DELTA_W-1:0] add_load_delta;
   logic                   add_from_write;
-  logic                   add_from_written;
   logic                   add_probe;
-  logic                   add_probe_half;
-  logic [SLOT_ID_W-1:0]   add_probe_slot;
   logic                   add_sweep;
 
-  // write-back and its delayed copy
+  // forwarding register, also read by the report
   logic                   write_valid;
   logic [BANK_ADDR_W-1:0] write_addr;
   logic [DATA_W-1:0]      write_data;
-  logic [DATA_W-1:0]      written_data;
+  logic [DATA_W-1:0]      new_word;
 
   logic [DATA_W-1:0]      ram_rdata;
 
@@ -88,9 +83,9 @@ module rss_count_bank
     .ren   (read_valid),
     .raddr (read_addr),
     .rdata (ram_rdata),
-    .wen   (write_valid || init_en),
-    .waddr (init_en ? init_addr : write_addr),
-    .wdata (init_en ? '0 : write_data)
+    .wen   (add_valid || init_en),
+    .waddr (init_en ? init_addr : add_addr),
+    .wdata (init_en ? '0 : new_word)
   );
 
   // read stage
@@ -109,9 +104,17 @@ module rss_count_bank
     read_disp1 <= op_disp1;
     read_ret1 <= op_ret1;
     read_probe <= op_valid && op_probe;
-    read_probe_half <= op_probe_half;
-    read_probe_slot <= op_probe_slot;
     read_sweep <= op_valid && op_sweep;
+  end
+
+  // Only one probe of a bank is in flight, so its slot and half are held from the op to the answer.
+  logic probe_half;
+
+  always_ff @(posedge clk) begin
+    if (op_valid && op_probe) begin
+      probe_half <= op_probe_half;
+      ans_slot <= op_probe_slot;
+    end
   end
 
   // forward selects and deltas, one cycle early
@@ -119,11 +122,9 @@ module rss_count_bank
     if (!rst_n) begin
       add_valid <= 1'b0;
       add_from_write <= 1'b0;
-      add_from_written <= 1'b0;
     end else begin
       add_valid <= read_valid;
       add_from_write <= read_valid && add_valid && read_addr == add_addr;
-      add_from_written <= read_valid && write_valid && read_addr == write_addr;
     end
   end
 
@@ -134,24 +135,19 @@ module rss_count_bank
     add_load_delta[0] <= read_disp0;
     add_load_delta[1] <= read_disp1;
     add_probe <= read_probe;
-    add_probe_half <= read_probe_half;
-    add_probe_slot <= read_probe_slot;
     add_sweep <= read_sweep;
   end
 
   // add stage
-  // Keep this short: the write-back register feeds it back through one mux.
-  logic [DATA_W-1:0]       older;
+  // Keep this short: the forwarding register feeds it back through one mux, and the sum also goes
+  // straight to the write port of the RAM.
   logic [DATA_W-1:0]       base;
   logic [1:0][COUNT_W-1:0] new_count;
   logic [1:0][LOAD_W-1:0]  new_load;
-  logic [1:0][LOAD_W-1:0]  swept_load;
   logic [1:0]              saturated;
   logic [1:0]              clamped;
-  logic [DATA_W-1:0]       new_word;
 
-  assign older = add_from_written ? written_data : ram_rdata;
-  assign base = add_from_write ? write_data : older;
+  assign base = add_from_write ? write_data : ram_rdata;
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
@@ -177,13 +173,23 @@ module rss_count_bank
         new_count[h] = count_sum[COUNT_W-1:0];
       end
 
-      swept_load[h] = load_sum[LOAD_W] ? LOAD_SAT : load_sum[LOAD_W-1:0];
-      new_load[h] = add_sweep ? '0 : swept_load[h];
+      if (add_sweep) begin
+        new_load[h] = '0;
+      end else if (load_sum[LOAD_W]) begin
+        new_load[h] = LOAD_SAT;
+      end else begin
+        new_load[h] = load_sum[LOAD_W-1:0];
+      end
     end
     new_word = {new_count[1], new_load[1], new_count[0], new_load[0]};
   end
 
-  // write-back
+  // A sweep op carries no deltas, so the swept loads are those of the word as read. The crossbar
+  // registers them.
+  assign sweep_valid = add_valid && add_sweep;
+  assign sweep_load = {base[HALF_W +: LOAD_W], base[0 +: LOAD_W]};
+
+  // forwarding register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
@@ -195,14 +201,11 @@ module rss_count_bank
   always_ff @(posedge clk) begin
     write_addr <= add_addr;
     write_data <= new_word;
-    written_data <= write_data;
   end
 
-  // Reports and answers are taken from the write-back register, a cycle after the add, to keep the
+  // Reports and answers are taken from the forwarding register, a cycle after the add, to keep the
   // zero detect off the add. Answers and reports keep their order.
   logic                   write_probe;
-  logic                   write_probe_half;
-  logic [SLOT_ID_W-1:0]   write_probe_slot;
   logic [1:0]             write_saturated;
   logic [1:0]             write_clamped;
   logic [1:0]             write_zero;
@@ -219,11 +222,6 @@ module rss_count_bank
     end
   end
 
-  always_ff @(posedge clk) begin
-    write_probe_half <= add_probe_half;
-    write_probe_slot <= add_probe_slot;
-  end
-
   assign write_zero[0] = write_data[LOAD_W +: COUNT_W] == '0;
   assign write_zero[1] = write_data[HALF_W + LOAD_W +: COUNT_W] == '0;
 
@@ -231,13 +229,11 @@ module rss_count_bank
     if (!rst_n) begin
       rpt_valid <= 1'b0;
       ans_valid <= 1'b0;
-      sweep_valid <= 1'b0;
       sat_hit <= '0;
       underflow <= '0;
     end else begin
       rpt_valid <= write_valid && |write_zero;
       ans_valid <= write_probe;
-      sweep_valid <= add_valid && add_sweep;
       sat_hit <= write_saturated;
       underflow <= write_clamped;
     end
@@ -246,9 +242,7 @@ module rss_count_bank
   always_ff @(posedge clk) begin
     rpt_addr <= write_addr;
     rpt_zero <= write_valid ? write_zero : 2'b00;
-    ans_slot <= write_probe_slot;
-    ans_count <= write_probe_half ? write_data[HALF_W + LOAD_W +: COUNT_W] : write_data[LOAD_W +: COUNT_W];
-    sweep_load <= {swept_load[1], swept_load[0]};
+    ans_count <= probe_half ? write_data[HALF_W + LOAD_W +: COUNT_W] : write_data[LOAD_W +: COUNT_W];
   end
 
 endmodule

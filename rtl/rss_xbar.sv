@@ -152,20 +152,32 @@ module rss_xbar
   assign head_bank[0] = bank_of(ret_head_tag[0]);
   assign head_bank[1] = bank_of(ret_head_tag[1]);
 
+  // A bank queue takes two groups a cycle. Lane groups are never held back, so a charged retire
+  // head, which opens a group of its own, also needs room in its bank after the lane groups of the
+  // source register and a charged lane-0 pop of the same bank.
+  logic [1:0]             lane_in_bank;
+  logic [1:0]             ret_room;
+
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       ret_free[i] = (src_disp[0] && same_word(ret_head_tag[i], src_bucket[0])) ||
                     (src_disp[1] && same_word(ret_head_tag[i], src_bucket[1]));
+      lane_in_bank[i] = src_valid[0] && src_valid[1] && !lane_joins &&
+                        bank_of(src_bucket[0]) == head_bank[i] && bank_of(src_bucket[1]) == head_bank[i];
     end
-    ret_pop[0] = ret_head_valid[0] && (ret_free[0] || pop_one_ok[head_bank[0]]);
+    ret_room[0] = !lane_in_bank[0];
+    ret_pop[0] = ret_head_valid[0] && (ret_free[0] || (ret_room[0] && pop_one_ok[head_bank[0]]));
     ret_charged[0] = ret_pop[0] && !ret_free[0];
     if (ret_pop[0] && same_word(ret_head_tag[1], ret_head_tag[0])) begin
       ret_free[1] = 1'b1;
     end
     if (ret_charged[0] && head_bank[1] == head_bank[0]) begin
-      ret_pop[1] = ret_head_valid[1] && (ret_free[1] || pop_two_ok[head_bank[1]]);
+      ret_room[1] = !(src_valid[0] && bank_of(src_bucket[0]) == head_bank[1]) &&
+                    !(src_valid[1] && !lane_joins && bank_of(src_bucket[1]) == head_bank[1]);
+      ret_pop[1] = ret_head_valid[1] && (ret_free[1] || (ret_room[1] && pop_two_ok[head_bank[1]]));
     end else begin
-      ret_pop[1] = ret_head_valid[1] && (ret_free[1] || pop_one_ok[head_bank[1]]);
+      ret_room[1] = !lane_in_bank[1];
+      ret_pop[1] = ret_head_valid[1] && (ret_free[1] || (ret_room[1] && pop_one_ok[head_bank[1]]));
     end
     ret_charged[1] = ret_pop[1] && !ret_free[1];
   end
@@ -174,7 +186,7 @@ module rss_xbar
   logic [BANKS-1:0][CREDIT_W-1:0] free_credits;
   logic [BANKS-1:0][CREDIT_W-1:0] free_next;
   logic [BANKS-1:0]               credit_issue;
-  logic [BANKS-1:0][2:0]          credit_merge;
+  logic [BANKS-1:0][1:0]          credit_merge;
 
   // Returns and debits are counted apart. The next count and each level check are formed for every
   // debit count in parallel and the debit count picks the answer, so the take decode stays off the
@@ -461,7 +473,7 @@ module rss_xbar
     );
   end
 
-  // sweep results: one answer from each of the four banks of the word
+  // sweep results: one answer from each of the four banks of the word, registered here
   logic [3:0] sweep_got;
 
   always_ff @(posedge clk) begin
