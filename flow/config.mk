@@ -1,0 +1,73 @@
+# rss layout settings for OpenROAD-flow-scripts
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# design
+export DESIGN_NAME = rss
+export DESIGN_NICKNAME = rss
+export PLATFORM = asap7
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+
+# threads, pinned so that runs repeat
+LAYOUT_THREADS ?= 4
+export NUM_CORES = $(LAYOUT_THREADS)
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/rss.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/rss_func.sdc
+
+# libraries
+export ASAP7_USE_VT = RVT LVT
+MACRO_MASTERS = fakeram_256x64 fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach master,$(MACRO_MASTERS),$(ASAP7_DIR)/lef/$(master).lef)
+export ADDITIONAL_LIBS = $(foreach master,$(MACRO_MASTERS),$(ASAP7_DIR)/lib/NLDM/$(master).lib)
+
+# The SRAM views are typical only, so both corners read the same file.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform bars the scan flops and clock gates from repair. Both stand in
+# the netlist after the scan swap, so repair must be free to size them. Its
+# own list is assigned after this file is read, hence the override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*
+
+# The fakeregfiles ship no layout.
+export GDS_ALLOW_EMPTY = fake.*
+
+# floorplan: outline, pins and the scan flop swap. The outline follows the
+# standard-cell area, with scan, repair, clock tree and taps, at 50 %. The
+# unit table's 5,900 um2 filled the rows to 114 % with the first full netlist,
+# so the figure is that netlist's placed area.
+export CORE_CELL_AREA = 12160
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan.tcl
+export SCAN_SDC_FILE = $(SDC_FILE)
+
+# macros
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 1.4 1.4
+export MACRO_ROWS_HALO_X = 1.4
+export MACRO_ROWS_HALO_Y = 1.4
+
+# Taps every 50 um along a row, rows offset by half that, so that each well
+# has a tap every 25 um.
+export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
+export TAP_DISTANCE = 25
+
+# power grid
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# placement and the scan stitch
+export PLACE_DENSITY = 0.65
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan.tcl
+export SCAN_CHAINS_CORE = 15
+export SCAN_CHAINS_APB = 1
+
+# routing
+export MIN_ROUTING_LAYER = M1
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
