@@ -1,0 +1,63 @@
+# Floorplan, power grid and placement with laypnr, through OpenROAD-flow-scripts
+
+LAYOUT_TOOL := $(shell command -v laypnr)
+LAYOUT_NETLIST ?= $(BUILD)/synth/rss.v
+LAYOUT_SDC ?= constraints/rss_func.sdc
+LAYOUT_CONFIG := $(abspath flow/config.mk)
+
+FLOW_WORK := $(abspath $(BUILD)/flow)
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/rss/base
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/rss/base
+PLACED_DEF := $(FLOW_WORK)/rss_placed.def
+PLACED_NETLIST := $(FLOW_WORK)/rss_placed.v
+
+# The netlist and SDC are copied in as the synthesis step's results, and -o
+# keeps the flow from running its own synthesis for them.
+FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(LAYOUT_CONFIG) WORK_HOME=$(FLOW_WORK) \
+	OPENROAD_EXE=$(LAYOUT_TOOL) LAYOUT_THREADS=$(THREADS) \
+	SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) \
+	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+LAYOUT_HOOKS := $(addprefix flow/,floorplan.tcl pins.tcl macros.tcl taps.tcl pdn.tcl scan.tcl)
+# The SDC sources its neighbours by its own path, so they travel with it.
+LAYOUT_SDC_INCLUDES := $(wildcard $(dir $(LAYOUT_SDC))*.tcl)
+LAYOUT_SOURCES := $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_SDC_INCLUDES) $(LAYOUT_HOOKS) flow/config.mk
+
+.PHONY: place place-picture place-ir layout-force
+
+# the inputs by name, so that another netlist or SDC also starts a new run
+LAYOUT_INPUTS := $(FLOW_WORK)/inputs.txt
+$(LAYOUT_INPUTS): layout-force
+	@mkdir -p $(@D)
+	@echo "$(abspath $(LAYOUT_NETLIST)) $(abspath $(LAYOUT_SDC)) $(THREADS)" | cmp -s - $@ \
+	  || echo "$(abspath $(LAYOUT_NETLIST)) $(abspath $(LAYOUT_SDC)) $(THREADS)" >$@
+
+place: $(PLACED_DEF)
+
+# Every run starts from the netlist, because a stale stage database would
+# hide a change in the scripts.
+$(PLACED_DEF): $(LAYOUT_SOURCES) $(LAYOUT_INPUTS)
+	@test -x "$(LAYOUT_TOOL)" || { echo "layout: laypnr is not on PATH"; exit 1; }
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/objects $(FLOW_WORK)/reports $(PLACED_DEF)
+	mkdir -p $(FLOW_RESULTS)
+	cp $(LAYOUT_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(LAYOUT_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(if $(LAYOUT_SDC_INCLUDES),cp $(LAYOUT_SDC_INCLUDES) $(FLOW_RESULTS)/)
+	$(FLOW) place
+	printf 'read_db %s\nwrite_def %s\nwrite_verilog %s\n' $(FLOW_RESULTS)/3_place.odb $@.tmp \
+	  $(PLACED_NETLIST) >$(FLOW_WORK)/write_def.tcl
+	$(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) $(FLOW_WORK)/write_def.tcl >$(FLOW_WORK)/write_def.log
+	mv $@.tmp $@
+
+# picture of the placed design, drawn by OpenROAD from the DEF
+place-picture: $(PLACED_DEF)
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(PLACED_DEF) PICTURE=$(FLOW_WORK)/rss_placed.png \
+	  openroad -no_init -threads $(THREADS) -exit flow/picture.tcl >$(FLOW_WORK)/picture.log 2>&1
+	@echo "picture: $(FLOW_WORK)/rss_placed.png"
+
+# static drop on the placed design under the bump feed model
+place-ir: $(PLACED_DEF)
+	PLACED_ODB=$(FLOW_RESULTS)/3_place.odb IR_DIR=$(FLOW_WORK)/ir \
+	  $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) flow/ir_estimate.tcl >$(FLOW_WORK)/ir.log 2>&1
+	@grep "^ir:" $(FLOW_WORK)/ir.log
