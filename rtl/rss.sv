@@ -2,7 +2,7 @@
 module rss
   import rss_pkg::*;
 #(
-  parameter int DRAIN_SLOTS = 8
+  parameter int DRAIN_SLOTS = 4
 ) (
   input  logic               core_clk,
   input  logic               core_rst_n,
