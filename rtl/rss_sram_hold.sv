@@ -9,6 +9,8 @@ module rss_sram_hold (
   input  logic [63:0] wdata
 );
 
+  // Every write is a whole word. The mask follows the write enable rather
+  // than a constant, so that layout needs no tie cell for each mask pin.
   fakeregfile_128x64 u_ram (
     .rclk      (clk),
     .ren_in    (ren),
@@ -18,7 +20,7 @@ module rss_sram_hold (
     .wen_in    (wen),
     .waddr_in  (waddr),
     .wdata_in  (wdata),
-    .wmask_in  ({64{1'b1}})
+    .wmask_in  ({64{wen}})
   );
 
 endmodule
