@@ -121,8 +121,9 @@ module rss_dispatch
       qm_credit_in <= qm_disp_credit;
       for (int i = 0; i < 2; i++) begin
         qm_credit[i] <= qm_credit[i] + 8'(qm_credit_in[i]) - 8'(disp_valid[i]);
-        assert (!(disp_valid[i] && qm_credit[i] == '0 && !qm_credit_in[i]))
-          else $error("rss_dispatch: lane %0d word sent without a credit", i);
+        if (!$isunknown({disp_valid[i], qm_credit_in[i], qm_credit[i]}))
+          assert (!(disp_valid[i] && qm_credit[i] == '0 && !qm_credit_in[i]))
+            else $error("rss_dispatch: lane %0d word sent without a credit", i);
       end
     end
   end

@@ -124,10 +124,14 @@ module rss_regs
     mapped = 1'b1;
     read_value = '0;
     if (is_slot) begin
-      read_value[31] = slot_active[slot_index];
-      read_value[30:28] = slot_state[slot_index];
-      read_value[26:16] = slot_bucket[slot_index];
-      read_value[7:0] = slot_queue[slot_index];
+      // An idle slot reads 0, because its bucket and queue registers keep
+      // their last values through a core reset.
+      if (slot_active[slot_index]) begin
+        read_value[31] = 1'b1;
+        read_value[30:28] = slot_state[slot_index];
+        read_value[26:16] = slot_bucket[slot_index];
+        read_value[7:0] = slot_queue[slot_index];
+      end
     end else if (is_queue_en) begin
       read_value = queue_en[32*index[2:0] +: 32];
     end else begin
