@@ -1,0 +1,1982 @@
+// Self-checking top-level testbench of rss
+
+`timescale 1ns/1ps
+
+module rss_tb;
+  import rss_ref_pkg::*;
+  import rss_tb_common_pkg::*;
+  import rss_parser_pkg::*;
+  import rss_scoreboard_pkg::*;
+  import rss_qm_pkg::*;
+
+  // clocks
+  real period_ns = 1.12;
+  logic core_clk = 0;
+  logic apb_pclk = 0;
+  realtime core_rise_time = 0;
+  longint cycle = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      core_rise_time = $realtime;
+      cycle = cycle + 1;
+      core_clk = 1;
+      #(period_ns / 2.0);
+      core_clk = 0;
+    end
+  end
+
+  initial begin
+    #2.3;
+    forever #5 apb_pclk = ~apb_pclk;
+  end
+
+  // ports
+  logic core_rst_n = 0;
+  logic [1:0] parse_valid = 0;
+  logic [31:0] parse_hash0 = 0;
+  logic [31:0] parse_hash1 = 0;
+  logic [47:0] parse_desc0 = 0;
+  logic [47:0] parse_desc1 = 0;
+  wire parse_ready;
+  wire [1:0] qm_disp_valid;
+  wire [66:0] qm_disp_word0;
+  wire [66:0] qm_disp_word1;
+  logic [1:0] qm_disp_credit = 0;
+  logic [1:0] qm_retire_valid = 0;
+  logic [10:0] qm_retire_tag0 = 0;
+  logic [10:0] qm_retire_tag1 = 0;
+  wire [1:0] qm_retire_credit;
+  wire qm_link_up;
+  logic apb_presetn = 0;
+  logic apb_psel = 0;
+  logic apb_penable = 0;
+  logic apb_pwrite = 0;
+  logic [11:0] apb_paddr = 0;
+  logic [31:0] apb_pwdata = 0;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  wire irq;
+  logic scan_en = 0;
+  logic scan_mode = 0;
+  logic [15:0] scan_in = 0;
+  wire [15:0] scan_out;
+
+  rss dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .parse_valid(parse_valid),
+    .parse_hash0(parse_hash0),
+    .parse_hash1(parse_hash1),
+    .parse_desc0(parse_desc0),
+    .parse_desc1(parse_desc1),
+    .parse_ready(parse_ready),
+    .qm_disp_valid(qm_disp_valid),
+    .qm_disp_word0(qm_disp_word0),
+    .qm_disp_word1(qm_disp_word1),
+    .qm_disp_credit(qm_disp_credit),
+    .qm_retire_valid(qm_retire_valid),
+    .qm_retire_tag0(qm_retire_tag0),
+    .qm_retire_tag1(qm_retire_tag1),
+    .qm_retire_credit(qm_retire_credit),
+    .qm_link_up(qm_link_up),
+    .apb_pclk(apb_pclk),
+    .apb_presetn(apb_presetn),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .irq(irq),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // testbench state
+  rss_rng rng;
+  rss_parser parser;
+  rss_scoreboard sb;
+  rss_qm qm;
+  string test_name = "workload";
+  longint seed = 1;
+  longint watchdog_cycles = 200000;
+  bit running = 0;
+
+  // statistics kept by the cycle process
+  longint accept_count = 0;
+  longint ready_low_run = 0;
+  longint ready_low_max = 0;
+  longint sync_release_cycle = -1;
+  bit last_accept_both = 0;
+  int underflow_expected = 0;
+
+  // expected synchronized resets, two flops each
+  logic core_sync1 = 1;
+  logic core_sync2 = 1;
+  logic apb_sync1 = 1;
+  logic apb_sync2 = 1;
+  int core_reset_edges = 0;
+  int apb_reset_edges = 0;
+  bit armed = 0;
+  bit apb_armed = 0;
+  bit in_core_reset = 0;
+
+  always @(posedge core_clk) begin
+    core_sync1 <= core_rst_n;
+    core_sync2 <= core_sync1;
+    if (!core_rst_n && core_reset_edges < 3)
+      core_reset_edges <= core_reset_edges + 1;
+    if (core_reset_edges >= 3)
+      armed <= 1;
+  end
+
+  always @(posedge apb_pclk) begin
+    apb_sync1 <= apb_presetn;
+    apb_sync2 <= apb_sync1;
+    if (!apb_presetn && apb_reset_edges < 3)
+      apb_reset_edges <= apb_reset_edges + 1;
+    if (apb_reset_edges >= 3)
+      apb_armed <= 1;
+  end
+
+  // handshake outputs change only right after a rising core_clk edge (C4)
+  always @(parse_ready or qm_disp_valid or qm_retire_credit or qm_link_up)
+    if (armed && $realtime != core_rise_time)
+      rss_report::fail($sformatf("handshake output changed at %0t, away from a core_clk edge (%0t)",
+                                 $realtime, core_rise_time));
+
+  // apb_pready stays low while the APB domain is in reset
+  always @(negedge apb_pclk)
+    if (apb_armed && !apb_sync2 && apb_pready !== 1'b0)
+      rss_report::fail("apb_pready high while the APB domain is in reset");
+
+  // port trace for debugging (+trace_from=N +trace_to=M)
+  longint trace_from = -1;
+  longint trace_to = -1;
+
+  always @(negedge core_clk)
+    if (cycle >= trace_from && cycle <= trace_to)
+      $display("trace %0d: ready %b link %b valid %b hash %h %h desc %h %h | disp %b %h %h credit %b | retire %b %h %h rcredit %b",
+               cycle, parse_ready, qm_link_up, parse_valid, parse_hash0, parse_hash1, parse_desc0, parse_desc1,
+               qm_disp_valid, qm_disp_word0, qm_disp_word1, qm_disp_credit, qm_retire_valid, qm_retire_tag0,
+               qm_retire_tag1, qm_retire_credit);
+
+  // core cycle: sample after the edge, drive for the next one. The work stays in one function because
+  // the simulator may reorder statements of an always block around calls into class objects.
+  typedef struct packed {
+    logic [1:0] valid;
+    logic [31:0] hash0;
+    logic [31:0] hash1;
+    logic [47:0] desc0;
+    logic [47:0] desc1;
+    logic [1:0] credit;
+    logic [1:0] retire_valid;
+    logic [10:0] retire_tag0;
+    logic [10:0] retire_tag1;
+  } drive_t;
+
+  always @(negedge core_clk) begin
+    drive_t drive;
+    rss_report::cycle = cycle;
+    if (armed && running) begin
+      core_cycle(drive);
+      parse_valid <= drive.valid;
+      parse_hash0 <= drive.hash0;
+      parse_hash1 <= drive.hash1;
+      parse_desc0 <= drive.desc0;
+      parse_desc1 <= drive.desc1;
+      qm_disp_credit <= drive.credit;
+      qm_retire_valid <= drive.retire_valid;
+      qm_retire_tag0 <= drive.retire_tag0;
+      qm_retire_tag1 <= drive.retire_tag1;
+    end
+  end
+
+  function automatic void core_cycle(output drive_t drive);
+      bit ready;
+      rss_parser::offer_t offer;
+      logic [25:0] qm_outputs;
+      ready = (parse_ready === 1'b1);
+
+      // no transfer is granted while the synchronized reset is low
+      if (!core_sync2 && (parse_ready !== 1'b0 || qm_disp_valid !== 2'b00 ||
+                          qm_retire_credit !== 2'b00 || qm_link_up !== 1'b0))
+        rss_report::fail($sformatf("handshake output high in core reset: ready %b disp %b credit %b link %b",
+                                   parse_ready, qm_disp_valid, qm_retire_credit, qm_link_up));
+      if (ready && qm_link_up !== 1'b1)
+        rss_report::fail("parse_ready high while qm_link_up is low");
+
+      if (!core_sync2 && !in_core_reset) begin
+        in_core_reset = 1;
+        sb.core_reset();
+      end
+      if (core_sync2 && in_core_reset) begin
+        in_core_reset = 0;
+        sync_release_cycle = cycle;
+      end
+
+      // link-up follows the initialization sweep
+      if (qm_link_up === 1'b1 && !qm.link_was_up && sync_release_cycle >= 0)
+        if (cycle - sync_release_cycle < INIT_CYCLES || cycle - sync_release_cycle > 2 * INIT_CYCLES)
+          rss_report::fail($sformatf("qm_link_up rose %0d cycles after the reset release", cycle - sync_release_cycle));
+
+      // dispatch lanes, lane 0 first
+      for (int lane = 0; lane < 2; lane++)
+        if (qm_disp_valid[lane] === 1'b1) begin
+          longint serial;
+          int queue;
+          int bucket;
+          serial = sb.dispatch(lane, lane == 0 ? qm_disp_word0 : qm_disp_word1, cycle, queue, bucket);
+          qm.receive(lane, queue, serial, bucket);
+        end
+
+      qm.step(qm_link_up === 1'b1, {qm_retire_credit[1] === 1'b1, qm_retire_credit[0] === 1'b1}, cycle);
+      qm_outputs = qm.outputs();
+
+      parser.step(ready);
+      offer = parser.offer();
+      last_accept_both = 0;
+      if (offer.accepted) begin
+        if (offer.valid[0]) begin
+          sb.accept(offer.serial0, offer.bucket0, offer.desc0, 0, cycle + 1);
+          accept_count++;
+        end
+        if (offer.valid[1]) begin
+          sb.accept(offer.serial1, offer.bucket1, offer.desc1, 1, cycle + 1);
+          accept_count++;
+        end
+        last_accept_both = offer.valid == 2'b11;
+      end
+
+      if (ready)
+        ready_low_run = 0;
+      else begin
+        ready_low_run++;
+        if (ready_low_run > ready_low_max)
+          ready_low_max = ready_low_run;
+      end
+
+      drive.valid = offer.valid;
+      drive.hash0 = offer.hash0;
+      drive.hash1 = offer.hash1;
+      drive.desc0 = offer.desc0;
+      drive.desc1 = offer.desc1;
+      {drive.credit, drive.retire_valid, drive.retire_tag1, drive.retire_tag0} = qm_outputs;
+  endfunction
+
+  // watchdog
+  initial begin
+    forever begin
+      #1000;
+      if (cycle > watchdog_cycles) begin
+        rss_report::fail($sformatf("watchdog: run %s exceeded %0d cycles", test_name, watchdog_cycles));
+        finish_fail();
+      end
+      if (rss_report::stop_requested)
+        finish_fail();
+    end
+  end
+
+  task automatic finish_fail();
+    $display("BENCH FAIL (%0d errors)", rss_report::errors);
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------- waits
+
+  task automatic wait_cycles(longint n);
+    repeat (n) @(negedge core_clk);
+  endtask
+
+  task automatic wait_link_up(longint limit);
+    longint start = cycle;
+    while (qm_link_up !== 1'b1) begin
+      @(negedge core_clk);
+      if (cycle - start > limit) begin
+        rss_report::fail("qm_link_up did not rise");
+        return;
+      end
+    end
+    wait_cycles(2);
+  endtask
+
+  task automatic wait_quiet(int bucket, longint limit);
+    longint start = cycle;
+    while (sb.outstanding[bucket] != 0) begin
+      @(negedge core_clk);
+      if (cycle - start > limit) begin
+        rss_report::fail($sformatf("bucket %0d still has %0d descriptors out, %0d of them not dispatched, %0d held by the queue manager",
+                                   bucket, sb.outstanding[bucket], sb.pending_in_flight[bucket], qm.held_bucket[bucket]));
+        return;
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------- APB master
+
+  task automatic apb_drive(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                           output logic [31:0] rdata, output bit error, output bit completed);
+    int waits = 0;
+    rdata = 0;
+    error = 0;
+    completed = 0;
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = wdata;
+    @(negedge apb_pclk);
+    apb_penable = 1;
+    while (apb_pready !== 1'b1) begin
+      @(negedge apb_pclk);
+      waits++;
+      if (apb_presetn !== 1'b1) begin
+        apb_psel = 0;
+        apb_penable = 0;
+        return;
+      end
+      if (waits > 3000) begin
+        rss_report::fail($sformatf("APB access to %h never completed", addr));
+        apb_psel = 0;
+        apb_penable = 0;
+        return;
+      end
+    end
+    rdata = apb_prdata;
+    error = (apb_pslverr === 1'b1);
+    completed = 1;
+    @(negedge apb_pclk);
+    apb_psel = 0;
+    apb_penable = 0;
+  endtask
+
+  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error, output bit completed);
+    @(negedge apb_pclk);
+    apb_drive(write, addr, wdata, rdata, error, completed);
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data, output bit error);
+    bit completed;
+    apb_access(0, addr, 0, data, error, completed);
+    if (!completed)
+      rss_report::fail($sformatf("read of %h did not complete", addr));
+  endtask
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data, output bit error);
+    logic [31:0] unused;
+    bit completed;
+    apb_access(1, addr, data, unused, error, completed);
+    if (!completed)
+      rss_report::fail($sformatf("write of %h did not complete", addr));
+  endtask
+
+  task automatic reg_set(input logic [11:0] addr, input logic [31:0] data);
+    bit error;
+    reg_write(addr, data, error);
+    if (error)
+      rss_report::fail($sformatf("write %h to %h gave pslverr", data, addr));
+    else
+      sb.regs.write(addr, data);
+  endtask
+
+  task automatic reg_get(input logic [11:0] addr, output logic [31:0] data);
+    bit error;
+    reg_read(addr, data, error);
+    if (error)
+      rss_report::fail($sformatf("read of %h gave pslverr", addr));
+  endtask
+
+  task automatic reg_check(input logic [11:0] addr, input logic [31:0] expected, input logic [31:0] mask);
+    logic [31:0] data;
+    reg_get(addr, data);
+    if ((data & mask) !== (expected & mask))
+      rss_report::fail($sformatf("register %h reads %h, expected %h (mask %h)", addr, data, expected, mask));
+  endtask
+
+  task automatic reg_check_model(input logic [11:0] addr);
+    logic [31:0] expected;
+    if (sb.regs.expected(addr, expected))
+      reg_check(addr, expected, 32'hFFFF_FFFF);
+  endtask
+
+  task automatic table_read(input int bucket, output int queue);
+    logic [31:0] data;
+    reg_set(REG_TBL_ADDR, bucket);
+    reg_get(REG_TBL_DATA, data);
+    if (data[31:8] !== 0)
+      rss_report::fail($sformatf("TBL_DATA of bucket %0d reads %h", bucket, data));
+    queue = data[7:0];
+  endtask
+
+  task automatic table_write(input int bucket, input int queue, output bit error);
+    reg_set(REG_TBL_ADDR, bucket);
+    reg_write(REG_TBL_DATA, queue, error);
+    if (!error)
+      sb.table_write(bucket, queue);
+  endtask
+
+  task automatic table_check(input int bucket);
+    int queue;
+    table_read(bucket, queue);
+    if (queue != sb.mapping.lookup(bucket))
+      rss_report::fail($sformatf("table holds queue %0d for bucket %0d, expected %0d", queue, bucket,
+                                 sb.mapping.lookup(bucket)));
+  endtask
+
+  task automatic read_status(output int active, output int epoch, output bit init_done);
+    logic [31:0] data;
+    reg_get(REG_STATUS, data);
+    init_done = data[0];
+    active = data[15:8];
+    epoch = data[31:16];
+  endtask
+
+  task automatic read_count(input logic [11:0] addr, output int value);
+    logic [31:0] data;
+    reg_get(addr, data);
+    value = data[15:0];
+  endtask
+
+  task automatic read_rebal_last(output bit valid, output int bucket, output int from_queue, output int to_queue);
+    logic [31:0] data;
+    reg_get(REG_REBAL_LAST, data);
+    valid = data[31];
+    bucket = data[26:16];
+    from_queue = data[15:8];
+    to_queue = data[7:0];
+  endtask
+
+  // ---------------------------------------------------------------- moves
+
+  task automatic move_request(input int bucket, input int queue, output bit accepted, output int slot);
+    bit was_moving = sb.moving[bucket];
+    bit error;
+    logic [31:0] status;
+    sb.move_begin(bucket, queue, cycle);
+    reg_write(REG_MOVE, move_word(bucket, queue), error);
+    accepted = !error;
+    slot = -1;
+    reg_get(REG_MOVE_STATUS, status);
+    if (status[0] !== accepted || status[1] !== !accepted)
+      rss_report::fail($sformatf("MOVE_STATUS %h after a %s MOVE of bucket %0d", status,
+                                 accepted ? "accepted" : "refused", bucket));
+    if (accepted)
+      slot = status[7:4];
+    else if (!was_moving)
+      sb.move_end(bucket, sb.move_old[bucket], cycle);
+  endtask
+
+  task automatic move_wait(input int bucket, input int slot, input longint limit, output int final_queue);
+    logic [31:0] data;
+    longint start = cycle;
+    forever begin
+      reg_get(REG_SLOT0 + 4 * slot, data);
+      if (data[31] !== 1'b1 || data[26:16] != bucket)
+        break;
+      if (cycle - start > limit) begin
+        rss_report::fail($sformatf("slot %0d still holds bucket %0d after %0d cycles", slot, bucket, cycle - start));
+        break;
+      end
+      wait_cycles(40);
+    end
+    table_read(bucket, final_queue);
+    sb.move_end(bucket, final_queue, cycle);
+  endtask
+
+  // full move: returns 1 when the bucket reached the new queue
+  task automatic move_bucket(input int bucket, input int queue, input longint limit, output bit moved);
+    bit accepted;
+    int slot;
+    int final_queue;
+    move_request(bucket, queue, accepted, slot);
+    moved = 0;
+    if (!accepted)
+      return;
+    move_wait(bucket, slot, limit, final_queue);
+    moved = (final_queue == queue);
+  endtask
+
+  // ---------------------------------------------------------------- resets and run frame
+
+  task automatic init_run();
+    core_rst_n = 0;
+    apb_presetn = 0;
+    running = 1;
+    wait_cycles(24);
+    @(negedge apb_pclk);
+    apb_presetn = 1;
+    @(posedge core_clk);
+    #0.4;
+    core_rst_n = 1;
+    wait_link_up(4 * INIT_CYCLES);
+  endtask
+
+  // core reset alone, asserted and released between edges
+  task automatic core_reset_pulse(int length);
+    @(posedge core_clk);
+    #0.4;
+    core_rst_n = 0;
+    wait_cycles(length);
+    @(posedge core_clk);
+    #0.4;
+    core_rst_n = 1;
+  endtask
+
+  task automatic quiet_traffic();
+    parser.enabled = 0;
+    parser.drop_offer();
+    parser.forced[0].delete();
+    parser.forced[1].delete();
+  endtask
+
+  task automatic drain_all(longint limit);
+    longint start = cycle;
+    quiet_traffic();
+    qm.stall_all(0);
+    qm.retire_pause = 0;
+    qm.credit_pause[0] = 0;
+    qm.credit_pause[1] = 0;
+    qm.retire_rate[0] = 1024;
+    qm.retire_rate[1] = 1024;
+    qm.credit_rate[0] = 1024;
+    qm.credit_rate[1] = 1024;
+    while (sb.records.num() != 0 || qm.held_total != 0) begin
+      @(negedge core_clk);
+      if (cycle - start > limit) begin
+        rss_report::fail($sformatf("drain: %0d descriptors still out after %0d cycles", sb.records.num(), limit));
+        sb.report_missing(8);
+        break;
+      end
+    end
+    wait_cycles(64);
+  endtask
+
+  task automatic end_checks();
+    int active;
+    int epoch;
+    bit init_done;
+    int underflows;
+    read_status(active, epoch, init_done);
+    if (!init_done || active != 0)
+      rss_report::fail($sformatf("at the end STATUS shows init_done %0d and %0d active slots", init_done, active));
+    read_count(REG_UNDERFLOW_CNT, underflows);
+    if (underflows != underflow_expected)
+      rss_report::fail($sformatf("UNDERFLOW_CNT %0d, expected %0d", underflows, underflow_expected));
+  endtask
+
+  task automatic print_latency();
+    $display("FIGURE dispatch_latency %0d", sb.latency_max);
+  endtask
+
+  task automatic finish_run();
+    drain_all(40000);
+    end_checks();
+    if (sb.rebalancer_aware)
+      sb.settle_late();
+    else
+      print_latency();
+    $display("run %s: %0d accepted, %0d dispatched, %0d processed, %0d lost in core resets, %0d cycles",
+             test_name, sb.accepted_total, sb.dispatched_total, sb.retired_total, sb.lost_at_reset, cycle);
+    if (rss_report::errors == 0)
+      $display("BENCH PASS");
+    else
+      finish_fail();
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------- runs
+
+  // ---------------------------------------------------------------- shared pieces of the runs
+
+  // offered rate that holds and then decays per 8192 cycles
+  bit schedule_on = 0;
+  longint schedule_start = 0;
+  longint schedule_hold = 0;
+  real schedule_rate = 1.0;
+  real schedule_decay = 0.9;
+
+  always @(negedge core_clk)
+    if (schedule_on && (cycle % 128) == 0) begin
+      real rate;
+      rate = schedule_rate;
+      if (cycle > schedule_start + schedule_hold)
+        rate = schedule_rate * (schedule_decay ** (real'(cycle - schedule_start - schedule_hold) / 8192.0));
+      parser.set_rate(int'(rate * 1024.0), int'(rate * 1024.0));
+    end
+
+  function automatic int other_queue(int queue, int step);
+    int result = (queue + step) % QUEUES;
+    if (result == queue)
+      result = (queue + 1) % QUEUES;
+    return result;
+  endfunction
+
+  function automatic int bank_bucket(int bank, int index);
+    return ((index >> 1) << 5) | (bank << 1) | (index & 1);
+  endfunction
+
+  task automatic enable_only(int queues[$]);
+    logic [31:0] words[8];
+    foreach (words[j])
+      words[j] = 0;
+    foreach (queues[i])
+      words[queues[i] >> 5][queues[i] & 31] = 1'b1;
+    foreach (words[j])
+      reg_set(REG_QUEUE_EN0 + 4 * j, words[j]);
+  endtask
+
+  task automatic expect_error_bits(logic [2:0] bits);
+    reg_check(REG_ERR, bits, 32'h7);
+  endtask
+
+  task automatic clear_error_bits();
+    bit error;
+    reg_write(REG_ERR, 32'h7, error);
+    reg_check(REG_ERR, 0, 32'h7);
+  endtask
+
+  // a refused MOVE, or one that aborts at its probe, leaves the bucket where it is
+  task automatic saturated_move(int bucket);
+    bit accepted;
+    int slot;
+    int final_queue;
+    int old_queue = sb.mapping.lookup(bucket);
+    int aborts_before;
+    int aborts_after;
+    read_count(REG_ABORT_CNT, aborts_before);
+    move_request(bucket, other_queue(old_queue, 99), accepted, slot);
+    if (!accepted) begin
+      rss_report::note($sformatf("MOVE of saturated bucket %0d refused", bucket));
+      return;
+    end
+    move_wait(bucket, slot, 20000, final_queue);
+    read_count(REG_ABORT_CNT, aborts_after);
+    if (final_queue != old_queue || aborts_after != aborts_before + 1)
+      rss_report::fail($sformatf("MOVE of saturated bucket %0d: queue %0d (was %0d), aborts %0d -> %0d",
+                                 bucket, final_queue, old_queue, aborts_before, aborts_after));
+  endtask
+
+  // exactly 4,095 descriptors of the bucket held by the queue manager
+  task automatic saturate_bucket(int bucket);
+    int queue = sb.mapping.lookup(bucket);
+    longint start = cycle;
+    qm.stalled[queue] = 1;
+    for (int i = 0; i < COUNT_MAX; i++)
+      parser.forced[i % 2].push_back(bucket);
+    while (qm.held_bucket[bucket] < COUNT_MAX) begin
+      wait_cycles(16);
+      if (cycle - start > 20000) begin
+        rss_report::fail($sformatf("bucket %0d reached only %0d held words", bucket, qm.held_bucket[bucket]));
+        return;
+      end
+    end
+    wait_cycles(64);
+  endtask
+
+  // the slot count is a sizing parameter: SLOT_i past the last slot is unmapped
+  bit slots_known = 0;
+
+  task automatic discover_slots();
+    logic [31:0] data;
+    bit error;
+    if (slots_known)
+      return;
+    sb.regs.slots = DRAIN_SLOTS_MAX;
+    for (int i = DRAIN_SLOTS_MIN; i < DRAIN_SLOTS_MAX; i++) begin
+      reg_read(REG_SLOT0 + 4 * i, data, error);
+      if (error) begin
+        sb.regs.slots = i;
+        break;
+      end
+    end
+    slots_known = 1;
+    rss_report::note($sformatf("%0d drain slots", sb.regs.slots));
+  endtask
+
+  task automatic check_slots_idle();
+    discover_slots();
+    for (int i = 0; i < sb.regs.slots; i++)
+      reg_check(REG_SLOT0 + 4 * i, 0, 32'h8000_0000);
+  endtask
+
+  task automatic check_reset_values();
+    logic [31:0] value;
+    int active;
+    int epoch;
+    bit init_done;
+    discover_slots();
+    for (int addr = 0; addr < 12'h110; addr += 4)
+      if (addr != REG_STATUS && addr != REG_MOVE && sb.regs.reset_value(addr, value))
+        reg_check(addr, value, 32'hFFFF_FFFF);
+    read_status(active, epoch, init_done);
+    if (!init_done || active != 0)
+      rss_report::fail($sformatf("STATUS after reset: init_done %0d, %0d active slots", init_done, active));
+  endtask
+
+  // follow the rebalancer through REBAL_LAST and STATUS
+  int rebal_moves_seen = 0;
+  int rebal_last_bucket = -1;
+  int rebal_last_from = -1;
+  int rebal_last_to = -1;
+  longint rebal_last_cycle = -1;
+  int epoch_seen = 0;
+
+  task automatic rebal_observe(longint until_cycle, int interval);
+    bit valid;
+    int bucket;
+    int from_queue;
+    int to_queue;
+    int active;
+    int epoch;
+    bit init_done;
+    while (cycle < until_cycle) begin
+      wait_cycles(interval);
+      read_rebal_last(valid, bucket, from_queue, to_queue);
+      if (valid && (bucket != rebal_last_bucket || from_queue != rebal_last_from || to_queue != rebal_last_to)) begin
+        rebal_moves_seen++;
+        rebal_last_bucket = bucket;
+        rebal_last_from = from_queue;
+        rebal_last_to = to_queue;
+        rebal_last_cycle = cycle;
+        rss_report::note($sformatf("REBAL_LAST: bucket %0d from queue %0d to queue %0d", bucket, from_queue, to_queue));
+      end
+      read_status(active, epoch, init_done);
+      if (epoch != epoch_seen) begin
+        rss_report::note($sformatf("epoch %0d", epoch));
+        epoch_seen = epoch;
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------- workload
+
+  task automatic run_workload();
+    longint start_count;
+    longint window = 16384;
+    int active;
+    int epoch;
+    bit init_done;
+    watchdog_cycles = 120000;
+    init_run();
+    parser.enabled = 1;
+    parser.set_rate(1024, 1024);
+
+    // throughput with no slot active and long before the first sweep
+    wait_cycles(512);
+    start_count = accept_count;
+    wait_cycles(window);
+    $display("FIGURE descriptors_per_cycle %0.4f", real'(accept_count - start_count) / real'(window));
+
+    // migrations and epoch sweeps for the activity
+    reg_set(REG_EPOCH_LEN, EPOCH_LEN_MIN);
+    for (int i = 0; i < 30; i++) begin
+      int bucket = rng.below(BUCKETS);
+      int queue = other_queue(sb.mapping.lookup(bucket), 1 + rng.below(255));
+      bit moved;
+      move_bucket(bucket, queue, 20000, moved);
+      if (!moved)
+        rss_report::fail($sformatf("workload move of bucket %0d to queue %0d did not complete", bucket, queue));
+      wait_cycles(200 + rng.below(400));
+    end
+    read_status(active, epoch, init_done);
+    rss_report::note($sformatf("workload ends in epoch %0d", epoch));
+    if (epoch < 2)
+      rss_report::fail($sformatf("only %0d epochs ended during the workload", epoch));
+  endtask
+
+  // ---------------------------------------------------------------- migration order
+
+  task automatic migration_basic();
+    int bucket = 613;
+    int old_queue = sb.mapping.lookup(bucket);
+    int new_queue = other_queue(old_queue, 77);
+    bit accepted;
+    int slot;
+    int final_queue;
+    int active;
+    int epoch;
+    bit init_done;
+
+    parser.clear_choice();
+    parser.add_weight(bucket, 60);
+    parser.weight_uniform = 940;
+    parser.set_rate(820, 820);
+    parser.enabled = 1;
+    qm.stalled[old_queue] = 1;
+    wait_cycles(300);
+
+    // drain: the old queue holds the bucket's words
+    move_request(bucket, new_queue, accepted, slot);
+    if (!accepted) begin
+      rss_report::fail("MOVE to an idle bucket refused");
+      return;
+    end
+    reg_check(REG_SLOT0 + 4 * slot, 32'h8000_0000 | (32'(bucket) << 16) | new_queue, 32'h87FF_00FF);
+    read_status(active, epoch, init_done);
+    if (active != 1)
+      rss_report::fail($sformatf("STATUS shows %0d active slots during one move", active));
+    wait_cycles(400);
+    if (sb.parked(bucket, cycle) == 0)
+      rss_report::fail("no descriptor parked while the old queue holds the bucket");
+    reg_check(REG_SLOT0 + 4 * slot, 32'h8000_0000, 32'h8000_0000);
+    table_check(bucket);
+
+    // flip, replay and release once the old queue retires
+    qm.stalled[old_queue] = 0;
+    move_wait(bucket, slot, 5000, final_queue);
+    if (final_queue != new_queue)
+      rss_report::fail($sformatf("bucket %0d ended on queue %0d, expected %0d", bucket, final_queue, new_queue));
+    reg_check(REG_MOVE_CNT, 1, 32'hFFFF);
+    reg_check(REG_ABORT_CNT, 0, 32'hFFFF);
+    wait_cycles(500);
+  endtask
+
+  // R14: a bucket with most of the traffic
+  task automatic migration_hot();
+    for (int i = 0; i < 3; i++) begin
+      int bucket = 1200 + 37 * i;
+      int new_queue = other_queue(sb.mapping.lookup(bucket), 11 + i);
+      bit accepted;
+      int slot;
+      int final_queue;
+      longint start;
+      parser.clear_choice();
+      parser.add_weight(bucket, 850);
+      parser.weight_uniform = 150;
+      parser.set_rate(1024, 1024);
+      wait_cycles(300);
+      start = cycle;
+      move_request(bucket, new_queue, accepted, slot);
+      if (!accepted) begin
+        rss_report::fail($sformatf("MOVE of hot bucket %0d refused", bucket));
+        continue;
+      end
+      move_wait(bucket, slot, 20000, final_queue);
+      rss_report::note($sformatf("hot bucket %0d released after %0d cycles, on queue %0d", bucket, cycle - start,
+                                 final_queue));
+      if (final_queue != new_queue)
+        rss_report::fail($sformatf("hot bucket %0d did not move (queue %0d)", bucket, final_queue));
+      if (cycle - start > 4000)
+        rss_report::fail($sformatf("hot bucket %0d held its slot for %0d cycles", bucket, cycle - start));
+      wait_cycles(300);
+    end
+  endtask
+
+  // R4: the old queue never drains, so the slot must abort
+  task automatic migration_abort();
+    int bucket = 1500;
+    int old_queue = sb.mapping.lookup(bucket);
+    int new_queue = other_queue(old_queue, 50);
+    bit accepted;
+    int slot;
+    int final_queue;
+    int moves_before;
+    int aborts_before;
+    int moves_after;
+    int aborts_after;
+
+    parser.clear_choice();
+    parser.add_weight(bucket, 500);
+    parser.weight_uniform = 500;
+    parser.set_rate(1024, 1024);
+    qm.stalled[old_queue] = 1;
+    wait_cycles(200);
+    read_count(REG_MOVE_CNT, moves_before);
+    read_count(REG_ABORT_CNT, aborts_before);
+    move_request(bucket, new_queue, accepted, slot);
+    if (!accepted) begin
+      rss_report::fail("MOVE for the abort case refused");
+      return;
+    end
+    ready_low_max = 0;
+    move_wait(bucket, slot, 30000, final_queue);
+    read_count(REG_MOVE_CNT, moves_after);
+    read_count(REG_ABORT_CNT, aborts_after);
+    rss_report::note($sformatf("abort case: bucket on queue %0d, longest acceptance stall %0d cycles",
+                               final_queue, ready_low_max));
+    if (final_queue != old_queue || aborts_after != aborts_before + 1 || moves_after != moves_before)
+      rss_report::fail($sformatf("R4: expected an abort, saw queue %0d, moves %0d -> %0d, aborts %0d -> %0d",
+                                 final_queue, moves_before, moves_after, aborts_before, aborts_after));
+    if (ready_low_max > 600)
+      rss_report::fail($sformatf("R4: acceptance held for %0d cycles", ready_low_max));
+    expect_error_bits(ERR_ABORT);
+    qm.stalled[old_queue] = 0;
+    clear_error_bits();
+    wait_cycles(300);
+  endtask
+
+  // C2: sweep the pool fill against the flip, so that one case meets the reserve right after it
+  task automatic migration_reserve_sweep();
+    int moved = 0;
+    int aborted = 0;
+    int iteration = 0;
+    quiet_traffic();
+    wait_cycles(200);
+    for (int threshold = 150; threshold <= 214; threshold += 2) begin
+      int bucket = 1600 + iteration;
+      int old_queue = sb.mapping.lookup(bucket);
+      int new_queue = other_queue(old_queue, 128);
+      bit accepted;
+      int slot;
+      int final_queue;
+      int moves_before;
+      int aborts_before;
+      int moves_after;
+      int aborts_after;
+      int peak = 0;
+      longint start;
+      iteration++;
+
+      qm.stalled[old_queue] = 1;
+      for (int i = 0; i < 8; i++) begin
+        parser.forced[0].push_back(bucket);
+        parser.forced[1].push_back(bucket);
+      end
+      wait_cycles(40);
+      read_count(REG_MOVE_CNT, moves_before);
+      read_count(REG_ABORT_CNT, aborts_before);
+      move_request(bucket, new_queue, accepted, slot);
+      if (!accepted) begin
+        rss_report::fail($sformatf("C2 MOVE of bucket %0d refused", bucket));
+        qm.stalled[old_queue] = 0;
+        continue;
+      end
+
+      // only this bucket, both lanes every cycle
+      parser.clear_choice();
+      parser.round_robin.push_back(bucket);
+      parser.set_rate(1024, 1024);
+      parser.enabled = 1;
+      start = cycle;
+      forever begin
+        int now_parked = sb.parked(bucket, cycle);
+        if (now_parked >= threshold || now_parked + 24 < peak || cycle - start > 1500)
+          break;
+        if (now_parked > peak)
+          peak = now_parked;
+        wait_cycles(1);
+      end
+      qm.stalled[old_queue] = 0;
+      wait_cycles(150);
+      quiet_traffic();
+      parser.clear_choice();
+
+      move_wait(bucket, slot, 5000, final_queue);
+      read_count(REG_MOVE_CNT, moves_after);
+      read_count(REG_ABORT_CNT, aborts_after);
+      if (final_queue == new_queue && moves_after == moves_before + 1 && aborts_after == aborts_before)
+        moved++;
+      else if (final_queue == old_queue && aborts_after == aborts_before + 1 && moves_after == moves_before)
+        aborted++;
+      else
+        rss_report::fail($sformatf("C2 bucket %0d: queue %0d (old %0d new %0d), moves %0d -> %0d, aborts %0d -> %0d",
+                                   bucket, final_queue, old_queue, new_queue, moves_before, moves_after,
+                                   aborts_before, aborts_after));
+      wait_quiet(bucket, 4000);
+    end
+    rss_report::note($sformatf("C2 sweep: %0d moves completed, %0d aborted", moved, aborted));
+    if (moved == 0 || aborted == 0)
+      rss_report::note("C2 sweep did not reach the boundary between abort and completion");
+    clear_error_bits();
+  endtask
+
+  task automatic run_migration();
+    watchdog_cycles = 160000;
+    init_run();
+    migration_basic();
+    migration_hot();
+    migration_abort();
+    migration_reserve_sweep();
+  endtask
+
+  // ---------------------------------------------------------------- release window (C1, R3)
+
+  task automatic run_release();
+    int iteration = 0;
+    int parked_counts[4] = '{1, 2, 3, 6};
+    watchdog_cycles = 200000;
+    init_run();
+    parser.clear_choice();
+    parser.set_rate(100, 100);
+    parser.enabled = 1;
+    foreach (parked_counts[p])
+      for (int offset = 0; offset < 28; offset++) begin
+        int bucket = (100 + 9 * iteration) % BUCKETS;
+        int old_queue = sb.mapping.lookup(bucket);
+        int new_queue = other_queue(old_queue, 1 + iteration % 200);
+        bit accepted;
+        int slot;
+        int final_queue;
+        iteration++;
+        parser.block(bucket, 1);
+        qm.stalled[old_queue] = 1;
+        for (int i = 0; i < 2; i++) begin
+          parser.forced[0].push_back(bucket);
+          parser.forced[1].push_back(bucket);
+        end
+        wait_cycles(30);
+        move_request(bucket, new_queue, accepted, slot);
+        if (!accepted) begin
+          rss_report::fail($sformatf("release MOVE of bucket %0d refused", bucket));
+          qm.stalled[old_queue] = 0;
+          continue;
+        end
+        for (int i = 0; i < parked_counts[p]; i++)
+          parser.forced[i % 2].push_back(bucket);
+        wait_cycles(30);
+
+        // the old queue retires now; arrivals follow at a swept offset
+        qm.stalled[old_queue] = 0;
+        wait_cycles(offset);
+        parser.forced[offset % 2].push_back(bucket);
+        wait_cycles(1);
+        parser.forced[(offset + 1) % 2].push_back(bucket);
+        wait_cycles(1);
+        parser.forced[0].push_back(bucket);
+        parser.forced[1].push_back(bucket);
+        wait_cycles(60);
+
+        move_wait(bucket, slot, 3000, final_queue);
+        if (final_queue != new_queue)
+          rss_report::fail($sformatf("release case %0d: bucket %0d on queue %0d, expected %0d", iteration, bucket,
+                                     final_queue, new_queue));
+        wait_quiet(bucket, 2000);
+      end
+    reg_check(REG_MOVE_CNT, iteration, 32'hFFFF);
+    reg_check(REG_ABORT_CNT, 0, 32'hFFFF);
+  endtask
+
+  // ---------------------------------------------------------------- core reset alone (R1, R2, C4)
+
+  task automatic core_reset_after_pair(int length);
+    logic [31:0] data;
+    bit error;
+    bit completed;
+    longint start = cycle;
+    int rate0 = parser.rate[0];
+    int rate1 = parser.rate[1];
+
+    parser.set_rate(1024, 1024);
+    do
+      @(posedge core_clk);
+    while (!last_accept_both && cycle - start < 5000);
+    #0.4;
+    core_rst_n = 0;
+    parser.set_rate(rate0, rate1);
+
+    // accesses while the core is in reset complete at once with an error
+    wait_cycles(4);
+    reg_read(REG_ID, data, error);
+    if (!error || data !== 0)
+      rss_report::fail($sformatf("read during core reset: pslverr %0d prdata %h", error, data));
+    reg_write(REG_CTRL, 1, error);
+    if (!error)
+      rss_report::fail("write during core reset completed without pslverr");
+    wait_cycles(length);
+    @(posedge core_clk);
+    #0.4;
+    core_rst_n = 1;
+
+    // and during the initialization sweep
+    wait_cycles(3);
+    reg_read(REG_ID, data, error);
+    if (qm_link_up !== 1'b1 && (!error || data !== 0))
+      rss_report::fail($sformatf("read during initialization: pslverr %0d prdata %h", error, data));
+    wait_link_up(4 * INIT_CYCLES);
+
+    // first access after initialization
+    apb_access(0, REG_ID, 0, data, error, completed);
+    if (!completed || error || data !== ID_VALUE)
+      rss_report::fail($sformatf("first read after core reset: pslverr %0d prdata %h", error, data));
+  endtask
+
+  task automatic run_core_reset();
+    bit error;
+    int bucket = 901;
+    int old_queue;
+    bit accepted;
+    int slot;
+    watchdog_cycles = 90000;
+    init_run();
+    parser.clear_choice();
+    parser.set_rate(900, 900);
+    parser.enabled = 1;
+
+    // registers away from their reset values
+    reg_set(REG_IRQ_EN, 5);
+    reg_set(REG_MOVE_LIMIT, 3);
+    reg_set(REG_QUEUE_EN0 + 8, 32'h1234_5678);
+    reg_set(REG_EPOCH_LEN, 9000);
+    parser.block(7, 1);
+    wait_quiet(7, 2000);
+    table_write(7, 99, error);
+    if (error)
+      rss_report::fail("table write refused");
+    wait_cycles(1500);
+
+    // mid-traffic, right after a pair was taken
+    core_reset_after_pair(40);
+    check_reset_values();
+    table_check(7);
+    parser.block(7, 0);
+    wait_cycles(1500);
+
+    // mid-migration
+    old_queue = sb.mapping.lookup(bucket);
+    parser.add_weight(bucket, 300);
+    parser.weight_uniform = 700;
+    qm.stalled[old_queue] = 1;
+    wait_cycles(300);
+    move_request(bucket, other_queue(old_queue, 5), accepted, slot);
+    if (!accepted)
+      rss_report::fail("MOVE before the mid-migration reset refused");
+    wait_cycles(300);
+    core_reset_after_pair(30);
+    qm.stalled[old_queue] = 0;
+    check_reset_values();
+    check_slots_idle();
+    table_check(bucket);
+    wait_cycles(1500);
+
+    // reset during the initialization sweep, then short and long pulses
+    core_reset_pulse(10);
+    wait_cycles(100);
+    core_reset_pulse(10);
+    wait_link_up(4 * INIT_CYCLES);
+    wait_cycles(800);
+    core_reset_pulse(3);
+    wait_link_up(4 * INIT_CYCLES);
+    wait_cycles(800);
+    core_reset_pulse(400);
+    wait_link_up(4 * INIT_CYCLES);
+    check_reset_values();
+    wait_cycles(1500);
+  endtask
+
+  // ---------------------------------------------------------------- APB reset alone
+
+  // reset the APB domain in the middle of an access; the next access starts in the first cycle after
+  task automatic apb_reset_during(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                                  input int delay, input int length);
+    logic [31:0] data;
+    bit error;
+    bit completed;
+    @(negedge apb_pclk);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = wdata;
+    @(negedge apb_pclk);
+    apb_penable = 1;
+    for (int i = 0; i < delay && apb_pready !== 1'b1; i++)
+      @(negedge apb_pclk);
+    #1.7;
+    apb_presetn = 0;
+    apb_psel = 0;
+    apb_penable = 0;
+    repeat (length)
+      @(negedge apb_pclk);
+    apb_presetn = 1;
+    apb_drive(0, REG_ID, 0, data, error, completed);
+    if (!completed || error || data !== ID_VALUE)
+      rss_report::fail($sformatf("first read after APB reset: pslverr %0d prdata %h", error, data));
+  endtask
+
+  task automatic run_apb_reset();
+    int bucket = 1333;
+    int old_queue;
+    int new_queue;
+    int moves_before;
+    int moves_after;
+    int final_queue;
+    watchdog_cycles = 60000;
+    init_run();
+    parser.clear_choice();
+    parser.set_rate(900, 900);
+    parser.enabled = 1;
+    reg_set(REG_IRQ_EN, 1);
+    reg_set(REG_MOVE_LIMIT, 7);
+    wait_cycles(500);
+
+    // idle bus
+    apb_reset_during(0, REG_ID, 0, 0, 4);
+    reg_check_model(REG_IRQ_EN);
+    reg_check_model(REG_MOVE_LIMIT);
+
+    // mid-write: the register ends with the old or the new value, never a mix
+    for (int delay = 0; delay < 8; delay++) begin
+      logic [11:0] addr = REG_QUEUE_EN0 + 4 * delay;
+      logic [31:0] old_value = sb.regs.queue_en[delay];
+      logic [31:0] new_value = old_value ^ (32'h0F0F_0000 | rng.next32() | 32'h1);
+      logic [31:0] data;
+      apb_reset_during(1, addr, new_value, delay, 3 + delay % 3);
+      reg_get(addr, data);
+      if (data !== old_value && data !== new_value)
+        rss_report::fail($sformatf("QUEUE_EN_%0d after a reset mid-write: %h (old %h new %h)", delay, data,
+                                   old_value, new_value));
+      else
+        sb.regs.write(addr, data);
+    end
+
+    // mid-read: the next read returns its own register
+    for (int delay = 0; delay < 5; delay++) begin
+      apb_reset_during(0, REG_MOVE_LIMIT, 0, delay, 3);
+      reg_check_model(REG_IRQ_EN);
+      reg_check_model(REG_MOVE_LIMIT);
+    end
+
+    // mid-MOVE: the move happens whole or not at all
+    for (int delay = 0; delay < 6; delay++) begin
+      bucket = 1333 + 16 * delay;
+      old_queue = sb.mapping.lookup(bucket);
+      new_queue = other_queue(old_queue, 3 + delay);
+      read_count(REG_MOVE_CNT, moves_before);
+      sb.move_begin(bucket, new_queue, cycle);
+      apb_reset_during(1, REG_MOVE, move_word(bucket, new_queue), delay, 3);
+      wait_cycles(2000);
+      check_slots_idle();
+      table_read(bucket, final_queue);
+      sb.move_end(bucket, final_queue, cycle);
+      read_count(REG_MOVE_CNT, moves_after);
+      if (!((final_queue == new_queue && moves_after == moves_before + 1) ||
+            (final_queue == old_queue && moves_after == moves_before)))
+        rss_report::fail($sformatf("MOVE cut by an APB reset: queue %0d (old %0d new %0d), moves %0d -> %0d",
+                                   final_queue, old_queue, new_queue, moves_before, moves_after));
+    end
+
+    // irq returns after the reset with the core's error state
+    parser.block(55, 1);
+    wait_quiet(55, 2000);
+    qm.inject_tag.push_back(55);
+    underflow_expected++;
+    wait_cycles(400);
+    expect_error_bits(ERR_UNDERFLOW);
+    if (irq !== 1'b1)
+      rss_report::fail("irq low with ERR.UNDERFLOW and IRQ_EN set");
+    apb_reset_during(0, REG_ID, 0, 0, 4);
+    repeat (8)
+      @(negedge apb_pclk);
+    if (irq !== 1'b1)
+      rss_report::fail("irq low after an APB reset with ERR.UNDERFLOW and IRQ_EN set");
+    clear_error_bits();
+    repeat (8)
+      @(negedge apb_pclk);
+    if (irq !== 1'b0)
+      rss_report::fail("irq high after ERR was cleared");
+    wait_cycles(1000);
+  endtask
+
+  // ---------------------------------------------------------------- registers during traffic
+
+  task automatic run_registers();
+    logic [11:0] unmapped[$] = '{12'h038, 12'h03C, 12'h080, 12'h0BC, 12'h0E0, 12'h0FC, 12'h108, 12'h200,
+                                 12'h800, 12'hFFC};
+    logic [11:0] read_write[$];
+    logic [11:0] read_only[$];
+    logic [31:0] patterns[$] = '{32'hFFFF_FFFF, 32'h0, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h0000_1FFF, 32'h0001_2345};
+    logic [31:0] data;
+    bit error;
+    int bucket;
+    int held_bucket;
+    int held_slot;
+    int old_queue;
+    int held_old_queue;
+    bit accepted;
+    int slot;
+    int final_queue;
+    int moves_before;
+    int moves_after;
+    int full_buckets[$];
+    int full_slots[$];
+    int active;
+    int epoch_before;
+    int epoch_after;
+    bit init_done;
+    watchdog_cycles = 110000;
+    init_run();
+    parser.clear_choice();
+    parser.weight_uniform = 1000;
+    parser.set_rate(700, 700);
+    parser.enabled = 1;
+
+    check_reset_values();
+    for (int i = sb.regs.slots; i < DRAIN_SLOTS_MAX; i++)
+      unmapped.push_back(REG_SLOT0 + 4 * i);
+
+    // unmapped addresses
+    foreach (unmapped[i]) begin
+      reg_read(unmapped[i], data, error);
+      if (!error)
+        rss_report::fail($sformatf("read of unmapped %h completed without pslverr", unmapped[i]));
+      reg_write(unmapped[i], 32'hFFFF_FFFF, error);
+      if (!error)
+        rss_report::fail($sformatf("write to unmapped %h completed without pslverr", unmapped[i]));
+    end
+    check_reset_values();
+
+    // read-write registers; CTRL goes first, before any sweep has run, so that no move can follow
+    read_write = '{REG_CTRL, REG_MOVE_LIMIT, REG_IRQ_EN, REG_TBL_ADDR};
+    for (int j = 0; j < 8; j++)
+      read_write.push_back(REG_QUEUE_EN0 + 4 * j);
+    read_write.push_back(REG_EPOCH_LEN);
+    foreach (read_write[i]) begin
+      foreach (patterns[k]) begin
+        reg_set(read_write[i], patterns[k]);
+        reg_check_model(read_write[i]);
+      end
+      reg_set(read_write[i], rng.next32());
+      reg_check_model(read_write[i]);
+      if (read_write[i] == REG_CTRL)
+        reg_set(REG_CTRL, 0);
+    end
+    reg_set(REG_IRQ_EN, 0);
+    reg_set(REG_EPOCH_LEN, 100);
+    reg_check(REG_EPOCH_LEN, EPOCH_LEN_MIN, 32'hFFFF_FFFF);
+    reg_set(REG_EPOCH_LEN, EPOCH_LEN_MAX);
+    for (int j = 0; j < 8; j++)
+      reg_set(REG_QUEUE_EN0 + 4 * j, 32'hFFFF_FFFF);
+
+    // byte address bits 1:0 are ignored
+    reg_check(12'h003, ID_VALUE, 32'hFFFF_FFFF);
+    reg_set(12'h01A, 32'h5);
+    reg_check(REG_IRQ_EN, 5, 32'hFFFF_FFFF);
+    reg_set(REG_IRQ_EN, 0);
+
+    // read-only registers ignore writes; the write-only MOVE reads 0
+    read_only = '{REG_ID, REG_UNDERFLOW_CNT, REG_SAT_BUCKET, REG_MOVE_CNT, REG_ABORT_CNT, REG_REBAL_LAST,
+                  REG_MOVE_STATUS};
+    for (int i = 0; i < sb.regs.slots; i++)
+      read_only.push_back(REG_SLOT0 + 4 * i);
+    foreach (read_only[i]) begin
+      logic [31:0] previous;
+      reg_get(read_only[i], previous);
+      reg_write(read_only[i], ~previous, error);
+      reg_check(read_only[i], previous, 32'hFFFF_FFFF);
+    end
+    reg_get(REG_STATUS, data);
+    reg_write(REG_STATUS, ~data, error);
+    reg_check(REG_STATUS, data, 32'h0000_FFFF);
+    reg_check(REG_MOVE, 0, 32'hFFFF_FFFF);
+
+    // table reads and writes
+    for (int i = 0; i < 24; i++)
+      table_check(rng.below(BUCKETS));
+    for (int i = 0; i < 6; i++) begin
+      bucket = 40 + 300 * i;
+      parser.block(bucket, 1);
+      wait_quiet(bucket, 2000);
+      table_write(bucket, (bucket * 7 + 3) % QUEUES, error);
+      if (error)
+        rss_report::fail($sformatf("table write of bucket %0d refused", bucket));
+      table_check(bucket);
+      parser.block(bucket, 0);
+      parser.add_weight(bucket, 20);
+    end
+    wait_cycles(1000);
+
+    // a held bucket: its table write and a second MOVE are refused
+    held_bucket = 1777;
+    held_old_queue = sb.mapping.lookup(held_bucket);
+    parser.add_weight(held_bucket, 50);
+    qm.stalled[held_old_queue] = 1;
+    wait_cycles(300);
+    parser.block(held_bucket, 1);
+    wait_cycles(20);
+    move_request(held_bucket, other_queue(held_old_queue, 9), accepted, slot);
+    if (!accepted)
+      rss_report::fail("MOVE of an idle bucket refused");
+    held_slot = slot;
+    reg_check(REG_SLOT0 + 4 * slot, 32'h8000_0000 | (32'(held_bucket) << 16) | other_queue(held_old_queue, 9),
+              32'h87FF_00FF);
+    reg_set(REG_TBL_ADDR, held_bucket);
+    reg_write(REG_TBL_DATA, other_queue(held_old_queue, 20), error);
+    if (!error)
+      rss_report::fail("table write to a bucket held by a slot completed without pslverr");
+    table_check(held_bucket);
+    move_request(held_bucket, other_queue(held_old_queue, 30), accepted, slot);
+    if (accepted)
+      rss_report::fail("second MOVE of a held bucket accepted");
+
+    // every slot busy: the next MOVE is refused
+    for (int i = 0; i < sb.regs.slots - 1; i++) begin
+      int b = 1800 + 3 * i;
+      parser.add_weight(b, 10);
+      qm.stalled[sb.mapping.lookup(b)] = 1;
+    end
+    wait_cycles(2500);
+    for (int i = 0; i < sb.regs.slots - 1; i++) begin
+      int b = 1800 + 3 * i;
+      if (qm.held_bucket[b] == 0)
+        parser.forced[0].push_back(b);
+    end
+    wait_cycles(100);
+    for (int i = 0; i < sb.regs.slots - 1; i++)
+      parser.block(1800 + 3 * i, 1);
+    wait_cycles(20);
+    full_buckets.push_back(held_bucket);
+    full_slots.push_back(held_slot);
+    for (int i = 0; i < sb.regs.slots - 1; i++) begin
+      int b = 1800 + 3 * i;
+      move_request(b, other_queue(sb.mapping.lookup(b), 40), accepted, slot);
+      if (!accepted)
+        rss_report::fail($sformatf("MOVE %0d of %0d refused with a slot free", i + 2, sb.regs.slots));
+      full_buckets.push_back(b);
+      full_slots.push_back(slot);
+    end
+    read_status(active, epoch_before, init_done);
+    if (active != sb.regs.slots)
+      rss_report::fail($sformatf("STATUS shows %0d active slots, expected %0d", active, sb.regs.slots));
+    for (int i = 0; i < sb.regs.slots; i++)
+      reg_check(REG_SLOT0 + 4 * full_slots[i], 32'h8000_0000 | (32'(full_buckets[i]) << 16), 32'h87FF_0000);
+    move_request(20, 21, accepted, slot);
+    if (accepted)
+      rss_report::fail("MOVE accepted with every slot busy");
+    read_count(REG_MOVE_CNT, moves_before);
+    qm.stall_all(0);
+    for (int i = 0; i < sb.regs.slots; i++)
+      move_wait(full_buckets[i], full_slots[i], 8000, final_queue);
+    read_count(REG_MOVE_CNT, moves_after);
+    parser.block(held_bucket, 0);
+    for (int i = 0; i < sb.regs.slots - 1; i++)
+      parser.block(1800 + 3 * i, 0);
+    if (moves_after != moves_before + sb.regs.slots)
+      rss_report::fail($sformatf("MOVE_CNT went from %0d to %0d over %0d moves", moves_before, moves_after,
+                                 sb.regs.slots));
+
+    // error bits, interrupt enable and irq
+    parser.block(55, 1);
+    wait_quiet(55, 2000);
+    qm.inject_tag.push_back(55);
+    qm.inject_tag.push_back(55);
+    underflow_expected += 2;
+    wait_cycles(400);
+    expect_error_bits(ERR_UNDERFLOW);
+    reg_check(REG_UNDERFLOW_CNT, 2, 32'hFFFF_FFFF);
+    if (irq !== 1'b0)
+      rss_report::fail("irq high with IRQ_EN clear");
+    reg_set(REG_IRQ_EN, ERR_UNDERFLOW);
+    repeat (8)
+      @(negedge apb_pclk);
+    if (irq !== 1'b1)
+      rss_report::fail("irq low with ERR.UNDERFLOW and IRQ_EN.UNDERFLOW set");
+    reg_write(REG_ERR, 0, error);
+    expect_error_bits(ERR_UNDERFLOW);
+    reg_write(REG_ERR, ERR_UNDERFLOW, error);
+    expect_error_bits(0);
+    repeat (8)
+      @(negedge apb_pclk);
+    if (irq !== 1'b0)
+      rss_report::fail("irq high after ERR.UNDERFLOW was cleared");
+    reg_set(REG_IRQ_EN, 0);
+
+    // the epoch number advances at EPOCH_LEN
+    read_status(active, epoch_before, init_done);
+    reg_set(REG_EPOCH_LEN, EPOCH_LEN_MIN);
+    wait_cycles(3 * EPOCH_LEN_MIN);
+    read_status(active, epoch_after, init_done);
+    if (epoch_after < epoch_before + 2 || epoch_after > epoch_before + 4)
+      rss_report::fail($sformatf("epoch went from %0d to %0d in %0d cycles", epoch_before, epoch_after,
+                                 3 * EPOCH_LEN_MIN));
+  endtask
+
+  // ---------------------------------------------------------------- credits and retire bursts (R6, C3)
+
+  task automatic run_credits();
+    longint count_before;
+    int bank = 5;
+    int bank_buckets[$];
+    int bucket;
+    bit accepted;
+    int slot;
+    int final_queue;
+    bit moved;
+    watchdog_cycles = 90000;
+    init_run();
+    parser.clear_choice();
+    parser.set_rate(1024, 1024);
+    parser.enabled = 1;
+    wait_cycles(500);
+
+    // a queue manager with a 63-word buffer per lane that stops serving
+    qm.credit_on_retire = 1;
+    qm.stall_all(1);
+    wait_cycles(600);
+    count_before = accept_count;
+    wait_cycles(400);
+    if (accept_count != count_before)
+      rss_report::fail($sformatf("%0d descriptors accepted with every dispatch credit spent", accept_count - count_before));
+    qm.stall_all(0);
+    count_before = accept_count;
+    wait_cycles(400);
+    if (accept_count - count_before < 400)
+      rss_report::fail($sformatf("only %0d descriptors accepted after the credits returned", accept_count - count_before));
+
+    // one lane without credit returns stops both lanes
+    qm.credit_on_retire = 0;
+    for (int lane = 0; lane < 2; lane++) begin
+      qm.credit_pause[lane] = 1;
+      wait_cycles(200);
+      count_before = accept_count;
+      wait_cycles(300);
+      if (accept_count != count_before)
+        rss_report::fail($sformatf("acceptance went on with lane %0d out of credit", lane));
+      qm.credit_pause[lane] = 0;
+      wait_cycles(300);
+    end
+
+    // slow and bursty credit and retire returns
+    qm.credit_rate[0] = 300;
+    qm.credit_rate[1] = 700;
+    qm.retire_rate[0] = 400;
+    qm.retire_rate[1] = 900;
+    wait_cycles(3000);
+    qm.credit_rate[0] = 1024;
+    qm.credit_rate[1] = 1024;
+    qm.retire_rate[0] = 1024;
+    qm.retire_rate[1] = 1024;
+
+    // small credit pools take effect at the next link-up
+    for (int pool = 2; pool <= 4; pool++) begin
+      qm.pool = pool;
+      core_reset_pulse(8);
+      wait_link_up(4 * INIT_CYCLES);
+      count_before = accept_count;
+      wait_cycles(1500);
+      rss_report::note($sformatf("pool of %0d credits: %0d descriptors in 1500 cycles", pool, accept_count - count_before));
+      if (accept_count == count_before)
+        rss_report::fail($sformatf("no descriptor accepted with a pool of %0d credits", pool));
+    end
+    qm.pool = DISPATCH_CREDITS_MAX;
+    core_reset_pulse(8);
+    wait_link_up(4 * INIT_CYCLES);
+
+    // retire burst to one bank while the parser feeds all banks
+    for (int i = 0; i < 40; i++)
+      bank_buckets.push_back(bank_bucket(bank, 3 * i + 1));
+    bucket = bank_buckets[0];
+    quiet_traffic();
+    wait_cycles(100);
+    qm.stall_all(1);
+    parser.clear_choice();
+    foreach (bank_buckets[i])
+      parser.add_weight(bank_buckets[i], 10);
+    parser.weight_uniform = 0;
+    parser.set_rate(1024, 1024);
+    parser.enabled = 1;
+    wait_cycles(800);
+    quiet_traffic();
+    wait_cycles(30);
+    rss_report::note($sformatf("queue manager holds %0d words of bank %0d", qm.held_total, bank));
+
+    // the burst: a tenth of the new traffic in the bank, none for the moving bucket
+    parser.clear_choice();
+    for (int i = 1; i < bank_buckets.size(); i++)
+      parser.add_weight(bank_buckets[i], 3);
+    parser.weight_uniform = 900;
+    parser.set_rate(700, 700);
+    parser.enabled = 1;
+    move_request(bucket, other_queue(sb.mapping.lookup(bucket), 33), accepted, slot);
+    if (!accepted)
+      rss_report::fail("MOVE before the retire burst refused");
+    qm.stall_all(0);
+    if (accepted) begin
+      move_wait(bucket, slot, 20000, final_queue);
+      if (final_queue != sb.move_new[bucket])
+        rss_report::fail($sformatf("bucket %0d did not move across the retire burst", bucket));
+    end
+
+    // counts of the bank are exact afterwards: idle buckets move at once
+    parser.clear_choice();
+    rss_report::note($sformatf("after the burst the queue manager holds %0d words", qm.held_total));
+    for (int i = 0; i < 100 && qm.held_total > 100; i++)
+      wait_cycles(100);
+    rss_report::note($sformatf("then %0d words", qm.held_total));
+    for (int i = 0; i < 4; i++) begin
+      int idle = bank_bucket(bank, 3 * i + 2);
+      longint start;
+      parser.block(idle, 1);
+      wait_quiet(idle, 5000);
+      start = cycle;
+      move_bucket(idle, other_queue(sb.mapping.lookup(idle), 60 + i), 3000, moved);
+      if (!moved)
+        rss_report::fail($sformatf("idle bucket %0d of bank %0d did not move", idle, bank));
+      rss_report::note($sformatf("idle bucket %0d moved in %0d cycles", idle, cycle - start));
+    end
+    wait_cycles(500);
+  endtask
+
+  // ---------------------------------------------------------------- saturated count (R5) and underflow
+
+  task automatic run_saturate();
+    int x = 777;
+    int y = 1234;
+    int x_queue;
+    bit accepted;
+    int slot;
+    int final_queue;
+    int aborts_before;
+    int aborts_after;
+    bit moved;
+    watchdog_cycles = 90000;
+    init_run();
+    parser.clear_choice();
+    parser.set_rate(300, 300);
+    parser.block(x, 1);
+    parser.block(y, 1);
+    parser.block(55, 1);
+    parser.enabled = 1;
+    wait_cycles(300);
+
+    // 4,095 words of x held: sticky saturation, named in SAT_BUCKET
+    saturate_bucket(x);
+    expect_error_bits(ERR_SATURATED);
+    reg_check(REG_SAT_BUCKET, 32'h8000_0000 | x, 32'h8000_07FF);
+    saturated_move(x);
+    x_queue = sb.mapping.lookup(x);
+    qm.stalled[x_queue] = 0;
+    wait_quiet(x, 10000);
+    for (int i = 0; i < 200; i++)
+      parser.forced[i % 2].push_back(x);
+    wait_quiet(x, 4000);
+    saturated_move(x);
+
+    // y saturates too: its MOVE is taken and the probe aborts it
+    saturate_bucket(y);
+    read_count(REG_ABORT_CNT, aborts_before);
+    move_request(y, other_queue(sb.mapping.lookup(y), 70), accepted, slot);
+    if (!accepted)
+      rss_report::fail("MOVE of a saturated bucket that is not SAT_BUCKET refused");
+    else begin
+      move_wait(y, slot, 5000, final_queue);
+      read_count(REG_ABORT_CNT, aborts_after);
+      if (final_queue != sb.move_old[y] || aborts_after != aborts_before + 1)
+        rss_report::fail($sformatf("probe of saturated bucket %0d: queue %0d, aborts %0d -> %0d", y, final_queue,
+                                   aborts_before, aborts_after));
+    end
+    reg_check(REG_SAT_BUCKET, 32'h8000_0000 | x, 32'h8000_07FF);
+    expect_error_bits(ERR_SATURATED | ERR_ABORT);
+    qm.stalled[sb.mapping.lookup(y)] = 0;
+    wait_quiet(y, 10000);
+
+    // retires of a bucket with nothing out are clamped and counted
+    for (int i = 0; i < 3; i++)
+      qm.inject_tag.push_back(55);
+    underflow_expected += 3;
+    wait_cycles(300);
+    reg_check(REG_UNDERFLOW_CNT, 3, 32'hFFFF_FFFF);
+    expect_error_bits(ERR_SATURATED | ERR_ABORT | ERR_UNDERFLOW);
+    reg_set(REG_IRQ_EN, 7);
+    repeat (8)
+      @(negedge apb_pclk);
+    if (irq !== 1'b1)
+      rss_report::fail("irq low with three error bits enabled");
+    clear_error_bits();
+    repeat (8)
+      @(negedge apb_pclk);
+    if (irq !== 1'b0)
+      rss_report::fail("irq high after ERR was cleared");
+    reg_check(REG_SAT_BUCKET, 32'h8000_0000 | x, 32'h8000_07FF);
+
+    // a core reset ends the saturation
+    core_reset_pulse(20);
+    wait_link_up(4 * INIT_CYCLES);
+    underflow_expected = 0;
+    check_reset_values();
+    move_bucket(x, other_queue(sb.mapping.lookup(x), 12), 5000, moved);
+    if (!moved)
+      rss_report::fail($sformatf("bucket %0d did not move after the core reset", x));
+    parser.block(x, 0);
+    wait_cycles(1000);
+  endtask
+
+  // ---------------------------------------------------------------- rebalancer
+
+  task automatic rebal_start(int queues[$]);
+    sb.rebalancer_aware = 1;
+    enable_only(queues);
+    reg_set(REG_EPOCH_LEN, EPOCH_LEN_MIN);
+  endtask
+
+  // C6 and R12: two equal buckets of one bank in H, C empty
+  task automatic run_rebal_pair();
+    int hot = 17;
+    int cold = 230;
+    int x = hot;
+    int y = hot + 256;
+    int x_queue;
+    int y_queue;
+    longint start;
+    int queues[$] = '{hot, cold};
+    watchdog_cycles = 90000;
+    init_run();
+    rebal_start(queues);
+    reg_set(REG_CTRL, 1);
+    start = cycle;
+
+    parser.clear_choice();
+    parser.round_robin.push_back(x);
+    parser.round_robin.push_back(y);
+    parser.enabled = 1;
+    schedule_start = start;
+    schedule_hold = EPOCH_LEN_MIN;
+    schedule_rate = 1.0;
+    schedule_decay = 0.88;
+    schedule_on = 1;
+    rebal_observe(start + 62000, 2048);
+    schedule_on = 0;
+    quiet_traffic();
+
+    table_read(x, x_queue);
+    table_read(y, y_queue);
+    rss_report::note($sformatf("C6: bucket %0d on queue %0d, bucket %0d on queue %0d, %0d moves seen",
+                               x, x_queue, y, y_queue, sb.switch_bucket.size()));
+    if (epoch_seen < 6)
+      rss_report::fail($sformatf("R12: only %0d epochs ended with the bank busy every cycle", epoch_seen));
+    if (!((x_queue == hot && y_queue == cold) || (x_queue == cold && y_queue == hot)))
+      rss_report::fail("C6: the rebalancer did not settle at one bucket in each queue");
+    if (sb.switch_bucket.size() != 1 || rebal_moves_seen != 1)
+      rss_report::fail($sformatf("C6: %0d moves in the dispatch stream, %0d in REBAL_LAST, expected one",
+                                 sb.switch_bucket.size(), rebal_moves_seen));
+    if (rebal_last_from != hot || rebal_last_to != cold)
+      rss_report::fail($sformatf("C6: REBAL_LAST moved from %0d to %0d", rebal_last_from, rebal_last_to));
+    reg_check(REG_MOVE_CNT, 1, 32'hFFFF);
+  endtask
+
+  // R13, R17 and R7: skewed load over several epochs, masked idle queues, and APB moves of the
+  // rebalancer's bucket around the cycle in which it programs its move
+  task automatic run_rebal_skew();
+    int hot = 40;
+    int cold = 201;
+    int h1 = hot;
+    int h2 = hot + 256;
+    int h3 = hot + 512;
+    int c1 = cold;
+    int pattern[$];
+    int queues[$] = '{hot, cold};
+    int refused = 0;
+    int taken = 0;
+    int active;
+    int epoch;
+    bit init_done;
+    int final_queue;
+    longint start;
+    watchdog_cycles = 110000;
+    init_run();
+    rebal_start(queues);
+    reg_set(REG_CTRL, 1);
+    start = cycle;
+
+    // 30 : 12 : 6 in H against 10 in C, the rest idle, spread over a 100-entry pattern
+    for (int i = 0; i < 100; i++)
+      pattern.push_back(-1);
+    for (int i = 0; i < 30; i++)
+      pattern[(i * 10) % 100 + (i * 10) / 100] = h1;
+    begin
+      int fill[$] = '{h2, h2, h2, h2, h2, h2, h2, h2, h2, h2, h2, h2, h3, h3, h3, h3, h3, h3,
+                      c1, c1, c1, c1, c1, c1, c1, c1, c1, c1};
+      int position = 0;
+      foreach (fill[i]) begin
+        while (pattern[position] != -1)
+          position = (position + 7) % 100;
+        pattern[position] = fill[i];
+        position = (position + 7) % 100;
+      end
+    end
+    parser.clear_choice();
+    foreach (pattern[i])
+      parser.round_robin.push_back(pattern[i]);
+    parser.set_rate(1024, 1024);
+    parser.enabled = 1;
+
+    rebal_observe(start + 19500, 2048);
+
+    // R7: MOVE h2 to C over and over while the rebalancer programs its first move
+    sb.move_begin(h2, cold, cycle);
+    while (cycle < start + 29000) begin
+      bit error;
+      reg_write(REG_MOVE, move_word(h2, cold), error);
+      if (error)
+        refused++;
+      else
+        taken++;
+    end
+    do begin
+      wait_cycles(200);
+      read_status(active, epoch, init_done);
+    end while (active != 0 && cycle < start + 30000);
+    table_read(h2, final_queue);
+    sb.move_end(h2, final_queue, cycle);
+    rss_report::note($sformatf("R7: %0d APB moves of bucket %0d taken, %0d refused, bucket on queue %0d",
+                               taken, h2, refused, final_queue));
+    if (taken == 0)
+      rss_report::fail("R7: no APB move of the rebalancer's bucket was taken");
+
+    rebal_observe(start + 80000, 2048);
+    quiet_traffic();
+
+    // settled: h1 stays, h2 and h3 in C, moves only to C and none in the last epochs
+    begin
+      int q1;
+      int q2;
+      int q3;
+      table_read(h1, q1);
+      table_read(h2, q2);
+      table_read(h3, q3);
+      rss_report::note($sformatf("R13: queues %0d %0d %0d for buckets %0d %0d %0d", q1, q2, q3, h1, h2, h3));
+      if (q1 != hot || q2 != cold || q3 != cold)
+        rss_report::fail("R13: the skewed load did not settle with h1 in H and h2, h3 in C");
+    end
+    foreach (sb.switch_to[i])
+      if (sb.switch_to[i] != cold)
+        rss_report::fail($sformatf("R17: bucket %0d moved to queue %0d, which QUEUE_EN masks", sb.switch_bucket[i],
+                                   sb.switch_to[i]));
+    if (rebal_last_to != cold || rebal_last_from != hot)
+      rss_report::fail($sformatf("REBAL_LAST moved from %0d to %0d", rebal_last_from, rebal_last_to));
+    if (rebal_last_cycle > start + 66000)
+      rss_report::fail("R13: the rebalancer still moved buckets in the last epochs");
+  endtask
+
+  // C5 and R16: queue A loses its buckets by table writes and its score must fall to zero
+  task automatic run_rebal_history();
+    int queue_a = 60;
+    int queue_b = 90;
+    int cold = 220;
+    int a1 = queue_a;
+    int a2 = queue_a + 512;
+    int queues[$] = '{cold};
+    longint start;
+    watchdog_cycles = 100000;
+    init_run();
+    rebal_start(queues);
+    start = cycle;
+
+    parser.clear_choice();
+    parser.round_robin.push_back(a1);
+    parser.round_robin.push_back(a2);
+    parser.enabled = 1;
+    schedule_start = start;
+    schedule_hold = 2 * EPOCH_LEN_MIN;
+    schedule_rate = 1.0;
+    schedule_decay = 1.0;
+    schedule_on = 1;
+    rebal_observe(start + 22000, 4096);
+
+    // every bucket of A goes to B
+    parser.block(a1, 1);
+    parser.block(a2, 1);
+    wait_quiet(a1, 2000);
+    wait_quiet(a2, 2000);
+    for (int k = 0; k < BUCKETS / QUEUES; k++) begin
+      bit error;
+      table_write(queue_a + QUEUES * k, queue_b, error);
+      if (error)
+        rss_report::fail($sformatf("table write of bucket %0d refused", queue_a + QUEUES * k));
+    end
+    parser.block(a1, 0);
+    parser.block(a2, 0);
+    schedule_start = cycle;
+    schedule_hold = 0;
+    schedule_rate = 0.35;
+    schedule_decay = 0.9;
+    reg_set(REG_CTRL, 1);
+
+    rebal_observe(start + 75000, 2048);
+    schedule_on = 0;
+    quiet_traffic();
+    foreach (sb.switch_from[i])
+      if (sb.switch_from[i] == queue_a)
+        rss_report::fail("C5: the rebalancer moved a bucket out of the emptied queue");
+    if (sb.switch_bucket.size() != 1 || rebal_moves_seen != 1 || rebal_last_from != queue_b || rebal_last_to != cold)
+      rss_report::fail($sformatf("C5: expected one move from queue %0d to %0d after queue %0d emptied, saw %0d (last %0d -> %0d)",
+                                 queue_b, cold, queue_a, sb.switch_bucket.size(), rebal_last_from, rebal_last_to));
+  endtask
+
+  // R8: one bucket at full rate for a whole epoch of the maximum length
+  task automatic run_full_epoch();
+    int hot = 33;
+    int cold = 240;
+    int x = hot;
+    int queues[$] = '{cold};
+    int active;
+    int epoch;
+    bit init_done;
+    longint start;
+    longint epoch_end = -1;
+    watchdog_cycles = 600000;
+    init_run();
+    sb.rebalancer_aware = 1;
+    enable_only(queues);
+    reg_set(REG_EPOCH_LEN, 32'hFFFF_FFFF);
+    reg_check(REG_EPOCH_LEN, EPOCH_LEN_MAX, 32'hFFFF_FFFF);
+    reg_set(REG_CTRL, 1);
+    start = qm.link_up_cycle;
+
+    parser.clear_choice();
+    parser.round_robin.push_back(x);
+    parser.set_rate(1024, 1024);
+    parser.enabled = 1;
+    wait_cycles(EPOCH_LEN_MAX - 4096);
+    read_status(active, epoch, init_done);
+    if (epoch != 0)
+      rss_report::fail($sformatf("epoch %0d ended before %0d cycles", epoch, EPOCH_LEN_MAX));
+    while (epoch_end < 0 && cycle < start + EPOCH_LEN_MAX + 8192) begin
+      read_status(active, epoch, init_done);
+      if (epoch != 0)
+        epoch_end = cycle;
+    end
+    rss_report::note($sformatf("R8: first epoch seen ended %0d cycles after link-up", epoch_end - start));
+    if (epoch_end < 0 || epoch_end > start + EPOCH_LEN_MAX + 1024)
+      rss_report::fail("R8: the first epoch did not end at EPOCH_LEN");
+
+    // a short second epoch: x is the hot queue's candidate
+    reg_set(REG_EPOCH_LEN, EPOCH_LEN_MIN);
+    parser.set_rate(512, 512);
+    rebal_observe(cycle + 3 * EPOCH_LEN_MIN, 2048);
+    quiet_traffic();
+    if (rebal_moves_seen != 1 || rebal_last_bucket != x || rebal_last_from != hot || rebal_last_to != cold)
+      rss_report::fail($sformatf("R8: expected bucket %0d moved from %0d to %0d, saw %0d moves (last %0d: %0d -> %0d)",
+                                 x, hot, cold, rebal_moves_seen, rebal_last_bucket, rebal_last_from, rebal_last_to));
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
+    rng = new(seed * 1000003 + test_name.len());
+    sb = new();
+    parser = new(rng);
+    qm = new(rng, sb);
+    $display("run %s seed %0d core period %0.3f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload": run_workload();
+      "migration": run_migration();
+      "release": run_release();
+      "core_reset": run_core_reset();
+      "apb_reset": run_apb_reset();
+      "registers": run_registers();
+      "credits": run_credits();
+      "saturate": run_saturate();
+      "rebal_pair": run_rebal_pair();
+      "rebal_skew": run_rebal_skew();
+      "rebal_history": run_rebal_history();
+      "full_epoch": run_full_epoch();
+      default: begin
+        rss_report::fail($sformatf("unknown run %s", test_name));
+        finish_fail();
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
