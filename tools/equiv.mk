@@ -1,0 +1,54 @@
+# Equivalence of a netlist with the RTL, proved by eqcheck
+#
+# The synthesized netlist is the default. For the placed netlist, with the
+# chains stitched, give EQUIV_NETLIST and EQUIV_REMOVE_PORTS=scan_out: those
+# outputs then leave both the reference and a copy of the netlist.
+
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_REMOVE_PORTS ?=
+EQUIV_DIR := $(BUILD)/equiv
+EQUIV_BUDGET_S ?= 600
+
+# Perl that takes the output $PORT off the module's port list and leaves it a
+# plain wire, so the netlist keeps its drivers.
+EQUIV_DROP_PORT := s{^(\s*module\s+rss\s*\()(.*?)(\)\s*;)}{my ($$head, $$list, $$tail) = ($$1, $$2, $$3); $$list =~ s/\s*,\s*\Q$$ENV{PORT}\E\b|\b\Q$$ENV{PORT}\E\s*,\s*//; "$$head$$list$$tail"}mse; s/\boutput(\s*\[[^\]]*\])?\s+\Q$$ENV{PORT}\E\s*;/wire$$1 $$ENV{PORT};/
+
+.PHONY: equiv
+
+# eqcheck refuses paths through a link and inputs in its own folder, so it
+# runs in the real folder (cd -P) with every input one folder below.
+equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	gatesyn ref --top rss $(addprefix --lib ,$(SYNTH_LIBERTY)) $(addprefix --remove-port ,$(EQUIV_REMOVE_PORTS)) \
+	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) >$(EQUIV_DIR)/ref.log 2>&1 \
+	  || { tail -n 30 $(EQUIV_DIR)/ref.log; exit 1; }
+	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
+	for port in $(EQUIV_REMOVE_PORTS); do \
+	  PORT=$$port perl -0777 -i -pe '$(EQUIV_DROP_PORT)' $(EQUIV_DIR)/in/net.v; \
+	  if grep -Eq "^\s*output.*\b$$port\b" $(EQUIV_DIR)/in/net.v; then echo "equiv: $$port is still an output"; exit 1; fi; \
+	done
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'rss'"; \
+	  echo "verilog_design2_top: 'rss'"; \
+	  echo "liberty_files: [$$(for lib in $(SYNTH_LIBERTY); do printf "'%s', " "$$(readlink -f $$lib)"; done | sed 's/, $$//')]"; \
+	  echo "mode: replace"; \
+	  echo "reset: {core_rst_n: 0, apb_presetn: 0}"; \
+	  echo "reset_cycles: 4"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['core_clk', 'apb_pclk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0, scan_mode: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: 4"; \
+	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; \
+	} >$(EQUIV_DIR)/job.yaml
+	cd -P $(EQUIV_DIR) && eqcheck --config job.yaml >run.log 2>&1; status=$$?; \
+	  grep -h 'Verdict' run.log || tail -n 20 run.log; \
+	  exit $$status
