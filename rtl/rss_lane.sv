@@ -130,7 +130,10 @@ module rss_lane
 
   // The queue byte comes straight from the RAM output, so nothing else is
   // put on this path before the D register.
-  assign q_queue = q_replay ? q_replay_queue : table_rdata[{q_bucket[2:0], 3'b000} +: QUEUE_W];
+  logic [7:0][QUEUE_W-1:0] table_bytes;
+
+  assign table_bytes = table_rdata;
+  assign q_queue = q_replay ? q_replay_queue : table_bytes[q_bucket[2:0]];
   assign q_park = q_valid && !q_replay && (|q_hit);
   assign q_park_slot = q_hit_slot;
   assign q_match = q_hit;

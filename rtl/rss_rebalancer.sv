@@ -112,8 +112,13 @@ module rss_rebalancer
   logic [LOAD_W-1:0]      fold_load;
   logic [BUCKET_W-1:0]    fold_bucket;
 
+  // Byte and field views of the memory words. Variable part-selects are
+  // avoided, because one synthesis reading got their writes wrong.
+  logic [7:0][QUEUE_W-1:0] table_bytes;
+
+  assign table_bytes = table_word;
   assign fold_index = step[3:1];
-  assign fold_queue = table_word[8*fold_index +: 8];
+  assign fold_queue = table_bytes[fold_index];
   assign fold_load = sweep_load[fold_index];
   assign fold_bucket = {word, fold_index};
 
@@ -142,7 +147,7 @@ module rss_rebalancer
     if (phase == PH_FETCH && tm_rd_ack) begin
       look_queue <= tm_rd_data[QUEUE_W-1:0];
     end else if (phase == PH_FOLD && step[0]) begin
-      look_queue <= table_word[8 * look_index +: 8];
+      look_queue <= table_bytes[look_index];
     end
   end
 
@@ -181,17 +186,20 @@ module rss_rebalancer
   logic [HIST_FIELD_W-1:0] old_field;
   logic [HIST_FIELD_W:0]   fold_sum;
   logic [HIST_FIELD_W-1:0] fold_value;
-  logic [127:0]            fold_wdata;
-  logic [127:0]            zero_wdata;
+  logic [3:0][HIST_FIELD_W-1:0] hist_fields;
+  logic [3:0][HIST_FIELD_W-1:0] fold_wdata;
+  logic [3:0][HIST_FIELD_W-1:0] zero_wdata;
+
+  assign hist_fields = hist_rdata;
 
   always_comb begin
-    old_field = hist_rdata[HIST_FIELD_W*field +: HIST_FIELD_W];
+    old_field = hist_fields[field];
     fold_sum = (write_first ? '0 : {1'b0, old_field}) + (HIST_FIELD_W+1)'(write_load);
     fold_value = fold_sum[HIST_FIELD_W] ? '1 : fold_sum[HIST_FIELD_W-1:0];
-    fold_wdata = hist_rdata;
-    fold_wdata[HIST_FIELD_W*field +: HIST_FIELD_W] = fold_value;
-    zero_wdata = hist_rdata;
-    zero_wdata[HIST_FIELD_W*field +: HIST_FIELD_W] = '0;
+    fold_wdata = hist_fields;
+    fold_wdata[field] = fold_value;
+    zero_wdata = hist_fields;
+    zero_wdata[field] = '0;
   end
 
   always_comb begin
@@ -363,12 +371,12 @@ module rss_rebalancer
   end
 
   always_ff @(posedge clk) begin
-    logic [127:0] fields;
+    logic [3:0][HIST_FIELD_W-1:0] fields;
     for (int f = 0; f < 4; f++) begin
-      fields[HIST_FIELD_W*f +: HIST_FIELD_W] = hist_rdata[HIST_FIELD_W*f +: HIST_FIELD_W] & {HIST_FIELD_W{scan_keep[f]}};
+      fields[f] = hist_fields[f] & {HIST_FIELD_W{scan_keep[f]}};
     end
-    score <= SCORE_W'(fields[31:0]) + SCORE_W'(fields[63:32]) + SCORE_W'(fields[95:64]) + SCORE_W'(fields[127:96]);
-    score_last <= fields[HIST_FIELD_W*field +: HIST_FIELD_W];
+    score <= SCORE_W'(fields[0]) + SCORE_W'(fields[1]) + SCORE_W'(fields[2]) + SCORE_W'(fields[3]);
+    score_last <= fields[field];
     score_queue <= scan_queue;
     score_enabled <= queue_en[scan_queue];
   end

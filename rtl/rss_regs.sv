@@ -114,9 +114,11 @@ module rss_regs
   logic [31:0] read_value;
   logic        is_slot;
   logic        is_queue_en;
+  logic [7:0][31:0] queue_en_word;
   logic [SEL_W-1:0]    slot_index;
 
   assign is_slot = (index >= A_SLOT) && (index < A_SLOT + 10'(DRAIN_SLOTS));
+  assign queue_en = queue_en_word;
   assign is_queue_en = (index >= A_QUEUE_EN) && (index < A_QUEUE_EN + 10'd8);
   assign slot_index = SEL_W'(index - A_SLOT);
 
@@ -133,7 +135,7 @@ module rss_regs
         read_value[7:0] = slot_queue[slot_index];
       end
     end else if (is_queue_en) begin
-      read_value = queue_en[32*index[2:0] +: 32];
+      read_value = queue_en_word[index[2:0]];
     end else begin
       case (index)
         A_ID: read_value = ID_VALUE;
@@ -244,7 +246,7 @@ module rss_regs
       rebal_en <= 1'b0;
       epoch_len <= '1;
       move_limit <= 4'd1;
-      queue_en <= '1;
+      queue_en_word <= '1;
       irq_en <= '0;
       tbl_addr <= '0;
     end else if (do_write) begin
@@ -255,7 +257,7 @@ module rss_regs
       if (index == A_MOVE_LIMIT) move_limit <= reg_wdata[3:0];
       if (index == A_IRQ_EN) irq_en <= reg_wdata[2:0];
       if (index == A_TBL_ADDR) tbl_addr <= reg_wdata[BUCKET_W-1:0];
-      if (is_queue_en) queue_en[32*index[2:0] +: 32] <= reg_wdata;
+      if (is_queue_en) queue_en_word[index[2:0]] <= reg_wdata;
     end
   end
 

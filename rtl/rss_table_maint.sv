@@ -163,12 +163,18 @@ module rss_table_maint
   logic [1:0][TABLE_DATA_W-1:0] merged;
   logic [TABLE_DATA_W-1:0]      default_word;
 
+  // byte by byte, with constant selects only
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      merged[c] = table_rdata[c];
-      merged[c][{bucket[2:0], 3'b000} +: QUEUE_W] = queue;
+      for (int k = 0; k < 8; k++) begin
+        merged[c][8*k +: 8] = (bucket[2:0] == 3'(k)) ? queue : table_rdata[c][8*k +: 8];
+      end
     end
   end
+
+  logic [7:0][QUEUE_W-1:0] read_bytes;
+
+  assign read_bytes = table_rdata[0];
 
   // bucket b maps to queue b mod 256
   always_comb begin
@@ -187,7 +193,7 @@ module rss_table_maint
   always_ff @(posedge clk) begin
     if (state == CAPTURE) begin
       reb_rd_data <= table_rdata[0];
-      tbl_rqueue <= table_rdata[0][{bucket[2:0], 3'b000} +: QUEUE_W];
+      tbl_rqueue <= read_bytes[bucket[2:0]];
     end
   end
 
