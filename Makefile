@@ -1,0 +1,62 @@
+# rss build, checks and hand-off views
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+BUILD ?= build
+THREADS ?= 4
+export THREADS
+
+RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
+TB_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['bench']['files']))")
+
+include tools/check.mk
+include tools/synth.mk
+include tools/equiv.mk
+include tools/layout.mk
+include model/model.mk
+
+.PHONY: help lint signoff-ci signoff-early check-floorplan check-placed equiv-placed ci signoff clean
+
+help:
+	@echo "make lint            RTL lint"
+	@echo "make synth           synthesis netlist in $(BUILD)/synth"
+	@echo "make place           floorplan, power grid and global placement in $(BUILD)/flow"
+	@echo "make equiv           equivalence of the synthesized netlist with the RTL"
+	@echo "make equiv-placed    equivalence of the placed, scan-stitched netlist with the RTL"
+	@echo "make check-floorplan placed design against the floorplan and scan targets"
+	@echo "make model           queue model and the two Murphi models (outside CI)"
+	@echo "make ci              what CI runs"
+	@echo "make signoff         every level from a clean checkout to GDS and the whole sign-off run"
+
+# RTL lint
+LINT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module rss \
+	  scripts/lint.vlt $(RTL_FILES) tb/macros/*.v $(LINT_CELLS)
+
+# sign-off groups that need only the sources
+signoff-ci:
+	signoff run signoff/rss.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+
+# constraints and taps on the placed design
+signoff-early: $(PLACED_DEF)
+	signoff run signoff/rss.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+check-floorplan: $(PLACED_DEF)
+	scripts/check_floorplan.sh $(PLACED_DEF)
+
+# legal macros and connected supplies on the placed design
+check-placed: $(PLACED_DEF)
+	CHECK_DEF=$(PLACED_DEF) openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_placed.tcl
+
+# the placed netlist, with scan stitched, against the RTL
+equiv-placed: $(PLACED_DEF)
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_REMOVE_PORTS=scan_out
+
+ci:
+	scripts/ci.sh
+
+clean:
+	rm -rf $(BUILD)/*

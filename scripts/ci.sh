@@ -1,0 +1,68 @@
+#!/usr/bin/env bash
+# Landing checks: sign-off's source groups, the flow through global placement,
+# equivalence, early sign-off and the floorplan check.
+set -u
+cd "$(dirname "$0")/.."
+
+log=build/ci
+rm -rf "$log"
+mkdir -p "$log"
+steps=()
+
+# each step runs in the background and leaves its exit status beside its log
+start() {
+  local name=$1
+  shift
+  steps+=("$name")
+  ( local begin=$SECONDS
+    "$@" >"$log/$name.log" 2>&1
+    echo $? >"$log/$name.rc"
+    echo "ci: $name finished in $((SECONDS - begin)) s" ) &
+}
+
+run() {
+  start "$@"
+  wait $!
+}
+
+# tools that the checks need
+for tool in python3 verilator signoff openroad make; do
+  command -v "$tool" >/dev/null || { echo "ci: $tool is missing"; exit 1; }
+done
+make -s tools-check || exit 1
+
+# sources only, beside the flow
+start signoff-sources make -s signoff-ci
+start lint make -s lint
+
+# flow through global placement, then its checks side by side
+run synth make -s synth
+if [ "$(cat "$log/synth.rc")" = 0 ]; then
+  run place make -s place
+fi
+if [ -f "$log/place.rc" ] && [ "$(cat "$log/place.rc")" = 0 ]; then
+  start check-placed make -s check-placed
+  start equiv-placed make -s equiv-placed
+  start signoff-early make -s signoff-early
+  start check-floorplan make -s check-floorplan
+elif [ ! -f "$log/place.rc" ]; then
+  steps+=(place)
+fi
+wait
+
+passed=0
+failed=0
+for name in "${steps[@]}"; do
+  if [ -f "$log/$name.rc" ] && [ "$(cat "$log/$name.rc")" = 0 ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    echo "ci: $name FAILED, last lines of $log/$name.log:"
+    tail -n 40 "$log/$name.log" 2>/dev/null
+  fi
+done
+for name in check-floorplan signoff-early signoff-sources; do
+  [ -f "$log/$name.log" ] && grep -E "^(ok|FAIL) |^(PASS|FAIL|OPEN|N/A) |^SIGNOFF|^figures" "$log/$name.log"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
