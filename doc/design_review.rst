@@ -2,12 +2,14 @@
 rss design review
 =================
 
-The architecture was reviewed before design work by readers who had no part in
-it and were given only the requirements and the architecture. They worked
-concrete cases through it and reported only faults they could show. Rows R1 to
-R18 come from the first reading and rows C1 to C6 from a second reading. The fixes are part of *rss specification* and *rss
-interface*. Each row names the run that covers it. ``test=`` names a
-testbench run, ``model`` a Murphi model, and the other runs are layout runs.
+Each row is a failing case of the architecture, worked through a concrete
+example, with its fix and the run that covers it. Rows R1 to R18 come from a
+first reading of the architecture against the requirements and rows C1 to C6
+from a second reading. Rows F1 to F4 were found in the design's own runs. The
+fixes are part of *rss specification* and *rss interface*. ``test=`` names a
+testbench run, ``make model`` a Murphi model (the broken variant that must
+fail is given), and the queue model, trial synthesis and trial placement are
+the runs of those names.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +30,7 @@ testbench run, ``model`` a Murphi model, and the other runs are layout runs.
      - ``qm_link_up``, low from the reset to the end of initialization. The
        queue manager sends nothing while it is low, never retires a word sent
        before it fell, and returns its whole credit when it rises.
-     - ``test=reset_core``, in mid-traffic and mid-migration, with a transfer
+     - ``test=core_reset``, in mid-traffic and mid-migration, with a transfer
        in the first cycle after the reset
    * - R2
      - ``core_rst_n`` falls 0.4 ns after an edge at which ``parse_ready`` is
@@ -37,7 +39,7 @@ testbench run, ``model`` a Murphi model, and the other runs are layout runs.
      - high
      - The outputs that grant a transfer are gated after their register by
        the reset, in the synchronized form of C4.
-     - ``test=reset_core``, with an assertion that no transfer is granted
+     - ``test=core_reset``, with an assertion that no transfer is granted
        after the reset takes effect
    * - R3
      - A slot replays its last entry while another descriptor of its bucket
@@ -48,7 +50,7 @@ testbench run, ``model`` a Murphi model, and the other runs are layout runs.
      - A park reserves its entry at Q, release waits for a list that is
        empty with reserved entries counted, and replay reads only entries
        whose write has landed.
-     - ``model rss_pipeline``, ``test=review1``
+     - ``make model`` rss_pipeline variant 3, ``test=release``
    * - R4
      - An old queue that drains slowly fills its slot's share of the hold
        buffer to the acceptance reserve. Acceptance stops, so the slot never
@@ -57,8 +59,7 @@ testbench run, ``model`` a Murphi model, and the other runs are layout runs.
      - One shared pool of 32 chunks of eight entries. A slot that has not
        yet asked for its flip aborts when a park would take the pool below
        the reserve, and the bucket is not picked again for two epochs.
-     - ``test=abort``, with a stalled old queue, checking order and the stall
-       length
+     - queue model (reserve), ``test=migration`` with a stalled old queue
    * - R5
      - A count saturates at 4,095 while 5,400 descriptors of its bucket wait.
        After 4,095 retires it reads zero, the slot flips, and 1,305 older
@@ -78,8 +79,8 @@ testbench run, ``model`` a Murphi model, and the other runs are layout runs.
      - Queue entries are credits, taken at acceptance and at the retire
        FIFO's exit, with the reserve of C3. The depth comes from the queue
        model.
-     - queue model, ``test=credits`` with retire bursts to one bank and an
-       overflow assertion
+     - queue model (depth), ``test=credits`` with retire bursts to one bank
+       and an overflow assertion
    * - R7
      - The rebalancer and an APB write program the same bucket into two free
        slots in one cycle. Both checks pass, and the flow is reordered or
@@ -88,13 +89,14 @@ testbench run, ``model`` a Murphi model, and the other runs are layout runs.
      - One programming port, one request a cycle, APB first, checked against
        the active slots and the previous grant. A rebalancer request that
        meets an APB one waits a cycle.
-     - ``test=review1``
+     - ``make model`` rss_messages variant 1, ``test=rebal_skew`` (the same
+       cycle is not forced from the ports)
    * - R8
      - One flow at two descriptors a cycle for a 2^20-cycle epoch puts 2^21
        into a 20-bit load.
      - medium
      - The epoch length is at most, and by default, 2^19-1 cycles.
-     - ``test=review2``, one bucket at full rate for a whole epoch
+     - ``test=full_epoch``, one bucket at full rate for a whole epoch
    * - R9
      - At eight slots the west band lands at 64 to 69% utilization and at
        sixteen it does not fit. The unit estimate also adds up to 50,500
@@ -103,28 +105,28 @@ testbench run, ``model`` a Murphi model, and the other runs are layout runs.
      - Outline derived again from the unit estimate, band widths from each
        band's cells at 50% plus its macros, and a band of its own for the
        rebalancer and R.
-     - trial placement, density map and utilization by band
+     - trial placement, utilization by band
    * - R10
      - Feeding the grid at single points on a 40 um alternating bump pitch
        gives an estimated drop of 3.7 to 6.2% over the bank band.
      - high
      - Each rail has its own bumps on a 40 um pitch, offset by half a pitch
        and fed over a 16 um footprint. M8 and M9 are densest over the banks.
-     - IR estimate on the trial placement, then the sign-off drop check
+     - IR estimate in the trial placement, then the sign-off drop check
    * - R11
      - The strip was drawn 13 um deep, deeper than the 55% rule gives, which
        hands the queue manager more than it asked for.
      - medium
      - The depth is computed from the frozen cell area as
        W - (C/0.55 + M)/H.
-     - reshape run, strip depth against utilization after the reshape
+     - strip computed in the trial placement (19.44 um), reshape run to come
    * - R12
      - Two half-rate flows in one bank keep its queue busy in every cycle. A
        sweep that waits for an idle cycle never reads that bank, the epoch
        never ends and the loads saturate.
      - medium
      - A sweep is an event with a queue entry of its own, like a probe.
-     - ``test=review2``, two full-rate flows in one bank across an epoch end
+     - ``test=rebal_pair``, two full-rate flows in one bank across epoch ends
    * - R13
      - One epoch's bucket load was compared with half a four-epoch gap. With
        the hot queue at 1,000 an epoch and the cold one at 200, both of the
@@ -133,7 +135,7 @@ testbench run, ``model`` a Murphi model, and the other runs are layout runs.
      - medium
      - The gap is in one-epoch loads, and a move needs a nonzero load and two
        different queues.
-     - ``test=rebalance``, skewed load over several epochs
+     - ``test=rebal_skew``
    * - R14
      - With release waiting for no descriptor of the bucket between A and Q,
        a bucket with 80 to 90% of the traffic parks again between replay
@@ -142,8 +144,8 @@ testbench run, ``model`` a Murphi model, and the other runs are layout runs.
      - Replay has priority over acceptance until the list is injected, and
        release needs an empty list, the last replay past Q and a flip three
        cycles old.
-     - ``model rss_pipeline``, ``test=migration`` with a bucket carrying most
-       of the traffic
+     - ``make model`` rss_pipeline variant 4, ``test=migration`` with a
+       bucket carrying most of the traffic
    * - R15
      - Cycles with only lane 1 valid leave the queue manager's two lane
        inputs at different depths. If it drains them separately, a later
@@ -158,13 +160,13 @@ testbench run, ``model`` a Murphi model, and the other runs are layout runs.
        scores grew without bound.
      - medium
      - The first add to a queue in a sweep replaces the field.
-     - ``test=rebalance``, more than four epochs
+     - ``test=rebal_history``, more than four epochs
    * - R17
      - A queue whose core is offline scores zero and becomes the cold queue,
        and hot buckets are moved onto it.
      - medium
      - The cold queue is chosen among those that ``QUEUE_EN`` allows.
-     - ``test=rebalance``, with a masked queue
+     - ``test=rebal_skew``, with a masked queue
    * - R18
      - The 256 table reads of a sweep, as one burst, hold ``parse_ready`` low
        for 256 cycles.
@@ -178,7 +180,8 @@ testbench run, ``model`` a Murphi model, and the other runs are layout runs.
        slot that has gone idle and is lost.
      - high
      - Release also needs no descriptor at T matching the bucket.
-     - ``model rss_pipeline``, ``test=review2``
+     - ``make model`` rss_pipeline variant 1, ``test=release`` (arrival
+       offsets swept, not proven)
    * - C2
      - A slot that has already flipped reaches the pool reserve while late
        arrivals are appended during its replay. Aborting then sends the rest
@@ -188,7 +191,7 @@ testbench run, ``model`` a Murphi model, and the other runs are layout runs.
      - A slot may abort only before it asks for its flip. After that, parks
        go into the reserve, acceptance is held, and the replay to the new
        queue finishes.
-     - ``test=abort``, ``model rss_messages``
+     - ``make model`` rss_pipeline variant 2, ``test=migration``
    * - C3
      - Acceptance checked the bank credits of the pair being accepted, whose
        banks are known only at stage A, and the decision is registered. Two
@@ -209,14 +212,14 @@ testbench run, ``model`` a Murphi model, and the other runs are layout runs.
      - Reset assertion is synchronized as well as release, and the outputs
        are gated by the synchronized reset register, so they change only
        after a ``core_clk`` edge.
-     - ``test=reset_core``
+     - ``test=core_reset``
    * - C5
      - A queue that receives no load in a sweep keeps the field written four
        epochs earlier, so a queue that went idle keeps a stale score.
      - medium
      - At the end of each sweep, every queue with no add gets zero in that
        field.
-     - ``test=rebalance``
+     - ``test=rebal_history``
    * - C6
      - The hot and cold queues were picked during the sweep that fills their
        history, and the epoch after a move still counts the moved bucket
@@ -226,4 +229,39 @@ testbench run, ``model`` a Murphi model, and the other runs are layout runs.
      - Hot and cold come from the previous sweep's scan. After a move nothing
        is picked until a whole epoch that began after its release has been
        swept and scanned.
-     - ``test=rebalance``
+     - ``test=rebal_pair``
+   * - F1
+     - The mutation check reads the RTL through Yosys, which wrote the
+       variable part-select writes of the table merge, the queue enables and
+       the history fields differently from the simulator. The unmutated bench
+       failed in ten of twelve runs on that reading.
+     - high
+     - Every variable part-select write is replaced by a packed array indexed
+       by the variable, which every tool reads the same way.
+     - mutation check
+   * - F2
+     - Two full-rate flows in one bank, one on each lane, run at 0.65 pairs a
+       cycle. Each lane group holds its credit about 6 cycles, so two charged
+       groups a cycle need about 18 credits against 16.
+     - low
+     - None. Uniform traffic and a single hot word run at full rate, and a
+       fix costs crossbar cells in a unit already twice its estimate. Stated
+       as a limitation in *rss specification*, section Acceptance and
+       credits.
+     - ``test=rebal_pair`` with an acceptance counter, 0.67 pairs a cycle at
+       best
+   * - F3
+     - A hold reserve counted in entries cannot cover descriptors of several
+       slots that each need a fresh chunk, so the pool overflows although
+       eight entries are free.
+     - high
+     - The reserve is kept in chunks. Acceptance needs free chunks of at
+       least busy slots + 2, and a ``MOVE`` is refused below that + 1.
+     - ``test=migration``
+   * - F4
+     - The first crossbar matched an event against every entry of its
+       queue and was 3.4 times its cell estimate.
+     - medium
+     - A merge window of the newest two entries and two write columns per
+       queue, which brings the crossbar with its banks to about 40,700 cells.
+     - trial synthesis

@@ -186,12 +186,20 @@ depend on ``parse_valid``, and the parser may change or withdraw a word while
 cycle with only lane 1 valid carries one descriptor.
 
 ``parse_ready`` is low in any cycle in which the block cannot take a pair
-(credits, bank queues, hold space, replay, a table access, a probe bubble, or
-reset and initialization). With dispatch and retire credits returned at full
-rate, buckets spread evenly, no slot active, no epoch sweep running and no APB
-table access, ``parse_ready`` stays high and the block takes two descriptors
-every cycle. An epoch sweep costs one acceptance cycle in 16 for at least
-4,096 cycles, and every table write (a flip or a ``TBL_DATA`` write) costs two.
+(credits, bank queues, hold space, a table access, a probe bubble, or reset
+and initialization), and from the start of a move's replay until its slot is
+released. With dispatch and retire credits returned at full rate, buckets
+spread evenly, no slot active, no epoch sweep running and no APB table
+access, ``parse_ready`` stays high and the block takes two descriptors every
+cycle. A move costs one acceptance cycle for its probe bubble, two for the
+table write and about half its parked list for the replay. An epoch sweep
+costs one acceptance cycle in 16 for at least 4,096 cycles, and a
+``TBL_DATA`` access costs two (write) or one (read).
+
+Two full-rate flows whose buckets fall in one bank (``bucket[4:1]``), one on
+each lane, are accepted at only about 0.65 pairs a cycle, because they need
+more bank queue credits than the bank has. This is a limitation of the block
+(see *rss specification*, section Acceptance and credits).
 
 
 Dispatch link
@@ -230,11 +238,14 @@ Link-up rule
 
 ``qm_link_up`` is low from the cycle after a core reset takes effect until the
 initialization sweep ends. While it is low the queue manager sends no credit
-and no retire, and the block ignores both if they come. When it rises, the
+and no retire. When it rises, the
 queue manager returns its whole dispatch credit, one per lane a cycle, and
 starts again with 16 retire credits a lane. Our counters start from zero.
-A credit or retire is counted when it is sampled at an edge that ends a
-cycle in which ``qm_link_up`` was high, the first such cycle included.
+A retire is counted when it is sampled at an edge that ends a cycle in which
+``qm_link_up`` was high, the first such cycle included, and ignored
+otherwise. Dispatch credits are not filtered by the link state. They are
+counted from the end of the core reset, so a credit sent early is kept and
+the whole return must still fit in 63.
 
 The queue manager must:
 
@@ -266,12 +277,14 @@ These are the properties that a scoreboard checks at the ports:
 
 A move of bucket b to queue q parks b's new arrivals, waits until b's
 in-flight count has reached zero, rewrites b's table entry in both copies,
-then replays the parked descriptors to q and goes back to idle. While the
-parked list is replayed, ``parse_ready`` is low. An aborted move replays to the
-old queue, leaves the table unchanged, sets ``ERR.ABORT`` and counts in
-``ABORT_CNT``. A move aborts when its probe finds b's count saturated, or when
-the hold buffer runs out of room before the move has asked for its table
-write.
+then replays the parked descriptors to q and goes back to idle.
+``parse_ready`` is low from the start of the replay until the slot is idle
+again. An aborted move replays to the old queue, leaves the table unchanged,
+sets ``ERR.ABORT`` and counts in ``ABORT_CNT``. A move aborts when its probe
+finds b's count saturated, or when the hold buffer falls to its reserve while
+the move is still waiting for b's count to reach zero and has descriptors
+parked. One such shortage aborts every move in that condition. Once a move has
+asked for its table write it always completes.
 
 
 Registers
@@ -288,20 +301,47 @@ at the first ``apb_pclk`` edge with ``apb_pready`` high, where
 ``apb_prdata`` and ``apb_pslverr`` are valid. ``apb_prdata`` is 0 for a write
 and for an access that ends in error.
 
-The bridge registers the request at the end of the setup phase and passes it
-to the core-side register file by a four-phase request and acknowledge pair
-through two-flop synchronizers. The core acts within a few ``core_clk``
-cycles, and the acknowledge takes two or three ``apb_pclk`` edges to come back,
-so a register access usually ends after three or four wait states. An access
+The bridge registers the access phase and passes the request to the
+core-side register file by a four-phase request and acknowledge pair through
+two-flop synchronizers. The core acts within a few ``core_clk`` cycles, and
+the acknowledge takes two or three ``apb_pclk`` edges to come back. An access
 that follows another closely also waits for the previous handshake to return
-to zero. The bounds for verification are:
+to zero. At the functional clocks the testbench runs, every access ends after
+this many wait states:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Access
+     - Wait states
+     - Run
+   * - register other than ``MOVE`` and ``TBL_DATA``
+     - 5
+     - all twelve bench runs
+   * - ``MOVE`` write, granted or refused
+     - 5
+     - all twelve bench runs
+   * - ``TBL_DATA`` read or write
+     - 6
+     - all twelve bench runs
+   * - any access while the core is in reset or initialization
+     - 2, with ``apb_pslverr``
+     - test=core_reset
+   * - first access after an APB reset
+     - up to 8
+     - test=apb_reset
+
+The bounds for verification are:
 
 * An access to a register other than ``MOVE`` and ``TBL_DATA`` ends within 8
-  ``apb_pclk`` cycles of the start of its access phase.
-* ``MOVE`` and ``TBL_DATA`` can wait for the programming port, an outstanding
-  probe or the table port, and end within 32 cycles.
-* While the core is in reset or initialization, an access ends in the first
-  access-phase cycle with ``apb_pslverr`` high.
+  ``apb_pclk`` cycles of the start of its access phase, except the first one
+  after an APB reset (see Resets).
+* ``MOVE`` and ``TBL_DATA`` can wait for the programming port or the table
+  port, and end within 32 cycles.
+* While the core is in reset or initialization, an access ends in the third
+  access-phase cycle with ``apb_pslverr`` high and no effect. No request
+  reaches the core.
 
 An access to an unmapped address ends with ``apb_pslverr`` high and has no
 effect. A write to a read-only register is ignored and ends without error.
@@ -428,12 +468,28 @@ output register in the APB domain. It rises within four ``apb_pclk`` cycles
 of the ``ERR`` bit, and may stay high for up to four cycles after the write
 that clears the bit has ended. It is low while the APB domain is in reset.
 
-A write to ``MOVE`` is a request to move the bucket to the new queue. It ends
-without error when a slot is granted, and with ``apb_pslverr`` high when the
-request is refused. Either way ``MOVE_STATUS`` shows the outcome, with
-``[7:4]`` holding the slot for an accepted request. ``MOVE_CNT`` counts moves
-that flipped the table and released, whoever requested them. A move to the
-queue the bucket already has is accepted and goes through the same steps.
+A write to ``MOVE`` is a request to move the bucket to the new queue. It is
+decided in the core cycle in which it reaches the programming port, and it
+is refused when:
+
+* an active slot, or the slot granted in the previous cycle, holds the bucket,
+* no slot is free,
+* the bucket is the one recorded in ``SAT_BUCKET``,
+* the hold pool has no more free chunks (of eight entries) than the busy
+  slots + 2.
+
+A granted ``MOVE`` ends without error, and a refused one with
+``apb_pslverr`` high. Either way ``MOVE_STATUS`` shows the outcome. ``[7:4]``
+holds the slot of the last accepted request and keeps it through a refusal.
+A move to the queue the bucket already has is accepted and goes through the
+same steps. A ``MOVE`` is not refused when its bank already has a probe
+outstanding. Its slot parks the bucket at once and sends its probe once the
+bank can take it.
+
+``MOVE_CNT`` counts moves that flipped the table and released, whoever
+requested them, and ``ABORT_CNT`` counts aborted moves. Both, and
+``ERR.ABORT``, change two ``core_clk`` cycles after the slot leaves its
+state. A read of ``MOVE`` returns 0.
 
 ``SLOT_i`` reads 0 while the slot is idle. The state field is coded as
 follows:
@@ -462,8 +518,12 @@ follows:
      - replaying to the old queue after an abort
 
 A read of ``TBL_DATA`` returns the queue of bucket ``TBL_ADDR`` from T0. A
-write sets that bucket's queue in both table copies. The epoch and the
-rebalancer use whatever the table holds at the time of their read.
+write sets that bucket's queue in both table copies. It is refused, with
+``apb_pslverr`` and no effect, when a slot that is active in the cycle in
+which table maintenance reads the word holds the bucket. A slot granted in
+that same cycle does not refuse it, and its flip later overwrites the
+written queue. The epoch and the rebalancer use whatever the table holds at
+the time of their read.
 
 ``EPOCH_LEN`` is compared with the running epoch in every cycle, so a value
 below the time already elapsed ends the epoch as soon as the previous sweep
@@ -503,17 +563,22 @@ A credit that the queue manager returns in the first cycle with
 credits, and a pair offered in the first cycle that ``parse_ready`` is high is
 accepted and dispatched five cycles later with the default mapping.
 
-The APB domain goes on running. An access while the core is in reset or
-initialization ends at once with ``apb_pslverr`` high and ``apb_prdata`` 0,
-and has no effect. An access in progress when the core reset arrives ends
-either without error or with ``apb_pslverr``, and leaves nothing behind,
-because the reset restores every register and the sweep rewrites the table.
-The bridge sees ``INIT_DONE`` through a synchronizer. An access whose setup
-phase ends four or more ``apb_pclk`` edges after ``qm_link_up`` rises is served
-normally, and an earlier one is either served or refused with
-``apb_pslverr`` and no effect. The sweep lasts 287 ns and the bridge needs
-about 35 ns to see the core go down, so it always withdraws a pending request
-before the core can act on it again.
+The APB domain goes on running. The bridge sees the core's link state
+through a synchronizer. An access while the core is in reset or
+initialization ends after two wait states with ``apb_pslverr`` high and
+``apb_prdata`` 0, and has no effect. An access in progress when the core
+reset arrives ends either without error or with ``apb_pslverr``, and leaves
+nothing behind, because the reset restores every register and the sweep
+rewrites the table. An access whose setup phase ends four or more
+``apb_pclk`` edges after ``qm_link_up`` rises is served normally, and an
+earlier one is either served or refused with ``apb_pslverr`` and no effect.
+
+The sweep lasts 287 ns and the bridge needs about 35 ns to see the core go
+down, so it normally withdraws a pending request long before the core is
+ready again. As a safeguard, the core side performs a request only after it
+has seen the request line low while ready. A request that is already high
+when the core becomes ready is a leftover from before the reset, and it is
+answered with ``apb_pslverr`` and never performed.
 
 APB reset alone
 ---------------
@@ -525,12 +590,17 @@ bridge and the APB side of its synchronizers are reset. Core traffic, the
 registers and any move in progress go on.
 
 An access interrupted by the APB reset takes effect at most once, with the
-address and data that were written, or not at all. Its read data is lost.
-After the release the bridge waits for the core's acknowledge to fall before
-it starts another access. An access whose setup phase starts in the first
-cycle after ``apb_presetn`` rises is held with ``apb_pready`` low until the
-bridge is out of reset and the old handshake has ended, and is then served
-normally.
+address and data that were written, or not at all. The bridge's address,
+write flag and write data registers are not reset, so a request that the core
+side has already taken completes with the values it saw, and its
+acknowledge is dropped. A request that the core side has not yet taken is
+withdrawn and never happens. Its read data is lost either way.
+
+After the release the bridge waits two cycles for its synchronizers to
+settle and then for the core's acknowledge to be low before it starts another
+access. An access whose setup phase starts in the first cycle after
+``apb_presetn`` rises is held with ``apb_pready`` low until the bridge is out
+of reset and the old handshake has ended, and is then served normally.
 
 
 Scan
@@ -578,10 +648,12 @@ must accept both.
    * - APB and rebalancer slot requests in one cycle
      - APB is served first. The rebalancer request is checked in the next
        cycle against the APB grant, and is refused if it names the same
-       bucket.
-   * - APB ``TBL_DATA`` write to a bucket that a slot holds (active, or
-       granted in the same or previous cycle)
-     - Refused with ``apb_pslverr``, no effect.
+       bucket. A refused rebalancer request is tried again 15 cycles later,
+       until the epoch ends.
+   * - APB ``TBL_DATA`` write to a bucket that a slot holds
+     - Refused with ``apb_pslverr`` and no effect when the slot is active in
+       the cycle the word is read. A slot granted in that same cycle does not
+       refuse the write, and its flip later overwrites the written queue.
    * - APB ``MOVE`` for a bucket that a slot holds (active, or granted in the
        previous cycle)
      - Refused with ``apb_pslverr``. ``MOVE_STATUS[1]`` is set.
@@ -592,12 +664,16 @@ must accept both.
        ``ABORT_CNT``), leaving the table unchanged.
    * - APB ``MOVE`` with no free slot
      - Refused with ``apb_pslverr``.
+   * - APB ``MOVE`` while the hold pool has no more free chunks than the
+       busy slots + 2
+     - Refused with ``apb_pslverr``. ``MOVE_STATUS[1]`` is set.
    * - Two probes to one bank
      - A bank has one probe entry, and only one probe is outstanding per
        bank. A rebalancer request whose bank has a probe outstanding is
-       refused and retried later. An APB ``MOVE`` in that case is held, with
-       ``apb_pready`` low, until the first probe has been answered, and is
-       then checked as usual.
+       refused and tried again later. An APB ``MOVE`` in that case is checked
+       as usual and ends at once. Its slot parks the bucket from its first
+       active cycle and sends its probe on the first stage D lane without a
+       dispatch after the entry is free.
    * - A sweep and an event on one counter word
      - Both are applied. Each dispatch adds to the load of one epoch only,
        and whether an event that meets the sweep falls in the old or the new
@@ -609,9 +685,15 @@ must accept both.
    * - An ``ERR`` clearing write and a new error in one cycle
      - The bit stays set.
    * - A replay and a new pair at acceptance
-     - The replay goes first, and ``parse_ready`` is low until the whole list
-       is injected.
+     - The replay goes first, and ``parse_ready`` is low until the slot is
+       released.
+   * - Pool shortage while several moves wait for their count
+     - Every move that has descriptors parked and has not asked for its
+       table write aborts. ``ABORT_CNT`` grows by the number of them.
    * - APB access during core reset or initialization
-     - Ends at once with ``apb_pslverr`` and no effect (see Resets).
-   * - Credit or retire while ``qm_link_up`` is low
+     - Ends after two wait states with ``apb_pslverr`` and no effect (see
+       Resets).
+   * - Retire while ``qm_link_up`` is low
      - Ignored.
+   * - Dispatch credit while ``qm_link_up`` is low
+     - Counted. The queue manager must keep to the link-up rule.

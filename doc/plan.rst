@@ -16,7 +16,7 @@ until the old queue has retired everything it was sent. Then both table copies
 are flipped and the parked descriptors are replayed in order.
 
 The block is closed flat in ASAP7 at 893 MHz (1.120 ns), with 21 SRAM macros
-and, at eight drain slots, about 50,000 cells. Two descriptors a cycle is
+and four drain slots. Trial synthesis gives 61,924 cells. Two descriptors a cycle is
 1.786 G/s. A minimum-size 800 GbE frame with its preamble and gap takes 84
 bytes, which is 1.19 G frames/s, so the block runs at 1.5 times line rate.
 
@@ -55,55 +55,78 @@ west, and the banks, crossbar and output registers in the east.
 
 .. list-table:: Units
    :header-rows: 1
-   :widths: 22 48 12 18
+   :widths: 20 38 10 14 18
 
    * - Module
      - Function
      - Macros
      - Estimate (cells)
+     - Trial synthesis, 8 slots (cells)
    * - ``rss_ingress``
      - input registers, acceptance, credit and resource reservation
      -
      - 2,000
+     - 441
    * - ``rss_lane`` (2)
      - table lookup, queue select, slot match, dispatch or park
      - T0, T1
      - 3,000
+     - 591 + 590
    * - ``rss_table_maint``
      - table reads and read-modify-write table writes
      -
      - 1,000
+     - 805
    * - ``rss_slots``, ``rss_drain_slot``
      - programming port and ``DRAIN_SLOTS`` slots
      -
      - 1,500 a slot, 12,000 at 8
+     - port 932, slots 3,459 (about 430 each)
    * - ``rss_hold``
      - chunk pool, free list, park write, replay read
      - H0, H1
      - 3,000
+     - 5,357
    * - ``rss_dispatch``
      - live and replay merge, transit and output registers
      -
      - 2,500
+     - 1,164
    * - ``rss_xbar``
      - retire FIFOs, credits, sixteen coalescing queues
      -
      - 16,000
+     - about 40,700 with the banks, of which about 1,580 a queue
    * - ``rss_count_bank`` (16)
      - read, add and write back, zero reports, load sweep
      - B0 to B15
      - 5,000
+     - about 742 a bank
    * - ``rss_rebalancer``
      - history, scores, picks
      - R
      - 4,000
+     - about 4,500
    * - ``rss_apb_bridge``, ``rss_regs``
      - APB bridge and register file
      -
      - 2,000
+     - 1,919 (register file)
 
-The estimates add up to 50,500 cells. SRAMs,
-clock gates and synchronizers sit behind wrappers (``rss_sram_table``,
+The estimates add up to 50,500 cells, and the design as built is well above
+that. Trial synthesis (slow corner, LVT and RVT cells, 1.120 ns) gives 61,924
+cells at four slots, 13,292 of them registers, in 15,689.7 um2 including 6,971
+um2 of macros by the Liberty areas. The crossbar with its sixteen queues and
+sixteen banks accounts for about 40,700 of these cells, against 21,000 in the
+estimate. Each queue is a 16-entry ring of 18-bit entries with two write
+columns, and it merges an event only into its newest two entries. With a
+merge against every entry of the queue, the crossbar and banks came to 81,500
+cells, and with a window of two and four write columns to 48,700. The design
+therefore cannot get down to the planned 48,000 cells while it keeps every
+function, and the outline below is derived from the synthesized netlist
+instead of the estimate.
+
+SRAMs, clock gates and synchronizers sit behind wrappers (``rss_sram_table``,
 ``rss_sram_bank``, ``rss_sram_hold``, ``rss_sram_history``,
 ``rss_clock_gate``, ``rss_sync``, ``rss_reset_sync``). Shared widths and
 constants live in ``rss_pkg``.
@@ -140,7 +163,8 @@ accepted it never stalls.
 
 A descriptor accepted at edge k is valid on ``qm_disp_valid`` after edge k+5,
 so the latency is 5 cycles against the limit of 6. Stage X is there because D
-sits in the west band and O at the east edge, about 115 um apart, and we want
+sits in the west band and O at the east edge, about 190 um apart on the trial
+outline, and we want
 each hop to be half the die rather than all of it.
 
 The table RAM is a single-port macro, so a lane read, a table write and a
@@ -153,41 +177,71 @@ Acceptance and credits
 ======================
 
 Acceptance is the only stall point. Both parser lanes share ``parse_ready``,
-so a pair is accepted together and lane 0 is the older. ``parse_ready`` comes
-from a register, so each reserve below must also cover the pair accepted in
-the cycle in which ready falls. ``parse_ready`` is low when any of these
-holds:
+so a pair is accepted together and lane 0 is the older. ``parse_ready`` is a
+register, so each reserve below must also cover the pair accepted in the
+cycle in which ready falls. Its next value is high only when all of these
+hold:
 
-* a dispatch lane has fewer than two unreserved credits,
-* any bank has fewer than four free queue credits,
-* the hold pool is down to its acceptance reserve,
-* a replay or an abort replay needs the pipeline slot,
-* table maintenance needs the RAM ports,
-* a slot forces its probe bubble,
-* the core is in reset or in its initialization sweep.
+* initialization is done,
+* both lanes have enough dispatch credit,
+* every bank has at least six free queue credits (``banks_open``),
+* the hold pool is above its reserve (``pool_ok``),
+* no slot is in REPLAY or ABORT_REPLAY,
+* table maintenance is not waiting for a T slot,
+* no slot is in its first active cycle (the probe bubble).
 
-Dispatch credits are counted per lane (0 to 63). A credit is reserved at
-acceptance for the descriptor's lane, so the queue manager never has to refuse
-a word. A parked descriptor gives its reservation back, and a replayed one
-reserves a credit on the lane it is injected on.
+Dispatch credits are counted per lane in a 6-bit counter. It gains one for
+each registered ``qm_disp_credit`` pulse and for each descriptor parked at D,
+and loses one for each valid descriptor at A and for each replay take.
+Acceptance needs, on each lane, a count of at least 1 + ``a_valid`` +
+``parse_ready``, which covers stage A (not yet taken from the counter) and the
+pair that the current ``parse_ready`` may accept. A replay take needs at least
+1 + ``parse_ready``. The queue manager therefore never has to refuse a word.
 
-Bank queue credits work the same way. Acceptance takes one for each
-descriptor's bank (``bucket[4:1]``), a parked descriptor gives it back and a
-replay injection takes one. The four credits that acceptance keeps cover two
-pairs that may both fall in one bank, the pair accepted in the next cycle
-(already approved) and the pair accepted as ready falls. A retire FIFO pops its head only when the
-head's bank has more than those four free, so retires never eat into the
-acceptance reserve. Replaying n descriptors of bank k needs n credits of bank
-k above the reserve.
+Each bank has a free-credit counter for its queue, reset to 16. The rules are:
 
-Between the acceptance decision and stage Q there can be four pairs that may
-still park: those at A, T and Q, and the pair accepted as ready falls. That is
-where the acceptance reserve of the hold pool comes from (see Migration).
+* Acceptance takes one credit for each descriptor's bank (``bucket[4:1]``) at
+  stage A, and a parked descriptor gives it back at D.
+* ``banks_open`` is registered and needs every bank to keep at least
+  ``BANK_RESERVE`` + 2 = 6 free. An acceptance take in cycle c was allowed by
+  ``banks_open`` of cycle c-2, so three pairs can still land after one level
+  check.
+* ``bank_spare[k]`` needs at least 8 free in bank k, enough for a replay of
+  two on top of two retire pops. Replay of a bucket of bank k waits for it.
+* A charged retire pop needs at least 7 free (8 if both retire lanes pop into
+  the bank), so it leaves 6 behind the takes of its own cycle. A retire whose
+  word already has a charged event in that cycle joins it and pops without a
+  credit.
+* A bank queue takes at most two new entries a cycle. Lane events are never
+  held back, so a retire head pops only where the lane groups bound for its
+  bank in that cycle leave room.
+
+Events reach the bank queues 3 cycles after stage D on either lane. A retire
+pop reaches its queue 2 cycles after the pop, so it joins the lane events of
+the previous D cycle, and every queue sees its events in the order they left
+stage D and the retire FIFOs.
 
 In ordinary traffic with uniformly spread buckets, each bank sees about one
-event in four cycles, so neither credit check fires. With both links returning
+event in four cycles and neither credit check fires. With both links returning
 credit at full rate, no active slot and no sweep, the block accepts two
-descriptors every cycle.
+descriptors every cycle (bench run test=workload measures 2.0000 descriptors
+a cycle and a dispatch latency of 5).
+
+Two full-rate flows in one bank
+-------------------------------
+
+Two full-rate flows whose buckets share a bank, one on each lane, run at only
+about 0.65 pairs a cycle. Bench run test=rebal_pair drives two such flows, and
+an acceptance counter on it found at most 5,462 descriptors in a 4,096-cycle
+window (0.67 pairs a cycle), against 8,190 in test=workload. Each lane group holds its bank
+credit for about 6 cycles, from the take at A until its entry issues, so two
+charged groups a cycle would need about 18 credits against the 16 of the
+queue. A single hot word runs at full rate, because the second event of the
+word joins the first without a credit, and uniform traffic is not affected.
+This is a known limitation of the block. A deeper queue or a second credit
+pool per bank would lift it, at the cost of more crossbar cells in a unit
+that is already twice its estimate, and two full-rate flows that collide in
+one bank are rare in the traffic the DPU expects.
 
 
 Counting
@@ -200,39 +254,70 @@ queue is byte 5 of table word 84 (0xA5 after reset). Each bank is a two-port
 ``{count1[11:0], load1[19:0], count0[11:0], load0[19:0]}``.
 
 A bank sees four kinds of event: a dispatch (count and load up by one), a
-retire (count down by one), a probe and a sweep. Events reach the bank through
-a coalescing queue that merges an event into a waiting entry of the same
-word, adding the deltas and returning the merged event's credit at once. A
-probe and a sweep each have one entry of their own per bank, so a bank that is
-busy in every cycle still serves them. Every crossbar source reaches its bank
-queue in the same number of cycles, so a bank applies events in the order they
-were injected.
+retire (count down by one), a probe and a sweep. In the crossbar, the events
+of one cycle that fall in one word are merged into a group first, and only
+the first event of a word is charged a credit. Each bank queue is a ring of
+16 entries, read only at its head, that takes up to two groups a cycle. A copy
+of the newest two entries forms a merge window, where an incoming group of the
+same word adds its 3-bit deltas and gives its credit back at once. A group
+that finds no entry of its word in the window, or would overflow a delta,
+takes a new entry. A probe and a sweep each have one entry of their own per
+bank, which waits as a marker behind the entries queued ahead of it, so a bank
+that is busy in every cycle still serves them.
 
-The bank reads a word, adds the merged deltas and writes it back in the next
-cycle. An update of the same word in the following cycle takes the forwarded
-sum instead of the stale RAM data. This add-and-forward loop is a single
-cycle, which is what lets a bank take one word on consecutive cycles.
+The bank reads a word, adds the merged deltas to the RAM output and writes the
+sum back. An update of the same word in the next cycle takes the forwarded sum
+instead of the stale RAM data. This add-and-forward loop is a single cycle,
+which is what lets a bank take one word on consecutive cycles. Zero reports
+and probe answers come from the bank's write-back register. For an event at
+stage D in cycle t, the entry issues in cycle t+3 at the earliest, the word is
+read in t+4 and added in t+5, and the report or answer appears in t+7. A
+probe answer may include later events of its word that merged ahead of it,
+which only makes the slot wait longer.
 
 Counts saturate at 4,095. A saturated count is sticky through dispatches and
 retires, never reports zero, and records the first saturated bucket until the
 next core reset. A retire that would take a count below zero leaves it at
-zero and is counted as an underflow. Loads saturate at 2^20-1. Every
-write-back that leaves an unsaturated half at zero is reported on the bank's
-report bus, and each slot watches the bank of its own bucket.
+zero and is counted as an underflow. Loads saturate at 2^20-1. A
+write-back that leaves either half at zero is reported on the bank's report
+bus, with a flag for each half, and each slot watches the bank of its own
+bucket.
 
-The depth of the bank queues is set by the queue model, which checks that the
-workload sees no credit stall. The starting value is 16. See the table below.
+The queue model (``model/bank_queue.py``) sets the depth of the bank queues.
+It runs the acceptance path, the crossbar and the bank queues cycle by cycle
+for 1,000,000 cycles at full rate with uniform buckets, retiring each word 64
+cycles after its dispatch, with a crossbar latency of 3 cycles. It reports
+the share of cycles in which a bank credit holds acceptance:
 
-.. list-table:: Bank queue sizing (from the queue model)
+.. list-table:: Acceptance stall rate by bank queue depth (queue model, seed 1)
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 30 70
 
-   * - Parameter
-     - Value
-     - Basis
    * - ``BANK_QUEUE_DEPTH``
-     -
-     -
+     - Stall rate
+   * - 8
+     - 0.0949
+   * - 9
+     - 0.0247
+   * - 10
+     - 0.0046
+   * - 11
+     - 0.00078
+   * - 12
+     - 0.000073
+   * - 13
+     - 0.00001
+   * - 14
+     - 0.000002
+   * - 15
+     - 0
+   * - 16 to 20
+     - 0
+
+Depth 15 is the smallest without a stall at seed 1. With seed 2, depth 14 also
+runs without a stall, but depth 15 still holds retire heads now and then.
+``BANK_QUEUE_DEPTH`` is 16, the first depth with neither a stall nor a held
+retire under both seeds.
 
 Retires arrive in two 16-entry FIFOs, one per lane. Each entry that leaves a
 FIFO returns one ``qm_retire_credit`` pulse.
@@ -242,13 +327,16 @@ Migration
 =========
 
 A slot is programmed through one programming port in the core domain, which
-takes one request a cycle, APB first and the rebalancer second. A request is
-refused when an active slot, or the slot granted in the previous cycle, holds
-the bucket, when no slot is free, or when the bucket is the recorded saturated
-bucket. A rebalancer request in the same cycle as an APB request waits one
-cycle and is then checked against the APB grant. A rebalancer request whose
-bank has a probe outstanding is refused and retried. An APB request in that
-case is held at the port until the probe has been answered.
+takes one request a cycle, APB first and the rebalancer second, and grants the
+lowest idle slot. A request is refused when an active slot, or the slot
+granted in the previous cycle, holds the bucket, when no slot is free, when
+the bucket is the recorded saturated bucket, or when the hold pool has no
+chunk to spare for one more slot (free chunks not above busy slots + 2). A
+rebalancer request in the same cycle as an APB request waits one cycle and is
+then checked against the APB grant. A rebalancer request is also refused
+while its bank's probe entry is busy, and it tries again 15 cycles later. An
+APB request is not refused for a busy probe entry. Its slot starts to park
+at once and sends the probe when the entry is free.
 
 A slot goes through these states:
 
@@ -269,50 +357,70 @@ A slot goes through these states:
    * - ABORT_REPLAY
      - parked descriptors injected with the old queue, tables untouched
 
+A descriptor accepted at edge k is at A in cycle k, T in k+1, Q in k+2, D in
+k+3, X in k+4 and O in k+5. The timing below is counted in those stages.
+
 Drain
 -----
 
-From the cycle a slot becomes active, every descriptor of its bucket b that
-reaches Q is parked in arrival order, and its hold entry is reserved at Q so
-that the slot's list counts it from then on. The slot forces one empty
-acceptance cycle, and its probe rides that bubble into the crossbar at stage
-D. The probe is therefore behind the dispatch event of every descriptor that
-passed the slot check before activation, including the one that was at Q as
-the slot activated. From the probe on, b's count can only fall.
+A slot granted in cycle g is active from g+1. From then on every descriptor
+of its bucket b that reaches Q is parked in arrival order, and its hold entry
+is reserved at Q so that the slot's list counts it from then on. The T match
+is registered into Q, and Q adds a compare against a slot that became active
+in that cycle, so the descriptor that was at T in cycle g is parked as well.
 
-The bank answers the probe with b's count. The slot ignores zero reports until
-the probe has been answered, and then waits for an answer of zero or a report
-that b's count reached zero. An answer of 4,095 (saturated) aborts the slot at
-once, because a saturated count can never be trusted to reach zero.
+The slot's first active cycle forces one empty acceptance cycle, which later
+leaves stage D empty. The probe waits out that first cycle and any cycle in
+which its bank's probe entry is busy, and then goes out on the first D lane
+that carries no dispatch (lane 0 first). It is therefore behind the dispatch
+event of every descriptor of b that passed the slot check before activation,
+including the one that was at Q in cycle g. From the probe on, b's count can
+only fall.
+
+The bank answers the probe with b's count. An answer of 4,095 (saturated)
+aborts the slot at once, because a saturated count can never be trusted to
+reach zero. An answer of 0 sends the slot to FLIP. Otherwise the slot waits for
+the first zero report of b after the cycle of the answer. A report in the
+cycle of the answer is not used, because the answer already includes that
+cycle's events.
 
 Flip
 ----
 
-Table maintenance writes the new queue into b's byte of both copies, as a
-read-modify-write of the word, with one write cycle for both copies. Table
-writes are done one at a time, so a second write to the same word reads the
-result of the first.
+Table maintenance takes a free T slot (stage A empty) and holds acceptance for
+it. A read-modify-write reads the word from both copies in one cycle, writes
+the merged word into both in the next, and reports the flip done in the cycle
+after that. A flip costs two acceptance cycles. Table writes are done one at a
+time, flips first, so a second write to the same word reads the result of the
+first.
 
 Replay
 ------
 
 Parked descriptors are injected at stage T, up to two a cycle with the older
-on lane 0, carrying the new queue. They do not read the table. Replay has
-priority over acceptance, so ``parse_ready`` stays low until the whole list
-has been injected. An entry is read only after its write has landed.
-Descriptors of b accepted before the replay began that reach Q meanwhile are
-appended to the list. Each replayed descriptor sends its dispatch event as
-usual.
+on lane 0, carrying the new queue. They do not read the table. ``parse_ready``
+is held low from the cycle a slot enters REPLAY or ABORT_REPLAY until it is
+released, which is stricter than holding it until the list is injected and
+removes the re-park loop of a bucket that carries most of the traffic. A
+replay read happens only when no park write of the slot is pending, so every
+entry read has landed. Each hold file has a 4-deep write queue for the case
+that two parks of different slots land on one file in a cycle, and replay
+waits while either queue holds an entry. Descriptors of b that were accepted
+before the hold and reach Q meanwhile are appended to the list. Each replayed
+descriptor sends its dispatch event as usual.
 
 Release
 -------
 
-The slot returns to IDLE when all of these hold in one cycle:
+Release is decided in cycle e-1, and the slot is idle from cycle e. It needs
+all of these in cycle e-1:
 
-* its list is empty, reserved entries included,
-* its last replay has passed Q,
-* the flip is at least three cycles old,
-* no descriptor at stage T matches b.
+* the list count is zero, reserved entries and writes in flight included,
+* no live descriptor of b is at T or Q,
+* no replay of this slot is at T or Q,
+* in REPLAY, at least three cycles have passed since the flip write,
+* in ABORT_REPLAY, the probe has been answered, so that a late answer cannot
+  reach the next bucket of the slot.
 
 Any descriptor that read the old table entry reaches Q within three cycles of
 the flip, while the slot is still active, and is parked. The check at T is
@@ -323,12 +431,15 @@ follows the last replay.
 
 As an example, say bucket 0x2A5 has 40 descriptors in flight on queue 0xA5
 when a move to queue 0x10 is granted. The slot is active in the next cycle and
-forces its bubble. The probe reaches bank 2 and answers about 40 (a descriptor
-that was at Q may add to it, and retires may already have landed). Arrivals of 0x2A5 are parked meanwhile. When
-the last of the 40 retires, bank 2 reports zero for address 21, upper half.
-Table maintenance takes two acceptance cycles to flip byte 5 of word 84 in T0
-and T1. The parked list is replayed to 0x10 at two a cycle while acceptance is
-held, and the slot is released at least three cycles after the flip.
+forces its bubble. The probe reaches bank 2 and answers about 40 (a
+descriptor that was at Q may add to it, and retires may already have landed).
+Arrivals of 0x2A5 are parked meanwhile. When the last of the 40 retires, bank
+2 reports zero for address 21, upper half. Table maintenance takes two
+acceptance cycles to flip byte 5 of word 84 in T0 and T1. The parked list is
+replayed to 0x10 at two a cycle while acceptance is held, and the slot is
+released at least three cycles after the flip write. The move costs the
+lanes one acceptance cycle for the probe bubble, two for the flip and about
+half the list length, plus one, for the replay.
 
 Hold buffer and abort
 ---------------------
@@ -340,60 +451,145 @@ list as its list grows and returns them as replay empties them, so one active
 slot can use all 256 entries.
 
 Acceptance keeps a reserve in the pool for the descriptors that may still
-park between the acceptance decision and Q (eight of them, see Acceptance and
-credits). When a park would take the pool below that reserve, the slot aborts,
-but only if it has not yet requested its flip. An aborting slot replays its
-list to the old queue, leaves the tables unchanged and counts the abort. The
-old queue already holds b's earlier descriptors, so order is kept. Acceptance
-is held only until the abort's replay has freed entries, and the rebalancer
-does not pick an aborted bucket again for two epochs.
+park between the acceptance decision and Q. The queue model puts it at 8
+entries. With 7 the pool overflows by one entry and with 6 by two, in a case
+where the zero report comes 126 cycles after activation. Counted in entries,
+though, the reserve does not cover descriptors of several slots that each need
+a fresh chunk, and up to 10 descriptors can be between acceptance and Q for
+different slots. The RTL therefore keeps the reserve in chunks. The hold unit
+raises a registered pool-low flag when the free chunks fall below the busy
+slots + 2, and acceptance needs the flag low. Each busy slot may need one
+fresh chunk for its share of the descriptors in flight, and the two spare
+chunks cover a share that crosses a chunk boundary.
 
-After the flip request the slot can no longer abort, because the tables
-already point at the new queue. Its parks then go into the reserve, acceptance
-is held, and the replay to the new queue finishes. The reserve is enough for
-this because no new descriptor is accepted while acceptance is held.
-
-Note that the pool is allocated in chunks. When the eight descriptors in
-flight belong to different slots whose last chunks are full, each needs a
-chunk of its own, so a reserve counted in entries does not cover them. The
-reserve is set by the queue model, with 8 entries as the starting value. See
-the table below.
-
-.. list-table:: Hold reserve (from the queue model)
+.. list-table:: Hold reserve
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 30 24 46
 
-   * - Parameter
+   * - Quantity
      - Value
-     - Basis
-   * - ``HOLD_RESERVE``
-     -
-     -
+     - Run
+   * - smallest reserve without overflow
+     - 8 entries
+     - queue model, seed 1
+   * - reserve as implemented
+     - busy slots + 2 chunks
+     - bench run test=migration
+   * - acceptance stall from the reserve, uniform buckets
+     - 0 (9,691 moves in 1,000,000 cycles, at most 3 entries in use)
+     - queue model, seed 1
+
+When the pool-low flag is set, every slot in DRAIN with a non-empty list
+aborts, so one pool-low can abort more than one slot. An aborting slot replays
+its list to the queue each entry was parked with, which is the old queue,
+leaves the tables unchanged and is counted in ``ABORT_CNT``. The old queue
+already holds b's earlier descriptors, so order is kept. The rebalancer does
+not pick an aborted bucket again for two epochs.
+
+From FLIP on the slot can no longer abort, because the tables point, or are
+about to point, at the new queue. Its parks then go into the reserve while
+acceptance is held, and the replay to the new queue finishes. The reserve is
+enough for this because no new descriptor is accepted while the flag is set.
 
 Protocol models
 ---------------
 
-The message protocol (slot, bank, table maintenance, queue manager) and the
-lane pipeline are model-checked in Murphi before the slot and hold RTL is
-written, at the smallest size at which requests collide. The models use only
-the stalls and bypasses stated in this document. Their findings, the
-decisions they forced, and what each model leaves out are recorded in the
-table below, and each counterexample becomes a testbench run.
+The lane pipeline and the message protocol (slot, bank, table maintenance,
+queue manager) are model-checked in Murphi with rumur 2025.02.02 (``make
+model``, outside CI), at the smallest size at which requests collide. Each
+model has a design variant that must pass and broken variants that must fail
+with a named property, so the check is seen to catch each fault.
 
-.. list-table:: Protocol model results
+.. list-table:: Protocol model results (make model)
    :header-rows: 1
-   :widths: 16 16 22 24 22
+   :widths: 36 13 9 42
 
-   * - Model
-     - Size checked
-     - Finding
-     - Decision
-     - Test
-   * -
-     -
-     -
-     -
-     -
+   * - Run
+     - States
+     - Time
+     - Result
+   * - ``rss_pipeline``, design: 5 descriptors, 2 moves, pool 8, reserve 5
+     - 262,998
+     - 32 s
+     - pass
+   * - ``rss_pipeline`` variant 1: release ignores stage T (C1)
+     - 102,299
+     - 8 s
+     - fails, parked without an active slot
+   * - ``rss_pipeline`` variant 2: abort after the flip (C2)
+     - 135,552
+     - 10 s
+     - fails, dispatched to a queue not in force
+   * - ``rss_pipeline`` variant 3: release counts landed entries only (R3)
+     - 19,086
+     - 1 s
+     - fails, ownership invariant
+   * - ``rss_pipeline`` variant 4: ``parse_ready`` rises with the last replay
+       read (R14)
+     - 313,124
+     - 24 s
+     - fails, release bound
+   * - ``rss_messages``, design: 2 slots, 2 buckets in one word, 2 queues, 3
+       descriptors, 2 requests, saturation at 2
+     - 973,792
+     - 21 s
+     - pass
+   * - ``rss_messages`` variant 1: the port ignores the slot granted in the
+       previous cycle (R7)
+     - 711
+     - 0 s
+     - fails, two slots hold one bucket
+   * - ``rss_messages`` variant 2: zero report taken before the probe answer
+     - 345,119
+     - 4 s
+     - fails, processing order
+
+Both models check ownership (a bucket is held by one slot at most and nothing
+parks outside an active slot), data (every descriptor is dispatched once, to
+the queue in force), order (per bucket, at the queue manager's processing) and
+deadlock (a quiescent state is reachable from every state). Cover properties
+show that aborts, replays after a flip, a full list, two slots draining, a
+probe waiting for its entry and saturated aborts are all reached. The pipeline
+model also bounds release to 11 cycles after the flip write or the abort,
+with a check limit of 12.
+
+Each model leaves things out:
+
+* The pipeline model has one slot and one moving bucket, a pool and reserve
+  scaled down, and an abstract bank that may report zero at any time after
+  the probe. Credits are always available, and stages X and O, the other
+  users of the table ports, the saturated-probe abort and contention with a
+  second slot are not modelled.
+* The message model has no cycles (a lane step is atomic), one bank, a
+  crossbar that is one FIFO and no merging. Retire credits, sweeps, core reset
+  and link-up, the two-epoch bar, ``MOVE_LIMIT`` and ``TBL_DATA`` writes are
+  not modelled.
+
+Writing the models forced these decisions:
+
+#. A slot keeps a probe-pending flag and releases only after its answer. An
+   answer that arrives in ABORT_REPLAY is discarded.
+#. APB requests are not refused for a busy probe entry, so a slot forces its
+   probe bubble only when that entry is free and parks its bucket meanwhile.
+   The RTL differs here. It forces the bubble in the slot's first active cycle
+   whatever the entry, and a probe that misses it takes the first D lane
+   without a dispatch later on.
+#. The T match is registered into Q, and Q adds only a compare against a slot
+   that became active in that cycle. This is what makes C1 necessary.
+#. Replayed descriptors never park. "Last replay past Q" means that it has
+   left Q, and the age of the flip counts from its write cycle.
+#. Replay holds acceptance while the list has entries and in the cycle of the
+   last read. Without that, R14 fails. The RTL holds it until release.
+#. A zero report and a park that would cross the reserve in one cycle count
+   as a flip request.
+#. Merges go only into entries written in earlier cycles, never into the
+   entry being served.
+#. A dispatch event reaches its bank before the queue manager can retire the
+   word.
+
+Every counterexample became a testbench run. Bench run test=release sweeps
+the arrival offsets of C1 and R3, test=migration covers C2 and R14, and R7 is
+exercised in test=rebal_skew.
 
 
 Epochs and rebalancing
@@ -458,7 +654,7 @@ the time before the reset. ``apb_pready`` is gated the same way by the
 synchronized APB reset.
 
 The synchronized core reset drives the synchronous reset of nearly every core
-flop across a 195 um die in one cycle. We budget it as an ordinary timed net.
+flop across a 255 um die in one cycle. We budget it as an ordinary timed net.
 If it fails to close, it may be distributed through equal-depth register
 stages, because the handshake outputs are gated by the first register and the
 initialization sweep starts only after every stage has released.
@@ -508,9 +704,9 @@ The core clock enters at the southwest corner, where the DPU's clock spine
 ends beside the parser. The banks and crossbar that carry most of the sinks
 lie to the east, so we do not let the tree builder start from the pin. A trunk
 of large LVT buffers on M6 and M7 runs from the pin to the core centre, about
-146 um of Manhattan distance, and splits there into an H-tree that reaches
-four quadrant taps at the quadrant centres (arms of about 49 um east-west and
-24 um north-south). The tree builder works below the taps. Insertion delay must
+190 um of Manhattan distance on the trial outline, and splits there into an
+H-tree that reaches four quadrant taps at the quadrant centres (arms of about
+63 um east-west and 31 um north-south). The tree builder works below the taps. Insertion delay must
 stay within 350 ps and skew within 80 ps at every corner, measured to every
 register and macro clock pin. We budget about 200 ps to the taps and 150 ps
 below them. The insertion cap keeps us balanced with the parser and the queue
@@ -575,7 +771,8 @@ fakeram models' OR-ing writes.
      - 16.72 x 84.0
      - 1,404.5
 
-The macro area is 7,116 um2. From the typical views a read takes 218 ps after
+The macro area is 7,116 um2 (6,971 um2 by the Liberty areas that synthesis
+reports). From the typical views a read takes 218 ps after
 the clock and the input setup is 50 ps, or 240 ps and 55 ps with the derate.
 The macros block M1 to M4 only, and their pins are on M4 on the west side in
 R0 (on the east side when mirrored).
@@ -588,70 +785,91 @@ Utilization is the standard-cell area (logic, buffers, clock tree and taps,
 without fill or decap) over the core area less the macros. The outline is a
 rectangle twice as wide as it is tall, at 50% utilization at freeze.
 
-The unit estimate is 50,500 cells, about 5,900 um2 at 0.117 um2 a cell, an
-average that includes the scan flops and repair buffers. At 50% that needs
-11,800 um2 of free area, so the core is 11,800 + 7,116 = 18,900 um2. At 2:1 that is about 195 x 97 um. The die
-is the core plus the floorplan's edge margin. The outline is set again from
-the routed cell area at RTL freeze.
+The outline was first drawn from the unit estimate of 50,500 cells, about
+5,900 um2 at 0.117 um2 a cell, which gave a core of about 195 x 97 um. The
+first full netlist placed 12,160 um2 of cells, which filled the rows of that
+core to 114%, so the outline is derived from the placed cell area instead
+(``CORE_CELL_AREA``). At 50% that cell area needs 24,320 um2 of free area,
+and with 7,116 um2 of macros the core must hold 31,436 um2. Taken at 2:1, with
+an even number of 0.27 um rows and a margin of four rows on each side, the
+outline of the trial placement is:
 
-The core is cut into three bands from west to east. Each band's width is its
-own cells at 50% plus its macros, divided by the core height. With x measured
-from the west edge of the core, at eight slots:
+.. list-table:: Outline (trial placement)
+   :header-rows: 1
+   :widths: 40 60
 
-.. list-table:: Bands
+   * - Item
+     - Size
+   * - die
+     - 254.880 x 127.440 um
+   * - core
+     - 252.720 x 125.280 um (464 rows, 4,680 sites), 31,661 um2
+   * - margin
+     - 1.08 um on every side
+
+The core is cut into three bands from west to east, at the x positions drawn
+for the first outline. With x measured from the west edge of the core:
+
+.. list-table:: Bands (trial placement)
    :header-rows: 1
    :widths: 12 68 20
 
    * - x (um)
      - Contents
-     - Cells
+     - Utilization
    * - 0 to 76
      - Parser pins and input registers at the edge. T0 (south) and T1
        (north) at about x = 8, mirrored so that their pins face east. Lanes,
        table maintenance, slots, hold control and registers. H0 on the south
        edge and H1 on the north edge. APB and scan pins on the south edge.
-     - 23,000
+     - 49.3%
    * - 76 to 100
      - The rebalancer, with R against the band's east side and its pins
        facing west. R is a wall that traffic crosses on M6.
-     - 4,000
-   * - 100 to 195
+     - 44.7%
+   * - 100 to 252.7
      - Banks in a north row and a south row of eight, as four pairs per row
        whose pins face a shared channel. Crossbar and bank queues between the
        rows. Retire FIFOs, credit returns and dispatch output registers at
        the east end, and the reshape strip along the east edge.
-     - 23,500
+     - 50.3%
 
-As a check on the west band, 23,000 cells are 2,691 um2, or 5,382 um2 at 50%,
-and T0, T1, H0 and H1 add 1,966 um2, which is 76 um at 97 um of height. Each
-slot adds about 1,500 cells, or 3.6 um of the west band, so four slots narrow
-it by 14 um and sixteen widen it by 29 um.
+The whole core is at 49.6%. The bank band now carries most of the cells,
+because the crossbar came out at about twice its estimate, and its width
+follows from the taller core. The routing estimate (RUDY) is at 72.5% at the
+95th percentile, and reaches 108% at the south-west corner of R and along
+the pin edges of T1 and H0. A picture of the placement is kept in
+``runs/trial_place.png``.
 
 The number of slots sets how many buckets move at once, not the descriptor
-rate. ``DRAIN_SLOTS`` may be 4 to 16 and is planned at 8. It is fixed after
-trial synthesis, as the table below records, and the band widths are set
-again from it.
+rate. ``DRAIN_SLOTS`` may be 4 to 16 and was fixed after trial synthesis:
 
-.. list-table:: Drain slot count (from trial synthesis)
+.. list-table:: Drain slot count (trial synthesis)
    :header-rows: 1
-   :widths: 20 25 25 30
+   :widths: 20 25 55
 
    * - ``DRAIN_SLOTS``
-     - Cells a slot
-     - West band (um)
-     - Core (um)
-   * -
-     -
-     -
-     -
+     - Cells
+     - Note
+   * - 4
+     - 61,924
+     - chosen, 13,292 registers
+   * - 8
+     - 64,591
+     - about 670 cells a slot above 4
+   * - 16
+     - 71,501
+     - about 860 cells a slot above 8
+
+``DRAIN_SLOTS`` is 4, the count nearest the planned 48,000 cells. Four
+buckets can drain at once, and with one rebalancer move at a time the other
+three are left for software.
 
 Every macro is placed in R0 or MY, and none lies within 5 um of the reshape
-line, so none moves in the reshape. With the strip of about 11 um derived
-below, the bank rows must end by about x = 179. The eight banks of a row take
-67 um of the 79 um from x = 100 to there, which leaves about 12 um for the
-four channels and the gaps. That is tight, but the macros block only M1 to M4,
-so bank pins escape on M5 and cross over the macros toward the crossbar. The
-trial placement confirms it.
+line, so none moves in the reshape. In the trial placement the strip is 19.44
+um deep, so the reshape line is at x = 233.3 and the bank rows end at x =
+228.1. The eight banks of a row take 67 um of that band, which leaves channels
+of 15.3 um between the banks of each pair.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -683,21 +901,26 @@ on the south edge use M5.
 Power grid
 ==========
 
-The grid has M1 and M2 followpins, M5 and M6 straps, M7 straps, and M8 and M9
-straps that carry power only and form the block's supply pins. Signals use M1
-to M7. The macros' supply pins are M4 rails, which the M5 straps pick up.
+The grid has M1 and M2 followpins, M5 and M6 straps at a 5.4 um pitch, M7
+straps at 10.8 um, and M8 and M9 straps that carry power only and form the
+block's supply pins. Signals use M1 to M7. The macros' supply pins are M4
+rails, which the M5 straps pick up.
 
 The grid is fed where the DPU's bumps land. We assume that each rail has its
 own bumps on a 40 um square pitch, the two rails offset by half a pitch, and
-that each bump feeds the M9 straps over a 16 um pad footprint. About twelve
-bumps of each rail land on the block, and no point is more than about 28 um
-from a bump of each rail. The M9 straps are placed so that every footprint of
-their rail covers at least one of them.
+that each bump feeds the M9 straps over a 16 um pad footprint. No point of the
+block is more than about 28 um from a bump of each rail, and the M9 straps are
+placed so that every footprint of their rail covers at least one of them.
 
 Static IR drop must stay within 3% of the supply on each rail (21 mV at
 0.7 V), judged with each SRAM at 1.5 mW. The sixteen banks alone draw about
-2.9 W/mm2 over their band, so M8 and M9 are densest over the bank rows. The
-drop is estimated on the placed trial design before the grid is frozen.
+2.9 W/mm2 over their band, so the upper straps need their full density there.
+We intended M8 and M9 to be densest over the bank rows only, but the OpenROAD
+grid generator keeps one strap set per layer of a grid and dropped the second
+set without a message. M8 and M9 are therefore laid uniformly over the whole
+block at the bank-row density, 1.6 um straps at a 5.4 um pitch. Signals do
+not use M8 and M9, so the denser mesh costs no routing tracks. The IR estimate on the trial placement, at 20%
+toggle and 60.5 mW, gives a worst drop of 1.07% of VDD and 0.96% on VSS.
 
 
 Timing
@@ -753,7 +976,12 @@ tightest paths are these:
   write-back register, all in one cycle.
 * Stage Q takes the table RAM output (240 ps), selects a byte, applies the
   slot match registered at T and loads D.
-* The D to X and X to O hops each cover about 60 um of wire.
+* The D to X and X to O hops each cover about 95 um of wire on the trial
+  outline.
+
+After detailed placement at ideal clocks the worst setup slack is +45.4 ps,
+on the path from ``u_table_maint.state[1]`` to ``u_xbar.free_credits[22]``
+(trial placement).
 
 
 Scan
@@ -776,15 +1004,16 @@ deliver both outlines. The strip is as deep as it takes to raise utilization
 from 50% to 55%. For the frozen cell area C, macro area M, core width W and
 core height H, the new width is (C/0.55 + M)/H, so the strip depth is
 W - (C/0.55 + M)/H. With C at 50% of the free area, the free area shrinks by
-the factor 50/55, which removes 1/11 of it. For the estimate above that is
-11,800/11 = 1,073 um2, or a strip of 11.1 um at 97 um height (5.7% of the
-width). The figure is computed again from the frozen cell area.
+the factor 50/55, which removes 1/11 of it. For the trial placement (C =
+12,160 um2, M = 7,116 um2, W = 252.72 um, H = 125.28 um) the strip is 19.44 um
+deep, 7.7% of the width. The figure is computed again from the frozen cell
+area.
 
 The east pins move with the edge and keep their order, layer and pitch. West
 and south pins and every macro stay where they are. The strip holds no macro.
-At 50% density it holds about 4,600 cells, 9% of the design, so its
-placement density is chosen at freeze to keep the moved share well under the
-20% limit.
+At 50% density the trial strip holds about 1,200 um2 of cells, a tenth
+of the design, so its placement density is chosen at freeze to keep the moved
+share well under the 20% limit.
 
 The RTL, constraints and synthesized netlist are frozen, and repair may only
 resize, buffer and clone. The reshaped database is proved equivalent to the
