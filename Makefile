@@ -14,6 +14,10 @@ include tools/check.mk
 include tools/synth.mk
 include tools/equiv.mk
 include tools/layout.mk
+include tools/scan.mk
+include tools/xprop.mk
+include tools/clock.mk
+include scripts/checks.mk
 include model/model.mk
 
 .PHONY: help lint signoff-ci signoff-early check-floorplan check-placed equiv-placed ci signoff clean

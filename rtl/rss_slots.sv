@@ -278,6 +278,12 @@ module rss_slots
   logic [SEL_W-1:0]       abort_pick;
   logic [DRAIN_SLOTS-1:0] moved;
   logic [DRAIN_SLOTS-1:0] aborted;
+
+  // Aborts are reported to the rebalancer one a cycle. Several slots can
+  // abort on one pool shortage, and each bucket must reach the bar list and
+  // the rebalancer's own move tracking.
+  logic [DRAIN_SLOTS-1:0]               abort_pending;
+  logic [DRAIN_SLOTS-1:0][BUCKET_W-1:0] abort_held;
   logic [SLOT_ID_W:0]     moves_sum;
   logic [SLOT_ID_W:0]     aborts_sum;
 
@@ -313,7 +319,7 @@ module rss_slots
       aborts_sum = aborts_sum + (SLOT_ID_W+1)'(aborted[s]);
     end
     for (int s = DRAIN_SLOTS - 1; s >= 0; s--) begin
-      if (aborted[s]) abort_pick = SEL_W'(s);
+      if (abort_pending[s]) abort_pick = SEL_W'(s);
     end
   end
 
@@ -323,16 +329,21 @@ module rss_slots
       aborts_done <= '0;
       move_release <= 1'b0;
       move_abort <= 1'b0;
+      abort_pending <= '0;
     end else begin
       moves_done <= moves_sum;
       aborts_done <= aborts_sum;
       move_release <= |(moved & rebal);
-      move_abort <= |aborted;
+      move_abort <= |abort_pending;
+      abort_pending <= (abort_pending & ~(DRAIN_SLOTS'(|abort_pending) << abort_pick)) | aborted;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (|aborted) abort_bucket <= slot_bucket[abort_pick];
+    for (int s = 0; s < DRAIN_SLOTS; s++) begin
+      if (aborted[s]) abort_held[s] <= slot_bucket[s];
+    end
+    if (|abort_pending) abort_bucket <= abort_held[abort_pick];
   end
 
 `ifndef SYNTHESIS
