@@ -42,11 +42,11 @@ lint:
 
 # sign-off groups that need only the sources
 signoff-ci:
-	signoff run signoff/rss.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	signoff run signoff/rss.toml --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/ci
 
 # constraints and taps on the placed design
 signoff-early: $(PLACED_DEF)
-	signoff run signoff/rss.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+	signoff run signoff/rss.toml --early $(PLACED_DEF) -j 4 --out $(BUILD)/signoff/early
 
 check-floorplan: $(PLACED_DEF)
 	scripts/check_floorplan.sh $(PLACED_DEF)
