@@ -71,3 +71,22 @@ export SCAN_CHAINS_APB = 1
 export MIN_ROUTING_LAYER = M1
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+
+# clock tree: own trunk and H-tree to four quadrant taps (cts.tcl), the
+# tree builder below them, then repair at both corners (cts_repair.tcl)
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_MAX_SKEW = 30
+export SKIP_CTS_REPAIR_TIMING = 1
+export CONSTRAINTS_SDC = $(SDC_FILE)
+
+# repair margins, in the SDC's ps
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# global and detailed routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+
+# finish
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl

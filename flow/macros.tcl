@@ -83,11 +83,15 @@ set banks [macros_of fakeregfile_64x64 16]
 set bank_width [lindex [macro_size [lindex $banks 0]] 0]
 set bank_start [expr {$history_right + 0.5}]
 set bank_end [expr {$core_right - $keepout}]
-set channel [expr {0.054 * floor(($bank_end - $bank_start - 8 * $bank_width) / 4 / 0.054) - 0.054}]
+# Neighbouring pairs stand back to back with a gap of four sites. Rounding
+# the pair pitch up to the site grid alone left them 10 nm apart, which
+# breaks the M1 to M3 spacing between their obstructions.
+set back_gap [expr {4 * 0.054}]
+set channel [expr {0.054 * floor(($bank_end - $bank_start - 8 * $bank_width - 3 * $back_gap) / 4 / 0.054) - 0.054}]
 if {$channel < 2.0} {
   utl::error FLW 912 "macros: bank channel of $channel um is too narrow"
 }
-set pair_pitch [expr {0.054 * ceil((2 * $bank_width + $channel) / 0.054)}]
+set pair_pitch [expr {0.054 * ceil((2 * $bank_width + $channel + $back_gap) / 0.054)}]
 foreach {row first} {south 0 north 8} {
   for {set pair 0} {$pair < 4} {incr pair} {
     set west_bank [lindex $banks [expr {$first + 2 * $pair}]]
