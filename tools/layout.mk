@@ -16,6 +16,7 @@ PLACED_NETLIST := $(FLOW_WORK)/rss_placed.v
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(LAYOUT_CONFIG) WORK_HOME=$(FLOW_WORK) \
 	OPENROAD_EXE=$(LAYOUT_TOOL) LAYOUT_THREADS=$(THREADS) \
+	CLOCK_TRUNK_LAYERS_TCL=$(abspath tools/trunk_layers.tcl) \
 	SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
@@ -24,7 +25,7 @@ LAYOUT_HOOKS := $(addprefix flow/,floorplan.tcl pins.tcl macros.tcl taps.tcl pdn
 LAYOUT_SDC_INCLUDES := $(wildcard $(dir $(LAYOUT_SDC))*.tcl)
 LAYOUT_SOURCES := $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_SDC_INCLUDES) $(LAYOUT_HOOKS) flow/config.mk
 
-.PHONY: place place-picture place-ir layout-force
+.PHONY: place place-picture place-ir layout-force cts grt route finish handoff route-picture
 
 # the inputs by name, so that another netlist or SDC also starts a new run
 LAYOUT_INPUTS := $(FLOW_WORK)/inputs.txt
@@ -61,3 +62,94 @@ place-ir: $(PLACED_DEF)
 	PLACED_ODB=$(FLOW_RESULTS)/3_place.odb IR_DIR=$(FLOW_WORK)/ir \
 	  $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) flow/ir_estimate.tcl >$(FLOW_WORK)/ir.log 2>&1
 	@grep "^ir:" $(FLOW_WORK)/ir.log
+
+# Later stages each restart from the database of the stage before, so a
+# change in one stage's hooks reruns that stage and those after it.
+CTS_ODB := $(FLOW_RESULTS)/4_cts.odb
+GRT_ODB := $(FLOW_RESULTS)/5_1_grt.odb
+ROUTE_ODB := $(FLOW_RESULTS)/5_route.odb
+FINAL_DEF := $(FLOW_RESULTS)/6_final.def
+FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
+
+cts: $(CTS_ODB)
+$(CTS_ODB): $(PLACED_DEF) flow/cts.tcl flow/cts_repair.tcl flow/clock_report.tcl tools/trunk_layers.tcl
+	rm -f $(GRT_ODB) $(ROUTE_ODB) $(FINAL_DEF) $(FINAL_GDS)
+	$(FLOW) do-cts
+
+grt: $(GRT_ODB)
+# The router writes a congestion report only where it overflows, so old
+# ones are removed first.
+$(GRT_ODB): $(CTS_ODB) flow/global_route.tcl
+	rm -f $(FLOW_WORK)/reports/asap7/rss/base/congestion*.rpt
+	$(FLOW) do-5_1_grt
+
+route: $(ROUTE_ODB)
+$(ROUTE_ODB): $(GRT_ODB)
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final report, DEF for sign-off and the merged GDS (the register files
+# have no layout, GDS_ALLOW_EMPTY)
+finish: $(FINAL_GDS)
+$(FINAL_DEF): $(ROUTE_ODB) flow/final.tcl
+	$(FLOW) do-finish
+
+$(FINAL_GDS): $(FINAL_DEF)
+	$(FLOW) do-gds
+
+route-picture: $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FINAL_DEF) PICTURE=$(FLOW_WORK)/rss_route.png \
+	  openroad -no_init -threads $(THREADS) -exit flow/picture.tcl >$(FLOW_WORK)/route_picture.log 2>&1
+	@echo "picture: $(FLOW_WORK)/rss_route.png"
+
+# hand-off views
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow fast
+HANDOFF_MODES := func shift
+HANDOFF_VIEWS := $(HANDOFF)/rss.gds $(HANDOFF)/rss.lef $(HANDOFF)/rss.v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rss_$(corner).lib $(HANDOFF)/rss_$(corner).spef \
+	  $(HANDOFF)/rss_$(corner).rpt) \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/rss_$(mode).sdc)
+
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF)/rss.gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/rss.lef $(HANDOFF)/rss.v &: $(FINAL_DEF) flow/abstract.tcl
+	@mkdir -p $(@D)
+	FINAL_ODB=$(FLOW_RESULTS)/6_final.odb HANDOFF_DIR=$(abspath $(HANDOFF)) \
+	  $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) flow/abstract.tcl >$(HANDOFF)/abstract.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF)/abstract.log; exit 1; }
+
+# The timing views are written from a copy of the constraints without the
+# port drivers, since the model would count the clock port's driver into
+# every arc. Each corner has a session of its own, so that no view takes
+# another corner's delays.
+HANDOFF_MODEL_SDC := $(HANDOFF)/model_sdc/rss_func.sdc
+$(HANDOFF_MODEL_SDC): constraints/rss_func.sdc constraints/rss_ports.tcl
+	@mkdir -p $(@D)
+	cp constraints/rss_func.sdc $@
+	sed '/set_driving_cell/d' constraints/rss_ports.tcl >$(@D)/rss_ports.tcl
+
+$(HANDOFF)/rss_%.lib $(HANDOFF)/rss_%.spef &: $(FINAL_DEF) $(HANDOFF_MODEL_SDC) flow/timing_view.tcl
+	@mkdir -p $(@D)
+	FINAL_ODB=$(FLOW_RESULTS)/6_final.odb HANDOFF_DIR=$(abspath $(HANDOFF)) VIEW_CORNER=$* \
+	  MODEL_SDC=$(abspath $(HANDOFF_MODEL_SDC)) \
+	  $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) flow/timing_view.tcl >$(HANDOFF)/timing_$*.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF)/timing_$*.log; exit 1; }
+
+# slack and clock tree figures, read from the constraints as they stand
+$(HANDOFF)/rss_%.rpt: $(HANDOFF)/rss_%.spef flow/corner_report.tcl
+	FINAL_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_CORNER=$* CORNER_SPEF=$(abspath $<) \
+	  CONSTRAINTS_SDC=$(abspath $(LAYOUT_SDC)) \
+	  $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) flow/corner_report.tcl >$@.log 2>&1 \
+	  || { tail -n 20 $@.log; exit 1; }
+	mv $@.log $@
+	@grep "^slack:\|^clock:" $@
+
+$(HANDOFF)/rss_%.sdc: $(FINAL_DEF) constraints/rss_%.sdc constraints/rss_ports.tcl flow/mode_sdc.tcl
+	@mkdir -p $(@D)
+	FINAL_ODB=$(FLOW_RESULTS)/6_final.odb MODE_SDC=$(abspath constraints/rss_$*.sdc) OUT_SDC=$(abspath $@) \
+	  $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) flow/mode_sdc.tcl >$(HANDOFF)/sdc_$*.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF)/sdc_$*.log; exit 1; }
