@@ -28,9 +28,16 @@ module rss_tb;
     end
   end
 
+  // the APB clock can be held low between two edges
+  bit apb_clock_held = 0;
+
   initial begin
     #2.3;
-    forever #5 apb_pclk = ~apb_pclk;
+    forever begin
+      #5 apb_pclk = ~apb_pclk;
+      if (!apb_pclk && apb_clock_held)
+        wait (!apb_clock_held);
+    end
   end
 
   // ports
@@ -989,6 +996,131 @@ module rss_tb;
     clear_error_bits();
   endtask
 
+  // The moving bucket comes on lane 1 and then on lane 0 in the next cycle, so each lane-0 descriptor
+  // is younger than a lane-1 one that has just parked, and both lanes must park. Each slot in turn
+  // takes the move, the lower ones being held by moves that wait for their old queue.
+  task automatic migration_lanes();
+    int holders[$];
+    int holder_slots[$];
+    discover_slots();
+    quiet_traffic();
+    parser.clear_choice();
+    for (int s = 0; s < sb.regs.slots; s++) begin
+      int bucket = 1419 + 2 * s;
+      int holder = 1451 + 2 * s;
+      int old_queue = sb.mapping.lookup(bucket);
+      int new_queue = other_queue(old_queue, 90);
+      bit accepted;
+      int slot;
+      int final_queue;
+
+      qm.stalled[old_queue] = 1;
+      parser.forced[0].push_back(bucket);
+      parser.forced[1].push_back(bucket);
+      wait_cycles(40);
+      move_request(bucket, new_queue, accepted, slot);
+      if (!accepted || slot != s) begin
+        rss_report::fail($sformatf("MOVE for the alternating lanes: accepted %0d in slot %0d, expected slot %0d",
+                                   accepted, slot, s));
+        qm.stalled[old_queue] = 0;
+        break;
+      end
+
+      for (int i = 0; i < 40; i++) begin
+        parser.forced[0].push_back(i % 2 == 0 ? -1 : bucket);
+        parser.forced[1].push_back(i % 2 == 0 ? bucket : -1);
+      end
+      wait_cycles(200);
+      if (sb.parked(bucket, cycle) != 40)
+        rss_report::fail($sformatf("slot %0d: %0d of 40 descriptors parked while the old queue holds the bucket", s,
+                                   sb.parked(bucket, cycle)));
+      qm.stalled[old_queue] = 0;
+      move_wait(bucket, slot, 5000, final_queue);
+      if (final_queue != new_queue)
+        rss_report::fail($sformatf("bucket %0d ended on queue %0d, expected %0d", bucket, final_queue, new_queue));
+      wait_quiet(bucket, 2000);
+
+      // hold this slot for the next round
+      if (s + 1 < sb.regs.slots) begin
+        qm.stalled[sb.mapping.lookup(holder)] = 1;
+        parser.forced[0].push_back(holder);
+        wait_cycles(40);
+        move_request(holder, other_queue(sb.mapping.lookup(holder), 45), accepted, slot);
+        if (!accepted)
+          rss_report::fail($sformatf("MOVE of holding bucket %0d refused", holder));
+        holders.push_back(holder);
+        holder_slots.push_back(slot);
+      end
+    end
+
+    foreach (holders[i])
+      qm.stalled[sb.mapping.lookup(holders[i])] = 0;
+    foreach (holders[i]) begin
+      int final_queue;
+      move_wait(holders[i], holder_slots[i], 5000, final_queue);
+      wait_quiet(holders[i], 2000);
+    end
+  endtask
+
+  // One slot fills the pool. The pool is low when fewer than busy slots + 2 chunks are free, so a
+  // list of 29 chunks (at most 232 entries) leaves the move waiting and one of 30 chunks aborts it.
+  task automatic migration_pool_count();
+    int lengths[2] = '{228, 236};
+    quiet_traffic();
+    parser.clear_choice();
+    foreach (lengths[i]) begin
+      int bucket = 1700 + i;
+      int old_queue = sb.mapping.lookup(bucket);
+      int new_queue = other_queue(old_queue, 64);
+      bit accepted;
+      bit aborts_expected = lengths[i] > 232;
+      int slot;
+      int final_queue;
+      int moves_before;
+      int aborts_before;
+      int moves_after;
+      int aborts_after;
+      int aborts_held;
+      logic [31:0] slot_word;
+
+      qm.stalled[old_queue] = 1;
+      parser.forced[0].push_back(bucket);
+      wait_cycles(40);
+      read_count(REG_MOVE_CNT, moves_before);
+      read_count(REG_ABORT_CNT, aborts_before);
+      move_request(bucket, new_queue, accepted, slot);
+      if (!accepted) begin
+        rss_report::fail($sformatf("MOVE of bucket %0d for the pool count refused", bucket));
+        qm.stalled[old_queue] = 0;
+        continue;
+      end
+      for (int k = 0; k < lengths[i]; k++)
+        parser.forced[k % 2].push_back(bucket);
+      wait_cycles(lengths[i] / 2 + 300);
+
+      // the old queue still holds its word here
+      read_count(REG_ABORT_CNT, aborts_held);
+      reg_get(REG_SLOT0 + 4 * slot, slot_word);
+      if (aborts_held != aborts_before + aborts_expected)
+        rss_report::fail($sformatf("%0d parked descriptors: ABORT_CNT went from %0d to %0d, slot reads %h",
+                                   lengths[i], aborts_before, aborts_held, slot_word));
+      if (!aborts_expected && slot_word[31:28] != 4'b1001)
+        rss_report::fail($sformatf("%0d parked descriptors: slot reads %h, expected DRAIN", lengths[i], slot_word));
+
+      qm.stalled[old_queue] = 0;
+      move_wait(bucket, slot, 5000, final_queue);
+      read_count(REG_MOVE_CNT, moves_after);
+      read_count(REG_ABORT_CNT, aborts_after);
+      if (final_queue != (aborts_expected ? old_queue : new_queue) || moves_after != moves_before + !aborts_expected ||
+          aborts_after != aborts_before + aborts_expected)
+        rss_report::fail($sformatf("%0d parked descriptors: queue %0d (old %0d new %0d), moves %0d -> %0d, aborts %0d -> %0d",
+                                   lengths[i], final_queue, old_queue, new_queue, moves_before, moves_after,
+                                   aborts_before, aborts_after));
+      wait_quiet(bucket, 4000);
+    end
+    clear_error_bits();
+  endtask
+
   task automatic run_migration();
     watchdog_cycles = 160000;
     init_run();
@@ -996,6 +1128,8 @@ module rss_tb;
     migration_hot();
     migration_abort();
     migration_reserve_sweep();
+    migration_lanes();
+    migration_pool_count();
   endtask
 
   // ---------------------------------------------------------------- release window (C1, R3)
@@ -1099,6 +1233,53 @@ module rss_tb;
       rss_report::fail($sformatf("first read after core reset: pslverr %0d prdata %h", error, data));
   endtask
 
+  // The bridge raises its request one APB edge before it can see the core go down, and the APB clock
+  // then stops until initialization has ended, so the request is still high when the core is ready.
+  task automatic core_reset_stale_request();
+    int waits = 0;
+    bit ended = 0;
+    bit error = 0;
+    @(negedge apb_pclk);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = 1;
+    apb_paddr = REG_IRQ_EN;
+    apb_pwdata = 5;
+    @(negedge apb_pclk);
+    apb_penable = 1;
+
+    // access phase registered at this edge, request raised at the next
+    @(posedge apb_pclk);
+    #8.5;
+    core_rst_n = 0;
+    @(posedge apb_pclk);
+    apb_clock_held = 1;
+    wait_cycles(10);
+    @(posedge core_clk);
+    #0.4;
+    core_rst_n = 1;
+    wait_link_up(4 * INIT_CYCLES);
+    wait_cycles(20);
+    apb_clock_held = 0;
+
+    while (!ended && waits < 32) begin
+      @(negedge apb_pclk);
+      waits++;
+      if (apb_pready === 1'b1) begin
+        ended = 1;
+        error = (apb_pslverr === 1'b1);
+      end
+    end
+    @(negedge apb_pclk);
+    apb_psel = 0;
+    apb_penable = 0;
+    if (!ended)
+      rss_report::fail("APB write held across a core reset did not end within 32 cycles of the clock restart");
+    else if (!error)
+      rss_report::fail("APB write held across a core reset ended without pslverr");
+    reg_check(REG_IRQ_EN, 0, 32'hFFFF_FFFF);
+  endtask
+
   task automatic run_core_reset();
     bit error;
     int bucket = 901;
@@ -1160,6 +1341,11 @@ module rss_tb;
     wait_link_up(4 * INIT_CYCLES);
     check_reset_values();
     wait_cycles(1500);
+
+    // a request left over from before the reset
+    core_reset_stale_request();
+    check_reset_values();
+    wait_cycles(500);
   endtask
 
   // ---------------------------------------------------------------- APB reset alone
@@ -1500,7 +1686,7 @@ module rss_tb;
     int slot;
     int final_queue;
     bit moved;
-    watchdog_cycles = 90000;
+    watchdog_cycles = 160000;
     init_run();
     parser.clear_choice();
     parser.set_rate(1024, 1024);
@@ -1613,6 +1799,156 @@ module rss_tb;
       rss_report::note($sformatf("idle bucket %0d moved in %0d cycles", idle, cycle - start));
     end
     wait_cycles(500);
+
+    // every bank and half
+    underflow_every_bank();
+    probe_every_half();
+    hot_banks();
+    wait_cycles(200);
+  endtask
+
+  // ---------------------------------------------------------------- every bank and half
+
+  // a MOVE of an idle bucket; the slot must be free again within `limit` cycles of the MOVE write
+  task automatic move_idle(input int bucket, input int queue, input longint limit);
+    bit accepted;
+    int slot;
+    int final_queue;
+    logic [31:0] data;
+    longint start = cycle;
+    move_request(bucket, queue, accepted, slot);
+    if (!accepted) begin
+      rss_report::fail($sformatf("MOVE of idle bucket %0d refused", bucket));
+      return;
+    end
+    forever begin
+      reg_get(REG_SLOT0 + 4 * slot, data);
+      if (data[31] !== 1'b1 || data[26:16] != bucket)
+        break;
+      if (cycle - start > limit) begin
+        rss_report::fail($sformatf("idle bucket %0d (bank %0d, half %0d) still held by slot %0d %0d cycles after its MOVE",
+                                   bucket, bank_of(bucket), bucket & 1, slot, cycle - start));
+        break;
+      end
+    end
+    table_read(bucket, final_queue);
+    sb.move_end(bucket, final_queue, cycle);
+    if (final_queue != queue)
+      rss_report::fail($sformatf("idle bucket %0d on queue %0d after its move, expected %0d", bucket, final_queue, queue));
+  endtask
+
+  // one clamped retire at a time, so that none merges with another
+  task automatic underflow_every_bank();
+    int count_before;
+    int count_after;
+    bit error;
+    quiet_traffic();
+    clear_error_bits();
+    read_count(REG_UNDERFLOW_CNT, count_before);
+    for (int bank = 0; bank < 16; bank++)
+      for (int half = 0; half < 2; half++) begin
+        int bucket = bank_bucket(bank, 40 + half);
+        wait_quiet(bucket, 2000);
+        qm.inject_tag.push_back(bucket);
+        underflow_expected++;
+        wait_cycles(80);
+        read_count(REG_UNDERFLOW_CNT, count_after);
+        if (count_after != count_before + 1)
+          rss_report::fail($sformatf("retire of idle bucket %0d (bank %0d, half %0d): UNDERFLOW_CNT %0d -> %0d",
+                                     bucket, bank, half, count_before, count_after));
+        expect_error_bits(ERR_UNDERFLOW);
+        reg_write(REG_ERR, ERR_UNDERFLOW, error);
+        count_before = count_after;
+      end
+    clear_error_bits();
+  endtask
+
+  // The probe must answer the count of its own half, so an idle bucket moves at once while the other
+  // half of its counter word has words held by the queue manager.
+  task automatic probe_every_half();
+    for (int busy_half = 0; busy_half < 2; busy_half++) begin
+      int busy[$];
+      quiet_traffic();
+      parser.clear_choice();
+      for (int bank = 0; bank < 16; bank++) begin
+        int bucket = bank_bucket(bank, 44 + 3 * busy_half);
+        busy.push_back(bucket);
+        qm.stalled[sb.mapping.lookup(bucket)] = 1;
+        for (int i = 0; i < 3; i++)
+          parser.forced[i % 2].push_back(bucket);
+      end
+      wait_cycles(150);
+      foreach (busy[i]) begin
+        int idle = busy[i] ^ 1;
+        if (qm.held_bucket[busy[i]] != 3)
+          rss_report::fail($sformatf("queue manager holds %0d words of bucket %0d, expected 3", qm.held_bucket[busy[i]],
+                                     busy[i]));
+        move_idle(idle, other_queue(sb.mapping.lookup(idle), 17 + i), 400);
+      end
+      foreach (busy[i])
+        qm.stalled[sb.mapping.lookup(busy[i])] = 0;
+      foreach (busy[i])
+        wait_quiet(busy[i], 2000);
+    end
+  endtask
+
+  // Two hot words of one bank at a time, with both halves and full-rate retires, so that events merge
+  // in the bank queue, while an epoch sweep passes every bank. Afterwards every count must be exactly
+  // zero, so each hot bucket moves at once.
+  task automatic hot_banks();
+    int hot[$];
+    int active;
+    int epoch_start;
+    int epoch;
+    bit init_done;
+    longint start;
+    reg_set(REG_EPOCH_LEN, EPOCH_LEN_MIN);
+    quiet_traffic();
+    read_status(active, epoch_start, init_done);
+    start = cycle;
+    do
+      read_status(active, epoch, init_done);
+    while (epoch == epoch_start && cycle - start < 2 * EPOCH_LEN_MIN);
+    epoch_start = epoch;
+    start = cycle;
+
+    // the sweep of the new epoch runs under this traffic, two words and then four per bank
+    for (int bank = 0; bank < 16; bank++) begin
+      int a = bank_bucket(bank, 48);
+      int b = bank_bucket(bank, 51);
+      int c = bank_bucket(bank, 52);
+      int d = bank_bucket(bank, 55);
+      parser.clear_choice();
+      parser.round_robin = '{a, b, a ^ 1, b ^ 1};
+      parser.set_rate(1024, 1024);
+      parser.enabled = 1;
+      wait_cycles(130);
+      parser.round_robin = '{a, b, c, d};
+      parser.round_robin_position = 0;
+      wait_cycles(130);
+      hot.push_back(a);
+      hot.push_back(a ^ 1);
+      hot.push_back(b);
+      hot.push_back(b ^ 1);
+      hot.push_back(c);
+      hot.push_back(d);
+    end
+    quiet_traffic();
+    parser.clear_choice();
+    foreach (hot[i])
+      wait_quiet(hot[i], 4000);
+
+    // the sweep must have ended for the next epoch to start
+    do
+      read_status(active, epoch, init_done);
+    while (epoch == epoch_start && cycle - start < EPOCH_LEN_MIN + 4096);
+    if (epoch == epoch_start)
+      rss_report::fail($sformatf("epoch %0d did not end within %0d cycles of the hot bank traffic", epoch,
+                                 EPOCH_LEN_MIN + 4096));
+
+    foreach (hot[i])
+      move_idle(hot[i], other_queue(sb.mapping.lookup(hot[i]), 101 + i), 400);
+    reg_set(REG_EPOCH_LEN, EPOCH_LEN_MAX);
   endtask
 
   // ---------------------------------------------------------------- saturated count (R5) and underflow
@@ -1901,6 +2237,85 @@ module rss_tb;
                                  queue_b, cold, queue_a, sb.switch_bucket.size(), rebal_last_from, rebal_last_to));
   endtask
 
+  // Fixed loads a little after each sweep has ended, so that every epoch sees exactly the same counts.
+  // Queue 48 holds bucket 36 (bank 2, by a table write) with 300 and bucket 304 with 60, queue 120
+  // holds buckets 120 and 376 with 130 each, so 48 scores 100 above 120 and must be the hot queue.
+  // The cold queue is the idle queue 0, with the loaded queues 150 and 200 also enabled. Half the
+  // gap is 180, so bucket 304 is the only candidate and moves from 48 to 0.
+  task automatic rebal_pick();
+    int loads[int];
+    int burst[$];
+    int queues[$] = '{0, 150, 200};
+    int active;
+    int epoch;
+    int epoch_seen_last;
+    bit init_done;
+    bit error;
+    bit valid;
+    int bucket;
+    int from_queue;
+    int to_queue;
+    int final_queue;
+    longint start;
+
+    // fresh tables, history and counters
+    watchdog_cycles = cycle + 50000;
+    quiet_traffic();
+    core_reset_pulse(8);
+    wait_link_up(4 * INIT_CYCLES);
+    rebal_moves_seen = 0;
+    rebal_last_bucket = -1;
+    rebal_last_from = -1;
+    rebal_last_to = -1;
+    sb.switch_bucket.delete();
+    sb.switch_from.delete();
+    sb.switch_to.delete();
+    rebal_start(queues);
+    table_write(36, 48, error);
+    if (error)
+      rss_report::fail("table write of bucket 36 refused");
+    reg_set(REG_CTRL, 1);
+
+    loads[36] = 300;
+    loads[304] = 60;
+    loads[120] = 130;
+    loads[376] = 130;
+    loads[150] = 20;
+    loads[200] = 40;
+    foreach (loads[b])
+      for (int i = 0; i < loads[b]; i++)
+        burst.push_back(b);
+    burst.shuffle();
+
+    // three epochs with the same loads
+    read_status(active, epoch_seen_last, init_done);
+    for (int e = 0; e < 3; e++) begin
+      start = cycle;
+      do
+        read_status(active, epoch, init_done);
+      while (epoch == epoch_seen_last && cycle - start < 2 * EPOCH_LEN_MIN);
+      epoch_seen_last = epoch;
+      wait_cycles(5500);
+      foreach (burst[i])
+        parser.forced[i % 2].push_back(burst[i]);
+    end
+    wait_cycles(1500);
+
+    read_rebal_last(valid, bucket, from_queue, to_queue);
+    if (!valid || bucket != 304 || from_queue != 48 || to_queue != 0)
+      rss_report::fail($sformatf("REBAL_LAST reads valid %0d bucket %0d from %0d to %0d, expected bucket 304 from 48 to 0",
+                                 valid, bucket, from_queue, to_queue));
+    table_read(304, final_queue);
+    if (final_queue != 0)
+      rss_report::fail($sformatf("bucket 304 on queue %0d, expected 0", final_queue));
+    for (int i = 0; i < 8; i++)
+      parser.forced[i % 2].push_back(304);
+    wait_cycles(200);
+    if (sb.switch_bucket.size() != 1 || sb.switch_bucket[0] != 304)
+      rss_report::fail($sformatf("%0d moves seen in the dispatch stream, expected bucket 304 alone", sb.switch_bucket.size()));
+    reg_check(REG_MOVE_CNT, 1, 32'hFFFF);
+  endtask
+
   // R8: one bucket at full rate for a whole epoch of the maximum length
   task automatic run_full_epoch();
     int hot = 33;
@@ -1969,7 +2384,10 @@ module rss_tb;
       "saturate": run_saturate();
       "rebal_pair": run_rebal_pair();
       "rebal_skew": run_rebal_skew();
-      "rebal_history": run_rebal_history();
+      "rebal_history": begin
+        run_rebal_history();
+        rebal_pick();
+      end
       "full_epoch": run_full_epoch();
       default: begin
         rss_report::fail($sformatf("unknown run %s", test_name));
