@@ -42,7 +42,7 @@ lint:
 
 # sign-off groups that need only the sources
 signoff-ci:
-	signoff run signoff/rss.toml --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/ci
+	signoff run signoff/rss.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci
 
 # constraints and taps on the placed design
 signoff-early: $(PLACED_DEF)
