@@ -25,7 +25,7 @@ LAYOUT_HOOKS := $(addprefix flow/,floorplan.tcl pins.tcl macros.tcl taps.tcl pdn
 LAYOUT_SDC_INCLUDES := $(wildcard $(dir $(LAYOUT_SDC))*.tcl)
 LAYOUT_SOURCES := $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_SDC_INCLUDES) $(LAYOUT_HOOKS) flow/config.mk
 
-.PHONY: place place-picture place-ir layout-force cts grt route finish handoff route-picture
+.PHONY: place place-picture place-ir layout-force cts grt route finish handoff route-picture layout power-sources
 
 # the inputs by name, so that another netlist or SDC also starts a new run
 LAYOUT_INPUTS := $(FLOW_WORK)/inputs.txt
@@ -132,7 +132,7 @@ $(HANDOFF_MODEL_SDC): constraints/rss_func.sdc constraints/rss_ports.tcl
 	cp constraints/rss_func.sdc $@
 	sed '/set_driving_cell/d' constraints/rss_ports.tcl >$(@D)/rss_ports.tcl
 
-$(HANDOFF)/rss_%.lib $(HANDOFF)/rss_%.spef &: $(FINAL_DEF) $(HANDOFF_MODEL_SDC) flow/timing_view.tcl
+$(HANDOFF)/rss_%.lib $(HANDOFF)/rss_%.spef &: $(FINAL_DEF) $(HANDOFF_MODEL_SDC) flow/timing_view.tcl flow/libraries.tcl
 	@mkdir -p $(@D)
 	FINAL_ODB=$(FLOW_RESULTS)/6_final.odb HANDOFF_DIR=$(abspath $(HANDOFF)) VIEW_CORNER=$* \
 	  MODEL_SDC=$(abspath $(HANDOFF_MODEL_SDC)) \
@@ -140,7 +140,7 @@ $(HANDOFF)/rss_%.lib $(HANDOFF)/rss_%.spef &: $(FINAL_DEF) $(HANDOFF_MODEL_SDC) 
 	  || { tail -n 20 $(HANDOFF)/timing_$*.log; exit 1; }
 
 # slack and clock tree figures, read from the constraints as they stand
-$(HANDOFF)/rss_%.rpt: $(HANDOFF)/rss_%.spef flow/corner_report.tcl
+$(HANDOFF)/rss_%.rpt: $(HANDOFF)/rss_%.spef flow/corner_report.tcl flow/libraries.tcl
 	FINAL_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_CORNER=$* CORNER_SPEF=$(abspath $<) \
 	  CONSTRAINTS_SDC=$(abspath $(LAYOUT_SDC)) \
 	  $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) flow/corner_report.tcl >$@.log 2>&1 \
@@ -148,8 +148,16 @@ $(HANDOFF)/rss_%.rpt: $(HANDOFF)/rss_%.spef flow/corner_report.tcl
 	mv $@.log $@
 	@grep "^slack:\|^clock:" $@
 
-$(HANDOFF)/rss_%.sdc: $(FINAL_DEF) constraints/rss_%.sdc constraints/rss_ports.tcl flow/mode_sdc.tcl
+$(HANDOFF)/rss_%.sdc: $(FINAL_DEF) constraints/rss_%.sdc constraints/rss_ports.tcl flow/mode_sdc.tcl flow/libraries.tcl
 	@mkdir -p $(@D)
 	FINAL_ODB=$(FLOW_RESULTS)/6_final.odb MODE_SDC=$(abspath constraints/rss_$*.sdc) OUT_SDC=$(abspath $@) \
 	  $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) flow/mode_sdc.tcl >$(HANDOFF)/sdc_$*.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF)/sdc_$*.log; exit 1; }
+
+# routed database, GDS and every hand-off view
+layout: finish handoff
+
+# feed points of the bump model on the routed straps, into the sign-off
+# configuration's [power] table
+power-sources: $(FINAL_DEF)
+	scripts/bump_sources.py $(patsubst $(CURDIR)/%,%,$(FINAL_DEF)) --toml signoff/rss.toml
