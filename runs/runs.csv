@@ -1,0 +1,11 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+cts_a,cts,12.2,0,10.0,,,
+cts_b,cts,14.5,0,10.0,,,
+cts_c,cts,35.5,0,10.0,,,
+cts_d,cts,27.7,0,10.1,,,
+grt_a,global route,40.6,0,10.4,8,,17524
+grt_b,global route,40.7,0,,8,,17521
+grt_c,global route,54.7,0,,0,,17525
+route_a,detailed route,,,,0,678,
+layout_a,GDS,40.4,0,10.1,0,0,17508
+layout_b,GDS,35.0,0,3.4,0,0,17570
