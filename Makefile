@@ -62,5 +62,15 @@ equiv-placed: $(PLACED_DEF)
 ci:
 	scripts/ci.sh
 
+# every stage from the sources, the whole sign-off run and the own checks
+SIGNOFF_OUT := $(BUILD)/signoff/rss
+FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
+
+signoff: layout
+	signoff run signoff/rss.toml -j 6 --out $(SIGNOFF_OUT) | tee $(BUILD)/signoff/rss.log; \
+	  echo $${PIPESTATUS[0]} >$(BUILD)/signoff/rss.rc
+	scripts/own_checks.sh $(FINAL_NETLIST) $(FINAL_DEF) $(PLACED_DEF)
+	@test "$$(cat $(BUILD)/signoff/rss.rc)" = 0
+
 clean:
 	rm -rf $(BUILD)/*
