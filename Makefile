@@ -10,6 +10,18 @@ export THREADS
 RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 TB_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['bench']['files']))")
 
+# Content stamps: a stage depends on the stamps of its inputs, and a stamp is
+# rewritten only when its file's content changes, so a touched file with the
+# same content starts nothing.
+STAMPS := $(BUILD)/stamps
+stamp = $(foreach file,$(1),$(STAMPS)/$(subst /,__,$(file)).sum)
+
+.PHONY: stamps-force
+$(STAMPS)/%.sum: stamps-force
+	@mkdir -p $(@D)
+	@sha256sum "$(subst __,/,$*)" >$@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+
 include tools/check.mk
 include tools/synth.mk
 include tools/equiv.mk
