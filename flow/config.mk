@@ -37,17 +37,24 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*
 # The fakeregfiles ship no layout.
 export GDS_ALLOW_EMPTY = fake.*
 
-# floorplan: outline, pins and the scan flop swap. The outline follows the
-# standard-cell area, with scan, repair, clock tree and taps, at 50 %. The
-# unit table's 5,900 um2 filled the rows to 114 % with the first full netlist,
-# so the figure is that netlist's placed area.
-export CORE_CELL_AREA = 12160
+# Floorplan: outline, pins and the scan flop swap. The outline holds the
+# standard-cell area (with scan, repair, clock tree and taps) at 50 % of the
+# core less the macros, and the figure is the routed cell area of the last
+# layout before RTL freeze (layout_b, 10,454 um2). At 50 % it needs 20,908 um2
+# of free core, and with 7,116 um2 of macros the core must hold 28,024 um2.
+# The smallest 2:1 die on an even row count that does is 240.84 x 120.42 um,
+# with a core of 238.68 x 118.26 um (438 rows, 28,226 um2, 49.5 %).
+export CORE_CELL_AREA = 10454
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan.tcl
 export SCAN_SDC_FILE = $(SDC_FILE)
 
-# macros
+# Macros. The bands are given by the x of their west edges from the core's
+# west edge: the lanes, tables and hold files, the rebalancer with the
+# history RAM against its east side, then the counter banks.
+export REBALANCER_BAND_X = 62
+export BANK_BAND_X = 86
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 1.4 1.4
 export MACRO_ROWS_HALO_X = 1.4

@@ -55,19 +55,23 @@ put_macro $table1 [expr {$core_left + 8.0}] [top_y $table1] MY
 
 # Hold buffer files on the south and north edges, pins facing the lanes
 lassign [macros_of fakeregfile_128x64 2] hold0 hold1
-put_macro $hold0 [expr {$core_left + 46.0}] $bottom_y R0
-put_macro $hold1 [expr {$core_left + 46.0}] [top_y $hold1] R0
+put_macro $hold0 [expr {$core_left + 42.0}] $bottom_y R0
+put_macro $hold1 [expr {$core_left + 42.0}] [top_y $hold1] R0
 
 # History table against the east side of the rebalancer band, pins facing west
 set history [macros_of fakeram_256x128 1]
 lassign [macro_size $history] history_width history_height
-set history_right [expr {$core_left + 99.5}]
+set history_right [expr {$core_left + $::env(BANK_BAND_X) - 0.5}]
 put_macro $history [expr {$history_right - $history_width}] \
   [expr {($core_bottom + $core_top - $history_height) / 2}] R0
 
 # Counter banks: two rows of four pairs, each pair's pins facing a shared
-# channel. The east end stops 5 um short of the reshape line, whose strip
-# takes utilization from 50 to 55 % at the planned cell area.
+# channel. The reshape strip takes utilization from 50 to 55 % at the frozen
+# cell area (17.78 um deep, line at x = 220.90 um from the core's west edge).
+# The east end stops 5 um short of that line and 5 um more, because the
+# placed design holds about 2 % less cell area than the routed one (no clock
+# tree or hold buffers yet), and a check of the placed DEF puts the line
+# about 3.5 um further west.
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -78,7 +82,7 @@ foreach inst [$block getInsts] {
 set core_width [expr {$core_right - $core_left}]
 set core_height [expr {$core_top - $core_bottom}]
 set strip [expr {$core_width - ($::env(CORE_CELL_AREA) / 0.55 + $macro_area) / $core_height}]
-set keepout [expr {$strip + 5.0}]
+set keepout [expr {$strip + 5.0 + 5.0}]
 set banks [macros_of fakeregfile_64x64 16]
 set bank_width [lindex [macro_size [lindex $banks 0]] 0]
 set bank_start [expr {$history_right + 0.5}]

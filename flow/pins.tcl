@@ -89,7 +89,11 @@ set south [concat [port_bits apb_pclk] [port_bits apb_presetn] [port_bits apb_ps
 foreach scan_in [port_bits scan_in] scan_out [port_bits scan_out] {
   lappend south $scan_in $scan_out
 }
-set south_end [place_edge $south M5 south [expr {$core_left + 3.0}] 0.576]
+# Ten M5 tracks apart, so that the row ends inside the west band
+set south_end [place_edge $south M5 south [expr {$core_left + 3.0}] 0.48]
+if {$south_end > $core_left + $::env(REBALANCER_BAND_X)} {
+  utl::error FLW 903 "pins: south pins reach x $south_end um, past the west band"
+}
 
 # nothing may be left for the pin placer
 foreach bterm [$block getBTerms] {

@@ -138,15 +138,21 @@ proc stitch_chain {index flops} {
     }
   }
 
-  # scan_out is tied low in the netlist, and the flow may have merged all
-  # sixteen ports onto one tie net: give each port a net of its own
-  set out_port [$block findBTerm "scan_out\[$index\]"]
+  # scan_out is tied low in the netlist, and the floorplan's buffer removal
+  # merges the tie net with the ports, so it carries a port's name and still
+  # feeds other tie-low loads once the port leaves it. It is renamed, because
+  # a netlist reader would join it to the port by name.
+  set out_name "scan_out\[$index\]"
+  set out_port [$block findBTerm $out_name]
   set tie_net [$out_port getNet]
   if {$tie_net ne "NULL"} {
     $out_port disconnect
+    if {[$tie_net getName] eq $out_name} {
+      $tie_net rename "scan_out_tie_$index"
+    }
     drop_dangling $tie_net
   }
-  set out_net [odb::dbNet_create $block "scan_chain_out_$index"]
+  set out_net [odb::dbNet_create $block $out_name]
   $out_port connect $out_net
 
   regexp {_ASAP7_75t_\w+$} [[[lindex $flops end] getMaster] getName] flavor
@@ -246,6 +252,13 @@ if {!$placed} {
     }
   }
   close $report
+
+  foreach bterm [$block getBTerms] {
+    set net [$block findNet [$bterm getName]]
+    if {$net ne "NULL" && $net ne [$bterm getNet]} {
+      utl::error FLW 924 "scan: internal net [$net getName] is named like a port"
+    }
+  }
 
   # the chain buffers are new since the grid was built
   global_connect

@@ -50,7 +50,9 @@ set core_width [expr {$core_right - $core_left}]
 set core_height [expr {$core_top - $core_bottom}]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
-set bands [list west 0 76 rebalancer 76 100 banks 100 $core_width]
+set rebalancer_x [dict get $settings REBALANCER_BAND_X]
+set bank_x [dict get $settings BANK_BAND_X]
+set bands [list west 0 $rebalancer_x rebalancer $rebalancer_x $bank_x banks $bank_x $core_width]
 set band_limit 60.0
 set utilization_range {45.0 55.0}
 result [expr {abs($die_width - 2 * $die_height) < 0.001}] "die aspect" \
@@ -183,7 +185,7 @@ foreach bterm [$block getBTerms] {
     }
     apb_* - irq - scan_* {
       set expected south
-      if {[um [$box xMax]] > $core_left + 76} {
+      if {[um [$box xMax]] > $core_left + $rebalancer_x} {
         lappend misplaced "$name east of the west band"
       }
     }
@@ -223,9 +225,12 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
     continue
   }
-  foreach shape [[$net getWire] getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getName] in {M8 M9 Pad}} {
-      lappend high_signal "[$net getName] [[$shape getTechLayer] getName]"
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getName] in {M8 M9 Pad}} {
+      lappend high_signal "[$net getName] [$layer getName]"
       break
     }
   }
