@@ -123,8 +123,32 @@ columns, and it merges an event only into its newest two entries. With a
 merge against every entry of the queue, the crossbar and banks came to 81,500
 cells, and with a window of two and four write columns to 48,700. The design
 therefore cannot get down to the planned 48,000 cells while it keeps every
-function, and the outline below is derived from the synthesized netlist
-instead of the estimate.
+function, and the outline is derived from the routed cell area instead of
+the estimate (see Floorplan).
+
+The number of slots sets how many buckets move at once, not the descriptor
+rate. ``DRAIN_SLOTS`` may be 4 to 16 and was fixed after trial synthesis:
+
+.. list-table:: Drain slot count (trial synthesis)
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - ``DRAIN_SLOTS``
+     - Cells
+     - Note
+   * - 4
+     - 61,924
+     - chosen, 13,292 registers
+   * - 8
+     - 64,591
+     - about 670 cells a slot above 4
+   * - 16
+     - 71,501
+     - about 860 cells a slot above 8
+
+``DRAIN_SLOTS`` is 4, the count nearest the planned 48,000 cells. Four
+buckets can drain at once, and with one rebalancer move at a time the other
+three are left for software.
 
 SRAMs, clock gates and synchronizers sit behind wrappers (``rss_sram_table``,
 ``rss_sram_bank``, ``rss_sram_hold``, ``rss_sram_history``,
@@ -654,7 +678,7 @@ the time before the reset. ``apb_pready`` is gated the same way by the
 synchronized APB reset.
 
 The synchronized core reset drives the synchronous reset of nearly every core
-flop across a 255 um die in one cycle. We budget it as an ordinary timed net.
+flop across a 241 um die in one cycle. We budget it as an ordinary timed net.
 If it fails to close, it may be distributed through equal-depth register
 stages, because the handshake outputs are gated by the first register and the
 initialization sweep starts only after every stage has released.
@@ -702,24 +726,108 @@ through two-flop synchronizers.
 
 The core clock enters at the southwest corner, where the DPU's clock spine
 ends beside the parser. The banks and crossbar that carry most of the sinks
-lie to the east, so we do not let the tree builder start from the pin. A trunk
-of large LVT buffers on M6 and M7 runs from the pin to the core centre, about
-190 um of Manhattan distance on the trial outline, and splits there into an
-H-tree that reaches four quadrant taps at the quadrant centres (arms of about
-63 um east-west and 31 um north-south). The tree builder works below the taps. Insertion delay must
-stay within 350 ps and skew within 80 ps at every corner, measured to every
-register and macro clock pin. We budget about 200 ps to the taps and 150 ps
-below them. The insertion cap keeps us balanced with the parser and the queue
-manager on either side.
+lie to the east, so we do not let the tree builder start from the pin.
+Insertion delay must stay within 350 ps and skew within 80 ps at every
+corner, measured to every register and macro clock pin. We budget about
+200 ps to the taps and 150 ps below them. The insertion cap keeps us
+balanced with the parser and the queue manager on either side.
+
+We place the trunk, the H-tree and the taps ourselves before the tree
+builder runs. Every clock buffer is LVT:
+
+.. list-table:: Core clock tree
+   :header-rows: 1
+   :widths: 18 26 56
+
+   * - Level
+     - Cells
+     - Placement
+   * - trunk
+     - two ``BUFx16f``
+     - one at the pin and one halfway along a staircase to the core centre,
+       wired on M6 and M7
+   * - root
+     - one ``BUFx24``
+     - core centre
+   * - arms
+     - two ``BUFx16f``
+     - on the centre line, a quarter of the core width west and east of the
+       root
+   * - taps
+     - four ``BUFx16f``
+     - one at each quadrant centre, fed by the arm of its side
+   * - below the taps
+     - ``BUFx4`` to ``BUFx12f``
+     - built by the tree builder, one tree for each tap net
+   * - clock gates
+     - one ``BUFx4`` ahead of each gate
+     - on the arm of the gate's side, with a tree from the tree builder
+       below each gate output
+   * - SRAMs
+     - one ``BUFx12f`` for each macro
+     - just outside the macro edge that holds its clock pins
+
+Clock gates are ``rss_clock_gate`` instances (an ICG cell) with their scan
+enable on ``scan_en``, so that every gated clock runs during shift. The two
+rebalancer gates first hung on the tap of their quadrant, which made the
+gated registers a whole quadrant tree late (run cts_a). On the root they
+came about 45 ps early (run cts_b). On the arm of their side a gate and the
+tree below it take about as long as a tap and a quadrant tree (run cts_d),
+but after routing the gated registers were still about 20 ps early (run
+layout_a). The
+small buffer ahead of each gate closes that gap. Together with a different
+route of the northeast tree and the SRAM buffers, it took the slow-corner
+skew from 75.7 ps (run layout_a) to 48.1 ps (run layout_b).
 
 The SRAM clock pins (``clk`` of T0, T1 and R, ``rclk`` and ``wclk`` of the
-banks and hold files, 39 pins in all) hang on the register tree, so macros and
-registers are balanced together. Clock gates are ``rss_clock_gate`` instances
-(an ICG cell) below the taps, with their scan enable on ``scan_en`` so that
-every gated clock runs during shift.
+banks and hold files, 39 pins in all) are taken off the clock while the tree
+is built and put back afterwards. Each pin loads 25 fF, as much as about
+fifty flops, so a pin put straight on the nearest register leaf slowed that
+leaf and left the macro late. Each SRAM therefore has a buffer of its own,
+fed from the net that feeds the nearest register leaf. The buffer is a
+sibling of that leaf, so the macro is clocked together with the registers
+around it. This took the latest core clock pin at the slow corner, with
+derates, from 414.8 ps (run cts_b) to 369.1 ps (run cts_c).
 
-The APB clock enters on the south edge of the west band and drives a small
-local tree near the bridge, with the same insertion and skew limits.
+The APB clock enters on the south edge of the west band and has a tree of
+its own from the tree builder, near the bridge, with the same limits.
+
+The routed trees, without derates, measured over every register and macro
+clock pin, are:
+
+.. list-table:: Clock insertion and skew (routed)
+   :header-rows: 1
+   :widths: 16 14 26 16 28
+
+   * - Clock
+     - Corner
+     - Insertion (ps)
+     - Skew (ps)
+     - Run
+   * - ``core_clk``
+     - slow
+     - 254.3 to 304.7
+     - 50.4
+     - layout_c
+   * - ``core_clk``
+     - fast
+     - 157.3 to 186.4
+     - 29.1
+     - layout_c
+   * - ``apb_clk``
+     - slow
+     - 70.7 to 77.3
+     - 6.6
+     - layout_a
+   * - ``apb_clk``
+     - fast
+     - 37.9 to 41.7
+     - 3.8
+     - layout_a
+
+The tree builder balances each tap net on its own, so nothing evens out the
+quadrants. In run layout_a the northeast quadrant came out about 25 ps
+slower than the others.
 
 Every crossing and asynchronous input is bounded by
 ``set_max_delay -ignore_clock_latency`` of one core period (1.12 ns) and cut
@@ -783,93 +891,115 @@ Floorplan
 
 Utilization is the standard-cell area (logic, buffers, clock tree and taps,
 without fill or decap) over the core area less the macros. The outline is a
-rectangle twice as wide as it is tall, at 50% utilization at freeze.
+rectangle twice as wide as it is tall, with an even number of 0.27 um rows
+and a margin of four rows on every side, at 50% utilization at freeze.
 
-The outline was first drawn from the unit estimate of 50,500 cells, about
-5,900 um2 at 0.117 um2 a cell, which gave a core of about 195 x 97 um. The
-first full netlist placed 12,160 um2 of cells, which filled the rows of that
-core to 114%, so the outline is derived from the placed cell area instead
-(``CORE_CELL_AREA``). At 50% that cell area needs 24,320 um2 of free area,
-and with 7,116 um2 of macros the core must hold 31,436 um2. Taken at 2:1, with
-an even number of 0.27 um rows and a margin of four rows on each side, the
-outline of the trial placement is:
+The RTL was frozen once run layout_b had routed, and the outline is derived
+from that run's routed standard-cell area of 10,454 um2 (``CORE_CELL_AREA``).
+At 50% this needs 20,908 um2 of free core, and with 7,116 um2 of macros the
+core must hold 28,024 um2. The smallest outline that holds it is:
 
-.. list-table:: Outline (trial placement)
+.. list-table:: Outline
    :header-rows: 1
    :widths: 40 60
 
    * - Item
      - Size
    * - die
-     - 254.880 x 127.440 um
+     - 240.84 x 120.42 um
    * - core
-     - 252.720 x 125.280 um (464 rows, 4,680 sites), 31,661 um2
+     - 238.68 x 118.26 um (438 rows, 4,420 sites), 28,226 um2
    * - margin
      - 1.08 um on every side
+   * - utilization at 10,454 um2 of cells
+     - 49.5%
 
-The core is cut into three bands from west to east, at the x positions drawn
-for the first outline. With x measured from the west edge of the core:
+With the freeze, the routed standard-cell area of 10,454 um2 and the die
+and core above join the block's limits. After the freeze an RTL change needs
+a reason that comes from a report, a review or a failing test.
 
-.. list-table:: Bands (trial placement)
+The outline was found in two steps. It was first drawn from the unit
+estimate of 50,500 cells (about 5,900 um2), but the first full netlist
+filled the rows of that core to 114%. The trial placement then used an
+outline of 254.88 x 127.44 um, derived from that netlist's placed cell area
+of 12,160 um2. The netlist shrank afterwards, and run layout_b filled only
+42.6% of that core, so the outline was derived again at freeze. Both trial
+runs are recorded in *Trial synthesis and placement*.
+
+The core is cut into three bands from west to east. With x measured from the
+west edge of the core:
+
+.. list-table:: Bands
    :header-rows: 1
-   :widths: 12 68 20
+   :widths: 14 66 20
 
    * - x (um)
      - Contents
-     - Utilization
-   * - 0 to 76
+     - Utilization (layout_c)
+   * - 0 to 62
      - Parser pins and input registers at the edge. T0 (south) and T1
-       (north) at about x = 8, mirrored so that their pins face east. Lanes,
-       table maintenance, slots, hold control and registers. H0 on the south
-       edge and H1 on the north edge. APB and scan pins on the south edge.
-     - 49.3%
-   * - 76 to 100
-     - The rebalancer, with R against the band's east side and its pins
+       (north) at x = 8, mirrored so that their pins face east. Lanes,
+       table maintenance, the four drain slots, hold control and registers.
+       H0 on the south edge and H1 on the north edge at x = 42. APB and scan
+       pins on the south edge.
+     - 46.0%
+   * - 62 to 86
+     - The rebalancer, with R against the band's east edge and its pins
        facing west. R is a wall that traffic crosses on M6.
-     - 44.7%
-   * - 100 to 252.7
+     - 41.2%
+   * - 86 to 238.68
      - Banks in a north row and a south row of eight, as four pairs per row
        whose pins face a shared channel. Crossbar and bank queues between the
        rows. Retire FIFOs, credit returns and dispatch output registers at
        the east end, and the reshape strip along the east edge.
-     - 50.3%
+     - 51.5%
 
-The whole core is at 49.6%. The bank band now carries most of the cells,
-because the crossbar came out at about twice its estimate, and its width
-follows from the taller core. The routing estimate (RUDY) is at 72.5% at the
-95th percentile, and reaches 108% at the south-west corner of R and along
-the pin edges of T1 and H0. A picture of the placement is kept in
-``runs/trial_place.png``.
+The whole core is at 49.4% with 10,423 um2 of routed cells (run layout_c).
+The bank band carries most of the cells, because the crossbar came out at
+about twice its estimate. The west band holds four drain slots, so it is
+62 um wide instead of the 76 um of the trial outline.
 
-The number of slots sets how many buckets move at once, not the descriptor
-rate. ``DRAIN_SLOTS`` may be 4 to 16 and was fixed after trial synthesis:
+Every macro is placed on the site grid in x and on the M4 tracks in y, so
+that its pins land on tracks. The lower-left corners, in die coordinates,
+are:
 
-.. list-table:: Drain slot count (trial synthesis)
+.. list-table:: Macro placement (run layout_c)
    :header-rows: 1
-   :widths: 20 25 55
+   :widths: 34 18 24 24
 
-   * - ``DRAIN_SLOTS``
-     - Cells
-     - Note
-   * - 4
-     - 61,924
-     - chosen, 13,292 registers
-   * - 8
-     - 64,591
-     - about 670 cells a slot above 4
-   * - 16
-     - 71,501
-     - about 860 cells a slot above 8
+   * - Macro
+     - Orientation
+     - x (um)
+     - y (um), south and north
+   * - tables T0, T1
+     - MY
+     - 9.072
+     - 1.104, 77.328
+   * - hold files H0, H1
+     - R0
+     - 43.092
+     - 1.104, 85.728
+   * - history RAM R
+     - R0
+     - 69.876
+     - 18.192
+   * - banks, first pair
+     - MY, R0
+     - 87.102, 109.674
+     - 1.104, 91.296
+   * - banks, last pair
+     - MY, R0
+     - 180.738, 203.310
+     - 1.104, 91.296
 
-``DRAIN_SLOTS`` is 4, the count nearest the planned 48,000 cells. Four
-buckets can drain at once, and with one rebalancer move at a time the other
-three are left for software.
-
-Every macro is placed in R0 or MY, and none lies within 5 um of the reshape
-line, so none moves in the reshape. In the trial placement the strip is 19.44
-um deep, so the reshape line is at x = 233.3 and the bank rows end at x =
-228.1. The eight banks of a row take 67 um of that band, which leaves channels
-of 15.3 um between the banks of each pair.
+The bank pairs of a row stand back to back with four sites (0.216 um)
+between them, which leaves a channel of 14.26 um between the two banks of a
+pair. Every macro is in R0 or MY, and none lies within 5 um of the reshape
+line, so none moves in the reshape. The bank rows stop 10 um short of the
+line. A check of the placed DEF takes the line from the placed cell area,
+which lacks the clock tree and hold buffers, and puts it about 3.5 um
+further west. In run layout_c the macros kept 6.50 um to the line as that
+check computes it on the placed DEF, and 9.83 um on the routed DEF.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -895,7 +1025,8 @@ of 15.3 um between the banks of each pair.
      - 0
 
 Pins on the west and east edges use the horizontal layers M4 and M6, and pins
-on the south edge use M5.
+on the south edge use M5. The south pins step ten M5 tracks (0.48 um), so
+that all of them fit within the west band.
 
 
 Power grid
@@ -921,6 +1052,90 @@ set without a message. M8 and M9 are therefore laid uniformly over the whole
 block at the bank-row density, 1.6 um straps at a 5.4 um pitch. Signals do
 not use M8 and M9, so the denser mesh costs no routing tracks. The IR estimate on the trial placement, at 20%
 toggle and 60.5 mW, gives a worst drop of 1.07% of VDD and 0.96% on VSS.
+
+
+Routing
+=======
+
+Signals use M1 to M7, and clock nets M4 to M7. The global router keeps
+back part of each layer's capacity for the detailed router:
+
+.. list-table:: Global-route capacity adjustment
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Layer
+     - Adjustment
+     - Reason
+   * - M1
+     - 0.6
+     - cell pins and followpins
+   * - M2
+     - 0.35
+     - followpins
+   * - M3
+     - 0.25
+     -
+   * - M4, M5
+     - 0.2
+     -
+   * - M6
+     - 0
+     - only horizontal layer over the macro wall
+   * - M7
+     - 0.2
+     -
+
+R stands in the middle of the die and the bank rows start 0.5 um east of it.
+All of them block M1 to M4, so every wire from the west band to the east
+runs over them, and its horizontal part can only use M6. The routing
+estimate of the trial placement already showed this wall, at 108% at the
+south-west corner of R against 72.5% at the 95th percentile. With 0.2 on
+M6 the first global route left eight edges one track over, most of them on
+the seam between R and the bank rows. M6 is only about a quarter used over
+the whole die, so we give it its full capacity.
+
+.. list-table:: M6 adjustment
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Run
+     - grt_a
+     - grt_b
+     - grt_c
+   * - M6 adjustment
+     - 0.2
+     - 0.1
+     - 0
+   * - overflow, first route
+     - 8
+     - 0
+     - 0
+   * - overflow after repair
+     - 8
+     - 8
+     - 0
+   * - worst setup slack (ps)
+     - +40.6
+     - +40.7
+     - +54.7
+
+The M4 supply rails of the hold files (``fakeregfile_128x64``) start 48 nm
+inside the macro edge, only 24 nm behind the signal pins (96 nm in the bank
+register files). A via dropped on such a pin reaches with its enclosure into
+the end-of-line keep-out of the rail beside it. The first detailed route
+(run route_a) stopped with 678 violations, 653 of them along the pin edges
+of H0 and H1. Before global routing we therefore put a V4 routing obstruction
+over the pin column of every macro whose rails start less than one M4 pitch
+(48 nm) behind its pins, and those pins are reached on M4 from outside the
+macro. The rule also covers the three fakeram macros, which routed cleanly
+either way. The obstruction is removed before the final DEF is written.
+
+With the obstruction alone, 18 violations were left, M1 to M3 spacing
+between bank pairs that stood only 10 nm apart. The four sites between the
+pairs (see Floorplan) removed them, and run route_b routed without a
+violation. Run layout_c routed with no global-route overflow and no
+detailed-route violation.
 
 
 Timing
@@ -979,9 +1194,13 @@ tightest paths are these:
 * The D to X and X to O hops each cover about 95 um of wire on the trial
   outline.
 
-After detailed placement at ideal clocks the worst setup slack is +45.4 ps,
+After detailed placement at ideal clocks the worst setup slack was +45.4 ps,
 on the path from ``u_table_maint.state[1]`` to ``u_xbar.free_credits[22]``
-(trial placement).
+(trial placement). On the frozen outline the routed design has +45.1 ps of
+setup slack at the slow corner and +0.5 ps of hold slack at the fast corner
+(run layout_c). The worst hold endpoints are scan
+hops into the write-data registers of the south bank row, and that hold
+slack is not yet repaired.
 
 
 Scan
@@ -1004,16 +1223,16 @@ deliver both outlines. The strip is as deep as it takes to raise utilization
 from 50% to 55%. For the frozen cell area C, macro area M, core width W and
 core height H, the new width is (C/0.55 + M)/H, so the strip depth is
 W - (C/0.55 + M)/H. With C at 50% of the free area, the free area shrinks by
-the factor 50/55, which removes 1/11 of it. For the trial placement (C =
-12,160 um2, M = 7,116 um2, W = 252.72 um, H = 125.28 um) the strip is 19.44 um
-deep, 7.7% of the width. The figure is computed again from the frozen cell
-area.
+the factor 50/55, which removes 1/11 of it. For the frozen outline (C =
+10,454 um2, M = 7,116 um2, W = 238.68 um, H = 118.26 um) the strip is
+17.78 um deep, so the reshape line is at x = 220.90 um from the core's west
+edge.
 
 The east pins move with the edge and keep their order, layer and pitch. West
-and south pins and every macro stay where they are. The strip holds no macro.
-At 50% density the trial strip holds about 1,200 um2 of cells, a tenth
-of the design, so its placement density is chosen at freeze to keep the moved
-share well under the 20% limit.
+and south pins and every macro stay where they are. The strip holds no
+macro. At the bank band's utilization it holds about a tenth of the
+standard-cell area, so at least that share of the cells moves, against the
+limit of 20%.
 
 The RTL, constraints and synthesized netlist are frozen, and repair may only
 resize, buffer and clone. The reshaped database is proved equivalent to the

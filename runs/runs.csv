@@ -1,4 +1,6 @@
 run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+trial synthesis,synthesis,-137.9,,,,,15689.7
+trial placement,global placement,45.4,,,,,
 cts_a,cts,12.2,0,10.0,,,
 cts_b,cts,14.5,0,10.0,,,
 cts_c,cts,35.5,0,10.0,,,
