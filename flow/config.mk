@@ -75,7 +75,7 @@ export SCAN_CHAINS_CORE = 15
 export SCAN_CHAINS_APB = 1
 
 # routing
-export MIN_ROUTING_LAYER = M1
+export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
