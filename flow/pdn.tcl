@@ -33,9 +33,14 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# SRAM supply pins run across each macro on M4, under the M5 straps
+# SRAM supply pins run across each macro on M4. Each bank file draws its
+# 1.5 mW through the M4 to M5 vias alone, and the core straps cross a macro
+# only once or twice, so the macro grid lays its own M5 straps five times as
+# dense and ties them to M6.
 define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.
 set_layer_rc -layer M8 -resistance 8.4e-3
