@@ -1034,8 +1034,14 @@ Power grid
 
 The grid has M1 and M2 followpins, M5 and M6 straps at a 5.4 um pitch, M7
 straps at 10.8 um, and M8 and M9 straps that carry power only and form the
-block's supply pins. Signals use M1 to M7. The macros' supply pins are M4
-rails, which the M5 straps pick up.
+block's supply pins. Signals use M2 to M7, within the M1 to M7 that the
+specification allows. The macros' supply pins are M4 rails. Over each macro
+the macro grid lays its own M5 straps at a 1.08 um pitch, tied to the M4
+rails below and to M6 above, because a register file feeds its 1.5 mW
+through those vias alone. With only the core straps, which cross a macro once
+or twice, sign-off read 3.26% on VSS in run layout_c, 22.8 mV at a north-row
+bank file against 7 to 9 mV in the cells beside it, and 2.01% with the macro
+straps in.
 
 The grid is fed where the DPU's bumps land. We assume that each rail has its
 own bumps on a 40 um square pitch, the two rails offset by half a pitch, and
@@ -1057,8 +1063,12 @@ toggle and 60.5 mW, gives a worst drop of 1.07% of VDD and 0.96% on VSS.
 Routing
 =======
 
-Signals use M1 to M7, and clock nets M4 to M7. The global router keeps
-back part of each layer's capacity for the detailed router:
+Signals use M2 to M7, and clock nets M4 to M7. Cell pins are still reached
+on M1, through their own vias. With M1 open to signals the router laid short
+M1 jogs over cell pins, and the M1 shape then no longer matched the V0 width
+(rule V0.M1.AUX.3, two markers in run layout_c and three in layout_b, none
+in stock blocks). From M2 up the deck found none in its windows. The global
+router keeps back part of each layer's capacity for the detailed router:
 
 .. list-table:: Global-route capacity adjustment
    :header-rows: 1
