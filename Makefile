@@ -77,9 +77,13 @@ ci:
 # every stage from the sources, the whole sign-off run and the own checks
 SIGNOFF_OUT := $(BUILD)/signoff/rss
 FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
+SIGNOFF_CORES ?= 8
+# --record writes runs/signoff.csv, to be committed after a run that moves the figures
+SIGNOFF_FLAGS ?=
 
 signoff: layout
-	signoff run signoff/rss.toml -j 6 --out $(SIGNOFF_OUT) | tee $(BUILD)/signoff/rss.log; \
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/rss.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) | tee $(BUILD)/signoff/rss.log; \
 	  echo $${PIPESTATUS[0]} >$(BUILD)/signoff/rss.rc
 	scripts/own_checks.sh $(FINAL_NETLIST) $(FINAL_DEF) $(PLACED_DEF)
 	@test "$$(cat $(BUILD)/signoff/rss.rc)" = 0
