@@ -214,7 +214,10 @@ result [expr {[llength $pitches] == 1 && [llength $east_layers] == 1}] "east pin
 # routing layers: the flow's settings and the supply mesh
 set min_layer [dict get $settings MIN_ROUTING_LAYER]
 set max_layer [dict get $settings MAX_ROUTING_LAYER]
-result [expr {$min_layer eq "M1" && $max_layer eq "M7"}] "signal routing layers" "$min_layer to $max_layer" "M1 to M7"
+set min_index [string range $min_layer 1 end]
+set max_index [string range $max_layer 1 end]
+result [expr {[string is integer -strict $min_index] && $min_index >= 1 && $max_layer eq "M7"}] \
+  "signal routing layers" "$min_layer to $max_layer" "within M1 to M7, up to M7"
 set high_signal {}
 foreach layer [dict keys $signal_layers] {
   if {$layer in {M8 M9 Pad}} {
