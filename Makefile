@@ -19,8 +19,7 @@ stamp = $(foreach file,$(1),$(STAMPS)/$(subst /,__,$(file)).sum)
 .PHONY: stamps-force
 $(STAMPS)/%.sum: stamps-force
 	@mkdir -p $(@D)
-	@sha256sum "$(subst __,/,$*)" >$@.new
-	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+	@new=$@.$$$$; sha256sum "$(subst __,/,$*)" >$$new; cmp -s $$new $@ && rm -f $$new || mv -f $$new $@
 
 include tools/check.mk
 include tools/synth.mk
