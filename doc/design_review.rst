@@ -5,7 +5,7 @@ rss design review
 Each row is a failing case of the architecture, worked through a concrete
 example, with its fix and the run that covers it. Rows R1 to R18 come from a
 first reading of the architecture against the requirements and rows C1 to C6
-from a second reading. Rows F1 to F4 were found in the design's own runs. The
+from a second reading. Rows F1 to F8 were found in the design's own runs. The
 fixes are part of *rss specification* and *rss interface*. ``test=`` names a
 testbench run, ``make model`` a Murphi model (the broken variant that must
 fail is given), and the queue model, trial synthesis and trial placement are
@@ -265,3 +265,34 @@ the runs of those names.
      - A merge window of the newest two entries and two write columns per
        queue, which brings the crossbar with its banks to about 40,700 cells.
      - trial synthesis
+   * - F5
+     - Several slots can abort on one pool shortage, and only the lowest
+       slot's bucket reached the rebalancer. When the rebalancer's own move
+       was not the lowest, it waited for that move for good and made no
+       further move until a core reset.
+     - high
+     - Aborts are held per slot and reported one a cycle.
+     - ``test=migration``, ``test=rebal_history``
+   * - F6
+     - After the scan stitch, the tie net that had carried ``scan_out[0]``
+       kept the port's name, and the sign-off command joined the two by name
+       in the written netlist (a driver conflict, and a macro input that
+       differed from the synthesized netlist).
+     - medium
+     - The stitch renames such a net and stops if any internal net is named
+       like a port.
+     - sign-off ``structure`` and ``equiv``, run layout_c
+   * - F7
+     - With M1 open to signals, the router laid M1 jogs over cell pins whose
+       shape no longer matched the V0 width (rule V0.M1.AUX.3), which stock
+       blocks never break.
+     - medium
+     - Signals are routed from M2, as in the stock flow.
+     - sign-off ``drc``, run layout_d
+   * - F8
+     - At the frozen outline the static drop read 3.26% on VSS, almost all
+       of it in the few vias between each bank register file's M4 rails and
+       the core's M5 straps.
+     - medium
+     - The macro grid lays its own M5 straps at 1.08 um over every SRAM.
+     - sign-off ``ir``, run layout_d
