@@ -38,7 +38,10 @@ place: $(PLACED_DEF)
 
 # Every run starts from the netlist, because a stale stage database would
 # hide a change in the scripts.
-$(PLACED_DEF): $(LAYOUT_SOURCES) $(LAYOUT_INPUTS)
+# stages follow the content of their scripts and settings, not their dates
+$(call stamp,$(LAYOUT_NETLIST)): $(LAYOUT_NETLIST)
+
+$(PLACED_DEF): $(call stamp,$(LAYOUT_SOURCES)) $(LAYOUT_INPUTS)
 	@test -x "$(LAYOUT_TOOL)" || { echo "layout: laypnr is not on PATH"; exit 1; }
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/objects $(FLOW_WORK)/reports $(PLACED_DEF)
 	mkdir -p $(FLOW_RESULTS)
@@ -72,14 +75,14 @@ FINAL_DEF := $(FLOW_RESULTS)/6_final.def
 FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
 
 cts: $(CTS_ODB)
-$(CTS_ODB): $(PLACED_DEF) flow/cts.tcl flow/cts_repair.tcl flow/clock_report.tcl tools/trunk_layers.tcl
+$(CTS_ODB): $(PLACED_DEF) $(call stamp,flow/cts.tcl flow/cts_repair.tcl flow/clock_report.tcl tools/trunk_layers.tcl)
 	rm -f $(GRT_ODB) $(ROUTE_ODB) $(FINAL_DEF) $(FINAL_GDS)
 	$(FLOW) do-cts
 
 grt: $(GRT_ODB)
 # The router writes a congestion report only where it overflows, so old
 # ones are removed first.
-$(GRT_ODB): $(CTS_ODB) flow/global_route.tcl
+$(GRT_ODB): $(CTS_ODB) $(call stamp,flow/global_route.tcl)
 	rm -f $(FLOW_WORK)/reports/asap7/rss/base/congestion*.rpt
 	$(FLOW) do-5_1_grt
 
@@ -90,7 +93,7 @@ $(ROUTE_ODB): $(GRT_ODB)
 # final report, DEF for sign-off and the merged GDS (the register files
 # have no layout, GDS_ALLOW_EMPTY)
 finish: $(FINAL_GDS)
-$(FINAL_DEF): $(ROUTE_ODB) flow/final.tcl
+$(FINAL_DEF): $(ROUTE_ODB) $(call stamp,flow/final.tcl)
 	$(FLOW) do-finish
 
 $(FINAL_GDS): $(FINAL_DEF)
