@@ -13,3 +13,4 @@ layout_a,GDS,40.4,0,10.1,0,0,17508
 layout_b,GDS,35.0,0,3.4,0,0,17570
 layout_c,GDS,45.1,0,0.5,0,0,17539
 layout_d,GDS,60.0,0,4.8,0,0,17519
+signoff,sign-off (layout_d),66.0,0,4.9,0,0,17354.6
