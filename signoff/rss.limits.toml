@@ -86,3 +86,8 @@ min = 2.0
 [[goal]]
 figure = "bench_max_dispatch_latency"
 max = 6
+
+# outline at RTL freeze: 2:1, 50% utilization (die 240.84 x 120.42 um)
+[[goal]]
+figure = "die_area_um2"
+max = 29010
