@@ -25,7 +25,7 @@ LAYOUT_HOOKS := $(addprefix flow/,floorplan.tcl pins.tcl macros.tcl taps.tcl pdn
 LAYOUT_SDC_INCLUDES := $(wildcard $(dir $(LAYOUT_SDC))*.tcl)
 LAYOUT_SOURCES := $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_SDC_INCLUDES) $(LAYOUT_HOOKS) flow/config.mk
 
-.PHONY: place place-picture place-ir layout-force cts grt route finish handoff route-picture layout power-sources
+.PHONY: place place-picture place-ir layout-force cts grt route finish route-picture power-sources
 
 # the inputs by name, so that another netlist or SDC also starts a new run
 LAYOUT_INPUTS := $(FLOW_WORK)/inputs.txt
@@ -103,62 +103,6 @@ route-picture: $(FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FINAL_DEF) PICTURE=$(FLOW_WORK)/rss_route.png \
 	  openroad -no_init -threads $(THREADS) -exit flow/picture.tcl >$(FLOW_WORK)/route_picture.log 2>&1
 	@echo "picture: $(FLOW_WORK)/rss_route.png"
-
-# hand-off views
-HANDOFF := $(BUILD)/handoff
-HANDOFF_CORNERS := slow fast
-HANDOFF_MODES := func shift
-HANDOFF_VIEWS := $(HANDOFF)/rss.gds $(HANDOFF)/rss.lef $(HANDOFF)/rss.v \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rss_$(corner).lib $(HANDOFF)/rss_$(corner).spef \
-	  $(HANDOFF)/rss_$(corner).rpt) \
-	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/rss_$(mode).sdc)
-
-handoff: $(HANDOFF_VIEWS)
-
-$(HANDOFF)/rss.gds: $(FINAL_GDS)
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/rss.lef $(HANDOFF)/rss.v &: $(FINAL_DEF) flow/abstract.tcl
-	@mkdir -p $(@D)
-	FINAL_ODB=$(FLOW_RESULTS)/6_final.odb HANDOFF_DIR=$(abspath $(HANDOFF)) \
-	  $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) flow/abstract.tcl >$(HANDOFF)/abstract.log 2>&1 \
-	  || { tail -n 20 $(HANDOFF)/abstract.log; exit 1; }
-
-# The timing views are written from a copy of the constraints without the
-# port drivers, since the model would count the clock port's driver into
-# every arc. Each corner has a session of its own, so that no view takes
-# another corner's delays.
-HANDOFF_MODEL_SDC := $(HANDOFF)/model_sdc/rss_func.sdc
-$(HANDOFF_MODEL_SDC): constraints/rss_func.sdc constraints/rss_ports.tcl
-	@mkdir -p $(@D)
-	cp constraints/rss_func.sdc $@
-	sed '/set_driving_cell/d' constraints/rss_ports.tcl >$(@D)/rss_ports.tcl
-
-$(HANDOFF)/rss_%.lib $(HANDOFF)/rss_%.spef &: $(FINAL_DEF) $(HANDOFF_MODEL_SDC) flow/timing_view.tcl flow/libraries.tcl
-	@mkdir -p $(@D)
-	FINAL_ODB=$(FLOW_RESULTS)/6_final.odb HANDOFF_DIR=$(abspath $(HANDOFF)) VIEW_CORNER=$* \
-	  MODEL_SDC=$(abspath $(HANDOFF_MODEL_SDC)) \
-	  $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) flow/timing_view.tcl >$(HANDOFF)/timing_$*.log 2>&1 \
-	  || { tail -n 20 $(HANDOFF)/timing_$*.log; exit 1; }
-
-# slack and clock tree figures, read from the constraints as they stand
-$(HANDOFF)/rss_%.rpt: $(HANDOFF)/rss_%.spef flow/corner_report.tcl flow/libraries.tcl
-	FINAL_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_CORNER=$* CORNER_SPEF=$(abspath $<) \
-	  CONSTRAINTS_SDC=$(abspath $(LAYOUT_SDC)) \
-	  $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) flow/corner_report.tcl >$@.log 2>&1 \
-	  || { tail -n 20 $@.log; exit 1; }
-	mv $@.log $@
-	@grep "^slack:\|^clock:" $@
-
-$(HANDOFF)/rss_%.sdc: $(FINAL_DEF) constraints/rss_%.sdc constraints/rss_ports.tcl flow/mode_sdc.tcl flow/libraries.tcl
-	@mkdir -p $(@D)
-	FINAL_ODB=$(FLOW_RESULTS)/6_final.odb MODE_SDC=$(abspath constraints/rss_$*.sdc) OUT_SDC=$(abspath $@) \
-	  $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) flow/mode_sdc.tcl >$(HANDOFF)/sdc_$*.log 2>&1 \
-	  || { tail -n 20 $(HANDOFF)/sdc_$*.log; exit 1; }
-
-# routed database, GDS and every hand-off view
-layout: finish handoff
 
 # feed points of the bump model on the routed straps, into the sign-off
 # configuration's [power] table
