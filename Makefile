@@ -25,13 +25,14 @@ include tools/check.mk
 include tools/synth.mk
 include tools/equiv.mk
 include tools/layout.mk
+include tools/handoff.mk
 include tools/scan.mk
 include tools/xprop.mk
 include tools/clock.mk
 include scripts/checks.mk
 include model/model.mk
 
-.PHONY: help lint signoff-ci signoff-early check-floorplan check-placed equiv-placed ci signoff clean
+.PHONY: help lint signoff-ci signoff-early check-floorplan check-placed equiv-placed ci signoff unit-picture clean
 
 help:
 	@echo "make lint            RTL lint"
@@ -40,6 +41,8 @@ help:
 	@echo "make equiv           equivalence of the synthesized netlist with the RTL"
 	@echo "make equiv-placed    equivalence of the placed, scan-stitched netlist with the RTL"
 	@echo "make check-floorplan placed design against the floorplan and scan targets"
+	@echo "make handoff         hand-off views of both outlines in $(BUILD)/handoff (handoff-base, handoff-reshape)"
+	@echo "make unit-picture    routed layout coloured by unit (OUTLINE=base or reshape)"
 	@echo "make model           queue model and the two Murphi models (outside CI)"
 	@echo "make ci              what CI runs"
 	@echo "make signoff         every level from a clean checkout to GDS and the whole sign-off run"
@@ -86,6 +89,22 @@ signoff: layout
 	  echo $${PIPESTATUS[0]} >$(BUILD)/signoff/rss.rc
 	scripts/own_checks.sh $(FINAL_NETLIST) $(FINAL_DEF) $(PLACED_DEF)
 	@test "$$(cat $(BUILD)/signoff/rss.rc)" = 0
+
+# Routed layout coloured by unit, for the README. The final DEF is read as it
+# stands and never named as a prerequisite, so that a picture cannot start a
+# layout run.
+OUTLINE ?= base
+UNIT_DEF := $(FLOW_WORK)/results/asap7/rss/$(OUTLINE)/6_final.def
+UNIT_PICTURE := runs/layout_units_$(OUTLINE).png
+
+unit-picture:
+	@test -s $(UNIT_DEF) || { echo "unit-picture: no $(UNIT_DEF)"; exit 1; }
+	rm -f $(UNIT_PICTURE)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(UNIT_DEF) PICTURE=$(abspath $(UNIT_PICTURE)) \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/unit_picture.tcl \
+	  >$(FLOW_WORK)/unit_picture_$(OUTLINE).log 2>&1 || { tail -n 20 $(FLOW_WORK)/unit_picture_$(OUTLINE).log; exit 1; }
+	@grep "^units:" $(FLOW_WORK)/unit_picture_$(OUTLINE).log
+	@test -s $(UNIT_PICTURE) || { echo "unit-picture: $(UNIT_PICTURE) was not written"; exit 1; }
 
 clean:
 	rm -rf $(BUILD)/*
