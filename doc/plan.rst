@@ -954,6 +954,16 @@ west edge of the core:
        the east end, and the reshape strip along the east edge.
      - 51.5%
 
+The bands fix the macros. The standard cells are placed by the timing-driven
+placer without fences, and in the routed layout (run layout_d, picture
+``runs/layout_units_base.png``) two units settle away from the band that the
+plan gave them. The rebalancer's logic lies mostly in the west band (mean x
+44.5 um), between the hold files and the lanes whose counts it reads, and
+only R stays in the middle band. The dispatch output registers sit at mean x
+82 um, next to the hold files and drain slots that feed them, and their
+outputs are buffered across the bank band to the east pins. Both placements
+meet the port budgets and the sign-off timing, so they stand.
+
 The whole core is at 49.4% with 10,423 um2 of routed cells (run layout_c).
 The bank band carries most of the cells, because the crossbar came out at
 about twice its estimate. The west band holds four drain slots, so it is
@@ -1024,8 +1034,8 @@ check computes it on the placed DEF, and 9.83 um on the routed DEF.
      - none
      - 0
 
-Pins on the west and east edges use the horizontal layers M4 and M6, and pins
-on the south edge use M5. The south pins step ten M5 tracks (0.48 um), so
+Pins on the west and east edges use the horizontal layer M4, and pins on the
+south edge use M5. The south pins step ten M5 tracks (0.48 um), so
 that all of them fit within the west band.
 
 
