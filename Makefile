@@ -29,6 +29,7 @@ include tools/handoff.mk
 include tools/scan.mk
 include tools/xprop.mk
 include tools/clock.mk
+include tools/clone.mk
 include scripts/checks.mk
 include model/model.mk
 
@@ -43,6 +44,9 @@ help:
 	@echo "make check-floorplan placed design against the floorplan and scan targets"
 	@echo "make handoff         hand-off views of both outlines in $(BUILD)/handoff (handoff-base, handoff-reshape)"
 	@echo "make unit-picture    routed layout coloured by unit (OUTLINE=base or reshape)"
+	@echo "make check-reshape   reshaped layout against the base: pins, macros, utilization, moved cells"
+	@echo "make equiv-reshape   equivalence of the reshaped netlist with the RTL"
+	@echo "make check-clone     a cloned register, compared by name and paired with its original"
 	@echo "make model           queue model and the two Murphi models (outside CI)"
 	@echo "make ci              what CI runs"
 	@echo "make signoff         every level from a clean checkout to GDS and the whole sign-off run"

@@ -1245,8 +1245,9 @@ core height H, the new width is (C/0.55 + M)/H, so the strip depth is
 W - (C/0.55 + M)/H. With C at 50% of the free area, the free area shrinks by
 the factor 50/55, which removes 1/11 of it. For the frozen outline (C =
 10,454 um2, M = 7,116 um2, W = 238.68 um, H = 118.26 um) the strip is
-17.78 um deep, so the reshape line is at x = 220.90 um from the core's west
-edge.
+17.78 um deep. Rounded up to whole sites it is 330 sites (17.82 um), so the
+reshaped die is 223.02 x 120.42 um (26,856 um2) and the reshape line is at
+x = 220.86 um from the core's west edge.
 
 The east pins move with the edge and keep their order, layer and pitch. West
 and south pins and every macro stay where they are. The strip holds no
@@ -1257,9 +1258,105 @@ limit of 20%.
 The RTL, constraints and synthesized netlist are frozen, and repair may only
 resize, buffer and clone. The reshaped database is proved equivalent to the
 frozen netlist and signed off to the same limits, and the share of moved
-standard cells (at most 20%) is reported. A register cloned by repair breaks
-flop-matched equivalence, so clones are either avoided or mapped back to
-their source register in the equivalence set-up.
+standard cells (at most 20%) is reported.
+
+Moved cells
+-----------
+
+``scripts/moved_instances.py`` compares the base and reshaped DEFs by
+instance name. A standard cell has moved when its place or orientation
+differs, and the share is the moved cells over all placed standard cells of
+the reshaped DEF. This denominator is the sign-off command's
+``placed_cells`` figure (67,009 in the base). Resized cells (same name,
+another master), added and removed cells are counted apart. A resized cell
+that also moved counts as moved, while added and removed cells do not count.
+Fill, decap and taps are left out, because they carry no logic and are
+redrawn for the new rows after every change to the placement. Every new
+register is listed with the original it was cloned from, found by its name
+or by the source of its D input.
+
+Clones
+------
+
+A register cloned by repair breaks flop-matched equivalence. A clone is a
+register whose next-state function and reset value equal those of its
+original, as functions of the inputs and the other registers. Combinational
+equivalence pairs the flip-flops of both designs by name and cuts each pair
+into a free input (*LEC: Combinational Equivalence*, section "Key Points: One
+Cone per Matched Flop"), so a clone without a partner leaves every cone that
+it feeds unproved, and a change to the flip-flops themselves is out of its
+reach (same document, section "A Failure That Is Real"). The sign-off
+command's equiv check handles cloned registers itself. Our own equivalence
+job (``make equiv-reshape``) leaves the registers unpaired and compares the
+designs from the reset, so it takes a clone as it stands. Where registers
+are paired, a clone is mapped back to its original: the two are paired as
+one more key point, both are assumed equal at the start of a cycle, and
+their next states are proved equal. With equal reset values the two hold equal values
+in every cycle by induction. This is the sequential form of merging nodes
+that are proved equal (*SAT sweeping*, sections "The algorithm" and
+"Variants and improvements"). A clone with another next state or reset
+fails the step, so the mapping cannot hide a change. Merging the clone into
+its original before the comparison, or renaming it to the original's name,
+is sound only after that proof. ``make check-clone`` shows all of this on
+``tests/cases/clone``, a register with its clone and a few gates.
+
+Checks
+------
+
+``make check-reshape`` compares the reshaped DEF with the base DEF and the
+strip record and fails on any of these items:
+
+.. list-table:: Reshape checks
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Rule
+   * - outline, east edge only
+     - die and core lose the strip on the east and keep their other edges
+   * - strip depth by the rule
+     - the cut equals the rule's depth rounded up to whole sites
+   * - strip record
+     - depth, die and core as in the reshaped DEF
+   * - signal pins, same ports
+     - the same ports, every one placed
+   * - west pins unchanged, south pins unchanged
+     - same layer, shape and place
+   * - east pins in order, layer and shape, pitch
+     - as in the base
+   * - east pins moved with the edge
+     - each moved west by exactly the strip depth, to the new die edge
+   * - pins on the north edge
+     - none
+   * - macros, place and orientation
+     - all 21 as in the base
+   * - macros outside the strip
+     - none east of the reshape line
+   * - utilization
+     - at least 55.0% and below 55.5% by the rule of *Floorplan*
+   * - moved standard cells
+     - at most 20%
+
+``make check-reshape-inputs`` cuts the base DEF by hand and runs the check
+on the cut and on fourteen broken copies of it (a west pin one track off, a
+south pin on the north edge, two east pins swapped, an east pin on M6 or off
+its pitch, east pins left behind, a missing port, a flipped or moved macro,
+a strip too shallow or too deep, a lower north edge, every cell moved by a
+site and a wrong strip record). Each copy must fail on the items it breaks
+and on no others. One more copy is cut 352 sites deep, enough for the cells
+as built, and must pass the utilization item.
+
+The sign-off configuration ``signoff/rss_reshape.toml`` reads the reshape
+results and the frozen netlist. Its ``[frozen]`` table starts from the base's
+routed DEF and keeps ``ports``, ``logic`` and ``pin_order``: the same ports,
+a netlist that differs only by sizes, buffers, inverter pairs and cloned
+gates, and each pin on its edge in its order. Placement, pin shapes and the
+outline are not kept, because the cut moves cells and the east pins and
+shrinks the die. Nothing is excepted. Two goals bound the die area to the
+rule's outline (26,850 to 26,857 um2) and the moved share
+(``cells_moved / placed_cells``) to 0.20. The supply sources are generated
+again for the reshaped DEF with ``scripts/bump_sources.py --toml
+signoff/rss_reshape.toml``.
 
 
 Hierarchy

@@ -1,4 +1,4 @@
-# Checks that the sign-off command does not make: clock tree and cell mix
+# Checks that the sign-off command does not make: clock tree, cell mix, reshape and clones
 
 CLOCK_DEF ?= $(FLOW_RESULTS)/6_final.def
 CLOCK_SPEF ?= $(FLOW_RESULTS)/6_final.spef
@@ -34,3 +34,65 @@ check-clock:
 check-vt:
 	@test -s $(VT_DESIGN) || { echo "vt: no $(VT_DESIGN)"; exit 1; }
 	tclsh scripts/check_vt.tcl -limit $(VT_LIMIT) $(VT_DESIGN)
+
+# Reshape: the cut layout against the base, the moved share and clones
+RESHAPE_BASE_DEF ?= $(FINAL_DEF)
+RESHAPE_RESULTS := $(FLOW_WORK)/results/asap7/rss/reshape
+RESHAPE_CHECK_DEF ?= $(RESHAPE_RESULTS)/6_final.def
+RESHAPE_RECORD ?= $(RESHAPE_RESULTS)/strip.json
+RESHAPE_CHECK_DIR := $(BUILD)/checks/reshape
+RESHAPE_NETLIST := $(RESHAPE_CHECK_DIR)/rss_reshape.v
+
+.PHONY: check-reshape check-reshape-inputs equiv-reshape check-clone
+
+check-reshape:
+	@test -s $(RESHAPE_CHECK_DEF) || { echo "reshape: no $(RESHAPE_CHECK_DEF)"; exit 1; }
+	@mkdir -p $(RESHAPE_CHECK_DIR)
+	python3 scripts/check_reshape.py $(RESHAPE_BASE_DEF) $(RESHAPE_CHECK_DEF) $(RESHAPE_RECORD) \
+	  --moved-report $(RESHAPE_CHECK_DIR)/moved.txt
+
+# the check on a hand-cut copy of the base and on broken copies of it
+check-reshape-inputs:
+	@test -s $(RESHAPE_BASE_DEF) || { echo "reshape: no $(RESHAPE_BASE_DEF)"; exit 1; }
+	python3 tests/reshape/check_bad_inputs.py $(RESHAPE_BASE_DEF) $(RESHAPE_CHECK_DIR)/inputs
+
+# The reshaped netlist, written from its DEF, against the RTL. The layout
+# is read as it stands, and the frozen netlist is never rebuilt here (-o).
+# Fill and decap leave the netlist, because they have no pins to compare.
+equiv-reshape:
+	@test -s $(RESHAPE_CHECK_DEF) || { echo "reshape: no $(RESHAPE_CHECK_DEF)"; exit 1; }
+	@mkdir -p $(RESHAPE_CHECK_DIR)
+	NETLIST_DEF=$(RESHAPE_CHECK_DEF) NETLIST_OUT=$(RESHAPE_NETLIST).full \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/def_netlist.tcl \
+	  >$(RESHAPE_CHECK_DIR)/netlist.log 2>&1 || { tail -n 20 $(RESHAPE_CHECK_DIR)/netlist.log; exit 1; }
+	grep -v -E '^\s*(FILLER|DECAP)\w* \S+ \(\);$$' $(RESHAPE_NETLIST).full >$(RESHAPE_NETLIST)
+	rm -f $(RESHAPE_NETLIST).full
+	$(MAKE) --no-print-directory equiv -o $(SYNTH_NETLIST) EQUIV_NETLIST=$(RESHAPE_NETLIST) EQUIV_REMOVE_PORTS=scan_out
+
+# A register and its clone: compared flop by flop by name, the clone's
+# output is a free state and y1 stays unproved. Paired with its original
+# (equiv_add), the two are proved equal by induction, and a clone with
+# another next state fails.
+CLONE_DIR := $(BUILD)/checks/clone
+CLONE_READ = read_verilog tests/cases/clone/clone_ref.v; prep -top clone_case; rename clone_case gold; design -stash gold; \
+	read_verilog tests/cases/clone/$(1); prep -top clone_case; rename clone_case gate; design -stash gate; \
+	design -copy-from gold -as gold gold; design -copy-from gate -as gate gate; \
+	equiv_make gold gate equiv; hierarchy -top equiv
+CLONE_PAIR := cd equiv; equiv_add q_gold q_clone_gate; cd ..
+CLONE_PROVE := equiv_simple; equiv_induct; equiv_status -assert
+
+check-clone: check-clone-equiv
+	@mkdir -p $(CLONE_DIR)
+	@failed=0; \
+	for run in "by_name:clone_net.v:1:" "clone_paired:clone_net.v:0:$(CLONE_PAIR);" \
+	  "clone_paired_bad:clone_net_bad.v:1:$(CLONE_PAIR);"; do \
+	  IFS=: read -r name netlist expected pair <<<"$$run"; \
+	  rm -f $(CLONE_DIR)/$$name.log; \
+	  yosys -l $(CLONE_DIR)/$$name.log -q -p "$(call CLONE_READ,$$netlist); $$pair $(CLONE_PROVE)" >/dev/null 2>&1; \
+	  summary=$$(grep -h 'are proven and' $(CLONE_DIR)/$$name.log | tail -n 1 | sed 's/^ *Of those cells //'); \
+	  case "$$summary" in "") status=none ;; *" 0 are unproven."*) status=0 ;; *) status=1 ;; esac; \
+	  if [ $$status = $$expected ]; then result=ok; else result=FAIL; failed=1; fi; \
+	  echo "clone: $$result $$name, $${summary:-no summary in $(CLONE_DIR)/$$name.log}" \
+	    "(expected $$([ $$expected -eq 0 ] && echo proof || echo failure))"; \
+	done; \
+	exit $$failed
