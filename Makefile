@@ -48,6 +48,7 @@ help:
 	@echo "make equiv-reshape   equivalence of the reshaped netlist with the RTL"
 	@echo "make check-clone     a cloned register, compared by name and paired with its original"
 	@echo "make model           queue model and the two Murphi models (outside CI)"
+	@echo "make ir-alignments   sign-off drop at the four alignments of the bump grid (-j 2)"
 	@echo "make ci              what CI runs"
 	@echo "make signoff         every level from a clean checkout to GDS and the whole sign-off run"
 

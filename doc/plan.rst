@@ -1059,6 +1059,16 @@ that each bump feeds the M9 straps over a 16 um pad footprint. No point of the
 block is more than about 28 um from a bump of each rail, and the M9 straps are
 placed so that every footprint of their rail covers at least one of them.
 
+Where the block sits in the chip's bump array is not known yet. As built,
+the VSS rows fall on the north and south edges of the die, so the bumps
+there feed through half a footprint only. The sign-off drop check was
+therefore run at four alignments of the bump grid (``make ir-alignments``):
+as built, and moved by half a pitch in x, in y and in both. The worst rail
+is VSS as built, 2.01% (14.1 mV) at the bank 12 file in the north row (run
+ir_built). A move in y brings the VSS rows next to the bank rows and trades
+some VSS drop for VDD drop, and a move in x changes little. Every alignment
+stays within the 3% limit, so the grid is kept as it is.
+
 Static IR drop must stay within 3% of the supply on each rail (21 mV at
 0.7 V), judged with each SRAM at 1.5 mW. The sixteen banks alone draw about
 2.9 W/mm2 over their band, so the upper straps need their full density there.

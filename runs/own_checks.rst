@@ -46,6 +46,11 @@ there. The passing figures on the signed-off layout are in
        zero report before the probe answer) and the queue model with a bank
        reserve of 2
      - each fails on the rule it breaks; the target fails if one passes
+   * - ``make ir-alignments``
+     - a DEF that does not exist; copies of a drop report with the VSS item
+       reworded, and with VSS at 3.409% and the check failed
+     - FAIL: no run for the alignment (exit 2); "no result (unread item
+       drop/VSS ...)"; "FAIL, worst rail VSS 3.409 % (limit 3)"
 
 To repeat the scan failure, copy ``build/flow/rss_placed.v`` into
 ``build/checks/broken/``, swap the ``.SI(...)`` nets of one flop in each of two

@@ -96,3 +96,28 @@ check-clone: check-clone-equiv
 	    "(expected $$([ $$expected -eq 0 ] && echo proof || echo failure))"; \
 	done; \
 	exit $$failed
+
+# Static drop under each alignment of the bump grid
+IR_DEF ?= $(patsubst $(CURDIR)/%,%,$(FLOW_RESULTS)/6_final.def)
+IR_ALIGNMENTS ?= built x y xy
+IR_CORES ?= 4
+IR_DIR := $(BUILD)/ir
+IR_RUNS := $(BUILD)/signoff
+IR_TARGETS := $(addprefix ir-alignment-,$(IR_ALIGNMENTS))
+
+.PHONY: ir-alignments $(IR_TARGETS)
+
+# Every alignment gets its own copy of the configuration and its own run. The
+# exit code is kept rather than stopping make, so that the summary covers the
+# other alignments when one of them fails.
+$(IR_TARGETS): ir-alignment-%:
+	@rm -rf $(IR_DIR)/$* && mkdir -p $(IR_DIR)/$*
+	@cp signoff/rss.toml $(IR_DIR)/$*/rss.toml
+	@echo "ir $*: signoff run $(IR_DIR)/$*/rss.toml --only ir --out $(IR_RUNS)/ir_$*"
+	@scripts/bump_sources.py $(IR_DEF) --align $* --toml $(IR_DIR)/$*/rss.toml >$(IR_DIR)/$*/run.log 2>&1 \
+	  && signoff run $(IR_DIR)/$*/rss.toml --only ir -j $(IR_CORES) --out $(IR_RUNS)/ir_$* >>$(IR_DIR)/$*/run.log 2>&1; \
+	  echo $$? >$(IR_DIR)/$*/run.rc
+	@tail -n 1 $(IR_DIR)/$*/run.log
+
+ir-alignments: $(IR_TARGETS)
+	@scripts/ir_summary.py --configs $(IR_DIR) --runs $(IR_RUNS) $(IR_ALIGNMENTS)
