@@ -55,5 +55,100 @@ there. The passing figures on the signed-off layout are in
 To repeat the scan failure, copy ``build/flow/rss_placed.v`` into
 ``build/checks/broken/``, swap the ``.SI(...)`` nets of one flop in each of two
 chains (the order is in ``scan_chains.txt``), and run ``make check-scan
-SCAN_NETLIST=<copy> SCAN_DIR=build/checks/scan_swap``. The clock check fails
-on any DEF with ``CLOCK_SKEW_PS=1``.
+SCAN_NETLIST=<copy> SCAN_DIR=build/checks/scan_swap``. The clock check's
+bad input as a fault is the routed DEF with the east branch of the H-tree
+shrunk to BUFx2 (below).
+
+The bad inputs as faults
+------------------------
+
+Each of these checks now has a bad input that the sign-off configuration
+plants as a fault at every release. The sign-off command copies the project
+with its build, applies the patch or damages the built file, and requires the
+check to fail there with the text below and to pass on an unchanged copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Fault
+     - Bad input
+     - Text it must print
+   * - ``scan_swapped_si``
+     - the placed netlist with the SI nets of chain 2 flop 500 and chain 9
+       flop 300 swapped
+     - ``after edge``
+   * - ``xprop_credit_reset``
+     - ``rss_ingress.sv`` with the reset of its dispatch credit counters
+       removed (a patch)
+     - ``core outputs parse_ready x``
+   * - ``clock_east_branch_small``
+     - the final DEF with ``clk_h_east`` and both east taps as BUFx2
+     - ``clock: FAIL at the slow corner``
+   * - ``vt_slvt_rename``
+     - the placed DEF with RVT cells A* to N* renamed to SLVT
+     - ``vt: FAIL, SLVT share``
+   * - ``floorplan_pin_north``
+     - the placed DEF with ``qm_link_up`` on M5 at the north edge
+     - ``qm_link_up on north, expected east``
+   * - ``placed_bank_overlap``
+     - the placed DEF with bank 1's register file on top of bank 0's
+     - ``1 overlaps``
+   * - ``equiv_link_up_gate``
+     - the synthesized netlist with the NOR2 that drives ``qm_link_up`` turned
+       into an OR2
+     - ``Verdict: NOT-EQUIVALENT``
+   * - ``model_release_stage_t``
+     - the pipeline model releasing the slot while the moving bucket is still
+       in stage T (a patch)
+     - ``error(s) found``
+
+Four inputs differ from the table above. The clock fault downsizes the east
+branch of the H-tree, because a rebuilt tree takes a whole layout run. The
+floorplan fault moves the pin only, and the flow setting up to M8 is not
+planted. The
+equivalence fault changes the gate at an output, because the XNOR deep in the
+logic got no answer within the budget. The model fault breaks the design
+variant once, since ``make model`` already runs the six broken variants and
+fails if one of them passes.
+
+The clock fault runs the slow corner only, where the figures are closest to
+the limits, and it still takes about two minutes a copy. The floorplan and
+placement targets are given the DEF by its relative path with ``-o``. Without
+that, the copy's ``inputs.txt``, which names the folders of the original,
+would start a new placement.
+
+A release run refuses ``--only``. To run the faults alone, we drop the
+``release = true`` lines from a copy of the configuration outside the
+repository and run ``signoff run COPY --only faults -j 4``. On the layout of
+``runs/signoff.rst`` this gave the following.
+
+.. code-block:: text
+
+   PASS  faults       8 of 8 items passed, 562 s
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Fault
+     - What the check printed
+   * - ``scan_swapped_si``
+     - 444 wrong bits on chain 2, 557 on chain 9
+   * - ``xprop_credit_reset``
+     - 400 unknown samples, no word dispatched
+   * - ``clock_east_branch_small``
+     - 433.0 ps insertion and 163.3 ps skew at the slow corner
+   * - ``vt_slvt_rename``
+     - SLVT share 49.3 %
+   * - ``floorplan_pin_north``
+     - a pin on the north edge and a broken east pitch
+   * - ``placed_bank_overlap``
+     - 0 outside the die, 1 overlap
+   * - ``equiv_link_up_gate``
+     - not equivalent at ``qm_link_up``, the OR2 named as the suspect
+   * - ``model_release_stage_t``
+     - "descriptor parked without an active slot" in the design variant
+
+Note that ``check_placement`` passed the stacked register file, so only the
+macro overlap count in ``check-placed`` catches it.
