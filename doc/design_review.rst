@@ -240,16 +240,17 @@ the runs of those names.
        by the variable, which every tool reads the same way.
      - mutation check
    * - F2
-     - Two full-rate flows in one bank, one on each lane, run at 0.65 pairs a
-       cycle. Each lane group holds its credit about 6 cycles, so two charged
-       groups a cycle need about 18 credits against 16.
-     - low
-     - None. Uniform traffic and a single hot word run at full rate, and a
-       fix costs crossbar cells in a unit already twice its estimate. Stated
-       as a limitation in *rss specification*, section Acceptance and
-       credits.
-     - ``test=rebal_pair`` with an acceptance counter, 0.67 pairs a cycle at
-       best
+     - Two full-rate flows in one bank, one on each lane, take a bank credit
+       for every descriptor. Each lane group holds its credit about 6
+       cycles, and only 10 of 16 credits are above the reserve, so the bank
+       takes such a pair at 1.3037 descriptors a cycle. That covers the
+       line rate of four descriptors every three cycles with nothing to
+       spare, and an epoch sweep leaves a backlog that is never made up.
+     - medium
+     - ``BANK_QUEUE_DEPTH`` is 18, so 12 credits are above the reserve and
+       the pair is taken at 1.4756 descriptors a cycle, for 3.6% more cells.
+     - ``test=credits``, line-rate offer with epoch sweeps at the minimum
+       ``EPOCH_LEN``, at most 6 waiting (586 at a depth of 16)
    * - F3
      - A hold reserve counted in entries cannot cover descriptors of several
        slots that each need a fresh chunk, so the pool overflows although

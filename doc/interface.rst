@@ -197,9 +197,10 @@ costs one acceptance cycle in 16 for at least 4,096 cycles, and a
 ``TBL_DATA`` access costs two (write) or one (read).
 
 Two full-rate flows whose buckets fall in one bank (``bucket[4:1]``), one on
-each lane, are accepted at only about 0.65 pairs a cycle, because they need
-more bank queue credits than the bank has. This is a limitation of the block
-(see *rss specification*, section Acceptance and credits).
+each lane, are accepted at about 1.47 descriptors a cycle, because each of
+their descriptors takes a bank queue credit. This is above the line rate of
+minimum-size frames (four descriptors every three cycles), also while an epoch
+sweep runs (see *rss specification*, section Two full-rate flows in one bank).
 
 
 Dispatch link

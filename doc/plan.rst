@@ -118,13 +118,15 @@ that. Trial synthesis (slow corner, LVT and RVT cells, 1.120 ns) gives 61,924
 cells at four slots, 13,292 of them registers, in 15,689.7 um2 including 6,971
 um2 of macros by the Liberty areas. The crossbar with its sixteen queues and
 sixteen banks accounts for about 40,700 of these cells, against 21,000 in the
-estimate. Each queue is a 16-entry ring of 18-bit entries with two write
-columns, and it merges an event only into its newest two entries. With a
-merge against every entry of the queue, the crossbar and banks came to 81,500
-cells, and with a window of two and four write columns to 48,700. The design
-therefore cannot get down to the planned 48,000 cells while it keeps every
-function, and the outline is derived from the routed cell area instead of
-the estimate (see Floorplan).
+estimate. Each queue was then a 16-entry ring of 18-bit entries with two
+write columns, and it merges an event only into its newest two entries. With
+a merge against every entry of the queue, the crossbar and banks came to
+81,500 cells, and with a window of two and four write columns to 48,700.
+Deepening every queue to 18 entries (see Two full-rate flows in one bank)
+adds 2,250 cells and 640 registers, for 64,271 cells in 16,102.2 um2. The
+design therefore cannot get down to the planned 48,000 cells while it keeps
+every function, and the outline is derived from the routed cell area instead
+of the estimate (see Floorplan).
 
 The number of slots sets how many buckets move at once, not the descriptor
 rate. ``DRAIN_SLOTS`` may be 4 to 16 and was fixed after trial synthesis:
@@ -222,7 +224,8 @@ Acceptance needs, on each lane, a count of at least 1 + ``a_valid`` +
 pair that the current ``parse_ready`` may accept. A replay take needs at least
 1 + ``parse_ready``. The queue manager therefore never has to refuse a word.
 
-Each bank has a free-credit counter for its queue, reset to 16. The rules are:
+Each bank has a free-credit counter for its queue, reset to
+``BANK_QUEUE_DEPTH`` (18). The rules are:
 
 * Acceptance takes one credit for each descriptor's bank (``bucket[4:1]``) at
   stage A, and a parked descriptor gives it back at D.
@@ -254,19 +257,64 @@ a cycle and a dispatch latency of 5).
 Two full-rate flows in one bank
 -------------------------------
 
-Two full-rate flows whose buckets share a bank, one on each lane, run at only
-about 0.65 pairs a cycle. Bench run test=rebal_pair drives two such flows, and
-an acceptance counter on it found at most 5,462 descriptors in a 4,096-cycle
-window (0.67 pairs a cycle), against 8,190 in test=workload. Each lane group holds its bank
-credit for about 6 cycles, from the take at A until its entry issues, so two
-charged groups a cycle would need about 18 credits against the 16 of the
-queue. A single hot word runs at full rate, because the second event of the
-word joins the first without a credit, and uniform traffic is not affected.
-This is a known limitation of the block. A deeper queue or a second credit
-pool per bank would lift it, at the cost of more crossbar cells in a unit
-that is already twice its estimate, and two full-rate flows that collide in
-one bank are rare in the traffic the DPU expects.
+Minimum-size frames at 800 Gb/s (84 bytes with preamble and gap) arrive at
+1.19 G a second, which is exactly four descriptors every three cycles at
+892.9 MHz. Two such flows whose buckets share a bank, one on each lane, are
+the hardest case for the bank credits, because every descriptor opens a group
+of its own and takes a credit. Each lane group holds its credit for about 6
+cycles, from the take at A until its group merges in the queue or its entry
+issues, and ``banks_open`` keeps ``BANK_RESERVE`` + 2 = 6 credits in reserve.
 
+With 16 credits only 10 are above the reserve. The pair is then taken at
+1.3037 descriptors a cycle when both lanes offer every cycle, and at a line
+rate offer it just keeps up, as long as no acceptance cycle is lost. An epoch
+sweep costs one cycle in 16 for at least 4,096 cycles, and over two sweeps
+the descriptors waiting in the parser grew to 586 and were never made up. We
+therefore made the queues 18 deep, which leaves 12 credits above the reserve.
+The pair is now taken at 1.4756 descriptors a cycle, 11% above line rate and
+still above it with one cycle in 16 lost to a sweep (1.383). The ring holds
+two columns, so a depth of 17 builds the same 18-entry ring with one credit
+less. It takes the pair at only 1.4536, with the same 13,980 registers and
+14 um2 less area. A depth of 20 takes the pair at 2.0 but costs 7.3% more
+cells, against 3.6% for 18.
+
+Bench run test=credits checks this case. It offers buckets 17 and 81 (words 0
+and 2 of bank 8, on queues 17 and 81) at four descriptors every three cycles
+for 16,386 cycles, once with both lanes in the same two cycles (lag 0) and
+once with lane 1 a cycle behind lane 0 (lag 1). Credits and retires are
+returned at full rate. It then makes the same two offers with ``EPOCH_LEN``
+at its minimum of 8,192 cycles, each starting just after an epoch ends, so
+that the window holds the rest of that sweep, a whole sweep and the start of
+a third. The run fails if more than 16 descriptors wait, if the accepted count
+differs from the offer by more than 16, or if fewer than two epochs end
+during an offer with sweeps. Between the offers without and with sweeps,
+both lanes offer every cycle for 4,096 cycles.
+
+.. list-table:: Two flows of bank 8 (bench run test=credits, descriptors a cycle and most waiting)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Offer
+     - Depth 16
+     - Depth 18
+   * - Line rate, lag 0
+     - 1.3333, 2
+     - 1.3333, 2
+   * - Line rate, lag 1
+     - 1.3333, 2
+     - 1.3333, 2
+   * - Line rate with sweeps, lag 0
+     - 1.2992, 586 (fails)
+     - 1.3333, 6
+   * - Line rate with sweeps, lag 1
+     - 1.2990, 589 (fails)
+     - 1.3333, 6
+   * - Both lanes every cycle
+     - 1.3037
+     - 1.4756
+
+A single hot word runs at full rate, because the second event of the word
+joins the first without a credit, and uniform traffic is not affected.
 
 Counting
 ========
@@ -281,7 +329,8 @@ A bank sees four kinds of event: a dispatch (count and load up by one), a
 retire (count down by one), a probe and a sweep. In the crossbar, the events
 of one cycle that fall in one word are merged into a group first, and only
 the first event of a word is charged a credit. Each bank queue is a ring of
-16 entries, read only at its head, that takes up to two groups a cycle. A copy
+18 entries in two columns of nine, read only at its head, that takes up to
+two groups a cycle. A copy
 of the newest two entries forms a merge window, where an incoming group of the
 same word adds its 3-bit deltas and gives its credit back at once. A group
 that finds no entry of its word in the window, or would overflow a delta,
@@ -307,11 +356,12 @@ write-back that leaves either half at zero is reported on the bank's report
 bus, with a flag for each half, and each slot watches the bank of its own
 bucket.
 
-The queue model (``model/bank_queue.py``) sets the depth of the bank queues.
-It runs the acceptance path, the crossbar and the bank queues cycle by cycle
-for 1,000,000 cycles at full rate with uniform buckets, retiring each word 64
-cycles after its dispatch, with a crossbar latency of 3 cycles. It reports
-the share of cycles in which a bank credit holds acceptance:
+The queue model (``model/bank_queue.py``) gives the depth that uniform
+traffic needs. It runs the acceptance path, the crossbar and the bank queues
+cycle by cycle for 1,000,000 cycles at full rate with uniform buckets,
+retiring each word 64 cycles after its dispatch, with a crossbar latency of 3
+cycles. It reports the share of cycles in which a bank credit holds
+acceptance:
 
 .. list-table:: Acceptance stall rate by bank queue depth (queue model, seed 1)
    :header-rows: 1
@@ -340,8 +390,10 @@ the share of cycles in which a bank credit holds acceptance:
 
 Depth 15 is the smallest without a stall at seed 1. With seed 2, depth 14 also
 runs without a stall, but depth 15 still holds retire heads now and then.
-``BANK_QUEUE_DEPTH`` is 16, the first depth with neither a stall nor a held
-retire under both seeds.
+Uniform traffic is therefore served from depth 16, the first depth with
+neither a stall nor a held retire under both seeds. ``BANK_QUEUE_DEPTH`` is
+18, because two line-rate flows in one bank need more credits than that (see
+Two full-rate flows in one bank).
 
 Retires arrive in two 16-entry FIFOs, one per lane. Each entry that leaves a
 FIFO returns one ``qm_retire_credit`` pulse.

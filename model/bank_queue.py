@@ -10,6 +10,7 @@ from collections import deque
 BANKS = 16
 BUCKETS = 2048
 BANK_RESERVE = 4
+BANK_QUEUE_DEPTH = 18
 RETIRE_FIFO_DEPTH = 16
 HOLD_ENTRIES = 256
 
@@ -363,10 +364,13 @@ def main():
               f"{result['retire_hold']:>11.6f} {result['max_retire_fifo']:>15}")
         if chosen is None and result["stall_cycles"] == 0:
             chosen = depth
+    # Uniform traffic only gives a floor. Two line-rate flows in one bank need more credits than
+    # this model asks for, and they set the depth of the RTL.
     if chosen is None:
-        print("BANK_QUEUE_DEPTH: no depth in the range ran without a stall")
+        print("uniform traffic: no depth in the range ran without a stall")
     else:
-        print(f"BANK_QUEUE_DEPTH = {chosen} (smallest depth with no stall)")
+        print(f"uniform traffic: {chosen} is the smallest depth with no stall")
+    print(f"BANK_QUEUE_DEPTH = {BANK_QUEUE_DEPTH}, set by two line-rate flows in one bank (bench run test=credits)")
 
     # hold reserve, worst case
     print()

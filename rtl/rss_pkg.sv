@@ -15,7 +15,7 @@ package rss_pkg;
   localparam int LOAD_W = 20;
   localparam logic [COUNT_W-1:0] COUNT_SAT = '1;
   localparam logic [LOAD_W-1:0] LOAD_SAT = '1;
-  localparam int BANK_QUEUE_DEPTH = 16;
+  localparam int BANK_QUEUE_DEPTH = 18;
   localparam int BANK_RESERVE = 4;
 
   // tables and history

@@ -1807,6 +1807,129 @@ module rss_tb;
     wait_cycles(200);
   endtask
 
+  // ---------------------------------------------------------------- two flows of one bank at line rate
+
+  // Minimum-size frames at 800 Gb/s come as four descriptors every three cycles. Lane 0 carries
+  // bucket 17 and lane 1 bucket 81, two words of bank 8 on two queues, so neither event joins the
+  // other. The offer goes into the parser's lists, which hold what the block has not yet taken.
+  localparam int LINE_FLOW0 = 17;
+  localparam int LINE_FLOW1 = 81;
+  localparam int LINE_BACKLOG_MAX = 16;
+  localparam longint LINE_WARMUP = 510;
+  localparam longint LINE_WINDOW = 16386;
+  localparam longint LINE_SATURATED_WINDOW = 4096;
+
+  // Each lane offers in two cycles of three. With a lag of 0 the lanes offer together and every
+  // third cycle is empty, with a lag of 1 lane 1 follows lane 0 by a cycle.
+  task automatic line_offer(input int lag, input bit sweeps);
+    string name;
+    string label;
+    longint offered = 0;
+    longint accept_base;
+    longint backlog;
+    longint backlog_max = 0;
+    longint window_offered = 0;
+    longint window_start_count = 0;
+    longint window_accepted;
+    longint start;
+    int active;
+    int epoch_first;
+    int epoch;
+    bit init_done;
+
+    name = $sformatf("lag%0d", lag);
+    label = $sformatf("line pair, lag %0d", lag);
+    if (sweeps) begin
+      name = {"sweep_", name};
+      label = {label, ", epoch sweeps"};
+    end
+
+    // Start just after an epoch ends. The window then holds the rest of that sweep, the whole sweep
+    // of the next epoch and the start of a third.
+    if (sweeps) begin
+      read_status(active, epoch_first, init_done);
+      start = cycle;
+      do
+        read_status(active, epoch, init_done);
+      while (epoch == epoch_first && cycle - start < 2 * EPOCH_LEN_MIN);
+      epoch_first = epoch;
+    end
+
+    accept_base = accept_count;
+    for (longint n = 0; n < LINE_WARMUP + LINE_WINDOW; n++) begin
+      @(negedge core_clk);
+      if (n == LINE_WARMUP) begin
+        window_offered = offered;
+        window_start_count = accept_count;
+      end
+      if (n % 3 != 2) begin
+        parser.forced[0].push_back(LINE_FLOW0);
+        offered++;
+      end
+      if ((n + 2 * lag) % 3 != 2) begin
+        parser.forced[1].push_back(LINE_FLOW1);
+        offered++;
+      end
+      backlog = offered - (accept_count - accept_base);
+      if (backlog > backlog_max)
+        backlog_max = backlog;
+    end
+    window_offered = offered - window_offered;
+    window_accepted = accept_count - window_start_count;
+    $display("FIGURE line_pair_%s_descriptors_per_cycle %0.4f", name, real'(window_accepted) / real'(LINE_WINDOW));
+    $display("FIGURE line_pair_%s_backlog %0d", name, backlog_max);
+    rss_report::note($sformatf("%s: %0d offered and %0d accepted in %0d cycles, at most %0d waiting",
+                               label, window_offered, window_accepted, LINE_WINDOW, backlog_max));
+    if (backlog_max > LINE_BACKLOG_MAX)
+      rss_report::fail($sformatf("%s: %0d descriptors waited for acceptance, limit %0d",
+                                 label, backlog_max, LINE_BACKLOG_MAX));
+    if (window_accepted < window_offered - LINE_BACKLOG_MAX || window_accepted > window_offered + LINE_BACKLOG_MAX)
+      rss_report::fail($sformatf("%s: %0d accepted against %0d offered", label, window_accepted, window_offered));
+
+    if (sweeps) begin
+      read_status(active, epoch, init_done);
+      rss_report::note($sformatf("%s: epochs %0d to %0d", label, epoch_first, epoch));
+      if (epoch - epoch_first < 2)
+        rss_report::fail($sformatf("%s: only %0d epochs ended during the offer", label, epoch - epoch_first));
+    end
+    while (parser.forced[0].size() != 0 || parser.forced[1].size() != 0)
+      @(negedge core_clk);
+  endtask
+
+  task automatic run_line_pair();
+    longint start_count;
+
+    // fresh counters and a full dispatch credit pool, no epoch sweep before the sweep phases
+    drain_all(40000);
+    watchdog_cycles = cycle + 160000;
+    core_reset_pulse(8);
+    wait_link_up(4 * INIT_CYCLES);
+    underflow_expected = 0;
+    parser.clear_choice();
+    parser.set_rate(1024, 1024);
+
+    line_offer(0, 0);
+    line_offer(1, 0);
+
+    // both flows as fast as the block takes them
+    parser.round_robin = '{LINE_FLOW0, LINE_FLOW1};
+    parser.round_robin_position = 0;
+    parser.enabled = 1;
+    wait_cycles(512);
+    start_count = accept_count;
+    wait_cycles(LINE_SATURATED_WINDOW);
+    $display("FIGURE line_pair_saturated_descriptors_per_cycle %0.4f",
+             real'(accept_count - start_count) / real'(LINE_SATURATED_WINDOW));
+    quiet_traffic();
+    parser.clear_choice();
+
+    // line rate again while the rebalancer sweeps every EPOCH_LEN_MIN cycles, no queue enabled for moves
+    reg_set(REG_EPOCH_LEN, EPOCH_LEN_MIN);
+    line_offer(0, 1);
+    line_offer(1, 1);
+    reg_set(REG_EPOCH_LEN, EPOCH_LEN_MAX);
+  endtask
+
   // ---------------------------------------------------------------- every bank and half
 
   // a MOVE of an idle bucket; the slot must be free again within `limit` cycles of the MOVE write
@@ -2380,7 +2503,10 @@ module rss_tb;
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();
       "registers": run_registers();
-      "credits": run_credits();
+      "credits": begin
+        run_credits();
+        run_line_pair();
+      end
       "saturate": run_saturate();
       "rebal_pair": run_rebal_pair();
       "rebal_skew": run_rebal_skew();
