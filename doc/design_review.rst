@@ -31,7 +31,10 @@ the runs of those names.
        queue manager sends nothing while it is low, never retires a word sent
        before it fell, and returns its whole credit when it rises.
      - ``test=core_reset``, in mid-traffic and mid-migration, with a transfer
-       in the first cycle after the reset
+       in the first cycle after the reset on every core port (a credit on
+       each lane and a retire in the first cycle with ``qm_link_up`` high, a
+       pair in the first cycle with ``parse_ready`` high, all with a pool of
+       two credits a lane)
    * - R2
      - ``core_rst_n`` falls 0.4 ns after an edge at which ``parse_ready`` is
        high and both lanes are valid. The parser sees the pair delivered at
@@ -59,7 +62,9 @@ the runs of those names.
      - One shared pool of 32 chunks of eight entries. A slot that has not
        yet asked for its flip aborts when a park would take the pool below
        the reserve, and the bucket is not picked again for two epochs.
-     - queue model (reserve), ``test=migration`` with a stalled old queue
+     - queue model (reserve), ``test=migration`` with a stalled old queue,
+       the abort-bar part of ``test=rebal_skew`` (an aborted bucket is first picked again by the
+       third sweep after the abort)
    * - R5
      - A count saturates at 4,095 while 5,400 descriptors of its bucket wait.
        After 4,095 retires it reads zero, the slot flips, and 1,305 older
@@ -89,8 +94,11 @@ the runs of those names.
      - One programming port, one request a cycle, APB first, checked against
        the active slots and the previous grant. A rebalancer request that
        meets an APB one waits a cycle.
-     - ``make model`` rss_messages variant 1, ``test=rebal_skew`` (the same
-       cycle is not forced from the ports)
+     - ``make model`` rss_messages variant 1, ``test=rebal_skew``,
+       the collision sweep of ``test=migration`` (an APB ``MOVE`` of the rebalancer's bucket
+       started one core cycle later in each round across its request cycle,
+       with a count of the rounds whose grant falls in that cycle, one slot
+       holding the bucket and one winner in every round)
    * - R8
      - One flow at two descriptors a cycle for a 2^20-cycle epoch puts 2^21
        into a 20-bit load.
@@ -126,7 +134,10 @@ the runs of those names.
        never ends and the loads saturate.
      - medium
      - A sweep is an event with a queue entry of its own, like a probe.
-     - ``test=rebal_pair``, two full-rate flows in one bank across epoch ends
+     - ``test=rebal_pair``, two full-rate flows in one bank across epoch
+       ends, and the bank-queue part of ``test=rebal_pair``, where retires keep each bank's queue
+       from running empty for 4,600 cycles of a sweep and the next epoch
+       must still start at ``EPOCH_LEN``
    * - R13
      - One epoch's bucket load was compared with half a four-epoch gap. With
        the hot queue at 1,000 an epoch and the cold one at 200, both of the
@@ -219,7 +230,8 @@ the runs of those names.
      - medium
      - At the end of each sweep, every queue with no add gets zero in that
        field.
-     - ``test=rebal_history``
+     - ``test=rebal_history`` and its score part (a queue that received
+       loads keeps them, so the hot queue is chosen by the four-epoch sum)
    * - C6
      - The hot and cold queues were picked during the sweep that fills their
        history, and the epoch after a move still counts the moved bucket

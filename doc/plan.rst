@@ -665,7 +665,7 @@ Writing the models forced these decisions:
 
 Every counterexample became a testbench run. Bench run test=release sweeps
 the arrival offsets of C1 and R3, test=migration covers C2 and R14, and R7 is
-exercised in test=rebal_skew.
+exercised in test=rebal_skew and swept cycle by cycle in the collision sweep of test=migration.
 
 
 Epochs and rebalancing

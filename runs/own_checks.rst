@@ -51,6 +51,12 @@ there. The passing figures on the signed-off layout are in
        reworded, and with VSS at 3.409% and the check failed
      - FAIL: no run for the alignment (exit 2); "no result (unread item
        drop/VSS ...)"; "FAIL, worst rail VSS 3.409 % (limit 3)"
+   * - the bank-queue part of ``test=rebal_pair``, the underflow part of ``test=saturate``,
+       the score part of ``test=rebal_history``, the abort-bar part of ``test=rebal_skew``, the collision sweep of ``test=migration`` and
+       the first-cycle checks of ``test=core_reset`` and ``test=apb_reset``
+     - a scratch copy of the RTL with one fault each, switched on by a
+       plusarg (listed in *Surviving mutants*)
+     - each run fails on its fault
 
 To repeat the scan failure, copy ``build/flow/rss_placed.v`` into
 ``build/checks/broken/``, swap the ``.SI(...)`` nets of one flop in each of two

@@ -36,6 +36,7 @@ package rss_qm_pkg;
     int retire_credits[2];
     int inject_tag[$];
     int inject_wait;
+    int flood_tag[$];
 
     bit link_was_up;
     longint link_up_cycle;
@@ -205,6 +206,13 @@ package rss_qm_pkg;
       for (int i = 0; i < 2; i++) begin
         if (retire_credits[i] == 0)
           continue;
+        // listed retires at full rate, with no word behind them
+        if (flood_tag.size() > 0) begin
+          retire_valid[i] = 1;
+          retire_tag[i] = flood_tag.pop_front();
+          retire_credits[i]--;
+          continue;
+        end
         // injected retires go one at a time, far apart, so that none merges with another
         if (i == 0 && inject_tag.size() > 0 && inject_wait == 0) begin
           inject_wait = 64;

@@ -1280,6 +1280,103 @@ module rss_tb;
     reg_check(REG_IRQ_EN, 0, 32'hFFFF_FFFF);
   endtask
 
+  // ports in the first cycle after a core reset ends
+  bit first_cycle_watch = 0;
+  bit first_link_seen = 0;
+  bit first_ready_seen = 0;
+  logic [1:0] first_link_credit;
+  logic [1:0] first_link_retire;
+  logic [1:0] first_ready_valid;
+
+  always @(posedge core_clk)
+    if (first_cycle_watch) begin
+      if (!first_link_seen && qm_link_up === 1'b1) begin
+        first_link_seen = 1;
+        first_link_credit = qm_disp_credit;
+        first_link_retire = qm_retire_valid;
+      end
+      if (!first_ready_seen && parse_ready === 1'b1) begin
+        first_ready_seen = 1;
+        first_ready_valid = parse_valid;
+      end
+    end
+
+  // R1: the first cycle with qm_link_up high carries a dispatch credit on each lane and a retire of
+  // an idle bucket. With a pool of two credits a lane, parse_ready can only rise if the first credit
+  // was counted. A pair waits on the parser for the first cycle with parse_ready high.
+  task automatic core_reset_first_cycle();
+    int pair[2] = '{1101, 1102};
+    int idle = 1103;
+    int underflows;
+    quiet_traffic();
+    parser.clear_choice();
+    wait_cycles(200);
+    qm.pool = 2;
+    @(posedge core_clk);
+    #0.4;
+    core_rst_n = 0;
+    wait_cycles(8);
+    first_link_seen = 0;
+    first_ready_seen = 0;
+    first_cycle_watch = 1;
+    qm.inject_tag.delete();
+    qm.inject_wait = 0;
+    qm.inject_tag.push_back(idle);
+    parser.forced[0].push_back(pair[0]);
+    parser.forced[1].push_back(pair[1]);
+    @(posedge core_clk);
+    #0.4;
+    core_rst_n = 1;
+    wait_link_up(4 * INIT_CYCLES);
+    wait_cycles(40);
+    first_cycle_watch = 0;
+    underflow_expected = 1;
+
+    if (!first_link_seen || first_link_credit !== 2'b11 || first_link_retire !== 2'b01)
+      rss_report::fail($sformatf("first cycle with qm_link_up high: credit %b retire %b, expected 11 and 01",
+                                 first_link_credit, first_link_retire));
+    if (!first_ready_seen || first_ready_valid !== 2'b11)
+      rss_report::fail($sformatf("first cycle with parse_ready high: seen %0d, parse_valid %b, expected a pair",
+                                 first_ready_seen, first_ready_valid));
+    foreach (pair[i])
+      if (sb.pending_in_flight[pair[i]] != 0)
+        rss_report::fail($sformatf("bucket %0d offered in the first ready cycle was not dispatched", pair[i]));
+    read_count(REG_UNDERFLOW_CNT, underflows);
+    if (underflows != 1)
+      rss_report::fail($sformatf("UNDERFLOW_CNT %0d after a retire in the first link-up cycle, expected 1", underflows));
+    if (qm.retire_credits[0] != RETIRE_CREDITS)
+      rss_report::fail($sformatf("lane 0 holds %0d retire credits after its first retire, expected %0d",
+                                 qm.retire_credits[0], RETIRE_CREDITS));
+    expect_error_bits(ERR_UNDERFLOW);
+    clear_error_bits();
+
+    // full pool again
+    qm.pool = DISPATCH_CREDITS_MAX;
+    core_reset_pulse(8);
+    wait_link_up(4 * INIT_CYCLES);
+    underflow_expected = 0;
+    wait_cycles(200);
+  endtask
+
+  // a write in the first cycle after an APB reset, then a read of the written register
+  task automatic apb_reset_first_write(input logic [11:0] addr, input logic [31:0] value);
+    logic [31:0] data;
+    bit error;
+    bit completed;
+    @(negedge apb_pclk);
+    #1.7;
+    apb_presetn = 0;
+    repeat (4)
+      @(negedge apb_pclk);
+    apb_presetn = 1;
+    apb_drive(1, addr, value, data, error, completed);
+    if (!completed || error)
+      rss_report::fail($sformatf("first write after APB reset to %h: completed %0d pslverr %0d", addr, completed, error));
+    else
+      sb.regs.write(addr, value);
+    reg_check_model(addr);
+  endtask
+
   task automatic run_core_reset();
     bit error;
     int bucket = 901;
@@ -1346,6 +1443,9 @@ module rss_tb;
     core_reset_stale_request();
     check_reset_values();
     wait_cycles(500);
+
+    // every core port in the first cycle after the reset
+    core_reset_first_cycle();
   endtask
 
   // ---------------------------------------------------------------- APB reset alone
@@ -1398,6 +1498,10 @@ module rss_tb;
     apb_reset_during(0, REG_ID, 0, 0, 4);
     reg_check_model(REG_IRQ_EN);
     reg_check_model(REG_MOVE_LIMIT);
+
+    // a write as the first access after the reset
+    apb_reset_first_write(REG_MOVE_LIMIT, 5);
+    apb_reset_first_write(REG_QUEUE_EN0 + 12, 32'h0F0F_3C3C);
 
     // mid-write: the register ends with the old or the new value, never a mix
     for (int delay = 0; delay < 8; delay++) begin
@@ -2486,6 +2590,552 @@ module rss_tb;
                                  x, hot, cold, rebal_moves_seen, rebal_last_bucket, rebal_last_from, rebal_last_to));
   endtask
 
+  // ---------------------------------------------------------------- bank queue corners
+
+  // The probe of a bucket waits behind entries of other words of its bank, so its half must be kept
+  // until it issues. The bucket has three words held by the queue manager and the other half of its
+  // counter word none, so the slot stays in DRAIN until the old queue retires.
+  task automatic probe_behind_entries();
+    for (int bank = 0; bank < 16; bank++)
+      for (int half = 0; half < 2; half++) begin
+        int bucket = bank_bucket(bank, 60 + half);
+        int old_queue = sb.mapping.lookup(bucket);
+        int new_queue = other_queue(old_queue, 29 + bank);
+        bit accepted;
+        int slot;
+        int final_queue;
+        logic [31:0] data;
+
+        quiet_traffic();
+        parser.clear_choice();
+        qm.stalled[old_queue] = 1;
+        for (int i = 0; i < 3; i++)
+          parser.forced[i % 2].push_back(bucket);
+        wait_cycles(60);
+
+        // six other words of the bank at full rate keep its queue filled
+        for (int k = 0; k < 6; k++)
+          parser.round_robin.push_back(bank_bucket(bank, 2 * k));
+        parser.set_rate(1024, 1024);
+        parser.enabled = 1;
+        wait_cycles(100);
+        move_request(bucket, new_queue, accepted, slot);
+        if (!accepted) begin
+          rss_report::fail($sformatf("MOVE of bucket %0d refused", bucket));
+          qm.stalled[old_queue] = 0;
+          continue;
+        end
+        wait_cycles(300);
+        reg_get(REG_SLOT0 + 4 * slot, data);
+        if (data[31] !== 1'b1 || data[30:28] !== 3'd1 || data[26:16] != bucket)
+          rss_report::fail($sformatf("bucket %0d (bank %0d, half %0d) with 3 words held: slot %0d reads %h, expected DRAIN",
+                                     bucket, bank, half, slot, data));
+
+        quiet_traffic();
+        parser.clear_choice();
+        qm.stalled[old_queue] = 0;
+        move_wait(bucket, slot, 3000, final_queue);
+        if (final_queue != new_queue)
+          rss_report::fail($sformatf("bucket %0d on queue %0d, expected %0d", bucket, final_queue, new_queue));
+        wait_quiet(bucket, 2000);
+      end
+  endtask
+
+  // R12 in every bank: clamped retires of idle buckets over 64 words of one bank keep its queue from
+  // running empty for about 4,600 cycles from the start of a sweep, one bank an epoch. A sweep marker
+  // must count down the entries ahead of it, so the sweep ends in time and the next epoch starts at
+  // EPOCH_LEN. A marker that waits for an empty queue holds the sweep until the retires stop.
+  task automatic sweep_busy_banks();
+    int active;
+    int epoch_last;
+    int epoch;
+    int value;
+    bit init_done;
+    longint start;
+    reg_set(REG_EPOCH_LEN, EPOCH_LEN_MIN);
+    quiet_traffic();
+    clear_error_bits();
+    read_status(active, epoch_last, init_done);
+    start = cycle;
+    do
+      read_status(active, epoch, init_done);
+    while (epoch == epoch_last && cycle - start < 2 * EPOCH_LEN_MIN);
+    epoch_last = epoch;
+    for (int bank = 0; bank < 16; bank++) begin
+      start = cycle;
+      for (int n = 0; n < 4600; n++)
+        qm.flood_tag.push_back(bank_bucket(bank, 2 * (n % 64)));
+      do
+        read_status(active, epoch, init_done);
+      while (epoch == epoch_last && cycle - start < 3 * EPOCH_LEN_MIN);
+      epoch_last = epoch;
+      if (cycle - start > EPOCH_LEN_MIN + 400)
+        rss_report::fail($sformatf("R12: with bank %0d busy the next epoch began %0d cycles after the sweep, expected about %0d",
+                                   bank, cycle - start, EPOCH_LEN_MIN));
+      if (qm.flood_tag.size() != 0)
+        rss_report::fail($sformatf("R12: %0d retires to bank %0d still waiting at the next epoch", qm.flood_tag.size(), bank));
+      qm.flood_tag.delete();
+    end
+    wait_cycles(100);
+    read_count(REG_UNDERFLOW_CNT, value);
+    rss_report::note($sformatf("R12: every bank busy for a sweep, UNDERFLOW_CNT %0d", value));
+    underflow_expected = value;
+    clear_error_bits();
+    reg_set(REG_EPOCH_LEN, EPOCH_LEN_MAX);
+  endtask
+
+  // Events of one word that merge into the older window entry, in cycles without a new entry, must
+  // all be kept. Six words fill the queue, then a and b take the window, and four more of a follow
+  // alone. A lost merge leaves a's count short, and its retires then underflow.
+  task automatic older_window_merge();
+    int count_before;
+    int count_after;
+    quiet_traffic();
+    parser.clear_choice();
+    clear_error_bits();
+    for (int bank = 0; bank < 16; bank++) begin
+      int a = bank_bucket(bank, 14);
+      int b = bank_bucket(bank, 16);
+      read_count(REG_UNDERFLOW_CNT, count_before);
+      qm.stall_all(1);
+      for (int k = 0; k < 3; k++) begin
+        parser.forced[0].push_back(bank_bucket(bank, 4 * k + 2));
+        parser.forced[1].push_back(bank_bucket(bank, 4 * k + 4));
+      end
+      parser.forced[0].push_back(a);
+      parser.forced[1].push_back(b);
+      for (int k = 0; k < 4; k++) begin
+        parser.forced[0].push_back(a);
+        parser.forced[1].push_back(-1);
+      end
+      wait_cycles(40);
+      qm.stall_all(0);
+      wait_quiet(a, 2000);
+      wait_quiet(b, 2000);
+      wait_cycles(40);
+      read_count(REG_UNDERFLOW_CNT, count_after);
+      if (count_after != count_before)
+        rss_report::fail($sformatf("bank %0d: UNDERFLOW_CNT %0d -> %0d after the retires of bucket %0d, so merges into the older window entry were lost",
+                                   bank, count_before, count_after, a));
+    end
+    expect_error_bits(0);
+  endtask
+
+  task automatic run_bank_queue();
+    watchdog_cycles = cycle + 240000;
+    init_run();
+    older_window_merge();
+    probe_behind_entries();
+    sweep_busy_banks();
+  endtask
+
+  // ---------------------------------------------------------------- UNDERFLOW_CNT saturation
+
+  // Clamped retires of idle buckets at full rate, each in another bank than the one before. The
+  // count grows by at least one for each of them and holds at 0xFFFF.
+  task automatic flood_underflows(int total, longint limit);
+    longint start = cycle;
+    for (int n = 0; n < total; n++)
+      qm.flood_tag.push_back(bank_bucket(n % 16, 2 * ((n / 16) % 64)));
+    while (qm.flood_tag.size() != 0 && cycle - start < limit)
+      wait_cycles(256);
+    if (qm.flood_tag.size() != 0)
+      rss_report::fail($sformatf("%0d of %0d retires still waiting after %0d cycles", qm.flood_tag.size(), total, limit));
+    wait_cycles(100);
+  endtask
+
+  task automatic run_underflow();
+    int value;
+    watchdog_cycles = cycle + 120000;
+    init_run();
+    quiet_traffic();
+    clear_error_bits();
+
+    flood_underflows(40000, 40000);
+    read_count(REG_UNDERFLOW_CNT, value);
+    rss_report::note($sformatf("UNDERFLOW_CNT %0d after 40000 clamped retires", value));
+    if (value < 20000 || value >= 32'hFFFF)
+      rss_report::fail($sformatf("UNDERFLOW_CNT %0d after 40000 clamped retires", value));
+
+    flood_underflows(40000, 40000);
+    read_count(REG_UNDERFLOW_CNT, value);
+    rss_report::note($sformatf("UNDERFLOW_CNT %0d after 80000 clamped retires", value));
+    if (value != 32'hFFFF)
+      rss_report::fail($sformatf("UNDERFLOW_CNT %0d after 80000 clamped retires, expected 65535", value));
+
+    flood_underflows(2000, 4000);
+    reg_check(REG_UNDERFLOW_CNT, 32'hFFFF, 32'hFFFF_FFFF);
+    expect_error_bits(ERR_UNDERFLOW);
+    clear_error_bits();
+    underflow_expected = 32'hFFFF;
+  endtask
+
+  // ---------------------------------------------------------------- rebalancer score and bar
+
+  // wait for the next epoch and for its sweep to end, then send a burst of fixed loads
+  task automatic epoch_burst(int loads[int], inout int epoch_last, input bit enable_moves);
+    int burst[$];
+    int active;
+    int epoch;
+    bit init_done;
+    longint start = cycle;
+    do
+      read_status(active, epoch, init_done);
+    while (epoch == epoch_last && cycle - start < 2 * EPOCH_LEN_MIN);
+    if (epoch == epoch_last)
+      rss_report::fail($sformatf("epoch %0d did not end", epoch));
+    epoch_last = epoch;
+    wait_cycles(5500);
+    if (enable_moves)
+      reg_set(REG_CTRL, 1);
+    foreach (loads[b])
+      for (int i = 0; i < loads[b]; i++)
+        burst.push_back(b);
+    burst.shuffle();
+    foreach (burst[i])
+      parser.forced[i % 2].push_back(burst[i]);
+  endtask
+
+  // The hot queue is chosen by the sum of four epochs. Queue 10 carries 400 an epoch for three
+  // epochs and then 100, queue 20 carries 200 and then 300, so 10 scores 1,300 against 900 while
+  // its last epoch is the smaller. Half the gap to the idle cold queue 0 is 50, and bucket 266 (40)
+  // is the only candidate. Ranked by the last epoch alone, bucket 276 would move from 20.
+  task automatic run_rebal_score();
+    int p = 10;
+    int q = 20;
+    int queues[$] = '{0};
+    int early[int];
+    int late[int];
+    int epoch_last;
+    int active;
+    bit init_done;
+    bit valid;
+    int bucket;
+    int from_queue;
+    int to_queue;
+    longint start;
+    watchdog_cycles = cycle + 80000;
+    init_run();
+    rebal_start(queues);
+    quiet_traffic();
+    early[p] = 300;
+    early[p + 256] = 100;
+    early[q] = 150;
+    early[q + 256] = 50;
+    late[p] = 60;
+    late[p + 256] = 40;
+    late[q] = 200;
+    late[q + 256] = 100;
+
+    read_status(active, epoch_last, init_done);
+    for (int e = 0; e < 3; e++)
+      epoch_burst(early, epoch_last, 0);
+    epoch_burst(late, epoch_last, 0);
+    epoch_burst(late, epoch_last, 1);
+
+    start = cycle;
+    do begin
+      wait_cycles(256);
+      read_rebal_last(valid, bucket, from_queue, to_queue);
+    end while (!valid && cycle - start < EPOCH_LEN_MIN + 6000);
+    rss_report::note($sformatf("score: REBAL_LAST valid %0d, bucket %0d from %0d to %0d", valid, bucket, from_queue,
+                               to_queue));
+    if (!valid || bucket != p + 256 || from_queue != p || to_queue != 0)
+      rss_report::fail($sformatf("REBAL_LAST reads valid %0d bucket %0d from %0d to %0d, expected bucket %0d from %0d to 0",
+                                 valid, bucket, from_queue, to_queue, p + 256, p));
+    wait_cycles(500);
+    for (int i = 0; i < 8; i++)
+      parser.forced[i % 2].push_back(p + 256);
+    wait_cycles(200);
+  endtask
+
+  // A bucket whose move aborted is not picked for the two sweeps that follow the abort. Queue 30
+  // holds bucket 30 with 1,000 an epoch and bucket 286 with 100, so 286 is the candidate of every
+  // sweep. Its APB move aborts on a full pool in epoch n with rebalancing off, and rebalancing is
+  // switched on right after, so the first move can only come from the sweep that starts epoch n+3.
+  task automatic run_rebal_bar();
+    int hot = 30;
+    int y = hot;
+    int x = hot + 256;
+    int queues[$] = '{0};
+    int full[int];
+    int heavy[int];
+    int epoch_last;
+    int abort_epoch;
+    int first_epoch = -1;
+    int active;
+    int epoch;
+    bit init_done;
+    bit accepted;
+    int slot;
+    int final_queue;
+    int aborts_before;
+    int aborts_after;
+    bit valid;
+    int bucket;
+    int from_queue;
+    int to_queue;
+    longint next_burst = -1;
+    longint start;
+    watchdog_cycles = cycle + 90000;
+    init_run();
+    rebal_start(queues);
+    quiet_traffic();
+    full[y] = 1000;
+    full[x] = 100;
+    heavy[y] = 1000;
+
+    read_status(active, epoch_last, init_done);
+    epoch_burst(full, epoch_last, 0);
+    epoch_burst(full, epoch_last, 0);
+
+    // the abort: the old queue holds a word of x and 250 parked fill the pool
+    epoch_burst(heavy, epoch_last, 0);
+    abort_epoch = epoch_last;
+    wait_cycles(700);
+    qm.stalled[hot] = 1;
+    parser.forced[0].push_back(x);
+    wait_cycles(40);
+    read_count(REG_ABORT_CNT, aborts_before);
+    move_request(x, 77, accepted, slot);
+    if (!accepted)
+      rss_report::fail($sformatf("MOVE of bucket %0d refused", x));
+    for (int i = 0; i < 250; i++)
+      parser.forced[i % 2].push_back(x);
+    wait_cycles(400);
+    read_count(REG_ABORT_CNT, aborts_after);
+    if (aborts_after != aborts_before + 1)
+      rss_report::fail($sformatf("ABORT_CNT %0d -> %0d with 251 descriptors of bucket %0d parked", aborts_before,
+                                 aborts_after, x));
+    qm.stalled[hot] = 0;
+    if (accepted)
+      move_wait(x, slot, 3000, final_queue);
+    reg_set(REG_CTRL, 1);
+    read_status(active, epoch, init_done);
+    if (epoch != abort_epoch)
+      rss_report::fail($sformatf("the abort ended in epoch %0d, after the end of epoch %0d", epoch, abort_epoch));
+    clear_error_bits();
+
+    // a burst after every sweep, until REBAL_LAST shows the first move
+    start = cycle;
+    while (first_epoch < 0 && cycle - start < 5 * EPOCH_LEN_MIN) begin
+      wait_cycles(300);
+      read_status(active, epoch, init_done);
+      if (epoch != epoch_last) begin
+        epoch_last = epoch;
+        next_burst = cycle + 5200;
+      end
+      if (next_burst >= 0 && cycle >= next_burst) begin
+        int burst[$];
+        foreach (full[b])
+          for (int i = 0; i < full[b]; i++)
+            burst.push_back(b);
+        burst.shuffle();
+        foreach (burst[i])
+          parser.forced[i % 2].push_back(burst[i]);
+        next_burst = -1;
+      end
+      read_rebal_last(valid, bucket, from_queue, to_queue);
+      if (valid)
+        first_epoch = epoch;
+    end
+    rss_report::note($sformatf("bar: abort in epoch %0d, first rebalancer move in epoch %0d (bucket %0d from %0d to %0d)",
+                               abort_epoch, first_epoch, bucket, from_queue, to_queue));
+    if (first_epoch != abort_epoch + 3 || bucket != x || from_queue != hot || to_queue != 0)
+      rss_report::fail($sformatf("bar: expected bucket %0d moved from %0d to 0 in epoch %0d, saw bucket %0d from %0d to %0d in epoch %0d",
+                                 x, hot, abort_epoch + 3, bucket, from_queue, to_queue, first_epoch));
+    wait_cycles(2000);
+  endtask
+
+  // ---------------------------------------------------------------- R7 from the ports
+
+  // parse_ready low cycles, kept while collecting
+  bit ready_low_collect = 0;
+  longint ready_low_cycles[$];
+
+  always @(posedge core_clk)
+    if (ready_low_collect && parse_ready === 1'b0)
+      ready_low_cycles.push_back(cycle);
+
+  // One round from a core reset: bucket x of hot queue 70 is the rebalancer's candidate in the
+  // sweep that starts epoch 2. With no traffic, parse_ready is low only for the table reads of the
+  // sweep and for the probe bubble of a slot, so the last table read gives the time base and the
+  // single bubble after it shows the grant. An APB MOVE of x is started at core cycle `offset` after
+  // that read, with the APB clock restarted on a core edge so that the start is exact to the cycle
+  // (no write when offset is negative). x keeps a word in the stalled old queue, so the winner stays
+  // in DRAIN and the loser is refused until the epoch ends.
+  task automatic collide_round(input int offset, output bit apb_won, output bit reb_won, output longint bubble);
+    int hot = 70;
+    int x = hot + 256;
+    int apb_queue = 90;
+    int queues[$] = '{0};
+    int loads[int];
+    int epoch_last;
+    int active;
+    int epoch;
+    bit init_done;
+    longint anchor;
+    longint start;
+    longint grants[$];
+    int holders = 0;
+    logic [31:0] data;
+    bit error;
+    bit completed;
+    bit valid;
+    int bucket;
+    int from_queue;
+    int to_queue;
+    int final_queue;
+
+    apb_won = 0;
+    reb_won = 0;
+    bubble = -1;
+    quiet_traffic();
+    parser.clear_choice();
+    qm.stalled[hot] = 0;
+    core_reset_pulse(8);
+    wait_link_up(4 * INIT_CYCLES);
+    sb.switch_bucket.delete();
+    sb.switch_from.delete();
+    sb.switch_to.delete();
+    rebal_start(queues);
+    reg_set(REG_CTRL, 1);
+    loads[hot] = 600;
+    loads[x] = 100;
+    foreach (loads[b])
+      for (int i = 0; i < loads[b]; i++)
+        parser.forced[i % 2].push_back(b);
+    epoch_last = 0;
+    epoch_burst(loads, epoch_last, 0);
+    wait_cycles(800);
+    qm.stalled[hot] = 1;
+    parser.forced[0].push_back(x);
+    parser.forced[1].push_back(x);
+
+    // the sweep that picks x
+    start = cycle;
+    do
+      read_status(active, epoch, init_done);
+    while (epoch == epoch_last && cycle - start < 2 * EPOCH_LEN_MIN);
+    ready_low_cycles.delete();
+    ready_low_collect = 1;
+    start = cycle;
+    forever begin
+      wait_cycles(8);
+      if (ready_low_cycles.size() > 0 && cycle - ready_low_cycles[$] > 200)
+        break;
+      if (cycle - start > EPOCH_LEN_MIN) begin
+        rss_report::fail("R7: the sweep did not end");
+        break;
+      end
+    end
+    anchor = ready_low_cycles.size() > 0 ? ready_low_cycles[$] : cycle;
+
+    if (offset >= 0) begin
+      if (cycle + 20 > anchor + offset)
+        rss_report::fail($sformatf("R7: offset %0d is too early to prepare", offset));
+      apb_clock_held = 1;
+      while (cycle < anchor + offset)
+        @(negedge core_clk);
+      sb.move_begin(x, apb_queue, cycle);
+      apb_clock_held = 0;
+      apb_drive(1, REG_MOVE, move_word(x, apb_queue), data, error, completed);
+      apb_won = completed && !error;
+      if (!completed)
+        rss_report::fail("R7: the MOVE did not complete");
+    end
+    while (cycle < anchor + 1000)
+      @(negedge core_clk);
+    ready_low_collect = 0;
+
+    // exactly one grant, one slot holding x, and the rebalancer's record only if it won
+    foreach (ready_low_cycles[i])
+      if (ready_low_cycles[i] > anchor + 200)
+        grants.push_back(ready_low_cycles[i]);
+    if (grants.size() != 1)
+      rss_report::fail($sformatf("R7 offset %0d: %0d probe bubbles after the sweep, expected one", offset, grants.size()));
+    else
+      bubble = grants[0] - anchor;
+    for (int i = 0; i < sb.regs.slots; i++) begin
+      reg_get(REG_SLOT0 + 4 * i, data);
+      if (data[31] === 1'b1 && data[26:16] == x)
+        holders++;
+    end
+    read_rebal_last(valid, bucket, from_queue, to_queue);
+    reb_won = valid && bucket == x;
+    if (holders != 1 || apb_won == reb_won)
+      rss_report::fail($sformatf("R7 offset %0d: %0d slots hold bucket %0d, APB MOVE taken %0d, rebalancer move taken %0d",
+                                 offset, holders, x, apb_won, reb_won));
+
+    // release and settle
+    qm.stalled[hot] = 0;
+    start = cycle;
+    do begin
+      wait_cycles(100);
+      read_status(active, epoch, init_done);
+    end while (active != 0 && cycle - start < 5000);
+    if (offset >= 0) begin
+      table_read(x, final_queue);
+      sb.move_end(x, final_queue, cycle);
+    end
+    wait_quiet(x, 2000);
+  endtask
+
+  task automatic run_rebal_collide();
+    longint base;
+    longint bubble;
+    longint latency = -1;
+    bit apb_won;
+    bit reb_won;
+    int offset;
+    int hits = 0;
+    bit last_won = 1;
+    watchdog_cycles = cycle + 260000;
+    init_run();
+    discover_slots();
+    sb.rebalancer_aware = 1;
+
+    // the rebalancer alone: its grant bubble is the collision cycle
+    collide_round(-1, apb_won, reb_won, base);
+    rss_report::note($sformatf("R7: rebalancer alone, grant bubble %0d cycles after the last table read", base));
+    if (!reb_won || base < 0) begin
+      rss_report::fail("R7: the rebalancer made no move on its own");
+      return;
+    end
+
+    // find the APB latency from an early write
+    offset = base - 40;
+    for (int attempt = 0; attempt < 3 && latency < 0; attempt++) begin
+      collide_round(offset, apb_won, reb_won, bubble);
+      rss_report::note($sformatf("R7: calibration at %0d: APB taken %0d, grant bubble %0d", offset, apb_won, bubble));
+      if (apb_won && bubble >= 0)
+        latency = bubble - offset;
+      else
+        offset -= 20;
+    end
+    if (latency < 0) begin
+      rss_report::fail("R7: no APB MOVE won the calibration rounds");
+      return;
+    end
+
+    // one cycle at a time across the collision; the write whose grant lands on the rebalancer's own
+    // grant cycle is the collision, and from there on the rebalancer must win
+    for (int step = -2; step <= 2; step++) begin
+      offset = base - latency + step;
+      collide_round(offset, apb_won, reb_won, bubble);
+      rss_report::note($sformatf("R7: APB start %0d, grant bubble %0d: %s", offset, bubble,
+                                 apb_won ? "APB taken, rebalancer refused" : "APB refused, rebalancer taken"));
+      if (apb_won && bubble == base)
+        hits++;
+      if (apb_won && !last_won)
+        rss_report::fail($sformatf("R7: APB taken at %0d after an earlier start was refused", offset));
+      last_won = apb_won;
+    end
+    $display("COVER R7 collision cycle hit %0d times", hits);
+    if (hits == 0)
+      rss_report::fail("R7: no APB MOVE reached the programming port in the rebalancer's request cycle");
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2498,7 +3148,10 @@ module rss_tb;
     $display("run %s seed %0d core period %0.3f ns", test_name, seed, period_ns);
     case (test_name)
       "workload": run_workload();
-      "migration": run_migration();
+      "migration": begin
+        run_migration();
+        run_rebal_collide();
+      end
       "release": run_release();
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();
@@ -2507,12 +3160,22 @@ module rss_tb;
         run_credits();
         run_line_pair();
       end
-      "saturate": run_saturate();
-      "rebal_pair": run_rebal_pair();
-      "rebal_skew": run_rebal_skew();
+      "saturate": begin
+        run_saturate();
+        run_underflow();
+      end
+      "rebal_pair": begin
+        run_rebal_pair();
+        run_bank_queue();
+      end
+      "rebal_skew": begin
+        run_rebal_skew();
+        run_rebal_bar();
+      end
       "rebal_history": begin
         run_rebal_history();
         rebal_pick();
+        run_rebal_score();
       end
       "full_epoch": run_full_epoch();
       default: begin
