@@ -5,7 +5,6 @@ import argparse
 import json
 import math
 import os
-import re
 import sys
 
 sys.dont_write_bytecode = True
@@ -13,7 +12,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import moved_instances  # noqa: E402
 
 TARGET_UTILIZATION = 0.55
-UTILIZATION_CEILING = 0.555
+UTILIZATION_FLOOR = 0.54
+UTILIZATION_CEILING = 0.56
 LEF_FILES = ["asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
              "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x64.lef", "fakeram_256x128.lef",
              "fakeregfile_64x64.lef", "fakeregfile_128x64.lef"]
@@ -55,15 +55,6 @@ def read_lefs(directory):
                 elif current and words[0] == "END" and len(words) > 1 and words[1] == current[1]:
                     current = None
     return masters, sites
-
-
-def flow_setting(path, name):
-    with open(path) as stream:
-        for line in stream:
-            match = re.match(r"\s*(?:override\s+)?export\s+%s\s*\??=\s*(\S+)" % name, line)
-            if match:
-                return float(match.group(1))
-    raise ValueError("no %s in %s" % (name, path))
 
 
 def core_of(design, site_width, row_height):
@@ -159,13 +150,11 @@ def main():
     parser.add_argument("reshaped_def")
     parser.add_argument("record", nargs="?", help="strip record (JSON)")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef"))
-    parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--moved-report", help="write the moved-cell list here")
     args = parser.parse_args()
 
     try:
         masters, sites = read_lefs(args.lef_dir)
-        frozen_cell_area = flow_setting(args.config, "CORE_CELL_AREA")
         base = moved_instances.read_def(args.base_def)
         reshaped = moved_instances.read_def(args.reshaped_def)
     except (OSError, ValueError) as error:
@@ -191,22 +180,36 @@ def main():
               (core[2] - core[0]) / dbu, (core[3] - core[1]) / dbu, strip / dbu),
            "west, south and north edges as in the base")
 
-    # strip depth from the frozen cell area, rounded up to whole sites
+    # Strip depth by the rule, from the frozen routed cell area C of the base:
+    # standard cells with taps, without fill and decap. The new core is the
+    # widest whole number of sites that holds C at 55 % or more.
     def area(master):
         width, height = masters[master]["size"]
         return width * height
 
+    def cell_area_of(design):
+        return sum(area(master) for master, *_rest in design.components.values()
+                   if masters[master]["class"] != "BLOCK" and moved_instances.kind(master) != "fill")
+
+    frozen_cell_area = cell_area_of(base)
     macro_area = sum(area(master) for master, *_rest in base.components.values()
                      if masters[master]["class"] == "BLOCK")
     core_width = (base_core[2] - base_core[0]) / dbu
     core_height = (base_core[3] - base_core[1]) / dbu
-    exact_depth = core_width - (frozen_cell_area / TARGET_UTILIZATION + macro_area) / core_height
-    sites_cut = math.ceil(exact_depth * dbu / site_width - 1e-9)
-    rule_strip = sites_cut * site_width
+    exact_width = (frozen_cell_area / TARGET_UTILIZATION + macro_area) / core_height
+    rule_sites = math.floor(exact_width * dbu / site_width + 1e-9)
+    rule_strip = (base_core[2] - base_core[0]) - rule_sites * site_width
     result(strip == rule_strip, "strip depth by the rule",
-           "%.3f um cut, rule %.3f um (%d sites; exact %.3f um from C %.0f um2, macros %.1f um2)"
-           % (strip / dbu, rule_strip / dbu, sites_cut, exact_depth, frozen_cell_area, macro_area),
+           "%.3f um cut, rule %.3f um (core %d sites; exact width %.3f um from C %.1f um2, macros %.1f um2)"
+           % (strip / dbu, rule_strip / dbu, rule_sites, exact_width, frozen_cell_area, macro_area),
            "the rule's depth on the site grid")
+    rule_free = rule_sites * site_width / dbu * core_height - macro_area
+    result(frozen_cell_area / rule_free >= TARGET_UTILIZATION
+           and frozen_cell_area / (rule_free + site_width / dbu * core_height) < TARGET_UTILIZATION,
+           "utilization by the rule", "%.2f %% of C in the new core, %.2f %% with one site more"
+           % (100 * frozen_cell_area / rule_free,
+              100 * frozen_cell_area / (rule_free + site_width / dbu * core_height)),
+           "at least %.1f %%, and below it one site wider" % (100 * TARGET_UTILIZATION))
 
     if args.record:
         try:
@@ -306,15 +309,15 @@ def main():
            "%d in it, %.2f um from the nearest to the new core edge" % (len(in_strip), margin),
            listed(in_strip) if in_strip else "none in the strip")
 
-    # utilization by the rule: standard cells with taps, without fill and decap
-    cell_area = sum(area(master) for master, *_rest in reshaped.components.values()
-                    if masters[master]["class"] != "BLOCK" and moved_instances.kind(master) != "fill")
+    # utilization as built: the reshape removes the strip's taps and repair
+    # adds and resizes cells, so this is a figure, held near the rule's 55 %
+    cell_area = cell_area_of(reshaped)
     free_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu / dbu \
         - sum(area(entry[0]) for entry in new_macros.values())
     utilization = cell_area / free_area
-    result(TARGET_UTILIZATION <= utilization < UTILIZATION_CEILING, "utilization",
+    result(UTILIZATION_FLOOR <= utilization < UTILIZATION_CEILING, "utilization as built",
            "%.2f %% (cells %.1f um2, free %.1f um2)" % (100 * utilization, cell_area, free_area),
-           "at least %.1f %%, below %.1f %%" % (100 * TARGET_UTILIZATION, 100 * UTILIZATION_CEILING))
+           "between %.1f %% and %.1f %%" % (100 * UTILIZATION_FLOOR, 100 * UTILIZATION_CEILING))
 
     # moved standard cells
     try:

@@ -3,11 +3,11 @@
 import re
 import sys
 
-COMPLEMENT = {"NOR2": "OR2", "OR2": "NOR2", "NAND2": "AND2", "AND2": "NAND2", "INV": "BUF", "BUF": "INV"}
+COMPLEMENT = {"NOR2": "OR2x2", "OR2": "NOR2x1", "NAND2": "AND2x2", "AND2": "NAND2x1", "INV": "BUFx2", "BUF": "INVx1"}
 
 netlist, port = sys.argv[1], sys.argv[2]
 text = open(netlist).read()
-pattern = re.compile(r"^(  )(\w+?)(x\w+_ASAP7_75t_\w+) (\S+) \(\n((?:    \..*\n)*?)    \.Y\(" + re.escape(port) + r"\)",
+pattern = re.compile(r"^(  )(\w+?)x\w+?(_ASAP7_75t_\w+) (\S+) \(\n((?:    \..*\n)*?)    \.Y\(" + re.escape(port) + r"\)",
                      re.M)
 match = pattern.search(text)
 if not match or match.group(2) not in COMPLEMENT:
