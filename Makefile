@@ -25,6 +25,7 @@ include tools/check.mk
 include tools/synth.mk
 include tools/equiv.mk
 include tools/layout.mk
+include tools/eco.mk
 include tools/handoff.mk
 include tools/scan.mk
 include tools/xprop.mk
@@ -81,19 +82,33 @@ equiv-placed: $(PLACED_DEF)
 ci:
 	scripts/ci.sh
 
-# every stage from the sources, the whole sign-off run and the own checks
-SIGNOFF_OUT := $(BUILD)/signoff/rss
+# Both outlines from the sources, the ECO included: the whole sign-off run
+# and the own checks of each. SIGNOFF_FLAGS=--release makes it the release.
 FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
 SIGNOFF_CORES ?= 8
 # --record writes runs/signoff.csv, to be committed after a run that moves the figures
 SIGNOFF_FLAGS ?=
 
-signoff: layout
+.PHONY: signoff-base signoff-reshape
+
+# One outline's miss does not stop the other's run.
+signoff:
+	$(MAKE) --no-print-directory -k signoff-base signoff-reshape
+
+signoff-base: layout
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/rss.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) | tee $(BUILD)/signoff/rss.log; \
+	signoff run signoff/rss.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rss | tee $(BUILD)/signoff/rss.log; \
 	  echo $${PIPESTATUS[0]} >$(BUILD)/signoff/rss.rc
-	scripts/own_checks.sh $(FINAL_NETLIST) $(FINAL_DEF) $(PLACED_DEF)
+	scripts/own_checks.sh base $(FINAL_NETLIST) $(FINAL_DEF) $(PLACED_DEF)
 	@test "$$(cat $(BUILD)/signoff/rss.rc)" = 0
+
+signoff-reshape: reshape handoff-reshape
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/rss_reshape.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rss_reshape \
+	  | tee $(BUILD)/signoff/rss_reshape.log; \
+	  echo $${PIPESTATUS[0]} >$(BUILD)/signoff/rss_reshape.rc
+	scripts/own_checks.sh reshape $(RESHAPE_RESULTS)/6_final.v $(RESHAPE_DEF) $(FINAL_DEF)
+	@test "$$(cat $(BUILD)/signoff/rss_reshape.rc)" = 0
 
 # Routed layout coloured by unit, for the README. The final DEF is read as it
 # stands and never named as a prerequisite, so that a picture cannot start a

@@ -2,7 +2,6 @@
 """Reshaped layout against the base: outline, pins, macros, utilization and moved cells."""
 
 import argparse
-import json
 import math
 import os
 import sys
@@ -120,35 +119,25 @@ def listed(names, count=4):
 
 
 def read_record(path):
+    """The cut step's key=value record: strip depth, die and core sizes."""
+    record = {}
     with open(path) as stream:
-        record = json.load(stream)
-
-    def find(keys):
-        for key in keys:
-            if key in record:
-                return record[key]
-        return None
-
-    depth = find(["strip_um", "depth_um", "strip_depth_um", "strip_depth", "depth", "strip"])
-    if isinstance(depth, dict):
-        depth = depth.get("depth_um", depth.get("depth"))
-    boxes = {}
+        for line in stream:
+            key, _, value = line.strip().partition("=")
+            if key:
+                record[key] = value
+    sizes = {}
     for name in ("die", "core"):
-        value = find([name + "_um", name, name + "_area", "new_" + name])
-        if isinstance(value, dict):
-            value = [value.get(key) for key in ("x0", "y0", "x1", "y1")] \
-                if "x0" in value else [value.get(key) for key in ("xmin", "ymin", "xmax", "ymax")]
-        if isinstance(value, str):
-            value = [float(word) for word in value.split()]
-        boxes[name] = value
-    return depth, boxes
+        width, _, height = record[name + "_um"].partition(" x ")
+        sizes[name] = (float(width), float(height))
+    return float(record["strip_depth_um"]), sizes
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("base_def")
     parser.add_argument("reshaped_def")
-    parser.add_argument("record", nargs="?", help="strip record (JSON)")
+    parser.add_argument("record", nargs="?", help="the cut step's record (key=value)")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef"))
     parser.add_argument("--moved-report", help="write the moved-cell list here")
     args = parser.parse_args()
@@ -213,17 +202,14 @@ def main():
 
     if args.record:
         try:
-            depth, boxes = read_record(args.record)
-            expected_die = [value / dbu for value in reshaped.die]
-            expected_core = [value / dbu for value in core]
-            agree = depth is not None and abs(float(depth) * dbu - strip) < 0.5
-            for name, expected in (("die", expected_die), ("core", expected_core)):
-                if boxes[name] is not None:
-                    agree = agree and len(boxes[name]) == 4 and all(
-                        abs(float(a) - b) < 0.0005 for a, b in zip(boxes[name], expected))
-            result(agree, "strip record", "depth %s um, die %s, core %s" % (depth, boxes["die"], boxes["core"]),
-                   "as the reshaped DEF")
-        except (OSError, ValueError, TypeError, KeyError) as error:
+            depth, sizes = read_record(args.record)
+            built = {"die": reshaped.die, "core": core}
+            agree = abs(depth * dbu - strip) < 0.5 and all(
+                abs(sizes[name][0] - (box[2] - box[0]) / dbu) < 0.0005
+                and abs(sizes[name][1] - (box[3] - box[1]) / dbu) < 0.0005 for name, box in built.items())
+            result(agree, "strip record", "depth %.3f um, die %.3f x %.3f um, core %.3f x %.3f um"
+                   % ((depth,) + sizes["die"] + sizes["core"]), "as the reshaped DEF")
+        except (OSError, ValueError, KeyError) as error:
             result(False, "strip record", "unreadable: %s" % error)
 
     # pins by the base's edges

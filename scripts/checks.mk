@@ -6,7 +6,7 @@ CLOCK_CORNERS ?= slow fast
 CLOCK_SDC ?= constraints/rss_func.sdc
 CLOCK_INSERTION_PS ?= 350
 CLOCK_SKEW_PS ?= 80
-CLOCK_DIR := $(BUILD)/checks/clock
+CLOCK_DIR ?= $(BUILD)/checks/clock
 
 VT_DESIGN ?= $(PLACED_DEF)
 VT_LIMIT ?= 32
@@ -39,7 +39,7 @@ check-vt:
 RESHAPE_BASE_DEF ?= $(FINAL_DEF)
 RESHAPE_RESULTS := $(FLOW_WORK)/results/asap7/rss/reshape
 RESHAPE_CHECK_DEF ?= $(RESHAPE_RESULTS)/6_final.def
-RESHAPE_RECORD ?= $(RESHAPE_RESULTS)/strip.json
+RESHAPE_RECORD ?= $(RESHAPE_RESULTS)/reshape_1_cut.txt
 RESHAPE_CHECK_DIR := $(BUILD)/checks/reshape
 RESHAPE_NETLIST := $(RESHAPE_CHECK_DIR)/rss_reshape.v
 
@@ -121,3 +121,8 @@ $(IR_TARGETS): ir-alignment-%:
 
 ir-alignments: $(IR_TARGETS)
 	@scripts/ir_summary.py --configs $(IR_DIR) --runs $(IR_RUNS) $(IR_ALIGNMENTS)
+
+# the moved-instance report of the reshape, handed over with its views
+$(RESHAPE_RESULTS)/moved_instances.txt: $(RESHAPE_DEF) scripts/moved_instances.py
+	python3 scripts/moved_instances.py $(FINAL_DEF) $(RESHAPE_DEF) -o $@.tmp
+	mv $@.tmp $@

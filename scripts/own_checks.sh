@@ -1,11 +1,14 @@
 #!/usr/bin/env bash
-# The project's own checks on the final layout: own_checks.sh NETLIST FINAL_DEF PLACED_DEF
+# The project's own checks on one outline's final layout:
+#   own_checks.sh base NETLIST FINAL_DEF PLACED_DEF
+#   own_checks.sh reshape NETLIST FINAL_DEF BASE_FINAL_DEF
 set -u
 cd "$(dirname "$0")/.."
-netlist=${1:?usage: own_checks.sh NETLIST FINAL_DEF PLACED_DEF}
-final_def=${2:?}
-placed_def=${3:?}
-log=build/checks/own
+outline=${1:?usage: own_checks.sh base|reshape NETLIST FINAL_DEF PLACED_DEF|BASE_FINAL_DEF}
+netlist=${2:?}
+final_def=${3:?}
+other_def=${4:?}
+log=build/checks/own/$outline
 mkdir -p "$log"
 passed=0
 failed=0
@@ -15,18 +18,36 @@ check() {
   shift
   if "$@" >"$log/$name.log" 2>&1; then
     passed=$((passed + 1))
-    echo "own: $name passed"
+    echo "own $outline: $name passed"
   else
     failed=$((failed + 1))
-    echo "own: $name FAILED, last lines of $log/$name.log:"
+    echo "own $outline: $name FAILED, last lines of $log/$name.log:"
     tail -n 20 "$log/$name.log"
   fi
 }
 
-check scan make -s check-scan SCAN_NETLIST="$netlist" SCAN_DIR=build/checks/scan_final
-check xprop make -s check-xprop
-check clock make -s check-clock CLOCK_DEF="$final_def"
-check vt make -s check-vt VT_DESIGN="$final_def"
-check floorplan make -s check-floorplan PLACED_DEF="$placed_def"
-echo "own: $passed passed, $failed failed"
+case $outline in
+  base)
+    check scan make -s check-scan SCAN_NETLIST="$netlist" SCAN_DIR=build/checks/scan_final
+    check xprop make -s check-xprop
+    check clock make -s check-clock CLOCK_DEF="$final_def"
+    check vt make -s check-vt VT_DESIGN="$final_def"
+    check floorplan make -s check-floorplan PLACED_DEF="$other_def"
+    ;;
+  reshape)
+    # The four-state reset check runs on the RTL, which the reshape keeps,
+    # so it runs with the base alone.
+    check scan make -s check-scan SCAN_NETLIST="$netlist" SCAN_DIR=build/checks/scan_reshape
+    check clock make -s check-clock CLOCK_DEF="$final_def" CLOCK_SPEF="${final_def%.def}.spef" \
+      CLOCK_DIR=build/checks/clock_reshape
+    check vt make -s check-vt VT_DESIGN="$final_def"
+    check reshape make -s check-reshape RESHAPE_BASE_DEF="$other_def" RESHAPE_CHECK_DEF="$final_def"
+    check equiv make -s equiv-reshape RESHAPE_CHECK_DEF="$final_def"
+    ;;
+  *)
+    echo "own_checks.sh: no outline $outline"
+    exit 2
+    ;;
+esac
+echo "own $outline: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
