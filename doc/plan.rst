@@ -1304,23 +1304,77 @@ After base sign-off the queue manager takes a strip of our east edge, and we
 deliver both outlines. The strip is as deep as it takes to raise utilization
 from 50% to 55%. For the frozen cell area C, macro area M, core width W and
 core height H, the new width is (C/0.55 + M)/H, so the strip depth is
-W - (C/0.55 + M)/H. With C at 50% of the free area, the free area shrinks by
-the factor 50/55, which removes 1/11 of it. For the frozen outline (C =
-10,454 um2, M = 7,116 um2, W = 238.68 um, H = 118.26 um) the strip is
-17.78 um deep. Rounded up to whole sites it is 330 sites (17.82 um), so the
-reshaped die is 223.02 x 120.42 um (26,856 um2) and the reshape line is at
-x = 220.86 um from the core's west edge.
+W - (C/0.55 + M)/H. C is the routed standard-cell area of the frozen base
+database, taps included and fill left out, as the utilization rule of
+*Floorplan* counts it. The new core width is rounded down to whole sites, so
+that the reshaped core holds C at 55% or just above.
+
+The outline was sized at RTL freeze for 10,454 um2 of cells, which would
+have given a strip of 17.78 um. The bank queues grew from 16 to 18 entries
+after the freeze (section *Two full-rate flows in one bank*), and the base
+now routes 10,863.3 um2 of cells in the same outline, 51.5% of the free
+core (run layout_e). With M = 7,116.0 um2, W = 238.68 um and H = 118.26 um
+the exact new width is 227.191 um, rounded down to 4,207 sites
+(227.178 um). The strip is 11.502 um deep, the reshaped die is
+229.338 x 120.42 um (27,617 um2), and the reshape line is at x = 227.178 um
+from the core's west edge (run reshape_f).
 
 The east pins move with the edge and keep their order, layer and pitch. West
 and south pins and every macro stay where they are. The strip holds no
-macro. At the bank band's utilization it holds about a tenth of the
-standard-cell area, so at least that share of the cells moves, against the
-limit of 20%.
+macro, and the nearest macro keeps 16.6 um to the new core edge.
 
 The RTL, constraints and synthesized netlist are frozen, and repair may only
 resize, buffer and clone. The reshaped database is proved equivalent to the
 frozen netlist and signed off to the same limits, and the share of moved
 standard cells (at most 20%) is reported.
+
+The ECO
+-------
+
+``make reshape`` runs the reshape as an ECO on the routed base database,
+which it only reads, and writes the flow variant ``reshape`` beside
+``base``. Each step saves its database and a key=value record, so a change
+restarts from the step that it touches.
+
+.. list-table:: Reshape steps
+   :header-rows: 1
+   :widths: 12 26 62
+
+   * - Step
+     - Script
+     - Work
+   * - 1 cut
+     - ``eco/reshape.tcl``
+     - strip depth from the base's cell area, new die and core, rows cut at
+       the edge with a tap as each row's end cap, supply grid cut at the
+       edge, east pins moved west by the strip, routing tracks
+   * - 2 place
+     - ``eco/legalize.tcl``
+     - the strip's cells placed west of the edge with every other cell
+       locked, then detailed placement
+   * - 3 repair
+     - ``eco/repair.tcl``
+     - moved clock buffers put back among their sinks, clock nets, slew and
+       timing repair at both corners
+   * - 4 grt
+     - ``eco/global_route.tcl``
+     - incremental global route of every net whose pins moved or changed,
+       or whose wires crossed the new edge, and a second repair on the routes
+   * - 5 route
+     - ``eco/detail_route.tcl``
+     - detailed route, fill, the grid and register checks, written as the
+       variant's ``6_1_fill.odb``
+   * - 6 final
+     - the flow's final stages, ``eco/final_slack.tcl``
+     - final report, extraction, GDS merge, slack and limits at each corner
+
+The supply grid is cut, not drawn again: shapes and vias past the new core
+edge are removed and the rails and straps that cross it end there, so every
+strap west of the line stays where it was. The chip's bump grid does not
+move with our edge, so the bump sources are generated again for the
+reshaped DEF (``scripts/bump_sources.py --toml signoff/rss_reshape.toml``):
+the sources that fell in the strip are gone and the others stay where they
+were.
 
 Moved cells
 -----------
@@ -1328,8 +1382,7 @@ Moved cells
 ``scripts/moved_instances.py`` compares the base and reshaped DEFs by
 instance name. A standard cell has moved when its place or orientation
 differs, and the share is the moved cells over all placed standard cells of
-the reshaped DEF. This denominator is the sign-off command's
-``placed_cells`` figure (67,009 in the base). Resized cells (same name,
+the reshaped DEF. Resized cells (same name,
 another master), added and removed cells are counted apart. A resized cell
 that also moved counts as moved, while added and removed cells do not count.
 Fill, decap and taps are left out, because they carry no logic and are
@@ -1377,7 +1430,11 @@ strip record and fails on any of these items:
    * - outline, east edge only
      - die and core lose the strip on the east and keep their other edges
    * - strip depth by the rule
-     - the cut equals the rule's depth rounded up to whole sites
+     - the cut equals the rule's depth on the site grid, from the base's
+       routed cell area
+   * - utilization by the rule
+     - the base's cell area fills the new core to 55% or more, and to less
+       than 55% with one site column more
    * - strip record
      - depth, die and core as in the reshaped DEF
    * - signal pins, same ports
@@ -1394,8 +1451,9 @@ strip record and fails on any of these items:
      - all 21 as in the base
    * - macros outside the strip
      - none east of the reshape line
-   * - utilization
-     - at least 55.0% and below 55.5% by the rule of *Floorplan*
+   * - utilization as built
+     - between 54% and 56%, counted on the reshaped DEF, whose taps in the
+       strip are gone and whose repair added and resized cells
    * - moved standard cells
      - at most 20%
 
@@ -1415,7 +1473,7 @@ a netlist that differs only by sizes, buffers, inverter pairs and cloned
 gates, and each pin on its edge in its order. Placement, pin shapes and the
 outline are not kept, because the cut moves cells and the east pins and
 shrinks the die. Nothing is excepted. Two goals bound the die area to the
-rule's outline (26,850 to 26,857 um2) and the moved share
+rule's outline (27,610 to 27,620 um2) and the moved share
 (``cells_moved / placed_cells``) to 0.20. The supply sources are generated
 again for the reshaped DEF with ``scripts/bump_sources.py --toml
 signoff/rss_reshape.toml``.

@@ -14,3 +14,5 @@ layout_b,GDS,35.0,0,3.4,0,0,17570
 layout_c,GDS,45.1,0,0.5,0,0,17539
 layout_d,GDS,60.0,0,4.8,0,0,17519
 signoff,sign-off (layout_d),66.0,0,4.9,0,0,17354.6
+layout_e,GDS,37.3,0,0.7,0,0,17979
+full_e,sign-off (layout_e),47.6,0,2.4,0,0,17814.5
