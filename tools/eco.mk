@@ -12,7 +12,8 @@ RESHAPE_VARIANT := reshape
 RESHAPE_RESULTS := $(FLOW_WORK)/results/asap7/rss/$(RESHAPE_VARIANT)
 RESHAPE_LOGS := $(FLOW_WORK)/logs/asap7/rss/$(RESHAPE_VARIANT)
 RESHAPE_BASE_ODB := $(FLOW_RESULTS)/6_final.odb
-RESHAPE_FLOW := $(FLOW) FLOW_VARIANT=$(RESHAPE_VARIANT) RESHAPE_BASE_ODB=$(RESHAPE_BASE_ODB)
+RESHAPE_FLOW := $(FLOW) FLOW_VARIANT=$(RESHAPE_VARIANT) RESHAPE_BASE_ODB=$(RESHAPE_BASE_ODB) \
+	ROUTE_ACCESS_TCL=$(abspath tools/route_access.tcl)
 RESHAPE_COMMON := eco/common.tcl flow/clock_report.tcl flow/final.tcl
 
 RESHAPE_CUT := $(RESHAPE_RESULTS)/reshape_1_cut.odb
@@ -43,7 +44,7 @@ $(RESHAPE_GRT): $(RESHAPE_REPAIR) $(call stamp,eco/global_route.tcl flow/global_
 	$(RESHAPE_FLOW) run RUN_SCRIPT=$(abspath eco/global_route.tcl) RUN_LOG_NAME_STEM=reshape_4_grt
 
 # detailed route and fill, written as the variant's 6_1_fill.odb and .sdc
-$(RESHAPE_FILL): $(RESHAPE_GRT) $(call stamp,eco/detail_route.tcl)
+$(RESHAPE_FILL): $(RESHAPE_GRT) $(call stamp,eco/detail_route.tcl tools/route_access.tcl)
 	$(RESHAPE_FLOW) run RUN_SCRIPT=$(abspath eco/detail_route.tcl) RUN_LOG_NAME_STEM=reshape_5_route
 
 # the flow's own final report and GDS merge for the variant, and the
