@@ -41,9 +41,9 @@ reshape adds the list of cells that its ECO moved.
      - 240.84
      - signed off (sign-off)
    * - reshape
-     - about 223.06 x 120.42, planned from a strip of 17.78 um
-     - about 223.06 (planned), to be filled in from the reshape DEF
-     - ECO, equivalence proof, moved-instance report and sign-off to come
+     - 229.338 x 120.42, a strip of 11.502 um (run reshape_f)
+     - 229.338
+     - RESHAPE_STATUS
 
 
 Pins
@@ -295,28 +295,11 @@ reshape DEF it gives the reshape's table in the same form.
      - 0.960
      - 45.852 to 60.252
 
-For the reshaped outline only the east rows change. Its figures are to be
-filled in from the reshape DEF (``scripts/pin_map.py`` on
-``build/flow/results/asap7/rss/reshape/6_final.def``). Until then the row
-below holds the expected values, which follow from the rule that the east
-pins keep their order, layer and pitch.
-
-.. list-table:: East pins of the reshaped outline (placeholder, to be filled in from the reshape DEF)
-   :header-rows: 1
-   :widths: 22 22 12 12 16 16
-
-   * - Ports
-     - East edge x (um)
-     - Layer
-     - Pins
-     - Pitch (um)
-     - Range (um)
-   * - every ``qm_*`` port, order as in the base outline
-     - to be filled in (planned about 223.06)
-     - to be filled in (expected M4)
-     - to be filled in (expected 165)
-     - to be filled in (expected 0.528)
-     - to be filled in (expected 16.908 to 103.500)
+For the reshaped outline only the east edge moves. ``scripts/pin_map.py`` on
+the reshape DEF (run reshape_f) prints the same table as above, row for row,
+with the east edge at x = 229.338 um instead of 240.84 um: the 165 east pins
+stay on M4 at the 0.528 um pitch, in the same order and at the same y, and
+the west and south pins are unchanged.
 
 The supply pins are the block's M8 and M9 straps. Each rail has 44 M9
 straps, 1.6 um wide at a 5.4 um pitch and running north to south, with the

@@ -8,9 +8,10 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
 # Detailed route with the base flow's settings, antenna repair included.
-# A pin without an access point (DRT-1231) on a net that the reshape left
-# alone stops the router; those nets lose their wires too, and the route
-# starts again.
+# A pin without an access point on a net that the reshape left alone stops
+# the router. The router's own hook names those nets; they lose their
+# wires too, and the route starts again.
+source $::env(ROUTE_ACCESS_TCL)
 set drc_report $::env(REPORTS_DIR)/reshape_route_drc.rpt
 set route_args [list -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
   -verbose 1 -drc_report_iter_step 5]
@@ -18,14 +19,11 @@ for {set attempt 1} {1} {incr attempt} {
   if {![catch {log_cmd detailed_route {*}$route_args} message]} {
     break
   }
-  if {$attempt >= 3 || ![regexp {DRT-1231} $message]} {
+  set nets [nets_without_access $message]
+  if {$attempt >= 3 || [llength $nets] == 0} {
     error $message
   }
-  set nets {}
-  foreach {all name} [regexp -all -inline {net ([^ ,]+)} $message] {
-    lappend nets $name
-  }
-  puts "reshape: DRT-1231 on [llength $nets] nets, their wires removed: $nets"
+  puts "reshape: [llength $nets] nets without pin access, their wires removed: $nets"
   log_cmd global_route -start_incremental
   foreach name $nets {
     set net [$block findNet $name]
@@ -45,6 +43,18 @@ if {![design_is_routed]} {
   utl::error FLW 955 "reshape: nets left unrouted"
 }
 log_cmd write_db [reshape_step_db 5_route]
+
+# Violations that the router left, by its own report. The step stops on
+# any, with the routed database kept for a look.
+if {![file exists $drc_report]} {
+  utl::error FLW 956 "reshape: the router wrote no report of its violations"
+}
+set file [open $drc_report]
+set violations [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+if {$violations > 0} {
+  utl::error FLW 957 "reshape: $violations router violations left, listed in $drc_report"
+}
 
 # fill as the base flow places it, and supply pins of every new cell
 log_cmd filler_placement $::env(FILL_CELLS)
@@ -127,14 +137,6 @@ if {[dict size $base_registers] > 0} {
   }
 }
 close $file
-
-# Route violations that the router left, by its own check
-set violations 0
-if {[file exists $drc_report]} {
-  set file [open $drc_report]
-  set violations [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
-}
 
 reshape_record 5_route [list \
   drc_violations $violations \

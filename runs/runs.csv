@@ -16,3 +16,9 @@ layout_d,GDS,60.0,0,4.8,0,0,17519
 signoff,sign-off (layout_d),66.0,0,4.9,0,0,17354.6
 layout_e,GDS,37.3,0,0.7,0,0,17979
 full_e,sign-off (layout_e),47.6,0,2.4,0,0,17814.5
+reshape_a,detailed route,26.2,0,10.3,424,107,
+reshape_b,detailed route,25.7,0,10.3,404,99,
+reshape_c,GDS,51.9,0,4.6,771,0,17596
+reshape_d,GDS,36.1,0,3.6,790,0,17597
+reshape_e,GDS,31.7,0,3.8,766,0,17592
+reshape_e quick sign-off,sign-off slack and limits (reshape_e),46.0,0,4.7,0,0,
