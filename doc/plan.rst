@@ -1433,8 +1433,8 @@ strip record and fails on any of these items:
      - the cut equals the rule's depth on the site grid, from the base's
        routed cell area
    * - utilization by the rule
-     - the base's cell area fills the new core to 55% or more, and to less
-       than 55% with one site column more
+     - the base's cell area fills the reshaped core to 55% or more, and to
+       less than 55% with one site column more
    * - strip record
      - depth, die and core as in the reshaped DEF
    * - signal pins, same ports
@@ -1457,14 +1457,20 @@ strip record and fails on any of these items:
    * - moved standard cells
      - at most 20%
 
-``make check-reshape-inputs`` cuts the base DEF by hand and runs the check
-on the cut and on fourteen broken copies of it (a west pin one track off, a
-south pin on the north edge, two east pins swapped, an east pin on M6 or off
-its pitch, east pins left behind, a missing port, a flipped or moved macro,
-a strip too shallow or too deep, a lower north edge, every cell moved by a
-site and a wrong strip record). Each copy must fail on the items it breaks
-and on no others. One more copy is cut 352 sites deep, enough for the cells
-as built, and must pass the utilization item.
+``make check-reshape-inputs`` cuts the base DEF by hand at the rule's
+depth, which it works out from the base the same way as the check, and runs
+the check on the cut and on sixteen broken copies of it (a west pin one
+track off, a south pin on the north edge, two east pins swapped, an east pin
+on M6 or off its pitch, east pins left behind, a missing port, a flipped
+macro, a macro across the reshape line, a strip one site too shallow or too
+deep, a strip 90 sites too shallow or too deep, a lower north edge, every
+cell moved by a site and a wrong strip record). The cut must pass every
+item, and each copy must fail on the items it breaks and on no others. A
+hand cut drops the taps and fill in the strip but adds no repair cells, so
+its cells as built sit at 54.91% and pass. One site changes that figure by
+about 0.02%, so a strip one site off fails the depth item and the
+utilization by the rule (the base's cells over the reshaped core), while 90
+sites off also takes the cells as built outside 54% to 56%.
 
 The sign-off configuration ``signoff/rss_reshape.toml`` reads the reshape
 results and the frozen netlist. Its ``[frozen]`` table starts from the base's

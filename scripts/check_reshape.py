@@ -192,10 +192,10 @@ def main():
            "%.3f um cut, rule %.3f um (core %d sites; exact width %.3f um from C %.1f um2, macros %.1f um2)"
            % (strip / dbu, rule_strip / dbu, rule_sites, exact_width, frozen_cell_area, macro_area),
            "the rule's depth on the site grid")
-    rule_free = rule_sites * site_width / dbu * core_height - macro_area
+    rule_free = (core[2] - core[0]) / dbu * core_height - macro_area
     result(frozen_cell_area / rule_free >= TARGET_UTILIZATION
            and frozen_cell_area / (rule_free + site_width / dbu * core_height) < TARGET_UTILIZATION,
-           "utilization by the rule", "%.2f %% of C in the new core, %.2f %% with one site more"
+           "utilization by the rule", "%.2f %% of C in the reshaped core, %.2f %% with one site more"
            % (100 * frozen_cell_area / rule_free,
               100 * frozen_cell_area / (rule_free + site_width / dbu * core_height)),
            "at least %.1f %%, and below it one site wider" % (100 * TARGET_UTILIZATION))

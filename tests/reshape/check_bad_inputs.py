@@ -2,7 +2,8 @@
 """Cut the base DEF by hand into a reshaped DEF and broken copies, and run the reshape check on each."""
 
 import argparse
-import json
+import concurrent.futures
+import math
 import os
 import re
 import subprocess
@@ -14,9 +15,7 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.join(ROOT, "scripts"))
 import check_reshape  # noqa: E402
 
-SITE = 54
-ROW_HEIGHT = 270
-STRIP = 330 * SITE
+moved_instances = check_reshape.moved_instances
 HALO = 1400
 
 # each broken copy and the check lines it must fail
@@ -30,26 +29,47 @@ CASES = {
     "port_missing": ["signal pins, same ports", "east pins in order", "east pin pitch"],
     "macro_flipped": ["macros, place and orientation"],
     "macro_in_strip": ["macros, place and orientation", "macros outside the strip"],
-    "strip_short": ["strip depth by the rule", "utilization"],
-    "strip_deep": ["strip depth by the rule", "utilization"],
+    "strip_one_site_short": ["strip depth by the rule", "utilization by the rule"],
+    "strip_one_site_deep": ["strip depth by the rule", "utilization by the rule"],
+    "strip_under_floor": ["strip depth by the rule", "utilization by the rule", "utilization as built"],
+    "strip_over_ceiling": ["strip depth by the rule", "utilization by the rule", "utilization as built"],
     "north_edge_moved": ["outline, east edge only", "strip record"],
     "every_cell_moved": ["moved standard cells"],
     "record_wrong": ["strip record"],
-    "strip_for_cells_as_built": ["strip depth by the rule"],
 }
 
-# The cut by the rule leaves the cells as built below 55 %, so one copy is
-# cut deep enough for them and must pass the utilization item.
-MUST_PASS = {"strip_for_cells_as_built": ["utilization"]}
+# Sites off the rule's strip for the two copies whose cells as built fall
+# outside 54 % to 56 %. One site moves that figure by only about 0.02 %.
+UNDER_FLOOR_SITES = -90
+OVER_CEILING_SITES = 90
 
 
-def cut(base_text, masters, strip, shift_cells=0, move_pins=True):
-    """The base with the east strip cut off: the lines of a reshaped DEF."""
+def rule_strip(base, masters, sites):
+    """The strip depth (DBU) by the rule, taken from the base as check_reshape does."""
+    site_width, row_height = (round(value * base.dbu) for value in sites[check_reshape.SITE])
+    left, bottom, right, top = check_reshape.core_of(base, site_width, row_height)
+
+    def area(master):
+        width, height = masters[master]["size"]
+        return width * height
+
+    cell_area = sum(area(master) for master, *_rest in base.components.values()
+                    if masters[master]["class"] != "BLOCK" and moved_instances.kind(master) != "fill")
+    macro_area = sum(area(master) for master, *_rest in base.components.values()
+                     if masters[master]["class"] == "BLOCK")
+    exact_width = (cell_area / check_reshape.TARGET_UTILIZATION + macro_area) / ((top - bottom) / base.dbu)
+    core_sites = math.floor(exact_width * base.dbu / site_width + 1e-9)
+    return (right - left) - core_sites * site_width, site_width, row_height
+
+
+def cut(base_text, masters, grid, strip, shift_cells=0, move_pins=True):
+    """The base with the east strip cut off: the lines of a reshaped DEF and its record."""
+    site, row_height = grid
     die = re.search(r"^DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \) ;", base_text, re.M)
-    die_right = int(die.group(3))
+    die_left, die_bottom, die_right, die_top = (int(value) for value in die.groups())
     rows = [(int(x), int(y), int(count))
             for x, y, count in re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1", base_text, re.M)]
-    core_right = max(x + count * SITE for x, _y, count in rows)
+    core_right = max(x + count * site for x, _y, count in rows)
     line = core_right - strip
 
     # The cells east of the last macro are squeezed west into what is left,
@@ -58,7 +78,7 @@ def cut(base_text, masters, strip, shift_cells=0, move_pins=True):
     for name, master, x, orient in re.findall(r"^\s+- (\S+) (\S+) \+ FIXED \( (\d+) \d+ \) (\w+) ;", base_text, re.M):
         if masters.get(master, {}).get("class") == "BLOCK":
             macro_right = max(macro_right, int(x) + round(masters[master]["size"][0] * 1000))
-    squeeze_from = (macro_right + HALO + SITE - 1) // SITE * SITE
+    squeeze_from = (macro_right + HALO + site - 1) // site * site
     scale = (line - squeeze_from) / (core_right - squeeze_from)
 
     lines = []
@@ -67,13 +87,13 @@ def cut(base_text, masters, strip, shift_cells=0, move_pins=True):
     component = re.compile(r"^(\s+- (\S+) (\S+) \+ (?:SOURCE \w+ \+ )?(PLACED|FIXED) \( )(-?\d+)( -?\d+ \) \w+ ;)$")
     for text in base_text.split("\n"):
         if text.startswith("DIEAREA"):
-            text = "DIEAREA ( %s %s ) ( %d %s ) ;" % (die.group(1), die.group(2), die_right - strip, die.group(4))
+            text = "DIEAREA ( %d %d ) ( %d %d ) ;" % (die_left, die_bottom, die_right - strip, die_top)
         elif text.startswith("ROW "):
             words = text.split()
             x, count_x = int(words[3]), int(words[7])
             if x >= line:
                 continue
-            words[7] = str(min(count_x, (line - x) // SITE))
+            words[7] = str(min(count_x, (line - x) // site))
             text = " ".join(words)
         elif text.startswith("COMPONENTS "):
             section = "components"
@@ -89,12 +109,12 @@ def cut(base_text, masters, strip, shift_cells=0, move_pins=True):
                 raise ValueError("unparsed component: " + text)
             master, x = match.group(3), int(match.group(5))
             width = round(masters[master]["size"][0] * 1000)
-            kind = check_reshape.moved_instances.kind(master)
+            kind = moved_instances.kind(master)
             if kind in ("fill", "tap") and x + width > line:
                 continue
             if kind == "cell":
                 if x >= squeeze_from:
-                    x = squeeze_from + round((x - squeeze_from) * scale / SITE) * SITE
+                    x = squeeze_from + round((x - squeeze_from) * scale / site) * site
                     x = min(x, line - width)
                 x += shift_cells
             text = "%s%d%s" % (match.group(1), x, match.group(6))
@@ -106,10 +126,12 @@ def cut(base_text, masters, strip, shift_cells=0, move_pins=True):
         lines.append(text)
     text = "\n".join(lines)
     text = re.sub(r"^COMPONENTS \d+ ;", "COMPONENTS %d ;" % count, text, flags=re.M)
-    record = {"strip_um": strip / 1000,
-              "die_um": [0, 0, (die_right - strip) / 1000, int(die.group(4)) / 1000],
-              "core_um": [min(row[0] for row in rows) / 1000, min(row[1] for row in rows) / 1000, line / 1000,
-                          (max(row[1] for row in rows) + ROW_HEIGHT) / 1000]}
+    core_left = min(row[0] for row in rows)
+    core_bottom = min(row[1] for row in rows)
+    core_top = max(row[1] for row in rows) + row_height
+    record = {"strip_depth_um": "%.3f" % (strip / 1000),
+              "die_um": "%.3f x %.3f" % ((die_right - strip - die_left) / 1000, (die_top - die_bottom) / 1000),
+              "core_um": "%.3f x %.3f" % ((line - core_left) / 1000, (core_top - core_bottom) / 1000)}
     return text, record
 
 
@@ -134,7 +156,8 @@ def move_pin(x, y):
     return lambda block: re.sub(r"\+ FIXED \( \d+ \d+ \)", "+ FIXED ( %d %d )" % (x, y), block)
 
 
-def broken(name, good, base_text, masters, record):
+def broken(name, good, base_text, masters, grid, strip, record):
+    site = grid[0]
     text, data = good, dict(record)
     if name == "west_pin_one_track":
         x, y = fixed_at(pin_block(text, "parse_valid[0]").group(0))
@@ -154,7 +177,7 @@ def broken(name, good, base_text, masters, record):
         x, y = fixed_at(pin_block(text, "qm_link_up").group(0))
         text = edit_pin(text, "qm_link_up", move_pin(x, y + 48))
     elif name == "east_pins_left_behind":
-        text, _ = cut(base_text, masters, STRIP, move_pins=False)
+        text, _ = cut(base_text, masters, grid, strip, move_pins=False)
     elif name == "port_missing":
         match = pin_block(text, "qm_link_up")
         text = text[:match.start()] + text[match.end():]
@@ -162,20 +185,27 @@ def broken(name, good, base_text, masters, record):
     elif name == "macro_flipped":
         text = re.sub(r"(- u_xbar\.g_bank\\\[7\\\]\.u_bank\.u_ram\.u_ram \S+ \+ FIXED \( \d+ \d+ \) )N ;", r"\1FN ;", text)
     elif name == "macro_in_strip":
-        text = re.sub(r"(- u_xbar\.g_bank\\\[7\\\]\.u_bank\.u_ram\.u_ram \S+ \+ FIXED \( )\d+", r"\g<1>214000", text)
-    elif name == "strip_short":
-        text, data = cut(base_text, masters, STRIP - 10 * SITE)
-    elif name == "strip_deep":
-        text, data = cut(base_text, masters, STRIP + 60 * SITE)
+        # half of the macro east of the new core edge
+        macro = re.compile(r"(- u_xbar\.g_bank\\\[7\\\]\.u_bank\.u_ram\.u_ram (\S+) \+ FIXED \( )\d+")
+        rows = re.findall(r"^ROW \S+ \S+ (\d+) \d+ \S+ DO (\d+) BY 1", text, re.M)
+        line = max(int(x) + int(count) * site for x, count in rows)
+        width = round(masters[macro.search(text).group(2)]["size"][0] * 1000)
+        text = macro.sub(lambda m: "%s%d" % (m.group(1), (line - width // 2) // site * site), text)
+    elif name == "strip_one_site_short":
+        text, data = cut(base_text, masters, grid, strip - site)
+    elif name == "strip_one_site_deep":
+        text, data = cut(base_text, masters, grid, strip + site)
+    elif name == "strip_under_floor":
+        text, data = cut(base_text, masters, grid, strip + UNDER_FLOOR_SITES * site)
+    elif name == "strip_over_ceiling":
+        text, data = cut(base_text, masters, grid, strip + OVER_CEILING_SITES * site)
     elif name == "north_edge_moved":
         text = re.sub(r"^(DIEAREA \( \d+ \d+ \) \( \d+ )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) - 270),
                       text, flags=re.M)
-    elif name == "strip_for_cells_as_built":
-        text, data = cut(base_text, masters, STRIP + 22 * SITE)
     elif name == "every_cell_moved":
-        text, data = cut(base_text, masters, STRIP, shift_cells=SITE)
+        text, data = cut(base_text, masters, grid, strip, shift_cells=site)
     elif name == "record_wrong":
-        data["strip_um"] = (STRIP - SITE) / 1000
+        data["strip_depth_um"] = "%.3f" % ((strip - site) / 1000)
     if text == good and data == record:
         raise ValueError("case %s changed nothing" % name)
     return text, data
@@ -199,46 +229,54 @@ def main():
     parser.add_argument("base_def")
     parser.add_argument("out_dir")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef"))
+    parser.add_argument("--jobs", type=int, default=int(os.environ.get("THREADS", "4")))
     args = parser.parse_args()
 
     os.makedirs(args.out_dir, exist_ok=True)
-    masters, _sites = check_reshape.read_lefs(args.lef_dir)
+    masters, sites = check_reshape.read_lefs(args.lef_dir)
     with open(args.base_def) as stream:
         base_text = stream.read()
-    good, record = cut(base_text, masters, STRIP)
+    strip, site_width, row_height = rule_strip(moved_instances.read_def(args.base_def), masters, sites)
+    grid = (site_width, row_height)
+    print("rule strip: %.3f um (%d sites)" % (strip / 1000, strip // site_width))
+    good, record = cut(base_text, masters, grid, strip)
 
     def write(name, text, data):
         def_path = os.path.join(args.out_dir, name + ".def")
-        record_path = os.path.join(args.out_dir, name + ".json")
+        record_path = os.path.join(args.out_dir, name + "_cut.txt")
         with open(def_path, "w") as stream:
             stream.write(text)
         with open(record_path, "w") as stream:
-            json.dump(data, stream, indent=1)
+            stream.write("".join("%s=%s\n" % item for item in data.items()))
         return def_path, record_path
 
-    def_path, record_path = write("cut", good, record)
-    status, good_fails, output = run_check(args.base_def, def_path, record_path, os.path.join(args.out_dir, "cut.log"))
-    print("cut (exit %d):" % status)
-    print("".join("  " + line + "\n" for line in output.splitlines()), end="")
-
-    misses = 0
-    for name, expected in CASES.items():
-        text, data = broken(name, good, base_text, masters, record)
+    def check(name, text, data):
         def_path, record_path = write(name, text, data)
-        status, failed, _output = run_check(args.base_def, def_path, record_path,
-                                            os.path.join(args.out_dir, name + ".log"))
-        missing = [line for line in expected if line not in failed]
-        stray = sorted(failed - set(expected) - good_fails)
-        stray += [line for line in MUST_PASS.get(name, []) if line in failed]
-        ok = status != 0 and not missing and not stray
-        misses += not ok
-        print("%-4s %-26s exit %d, failed: %s%s%s" % (
-            "ok" if ok else "MISS", name, status, ", ".join(sorted(failed)) or "nothing",
-            "; expected also: " + ", ".join(missing) if missing else "",
-            "; not expected: " + ", ".join(stray) if stray else ""))
-    print("bad inputs: %d of %d caught as expected" % (len(CASES) - misses, len(CASES)))
-    return 1 if misses else 0
+        return run_check(args.base_def, def_path, record_path, os.path.join(args.out_dir, name + ".log"))
 
+    copies = {name: broken(name, good, base_text, masters, grid, strip, record) for name in CASES}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        clean = pool.submit(check, "cut", good, record)
+        runs = {name: pool.submit(check, name, *copy) for name, copy in copies.items()}
+        status, _failed, output = clean.result()
+        clean_passed = status == 0
+        print("cut (exit %d):" % status)
+        print("".join("  " + line + "\n" for line in output.splitlines()), end="")
+
+        misses = 0
+        for name, expected in CASES.items():
+            status, failed, _output = runs[name].result()
+            missing = [line for line in expected if line not in failed]
+            stray = sorted(failed - set(expected))
+            ok = status != 0 and not missing and not stray
+            misses += not ok
+            print("%-4s %-26s exit %d, failed: %s%s%s" % (
+                "ok" if ok else "MISS", name, status, ", ".join(sorted(failed)) or "nothing",
+                "; expected also: " + ", ".join(missing) if missing else "",
+                "; not expected: " + ", ".join(stray) if stray else ""))
+    print("bad inputs: %d of %d caught as expected, clean cut %s"
+          % (len(CASES) - misses, len(CASES), "passed" if clean_passed else "FAILED"))
+    return 0 if clean_passed and not misses else 1
 
 if __name__ == "__main__":
     sys.exit(main())
