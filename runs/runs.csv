@@ -22,3 +22,5 @@ reshape_c,GDS,51.9,0,4.6,771,0,17596
 reshape_d,GDS,36.1,0,3.6,790,0,17597
 reshape_e,GDS,31.7,0,3.8,766,0,17592
 reshape_e quick sign-off,sign-off slack and limits (reshape_e),46.0,0,4.7,0,0,
+reshape_f,GDS,30.6,0,9.0,1,0,17996
+reshape_full_a,sign-off (reshape_f),42.9,0,10.5,0,0,17837.7
