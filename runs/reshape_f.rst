@@ -7,8 +7,12 @@ bank queues of 16 entries. Once the queues grew to 18 entries (layout_e),
 The base now routes 10,863.3 um2 of standard cells with taps, so the rule
 gives a shallower strip than on layout_d.
 
-.. image:: reshape_f_route.png
+.. image:: layout_units_reshape.png
    :width: 480
+
+The picture (``make unit-picture OUTLINE=reshape``) colours the cells by
+unit as in the README. The crossbar's retire FIFOs and credit returns that
+stood in the strip now fill the band just west of the new edge.
 
 .. code-block:: text
 
