@@ -12,8 +12,10 @@ PLACED_DEF := $(FLOW_WORK)/rss_placed.def
 PLACED_NETLIST := $(FLOW_WORK)/rss_placed.v
 
 # The netlist and SDC are copied in as the synthesis step's results, and -o
-# keeps the flow from running its own synthesis for them.
-FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# keeps the flow from running its own synthesis for them. The flow's stages
+# write some files as a side effect of another rule, so it runs one job at a
+# time even under make -j.
+FLOW := $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(LAYOUT_CONFIG) WORK_HOME=$(FLOW_WORK) \
 	OPENROAD_EXE=$(LAYOUT_TOOL) LAYOUT_THREADS=$(THREADS) \
 	CLOCK_TRUNK_LAYERS_TCL=$(abspath tools/trunk_layers.tcl) \
