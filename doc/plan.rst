@@ -16,7 +16,8 @@ until the old queue has retired everything it was sent. Then both table copies
 are flipped and the parked descriptors are replayed in order.
 
 The block is closed flat in ASAP7 at 893 MHz (1.120 ns), with 21 SRAM macros
-and four drain slots. Trial synthesis gives 61,924 cells. Two descriptors a cycle is
+and four drain slots. Synthesis gives 64,250 cells with bank queues of 18
+entries (61,924 at trial synthesis, with 16). Two descriptors a cycle is
 1.786 G/s. A minimum-size 800 GbE frame with its preamble and gap takes 84
 bytes, which is 1.19 G frames/s, so the block runs at 1.5 times line rate.
 
@@ -123,7 +124,8 @@ write columns, and it merges an event only into its newest two entries. With
 a merge against every entry of the queue, the crossbar and banks came to
 81,500 cells, and with a window of two and four write columns to 48,700.
 Deepening every queue to 18 entries (see Two full-rate flows in one bank)
-adds 2,250 cells and 640 registers, for 64,271 cells in 16,102.2 um2. The
+adds 2,250 cells and 640 registers, for 64,271 cells in 16,102.2 um2 (64,250
+in the sign-off run's synthesis of layout_e). The
 design therefore cannot get down to the planned 48,000 cells while it keeps
 every function, and the outline is derived from the routed cell area instead
 of the estimate (see Floorplan).
@@ -845,7 +847,7 @@ The APB clock enters on the south edge of the west band and has a tree of
 its own from the tree builder, near the bridge, with the same limits.
 
 The routed trees, without derates, measured over every register and macro
-clock pin, are:
+clock pin by ``make check-clock``, are:
 
 .. list-table:: Clock insertion and skew (routed)
    :header-rows: 1
@@ -858,24 +860,34 @@ clock pin, are:
      - Run
    * - ``core_clk``
      - slow
-     - 254.3 to 304.7
-     - 50.4
-     - layout_c
+     - 273.1 to 309.9
+     - 36.8
+     - layout_e
    * - ``core_clk``
      - fast
-     - 157.3 to 186.4
-     - 29.1
-     - layout_c
+     - 168.1 to 188.6
+     - 20.5
+     - layout_e
+   * - ``core_clk``
+     - slow
+     - 273.4 to 310.4
+     - 37.0
+     - reshape_f
+   * - ``core_clk``
+     - fast
+     - 168.4 to 188.5
+     - 20.2
+     - reshape_f
    * - ``apb_clk``
      - slow
-     - 70.7 to 77.3
-     - 6.6
-     - layout_a
+     - 76.5 to 77.9
+     - 1.5
+     - layout_e
    * - ``apb_clk``
      - fast
-     - 37.9 to 41.7
-     - 3.8
-     - layout_a
+     - 40.6 to 42.6
+     - 2.0
+     - layout_e
 
 The tree builder balances each tap net on its own, so nothing evens out the
 quadrants. In run layout_a the northeast quadrant came out about 25 ps
@@ -1007,7 +1019,8 @@ west edge of the core:
      - 51.5%
 
 The bands fix the macros. The standard cells are placed by the timing-driven
-placer without fences, and in the routed layout (run layout_d, picture
+placer without fences, and in the routed layout (run layout_d, and the same
+in layout_e, picture
 ``runs/layout_units_base.png``) two units settle away from the band that the
 plan gave them. The rebalancer's logic lies mostly in the west band (mean x
 44.5 um), between the hold files and the lanes whose counts it reads, and
