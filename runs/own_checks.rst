@@ -51,6 +51,23 @@ there. The passing figures on the signed-off layout are in
        reworded, and with VSS at 3.409% and the check failed
      - FAIL: no run for the alignment (exit 2); "no result (unread item
        drop/VSS ...)"; "FAIL, worst rail VSS 3.409 % (limit 3)"
+   * - ``make check-reshape``
+     - sixteen broken copies of a hand cut of the base DEF
+       (``make check-reshape-inputs``: pins moved, swapped, on M6, off
+       pitch or left behind, a missing port, a flipped macro or one in the
+       strip, strips one and 90 sites off the rule, a lower north edge,
+       every cell moved, a wrong strip record)
+     - each copy fails on exactly the items it breaks, and the clean cut
+       passes every item
+   * - ``make check-clone``
+     - a clone that loads another value (``tests/cases/clone``)
+     - the paired comparison fails on it, as the name-matched one fails on
+       the good clone
+   * - ``make equiv-reshape``
+     - the reshaped DEF with the buffer that drives ``qm_link_up`` turned
+       into an inverter
+     - ``Verdict: NOT-EQUIVALENT`` after 366 to 431 s, so its fault runs
+       with a budget of 1,200 s
    * - the bank-queue part of ``test=rebal_pair``, the underflow part of ``test=saturate``,
        the score part of ``test=rebal_history``, the abort-bar part of ``test=rebal_skew``, the collision sweep of ``test=migration`` and
        the first-cycle checks of ``test=core_reset`` and ``test=apb_reset``
@@ -108,6 +125,13 @@ check to fail there with the text below and to pass on an unchanged copy.
      - the pipeline model releasing the slot while the moving bucket is still
        in stage T (a patch)
      - ``error(s) found``
+
+The reshaped outline's configuration, ``signoff/rss_reshape.toml``, plants
+five more: a swapped SI pair in the reshape's netlist, the east branch of
+its H-tree downsized, its cells renamed to SLVT, two of its east pins
+swapped, and the driver of ``qm_link_up`` inverted in its DEF. Each fails
+``check-scan``, ``check-clock``, ``check-vt``, ``check-reshape`` or
+``equiv-reshape`` on the reshape and passes on an unchanged copy.
 
 Four inputs differ from the table above. The clock fault downsizes the east
 branch of the H-tree, because a rebuilt tree takes a whole layout run. The
