@@ -9,57 +9,85 @@ pins come out on the south edge in the west band. Port behaviour is in
 *rss interface* and the structure behind it in *rss specification*.
 
 Figures name the run that produced them. "sign-off" is the whole sign-off
-run on the base outline (*Sign-off run*), whose layout is run ``layout_d``.
-"hand-off" is ``make handoff-base`` on that layout, whose corner reports lie
-beside the views.
+run on an outline (*Sign-off run*). The base outline's layout is run
+``layout_e`` and the reshaped outline's is run ``reshape_f``. "hand-off" is
+``make handoff-base`` on the base layout, whose corner reports lie beside
+the views.
 
 
 Outlines
 ========
 
 The block comes in two outlines. The reshaped one gives the queue manager a
-strip of our east edge, as deep as it takes to raise utilization from 50% to
-55% (*rss specification*, section Reshape). Its ECO moves the east pins with
-the edge and keeps their order, layer and pitch. West and south pins and
-every macro stay where they are.
+strip of our east edge, as deep as it takes to bring the base's routed cells
+to 55% utilization (*rss specification*, section Reshape). The base routes
+10,863.3 um2 of standard cells with taps at 51.5%, so the strip is
+11.502 um deep. The reshape is an ECO on the routed base database. It moves
+the east pins with the edge and keeps their order, layer and pitch, and
+west and south pins and every macro stay where they are.
 
 The top uses the base outline until the queue manager's tenant contexts are
 approved, and the reshaped outline after that. Both come with the same set
-of views, built from the same frozen netlist and constraints, and the
-reshape adds the list of cells that its ECO moved.
+of views, built from the same frozen netlist and constraints, and both are
+signed off to the same limits. The reshape adds the list of cells that its
+ECO moved.
 
 .. list-table:: Outlines
    :header-rows: 1
-   :widths: 14 26 22 38
+   :widths: 12 22 14 22 30
 
    * - Outline
      - Die (um)
      - East edge x (um)
+     - Utilization
      - Status
-   * - base
+   * - base (``layout_e``)
      - 240.84 x 120.42
      - 240.84
-     - signed off (sign-off)
-   * - reshape
-     - 229.338 x 120.42, a strip of 11.502 um (run reshape_f)
+     - 51.5% routed
+     - signed off, SIGNOFF PASS in the release run
+   * - reshape (``reshape_f``)
+     - 229.338 x 120.42
      - 229.338
-     - RESHAPE_STATUS
+     - 55.0% by the rule, 55.1% as built
+     - signed off, SIGNOFF PASS in the release run
+
+The reshaped netlist is proved equal to the frozen one (sign-off, ``equiv``
+and ``frozen``). Its ECO made the changes below.
+
+.. list-table:: Reshape ECO against the base (run reshape_f)
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Figure
+     - Reshape
+   * - standard cells moved
+     - 3,993 of 69,694 (5.7%, limit 20%)
+   * - cells added, resized
+     - 244, 3,494
+   * - registers cloned
+     - none
+   * - east pins
+     - 165, moved 11.502 um west with the edge
+   * - west and south pins
+     - 165 and 118, unchanged
+   * - macros
+     - 21, unchanged, the nearest 16.6 um from the new core edge
 
 
 Pins
 ====
 
 All 448 signal pins lie on the west, east and south edges, none on the
-north (run ``layout_d``). West and east pins are on M4 at a 0.528 um pitch
+north (run ``layout_e``). West and east pins are on M4 at a 0.528 um pitch
 (11 M4 tracks), and south pins on M5 at 0.480 um (ten M5 tracks). The east
 row is centred on the core in y, so it keeps its y range when the edge
-moves. Positions are the
-pin centres along the edge, in um from the die's south-west corner (y for
-west and east pins, x for south pins). The table below is printed by
-``scripts/pin_map.py`` from the base DEF of run ``layout_d``. With the
-reshape DEF it gives the reshape's table in the same form.
+moves. Positions are the pin centres along the edge, in um from the die's
+south-west corner (y for west and east pins, x for south pins). The table
+below is printed by ``scripts/pin_map.py`` from the base DEF of run
+``layout_e``.
 
-.. list-table:: Signal pins of the base outline (run layout_d)
+.. list-table:: Signal pins of the base outline (run layout_e)
    :header-rows: 1
    :widths: 10 34 8 8 8 12 20
 
@@ -295,16 +323,18 @@ reshape DEF it gives the reshape's table in the same form.
      - 0.960
      - 45.852 to 60.252
 
-For the reshaped outline only the east edge moves. ``scripts/pin_map.py`` on
-the reshape DEF (run reshape_f) prints the same table as above, row for row,
-with the east edge at x = 229.338 um instead of 240.84 um: the 165 east pins
-stay on M4 at the 0.528 um pitch, in the same order and at the same y, and
-the west and south pins are unchanged.
+For the reshaped outline only the east edge moves, to x = 229.338 um.
+``scripts/pin_map.py`` on the reshape DEF (run ``reshape_f``) prints the
+same table row for row. The 165 east pins stay on M4 at the 0.528 um pitch,
+in the same order and at the same y, and the 165 west and 118 south pins are
+unchanged.
 
-The supply pins are the block's M8 and M9 straps. Each rail has 44 M9
-straps, 1.6 um wide at a 5.4 um pitch and running north to south, with the
-two rails 2.7 um apart, and 22 M8 straps across them (run ``layout_d``). The
-top connects to M9. Signals use M2 to M7 only.
+The supply pins are the block's M8 and M9 straps. M9 straps are 1.6 um wide
+at a 5.4 um pitch and run north to south, with the two rails 2.7 um apart,
+and 22 M8 straps per rail run across them. Each rail has 44 M9 straps on the
+base (run ``layout_e``) and 42 on the reshape, whose cut took the two
+easternmost of each rail (run ``reshape_f``). The top connects to M9.
+Signals use M2 to M7 only.
 
 
 Port budgets
@@ -359,6 +389,34 @@ period without a hold check. In the shift mode (``rss_shift.sdc``) both
 clocks run at 10 ns with ``scan_en``, ``scan_mode`` and both resets held
 at 1.
 
+Both outlines close with these budgets in place. The worst slacks are below.
+
+.. list-table:: Worst slack (sign-off, ``slack``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Base
+     - Reshape
+   * - setup, SS
+     - +47.6 ps
+     - +42.9 ps
+   * - setup, FF
+     - +371.2 ps
+     - +375.6 ps
+   * - hold, SS
+     - +25.2 ps
+     - +32.2 ps
+   * - hold, FF
+     - +2.4 ps
+     - +10.5 ps
+
+The worst hold path at FF starts at an input on both outlines
+(``scan_in[8]`` into a scan input of bank 3's write data on the base,
+``apb_psel`` into the APB bridge on the reshape). Both rely on the minimum
+input delay of 0, so the top must not change these inputs before our mean
+clock arrival.
+
 
 Clock
 =====
@@ -370,35 +428,98 @@ because the port budgets count from it. A neighbour's register that talks
 to ours should see its clock edge about as late as our mean arrival after
 the edge at our ``core_clk`` pin.
 
-.. list-table:: Clock insertion delay (limit 350 ps, skew limit 80 ps)
+The clock check (``make check-clock`` on each routed layout) measures the
+insertion delay at 13,889 flops and 39 macro clock pins of ``core_clk`` and
+91 flops of ``apb_clk``, without derate. The limits are 350 ps of insertion
+and 80 ps of skew.
+
+.. list-table:: Clock insertion delay (``make check-clock`` on layout_e and reshape_f)
    :header-rows: 1
-   :widths: 36 20 20 24
+   :widths: 14 14 10 26 16 20
+
+   * - Clock
+     - Outline
+     - Corner
+     - Insertion
+     - Mean
+     - Skew
+   * - ``core_clk``
+     - base
+     - SS
+     - 273.1 to 309.9 ps
+     - 288.5 ps
+     - 36.8 ps
+   * - ``core_clk``
+     - base
+     - FF
+     - 168.1 to 188.6 ps
+     - 177.9 ps
+     - 20.5 ps
+   * - ``core_clk``
+     - reshape
+     - SS
+     - 273.4 to 310.4 ps
+     - 289.7 ps
+     - 37.0 ps
+   * - ``core_clk``
+     - reshape
+     - FF
+     - 168.4 to 188.5 ps
+     - 178.6 ps
+     - 20.2 ps
+   * - ``apb_clk``
+     - base
+     - SS
+     - 76.5 to 77.9 ps
+     - 77.2 ps
+     - 1.5 ps
+   * - ``apb_clk``
+     - base
+     - FF
+     - 40.6 to 42.6 ps
+     - 41.6 ps
+     - 2.0 ps
+   * - ``apb_clk``
+     - reshape
+     - SS
+     - 76.3 to 77.9 ps
+     - 77.1 ps
+     - 1.6 ps
+   * - ``apb_clk``
+     - reshape
+     - FF
+     - 40.5 to 42.6 ps
+     - 41.6 ps
+     - 2.1 ps
+
+The port budgets count from the mean arrival as the timer computes it, with
+the constraints loaded. The sign-off ``clocks`` group reports that mean, and
+the reshape moves it by about 1 ps.
+
+.. list-table:: Clock tree at sign-off (``clocks``)
+   :header-rows: 1
+   :widths: 40 30 30
 
    * - Figure
-     - SS
-     - FF
-     - Run
-   * - ``core_clk`` insertion at the registers
-     - 270 to 312 ps
-     - 168 to 192 ps
-     - sign-off (``make check-clock``)
-   * - ``core_clk`` mean arrival
-     - 284.9 ps
-     - 177.9 ps
-     - sign-off
+     - Base
+     - Reshape
+   * - ``core_clk`` mean latency, SS
+     - 281.6 ps
+     - 282.7 ps
    * - ``core_clk`` skew
-     - 41.6 ps
-     - 24.1 ps
-     - sign-off (``make check-clock``)
-   * - ``apb_clk`` insertion at the registers
-     - 71.5 to 77.9 ps
-     - 38.9 to 43.0 ps
-     - hand-off
+     - 35.9 ps
+     - 35.9 ps
+   * - port-register skew, SS
+     - 14.3 ps
+     - 15.3 ps
+   * - worst clock slew, TT
+     - 26.9 ps
+     - 38.6 ps
 
-The hand-off corner reports take every register clock pin that the timer
-lists (13,270 pins), which is a wider set than the clock check's flops and
-macros. They give ``core_clk`` 256.4 to 312.0 ps (mean 290.9 ps) at SS and
-159.9 to 191.9 ps (mean 180.2 ps) at FF (hand-off).
+The hand-off corner reports of the base take every register clock pin that
+the timer lists (13,910 pins), which is a wider set than the clock check's
+flops and macros. They give ``core_clk`` 258.9 to 309.8 ps (mean 288.4 ps)
+at SS and 160.7 to 188.1 ps (mean 177.8 ps) at FF (hand-off).
 
 
 Resets
@@ -441,36 +562,110 @@ rule). An APB reset alone leaves the core, the registers and any move in
 progress running.
 
 
+Throughput
+==========
+
+The block takes two descriptors a cycle. Each bank queue holds 18 entries,
+which lets two line-rate flows whose buckets fall in one bank, one on each
+lane, keep up with minimum-size 800 GbE. Both outlines have the same
+netlist, so the figures below hold for both.
+
+.. list-table:: Throughput and latency
+   :header-rows: 1
+   :widths: 44 32 24
+
+   * - Traffic
+     - Figure
+     - Run
+   * - uniform, both lanes
+     - 2.0 descriptors a cycle
+     - ``test=workload``
+   * - dispatch latency
+     - 5 cycles
+     - ``test=workload``
+   * - two line-rate flows in one bank, with and without epoch sweeps
+     - 1.3333 descriptors a cycle, the offered rate
+     - ``test=credits``
+   * - the same pair, saturated
+     - 1.4756 descriptors a cycle
+     - ``test=credits``
+
+
 Power
 =====
 
 .. list-table:: Power and drop
    :header-rows: 1
-   :widths: 40 36 24
+   :widths: 36 24 24 16
 
    * - Figure
-     - Value
+     - Base
+     - Reshape
      - Run
-   * - Power at the workload, TT
-     - 152.7 mW, of which 128.1 mW in the SRAMs
+   * - power at the workload, TT
+     - 153.8 mW, of which 128.1 mW in the SRAMs
+     - 154.2 mW, of which 128.1 mW in the SRAMs
      - sign-off, ``power``
-   * - Static IR drop, worst rail, each SRAM at 1.5 mW
-     - 2.01% (14.1 mV), limit 3% (21 mV at 0.7 V)
+   * - static drop on VSS, each SRAM at 1.5 mW
+     - 2.01% (14.1 mV)
+     - 2.02% (14.1 mV)
+     - sign-off, ``ir``
+   * - static drop on VDD, each SRAM at 1.5 mW
+     - 1.28%
+     - 1.28%
      - sign-off, ``ir``
 
-The drop figure rests on a bump model, since the block has no bumps of its
+The limit is 3% (21 mV at 0.7 V) per rail. The worst node is bank 12's
+register file on both outlines.
+
+The drop figures rest on a bump model, since the block has no bumps of its
 own. Each rail has bumps on a 40 um square pitch, VDD at x and y of 20 um
 plus multiples of 40 um from the die's south-west corner, and VSS half a
 pitch off (at 0 um plus multiples of 40 um). Each bump feeds the M9 straps
 of its rail under a 16 um pad, as source points every 4 um along the strap
-centre lines. On the base outline this gives VDD 18 bumps and 240 points,
-and VSS 28 bumps and 190 points. ``scripts/bump_sources.py`` writes the
-points from the final DEF into the sign-off configuration (``make
-power-sources``).
+centre lines. ``scripts/bump_sources.py`` writes the points from each
+outline's final DEF into its sign-off configuration (``make
+power-sources``). The chip's bump grid does not move with our east edge, so
+the four VSS bumps of the base's east column fall in the reshape's strip.
 
-The figure holds for that bump grid only. A top whose bumps land elsewhere
-on the block must write the points again from its own bump map and rerun
-the drop. The specification gives the whole 3% to the block (*rss
+.. list-table:: Bump model
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Rail
+     - Base (``layout_e``)
+     - Reshape (``reshape_f``)
+   * - VDD
+     - 18 bumps, 240 points
+     - 18 bumps, 240 points
+   * - VSS
+     - 28 bumps, 190 points
+     - 24 bumps, 170 points
+
+Where the block lands in the chip's bump array is not known, so ``make
+ir-alignments`` repeated the sign-off drop check on the base of run
+``layout_d`` with the grid moved by half a pitch (20 um) in x, in y and in
+both (*Static drop at four bump alignments*). The grid as built gave the
+worst drop, on VSS. It was not repeated on ``layout_e`` or on the reshape.
+
+.. list-table:: Worst VSS drop by bump alignment (``layout_d``)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Alignment
+     - VSS drop
+   * - as built
+     - 2.009%
+   * - x + 20 um
+     - 1.986%
+   * - y + 20 um
+     - 1.475%
+   * - x and y + 20 um
+     - 1.449%
+
+The figures hold for this bump model only. A top whose bumps land
+elsewhere on the block must write the points again from its own bump map
+and rerun the drop. The specification gives the whole 3% to the block (*rss
 specification*, section Hierarchy), so any drop in the top's grid above our
 M9 comes on top of it.
 
@@ -527,24 +722,22 @@ names.
    * - ``rss_slow.rpt``, ``rss_fast.rpt``
      - worst slack and clock insertion at each corner
    * - ``moved_instances.txt``
-     - reshape only, the cells that its ECO moved, copied from the reshape's
-       results (``build/flow/results/asap7/rss/reshape/moved_instances.txt``)
+     - reshape only, the standard cells that its ECO moved, written by
+       ``scripts/moved_instances.py`` from the base and reshaped DEFs
 
 
 Known limitations
 =================
 
-* The reshaped outline is not yet built. Its pins, equivalence proof,
-  moved-instance report and sign-off are still to come.
-* Two full-rate flows whose buckets fall in one bank, one on each lane, are
-  accepted at about 0.65 pairs a cycle, because their bank credits in flight
-  need about 18 entries against 16. Uniform traffic runs at 2.0
-  (``test=workload``).
-* The testbench cannot force a rebalancer request and an APB request into
-  the same cycle from the ports, and has no test of the two-epoch bar after
-  an abort or of the underflow counter's saturation.
-* Five mutants survive, within the bars: a hold-file clock inversion and a
-  history chip-enable that change no port, and three bank-queue details
-  that the testbench does not reach.
-* The SRAM views are typical-only fakes, and the slow and fast corners share
-  their parasitics (see SRAM views and Hand-off files).
+* The SRAM views are typical-only fakes, so every figure through an SRAM is
+  an estimate, and the slow and fast corners share one set of RC rules (see
+  SRAM views and Hand-off files).
+* Hold at the fast corner of the base has 2.4 ps of margin, on the scan
+  input of bank 3's write data from ``scan_in[8]``.
+* One mutant survives, within the bars. It inverts the write clock of hold
+  file H1, which no port can see (*Surviving mutants*).
+* The kit's DRC deck ran on 65 of the die's 325 windows, as the sign-off
+  command samples them.
+* The project's own equivalence job finds a one-gate change at an output
+  within its budget, but not one deep in the logic (*Own checks and their
+  failing inputs*).
