@@ -24,3 +24,5 @@ reshape_e,GDS,31.7,0,3.8,766,0,17592
 reshape_e quick sign-off,sign-off slack and limits (reshape_e),46.0,0,4.7,0,0,
 reshape_f,GDS,30.6,0,9.0,1,0,17996
 reshape_full_a,sign-off (reshape_f),42.9,0,10.5,0,0,17837.7
+sign-off base (release 099565a),sign-off (layout_e),47.6,0,2.4,0,0,17814.5
+sign-off reshape (release 099565a),sign-off (reshape_f),42.9,0,10.5,0,0,17837.7
