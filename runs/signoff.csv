@@ -41,6 +41,7 @@ rss_reshape,excepted_endpoints,360
 rss_reshape,exceptions,14
 rss_reshape,hold_slack_ns,0.010473
 rss_reshape,max_delays_ns,1.12
+rss_reshape,moved_share,0.0572933
 rss_reshape,period_ns,1.12
 rss_reshape,power_mw,154.159
 rss_reshape,setup_slack_ns,0.042903
