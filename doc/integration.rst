@@ -45,12 +45,12 @@ ECO moved.
      - 240.84 x 120.42
      - 240.84
      - 51.5% routed
-     - signed off, SIGNOFF PASS in the release run
+     - signed off, SIGNOFF PASS in the release run (runs/signoff.rst)
    * - reshape (``reshape_f``)
      - 229.338 x 120.42
      - 229.338
      - 55.0% by the rule, 55.1% as built
-     - signed off, SIGNOFF PASS in the release run
+     - signed off, SIGNOFF PASS in the release run (runs/signoff.rst)
 
 The reshaped netlist is proved equal to the frozen one (sign-off, ``equiv``
 and ``frozen``). Its ECO made the changes below.

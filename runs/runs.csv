@@ -26,3 +26,4 @@ reshape_f,GDS,30.6,0,9.0,1,0,17996
 reshape_full_a,sign-off (reshape_f),42.9,0,10.5,0,0,17837.7
 sign-off base (release 099565a),sign-off (layout_e),47.6,0,2.4,0,0,17814.5
 sign-off reshape (release 099565a),sign-off (reshape_f),42.9,0,10.5,0,0,17837.7
+sign-off reshape (release 1ce657b),sign-off (reshape_f),42.9,0,10.5,0,0,17837.7

@@ -100,7 +100,49 @@ Reshaped outline
 
 The reshape's run passed every check but ``record``: its goal formula
 ``moved_share`` was not among the figures that the recording run had
-written, because that run left the goals out.
+written, because that run left the goals out. ``signoff run
+signoff/rss_reshape.toml --record --only frozen,placement,goals`` recorded
+it (commit 1ce657b), and the release run of the reshape alone, on the same
+build, then gave:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 74 s
+   PASS  size         2 of 2 items passed, 99 s
+   PASS  grid         7 of 7 items passed, 110 s
+   PASS  structure    7 of 7 items passed, 114 s
+   PASS  design       14 of 14 items passed, 146 s
+   PASS  bench        16 of 16 items passed, 204 s
+   PASS  macros       19 of 19 items passed, 258 s
+   PASS  crossings    7 of 7 items passed, 265 s
+   PASS  equiv        6 of 6 items passed, 340 s
+   PASS  coverage     3 of 3 items passed, 354 s
+   PASS  parasitics   3 of 3 items passed, 463 s
+   PASS  electrical   13 of 13 items passed, 464 s
+   PASS  corners      11 of 11 items passed, 478 s
+   PASS  slack        36 of 36 items passed, 480 s
+   PASS  frozen       3 of 3 items passed, 489 s
+   PASS  lvs          7 of 7 items passed, 640 s
+   PASS  rtl          7 of 7 items passed, 972 s
+   PASS  routing      6 of 6 items passed, 1277 s
+   PASS  power        4 of 4 items passed, 1351 s
+   PASS  gatesim      24 of 24 items passed, 1453 s
+   PASS  drc          3 of 3 items passed, 1478 s
+   PASS  ir           2 of 2 items passed, 1513 s
+   PASS  exceptions   3 of 3 items passed, 1600 s
+   PASS  clocks       16 of 16 items passed, 1600 s
+   PASS  constrained  19 of 19 items passed, 1600 s
+   PASS  sdc          23 of 23 items passed, 1601 s
+   PASS  mutants      2 of 2 items passed, 1610 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 401 s
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS rss_reshape: 31 passed; not applicable: antenna, rebuilt, levels
+
 
 Figures
 -------
