@@ -19,6 +19,9 @@ sweep costs one acceptance cycle in sixteen, and the backlog never drains.
 1.4756 and holds the backlog at 6 through the sweeps. This was the one RTL
 change after freeze, and its reason is that failing test.
 
+.. image:: layout_units_base.png
+   :width: 480
+
 The outline, the macros, the scripts and the settings are those of
 ``layout_d``. Only the netlist changed, and ``make layout`` rebuilt every
 stage from it in about ten minutes on four threads.

@@ -207,3 +207,19 @@ keeps the parser idle, and the collision is located from the ports in each
 round rather than by an internal probe. The R12 check of the bank-queue part
 uses retires of buckets with nothing out,
 which clamp, because lane traffic alone cannot keep a bank queue busy.
+
+Weaknesses
+----------
+
+The collision sweep's own coverage point (``COVER R7``, which fails the run
+if no round lands on the rebalancer's grant cycle) was not run with the
+collision cycle left out of the sweep, so that check has not been seen to
+fail on a bad input. The line-rate check with epoch sweeps runs no moves or
+table accesses beside the sweeps, which would use more of the margin. An
+assertion in ``rss_hold.sv`` ("write queue 0 overflow") fires at 1 ns,
+before any reset, when the RTL is simulated from an all-ones start state
+(``+verilator+rand+reset+1``). It kills every run in that setting, including
+the untouched ``test=saturate``. The sign-off bench starts from the default
+state, and gate-level runs carry no assertions, so neither sees it. The
+assertion lacks a reset qualifier, and the RTL is frozen, so it is listed
+here and not changed.
