@@ -22,12 +22,13 @@ FLOW := $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-LAYOUT_HOOKS := $(addprefix flow/,floorplan.tcl pins.tcl macros.tcl taps.tcl pdn.tcl scan.tcl)
+LAYOUT_HOOKS := $(addprefix flow/,floorplan.tcl pins.tcl macros.tcl taps.tcl spares.tcl pdn.tcl placed.tcl \
+  output_registers.tcl scan.tcl)
 # The SDC sources its neighbours by its own path, so they travel with it.
 LAYOUT_SDC_INCLUDES := $(wildcard $(dir $(LAYOUT_SDC))*.tcl)
 LAYOUT_SOURCES := $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_SDC_INCLUDES) $(LAYOUT_HOOKS) flow/config.mk
 
-.PHONY: place place-picture place-ir layout-force cts grt route finish route-picture power-sources
+.PHONY: place place-picture place-ir place-slack layout-force cts grt route finish route-picture power-sources
 
 # the inputs by name, so that another netlist or SDC also starts a new run
 LAYOUT_INPUTS := $(FLOW_WORK)/inputs.txt
@@ -110,3 +111,9 @@ route-picture: $(FINAL_DEF)
 # configuration's [power] table
 power-sources: $(FINAL_DEF)
 	scripts/bump_sources.py $(patsubst $(CURDIR)/%,%,$(FINAL_DEF)) --toml signoff/rss.toml
+
+# setup slack of the placed design by path class, at the slow corner
+place-slack: $(PLACED_DEF)
+	PLACED_ODB=$(FLOW_RESULTS)/3_place.odb PLACED_SDC=$(FLOW_RESULTS)/3_place.sdc \
+	  $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) scripts/place_slack.tcl >$(FLOW_WORK)/place_slack.log 2>&1
+	@grep "^place:" $(FLOW_WORK)/place_slack.log
