@@ -34,7 +34,7 @@ include tools/clone.mk
 include scripts/checks.mk
 include model/model.mk
 
-.PHONY: help lint signoff-ci signoff-early check-floorplan check-placed equiv-placed ci signoff unit-picture clean
+.PHONY: help lint signoff-ci signoff-early check-floorplan check-placed equiv-placed ci signoff unit-picture spare-picture clean
 
 help:
 	@echo "make lint            RTL lint"
@@ -45,6 +45,7 @@ help:
 	@echo "make check-floorplan placed design against the floorplan and scan targets"
 	@echo "make handoff         hand-off views of both outlines in $(BUILD)/handoff (handoff-base, handoff-reshape)"
 	@echo "make unit-picture    routed layout coloured by unit (OUTLINE=base or reshape)"
+	@echo "make spare-picture   routed layout with the spare cells marked (OUTLINE=base or reshape)"
 	@echo "make check-reshape   reshaped layout against the base: pins, macros, utilization, moved cells"
 	@echo "make equiv-reshape   equivalence of the reshaped netlist with the RTL"
 	@echo "make check-clone     a cloned register, compared by name and paired with its original"
@@ -125,6 +126,18 @@ unit-picture:
 	  >$(FLOW_WORK)/unit_picture_$(OUTLINE).log 2>&1 || { tail -n 20 $(FLOW_WORK)/unit_picture_$(OUTLINE).log; exit 1; }
 	@grep "^units:" $(FLOW_WORK)/unit_picture_$(OUTLINE).log
 	@test -s $(UNIT_PICTURE) || { echo "unit-picture: $(UNIT_PICTURE) was not written"; exit 1; }
+
+# The same with the spare cells and the dispatch output registers marked
+SPARE_PICTURE := runs/layout_spares_$(OUTLINE).png
+
+spare-picture:
+	@test -s $(UNIT_DEF) || { echo "spare-picture: no $(UNIT_DEF)"; exit 1; }
+	rm -f $(SPARE_PICTURE)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(UNIT_DEF) PICTURE=$(abspath $(SPARE_PICTURE)) \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/spare_picture.tcl \
+	  >$(FLOW_WORK)/spare_picture_$(OUTLINE).log 2>&1 || { tail -n 20 $(FLOW_WORK)/spare_picture_$(OUTLINE).log; exit 1; }
+	@grep "^spare picture:" $(FLOW_WORK)/spare_picture_$(OUTLINE).log
+	@test -s $(SPARE_PICTURE) || { echo "spare-picture: $(SPARE_PICTURE) was not written"; exit 1; }
 
 clean:
 	rm -rf $(BUILD)/*

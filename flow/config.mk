@@ -65,6 +65,13 @@ export MACRO_ROWS_HALO_Y = 1.4
 export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
 export TAP_DISTANCE = 25
 
+# Spare cells after the taps, on a lattice derived from the reach target
+# (um), clear of the strip that the reshape cuts: the reshaped core keeps
+# 4,207 sites of the base core's width.
+export POST_TAPCELL_TCL = $(FLOW_DIR)/spares.tcl
+export SPARE_REACH = 15
+export RESHAPE_CORE_SITES = 4207
+
 # power grid
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 

@@ -167,9 +167,10 @@ proc stitch_chain {index flops} {
 set scan_en [port_net scan_en]
 set prefixes [synchronizer_prefixes]
 
+# Spare flops stay off the chains, with SI and SE tied.
 set flops {}
 foreach inst [$block getInsts] {
-  if {[is_flop [$inst getMaster]]} {
+  if {[is_flop [$inst getMaster]] && ![string match spare_* [$inst getName]]} {
     lappend flops $inst
   }
 }
