@@ -77,7 +77,8 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # placement and the scan stitch
 export PLACE_DENSITY = 0.65
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/placed.tcl
+export EAST_OUTPUT_REGISTERS ?= 1
 export SCAN_CHAINS_CORE = 15
 export SCAN_CHAINS_APB = 1
 

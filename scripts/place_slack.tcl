@@ -1,0 +1,31 @@
+# Setup slack of the placed design at the slow corner, by path class
+
+source [file join [file dirname [info script]] .. flow libraries.tcl]
+suppress_message STA 1212
+
+read_corner_libraries SS
+read_db $::env(PLACED_ODB)
+read_sdc $::env(PLACED_SDC)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -placement
+
+proc worst {label args} {
+  set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1 {*}$args]
+  if {[llength $paths] == 0} {
+    puts "place: $label no paths"
+    return
+  }
+  set path [lindex $paths 0]
+  puts [format "place: %-22s worst %+.1f ps, %s to %s" $label [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
+worst "to qm_disp_word" -to [get_ports {qm_disp_word0* qm_disp_word1*}]
+worst "into the dispatch output registers" -to [get_pins {u_dispatch.disp_word*/D u_dispatch.disp_valid*/D}]
+worst "to qm_disp_valid" -to [get_ports qm_disp_valid*]
+worst "to qm_retire_*" -to [get_ports qm_retire_*]
+worst "to the south outputs" -to [get_ports {apb_prdata* apb_pready apb_pslverr irq scan_out*}]
+worst "from the inputs" -from [all_inputs]
+worst "register to register" -from [all_registers -clock_pins] -to [all_registers -data_pins]
+worst "all"
+puts [format "place: total negative slack %.1f ps" [sta::total_negative_slack -max]]
