@@ -96,8 +96,11 @@ export CTS_MAX_SKEW = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC = $(SDC_FILE)
 
-# repair margins, in the SDC's ps
-export HOLD_SLACK_MARGIN = 10
+# Repair margins, in the SDC's ps. Flat chip timing reads hold inside a
+# block up to 6 ps worse than the block alone, and at release 1.0 sign-off
+# read a port path 7.6 ps under the flow's margin, so hold is repaired to
+# 6 + 8 ps.
+export HOLD_SLACK_MARGIN = 14
 export SETUP_SLACK_MARGIN = 0
 
 # global and detailed routing

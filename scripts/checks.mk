@@ -41,6 +41,7 @@ RESHAPE_RESULTS := $(FLOW_WORK)/results/asap7/rss/reshape
 RESHAPE_CHECK_DEF ?= $(RESHAPE_RESULTS)/6_final.def
 RESHAPE_RECORD ?= $(RESHAPE_RESULTS)/reshape_1_cut.txt
 RESHAPE_CHECK_DIR := $(BUILD)/checks/reshape
+RESHAPE_CORE_SITES := $(shell sed -n 's/^export RESHAPE_CORE_SITES = //p' flow/config.mk)
 RESHAPE_NETLIST := $(RESHAPE_CHECK_DIR)/rss_reshape.v
 
 .PHONY: check-reshape check-reshape-inputs equiv-reshape check-clone
@@ -49,12 +50,13 @@ check-reshape:
 	@test -s $(RESHAPE_CHECK_DEF) || { echo "reshape: no $(RESHAPE_CHECK_DEF)"; exit 1; }
 	@mkdir -p $(RESHAPE_CHECK_DIR)
 	python3 scripts/check_reshape.py $(RESHAPE_BASE_DEF) $(RESHAPE_CHECK_DEF) $(RESHAPE_RECORD) \
-	  --moved-report $(RESHAPE_CHECK_DIR)/moved.txt
+	  --core-sites $(RESHAPE_CORE_SITES) --moved-report $(RESHAPE_CHECK_DIR)/moved.txt
 
 # the check on a hand-cut copy of the base and on broken copies of it
 check-reshape-inputs:
 	@test -s $(RESHAPE_BASE_DEF) || { echo "reshape: no $(RESHAPE_BASE_DEF)"; exit 1; }
-	python3 tests/reshape/check_bad_inputs.py $(RESHAPE_BASE_DEF) $(RESHAPE_CHECK_DIR)/inputs
+	python3 tests/reshape/check_bad_inputs.py $(RESHAPE_BASE_DEF) $(RESHAPE_CHECK_DIR)/inputs \
+	  --core-sites $(RESHAPE_CORE_SITES)
 
 # The reshaped netlist, written from its DEF, against the RTL. The layout
 # is read as it stands, and the frozen netlist is never rebuilt here (-o).
@@ -126,3 +128,21 @@ ir-alignments: $(IR_TARGETS)
 $(RESHAPE_RESULTS)/moved_instances.txt: $(RESHAPE_DEF) scripts/moved_instances.py
 	python3 scripts/moved_instances.py $(FINAL_DEF) $(RESHAPE_DEF) -o $@.tmp
 	mv $@.tmp $@
+
+# Worst fast-corner hold of register-to-register and of port paths, on the
+# database and parasitics of each outline's sign-off run
+HOLD_OUTLINES := rss rss_reshape
+.PHONY: hold-paths
+hold-paths:
+	@for run in $(HOLD_OUTLINES); do \
+	  for file in $(BUILD)/signoff/$$run/layout/final.odb $(BUILD)/signoff/$$run/parasitics/FF.spef; do \
+	    test -s $$file || { echo "hold: no $$file"; exit 1; }; \
+	  done; \
+	done
+	@mkdir -p $(BUILD)/checks/hold
+	@status=0; for run in $(HOLD_OUTLINES); do for mode in func shift; do \
+	  HOLD_RUN_DIR=$(BUILD)/signoff/$$run HOLD_CORNER=FF HOLD_MODE=$$mode \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit scripts/hold_paths.tcl \
+	    >$(BUILD)/checks/hold/$$run.$$mode.log 2>&1 || status=1; \
+	  sed -n "s/^hold: /hold: $$run /p" $(BUILD)/checks/hold/$$run.$$mode.log; \
+	done; done; exit $$status

@@ -1,0 +1,56 @@
+# Worst hold slack of register-to-register paths and of port paths, at one
+# corner of a sign-off run's database and parasitics
+
+suppress_message STA 1212
+source [file join [file dirname [info script]] .. flow libraries.tcl]
+
+set run_dir $::env(HOLD_RUN_DIR)
+set corner $::env(HOLD_CORNER)
+set mode $::env(HOLD_MODE)
+foreach file [list $run_dir/layout/final.odb $run_dir/parasitics/$corner.spef constraints/rss_$mode.sdc] {
+  if {![file readable $file]} {
+    puts "hold: cannot read $file"
+    exit 1
+  }
+}
+
+read_corner_libraries $corner
+read_db $run_dir/layout/final.odb
+read_spef $run_dir/parasitics/$corner.spef
+set ::clock_tree_built 1
+read_sdc constraints/rss_$mode.sdc
+
+# Every hold end point once, classed by where its path starts and ends
+set classes {register {} input {} output {}}
+foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  set slack [get_property $path slack]
+  if {[$end is_top_level_port]} {
+    set class output
+  } elseif {[$start is_top_level_port]} {
+    set class input
+  } else {
+    set class register
+  }
+  dict lappend classes $class [list $slack [get_full_name $start] [get_full_name $end]]
+}
+
+set missing 0
+foreach class {register input output} {
+  set paths [lsort -real -index 0 [dict get $classes $class]]
+  if {[llength $paths] == 0} {
+    puts "hold: $mode $corner $class no paths"
+    set missing 1
+    continue
+  }
+  lassign [lindex $paths 0] slack start end
+  puts [format "hold: %s %s %-8s %6d end points, worst %+.1f ps, %s to %s" $mode $corner $class \
+    [llength $paths] $slack $start $end]
+  foreach entry [lrange $paths 1 4] {
+    lassign $entry slack start end
+    puts [format "hold:   next %+.1f ps, %s to %s" $slack $start $end]
+  }
+}
+puts [format "hold: %s %s all worst %+.1f ps" $mode $corner [sta::worst_slack -min]]
+exit $missing
