@@ -25,9 +25,13 @@ close $file
 # Fill and decap are placed again after routing.
 remove_fillers
 
-# Strip depth. Utilization is the standard-cell area, taps included, over
-# the core less the macros. The new width is the widest one on the site grid
-# at which that reaches 55 %.
+# Strip depth. The cut keeps the released reshaped core, RESHAPE_CORE_SITES
+# sites from the west edge, because chip integration plans on that outline.
+# It was set at release 1.0 as the widest width on the site grid at which
+# the standard-cell area, taps included, over the core less the macros
+# reaches 55 %. Spare cells and later repair only add cell area, so the
+# utilization after the cut must still be at least 55 %, and the width
+# that the rule would give now is recorded beside it.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -43,7 +47,7 @@ set core_width [expr {double([$core dx]) / $dbu}]
 set core_height [expr {double([$core dy]) / $dbu}]
 set target_utilization 0.55
 set exact_width [expr {($cell_area / $target_utilization + $macro_area) / $core_height}]
-set sites [expr {int(floor($exact_width * $dbu / $site_width))}]
+set sites $::env(RESHAPE_CORE_SITES)
 set new_core_width [expr {double($sites * $site_width) / $dbu}]
 set strip [expr {$core_width - $new_core_width}]
 set strip_dbu [expr {[$core dx] - $sites * $site_width}]
@@ -51,7 +55,7 @@ set edge [expr {[$core xMin] + $sites * $site_width}]
 set utilization_before [expr {$cell_area / ($core_width * $core_height - $macro_area)}]
 set utilization_after [expr {$cell_area / ($new_core_width * $core_height - $macro_area)}]
 if {$utilization_after < $target_utilization || $strip_dbu <= 0} {
-  utl::error FLW 951 "reshape: no strip found ($strip um, utilization $utilization_after)"
+  utl::error FLW 951 "reshape: the strip of $strip um leaves utilization at $utilization_after, under $target_utilization"
 }
 
 # Every macro, with its halo, must stay clear of the strip.
@@ -76,7 +80,7 @@ reshape_record 1_cut [list \
   macro_area_um2 [format %.3f $macro_area] \
   core_width_um [format %.3f $core_width] \
   core_height_um [format %.3f $core_height] \
-  exact_width_um [format %.4f $exact_width] \
+  rule_width_um [format %.4f $exact_width] \
   new_core_width_um [format %.3f $new_core_width] \
   strip_depth_um [format %.3f $strip] \
   edge_x_um [format %.3f [expr {double($edge) / $dbu}]] \

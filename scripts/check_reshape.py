@@ -12,7 +12,6 @@ import moved_instances  # noqa: E402
 
 TARGET_UTILIZATION = 0.55
 UTILIZATION_FLOOR = 0.54
-UTILIZATION_CEILING = 0.56
 LEF_FILES = ["asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
              "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x64.lef", "fakeram_256x128.lef",
              "fakeregfile_64x64.lef", "fakeregfile_128x64.lef"]
@@ -139,6 +138,7 @@ def main():
     parser.add_argument("reshaped_def")
     parser.add_argument("record", nargs="?", help="the cut step's record (key=value)")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef"))
+    parser.add_argument("--core-sites", type=int, required=True, help="sites of the released reshaped core")
     parser.add_argument("--moved-report", help="write the moved-cell list here")
     args = parser.parse_args()
 
@@ -169,9 +169,11 @@ def main():
               (core[2] - core[0]) / dbu, (core[3] - core[1]) / dbu, strip / dbu),
            "west, south and north edges as in the base")
 
-    # Strip depth by the rule, from the frozen routed cell area C of the base:
-    # standard cells with taps, without fill and decap. The new core is the
-    # widest whole number of sites that holds C at 55 % or more.
+    # The strip is the released one: the reshaped core keeps --core-sites
+    # sites. It was set by the rule at release 1.0, and with the base's
+    # routed cell area C now (standard cells with taps, without fill and
+    # decap) the cut must still bring utilization to 55 % or more. The width
+    # that the rule would give from C is printed beside it.
     def area(master):
         width, height = masters[master]["size"]
         return width * height
@@ -183,22 +185,20 @@ def main():
     frozen_cell_area = cell_area_of(base)
     macro_area = sum(area(master) for master, *_rest in base.components.values()
                      if masters[master]["class"] == "BLOCK")
-    core_width = (base_core[2] - base_core[0]) / dbu
     core_height = (base_core[3] - base_core[1]) / dbu
     exact_width = (frozen_cell_area / TARGET_UTILIZATION + macro_area) / core_height
     rule_sites = math.floor(exact_width * dbu / site_width + 1e-9)
-    rule_strip = (base_core[2] - base_core[0]) - rule_sites * site_width
-    result(strip == rule_strip, "strip depth by the rule",
-           "%.3f um cut, rule %.3f um (core %d sites; exact width %.3f um from C %.1f um2, macros %.1f um2)"
-           % (strip / dbu, rule_strip / dbu, rule_sites, exact_width, frozen_cell_area, macro_area),
-           "the rule's depth on the site grid")
-    rule_free = (core[2] - core[0]) / dbu * core_height - macro_area
-    result(frozen_cell_area / rule_free >= TARGET_UTILIZATION
-           and frozen_cell_area / (rule_free + site_width / dbu * core_height) < TARGET_UTILIZATION,
-           "utilization by the rule", "%.2f %% of C in the reshaped core, %.2f %% with one site more"
-           % (100 * frozen_cell_area / rule_free,
-              100 * frozen_cell_area / (rule_free + site_width / dbu * core_height)),
-           "at least %.1f %%, and below it one site wider" % (100 * TARGET_UTILIZATION))
+    released_strip = (base_core[2] - base_core[0]) - args.core_sites * site_width
+    result(strip == released_strip, "strip depth as released",
+           "%.3f um cut, released %.3f um (core of %d sites); the rule would now keep %d sites "
+           "(width %.3f um from C %.1f um2, macros %.1f um2)"
+           % (strip / dbu, released_strip / dbu, args.core_sites, rule_sites, exact_width,
+              frozen_cell_area, macro_area),
+           "the released outline")
+    cut_free = (core[2] - core[0]) / dbu * core_height - macro_area
+    result(frozen_cell_area / cut_free >= TARGET_UTILIZATION, "utilization after the cut",
+           "%.2f %% of C in the reshaped core" % (100 * frozen_cell_area / cut_free),
+           "at least %.1f %%" % (100 * TARGET_UTILIZATION))
 
     if args.record:
         try:
@@ -296,14 +296,14 @@ def main():
            listed(in_strip) if in_strip else "none in the strip")
 
     # utilization as built: the reshape removes the strip's taps and repair
-    # adds and resizes cells, so this is a figure, held near the rule's 55 %
+    # adds and resizes cells, so this may fall a little below the cut's figure
     cell_area = cell_area_of(reshaped)
     free_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu / dbu \
         - sum(area(entry[0]) for entry in new_macros.values())
     utilization = cell_area / free_area
-    result(UTILIZATION_FLOOR <= utilization < UTILIZATION_CEILING, "utilization as built",
+    result(utilization >= UTILIZATION_FLOOR, "utilization as built",
            "%.2f %% (cells %.1f um2, free %.1f um2)" % (100 * utilization, cell_area, free_area),
-           "between %.1f %% and %.1f %%" % (100 * UTILIZATION_FLOOR, 100 * UTILIZATION_CEILING))
+           "at least %.1f %%" % (100 * UTILIZATION_FLOOR))
 
     # moved standard cells
     try:

@@ -29,36 +29,30 @@ CASES = {
     "port_missing": ["signal pins, same ports", "east pins in order", "east pin pitch"],
     "macro_flipped": ["macros, place and orientation"],
     "macro_in_strip": ["macros, place and orientation", "macros outside the strip"],
-    "strip_one_site_short": ["strip depth by the rule", "utilization by the rule"],
-    "strip_one_site_deep": ["strip depth by the rule", "utilization by the rule"],
-    "strip_under_floor": ["strip depth by the rule", "utilization by the rule", "utilization as built"],
-    "strip_over_ceiling": ["strip depth by the rule", "utilization by the rule", "utilization as built"],
+    "strip_one_site_short": ["strip depth as released"],
+    "strip_one_site_deep": ["strip depth as released"],
+    "strip_under_floor": ["strip depth as released", "utilization after the cut", "utilization as built"],
+    "strip_far_too_deep": ["strip depth as released"],
     "north_edge_moved": ["outline, east edge only", "strip record"],
     "every_cell_moved": ["moved standard cells"],
     "record_wrong": ["strip record"],
 }
 
-# Sites off the rule's strip for the two copies whose cells as built fall
-# outside 54 % to 56 %. One site moves that figure by only about 0.02 %.
-UNDER_FLOOR_SITES = -90
-OVER_CEILING_SITES = 90
+# Where the cut leaves utilization within a site of 55 %, as at release
+# 1.0, a strip one site short also fails that line.
+MAY_ALSO_FAIL = {"strip_one_site_short": ["utilization after the cut"]}
+
+# Sites off the released strip for the copy whose cells as built fall under
+# 54 %, and for one far too deep. One site moves that figure by only about
+# 0.02 %.
+UNDER_FLOOR_SITES = -150
+FAR_TOO_DEEP_SITES = 90
 
 
-def rule_strip(base, masters, sites):
-    """The strip depth (DBU) by the rule, taken from the base as check_reshape does."""
+def released_strip(base, sites, core_sites):
+    """The released strip depth (DBU): the base core less the reshaped core's sites."""
     site_width, row_height = (round(value * base.dbu) for value in sites[check_reshape.SITE])
     left, bottom, right, top = check_reshape.core_of(base, site_width, row_height)
-
-    def area(master):
-        width, height = masters[master]["size"]
-        return width * height
-
-    cell_area = sum(area(master) for master, *_rest in base.components.values()
-                    if masters[master]["class"] != "BLOCK" and moved_instances.kind(master) != "fill")
-    macro_area = sum(area(master) for master, *_rest in base.components.values()
-                     if masters[master]["class"] == "BLOCK")
-    exact_width = (cell_area / check_reshape.TARGET_UTILIZATION + macro_area) / ((top - bottom) / base.dbu)
-    core_sites = math.floor(exact_width * base.dbu / site_width + 1e-9)
     return (right - left) - core_sites * site_width, site_width, row_height
 
 
@@ -197,8 +191,8 @@ def broken(name, good, base_text, masters, grid, strip, record):
         text, data = cut(base_text, masters, grid, strip + site)
     elif name == "strip_under_floor":
         text, data = cut(base_text, masters, grid, strip + UNDER_FLOOR_SITES * site)
-    elif name == "strip_over_ceiling":
-        text, data = cut(base_text, masters, grid, strip + OVER_CEILING_SITES * site)
+    elif name == "strip_far_too_deep":
+        text, data = cut(base_text, masters, grid, strip + FAR_TOO_DEEP_SITES * site)
     elif name == "north_edge_moved":
         text = re.sub(r"^(DIEAREA \( \d+ \d+ \) \( \d+ )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) - 270),
                       text, flags=re.M)
@@ -211,8 +205,9 @@ def broken(name, good, base_text, masters, grid, strip, record):
     return text, data
 
 
-def run_check(base_def, reshaped_def, record_path, log_path):
-    command = [sys.executable, os.path.join(ROOT, "scripts", "check_reshape.py"), base_def, reshaped_def, record_path]
+def run_check(base_def, reshaped_def, record_path, log_path, core_sites):
+    command = [sys.executable, os.path.join(ROOT, "scripts", "check_reshape.py"), base_def, reshaped_def, record_path,
+               "--core-sites", str(core_sites)]
     done = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     with open(log_path, "w") as stream:
         stream.write(done.stdout + done.stderr)
@@ -230,15 +225,16 @@ def main():
     parser.add_argument("out_dir")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef"))
     parser.add_argument("--jobs", type=int, default=int(os.environ.get("THREADS", "4")))
+    parser.add_argument("--core-sites", type=int, required=True, help="sites of the released reshaped core")
     args = parser.parse_args()
 
     os.makedirs(args.out_dir, exist_ok=True)
     masters, sites = check_reshape.read_lefs(args.lef_dir)
     with open(args.base_def) as stream:
         base_text = stream.read()
-    strip, site_width, row_height = rule_strip(moved_instances.read_def(args.base_def), masters, sites)
+    strip, site_width, row_height = released_strip(moved_instances.read_def(args.base_def), sites, args.core_sites)
     grid = (site_width, row_height)
-    print("rule strip: %.3f um (%d sites)" % (strip / 1000, strip // site_width))
+    print("released strip: %.3f um (%d sites)" % (strip / 1000, strip // site_width))
     good, record = cut(base_text, masters, grid, strip)
 
     def write(name, text, data):
@@ -252,7 +248,8 @@ def main():
 
     def check(name, text, data):
         def_path, record_path = write(name, text, data)
-        return run_check(args.base_def, def_path, record_path, os.path.join(args.out_dir, name + ".log"))
+        return run_check(args.base_def, def_path, record_path, os.path.join(args.out_dir, name + ".log"),
+                         args.core_sites)
 
     copies = {name: broken(name, good, base_text, masters, grid, strip, record) for name in CASES}
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
@@ -267,7 +264,7 @@ def main():
         for name, expected in CASES.items():
             status, failed, _output = runs[name].result()
             missing = [line for line in expected if line not in failed]
-            stray = sorted(failed - set(expected))
+            stray = sorted(failed - set(expected) - set(MAY_ALSO_FAIL.get(name, [])))
             ok = status != 0 and not missing and not stray
             misses += not ok
             print("%-4s %-26s exit %d, failed: %s%s%s" % (
