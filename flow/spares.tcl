@@ -3,7 +3,7 @@
 # The flow sources this file inside a procedure, so what the procedures
 # below share is global.
 global block dbu core_left site_width row_height cluster_rows flavor cluster_width cluster_height
-global rows_at taken windows clock_net clusters
+global rows_at taken windows clock_net clusters column_cells spare_right widest
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -39,10 +39,12 @@ foreach cells $cluster_rows {
 set cluster_width [tcl::mathfunc::max {*}$row_widths]
 set cluster_height [expr {[llength $cluster_rows] * $row_height}]
 
-# The strip that the reshape cuts off the east edge is kept clear, one
-# site short of the cut line. Rows are already cut around the macros' halos.
+# The strip that the reshape cuts off the east edge is kept clear, and so
+# are the end caps that the cut puts at the new row ends. Rows are already
+# cut around the macros' halos.
 set cut_line [expr {$core_left + $::env(RESHAPE_CORE_SITES) * $site_width}]
-set spare_right [expr {$cut_line - $site_width}]
+set end_cap [[$db findMaster $::env(TAP_CELL_NAME)] getWidth]
+set spare_right [expr {$cut_line - $end_cap - $site_width}]
 
 # Free site intervals of each row, after taps and end caps
 set rows_at {}
@@ -231,7 +233,7 @@ proc add_cluster {x y} {
       $inst setLocation $cell_x $row_y
       $inst setPlacementStatus FIRM
       if {$kind eq "tie"} {
-        set tie_net [odb::dbNet_create $::block spare_${id}_tie_$index]
+        set tie_net [odb::dbNet_create $::block spare_${id}_low_$index]
         [$inst findITerm L] connect $tie_net
         $inst setDoNotTouch 1
       } else {
@@ -259,6 +261,90 @@ proc add_cluster {x y} {
   return 1
 }
 
+# Columns along the reshape line, before the lattice, so that they stand
+# flush against it. In the base outline the strip's rows are
+# standard-cell area too, but no spare may stand in them, so a point at the
+# east core edge is served only from the line. There the cells stand one a
+# row, flush against the line, and the column repeats so that the widest
+# cell of each type stays within the reach of the edge.
+set column_cells {
+  tie TIELOx1 xor2 XOR2x2 ao22 AO22x1 sdff SDFHx1 oa21 OA21x2 ao21 AO21x1
+  tie TIELOx1 nand2 NAND2x1 nor2 NOR2x1 buf BUFx2 inv INVx1 inv INVx1
+}
+set widest 0
+foreach {kind master_name} $column_cells {
+  set widest [expr {max($widest, [[$db findMaster $master_name$flavor] getWidth])}]
+}
+set edge_reach [expr {$core_right - ($spare_right - $widest / 2)}]
+set column_rows [expr {[llength $column_cells] / 2}]
+set column_pitch [expr {2 * ($reach - $edge_reach) / $row_height * $row_height}]
+if {$column_pitch < $column_rows * $row_height} {
+  utl::error FLW 963 "spares: the column along the reshape line needs more rows than its pitch"
+}
+
+proc add_column {bottom} {
+  set id [format c%03d [llength $::clusters]]
+  set counts {}
+  set row_y $bottom
+  foreach {kind master_name} $::column_cells {
+    set master [[ord::get_db] findMaster $master_name$::flavor]
+    set width [$master getWidth]
+    set left ""
+    foreach interval [free_intervals $row_y] {
+      lassign $interval start end
+      if {$end - $start >= $width && ($left eq "" || $end - $width > $left)} {
+        set left [expr {$end - $width}]
+      }
+    }
+    if {$left eq "" || $::spare_right - $left - $width > $::site_width} {
+      utl::error FLW 964 [format "spares: no room at the reshape line in the row at %.3f um" \
+        [expr {double($row_y) / $::dbu}]]
+    }
+    set orient [lindex [lindex [dict get $::rows_at $row_y] 0] 2]
+    set index [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+    dict set counts $kind [expr {$index + 1}]
+    set inst [odb::dbInst_create $::block $master spare_${id}_${kind}_$index]
+    $inst setOrient $orient
+    $inst setLocation $left $row_y
+    $inst setPlacementStatus FIRM
+    if {$kind eq "tie"} {
+      if {[info exists tie_net]} {
+        $tie_net setDoNotTouch 1
+      }
+      set tie_net [odb::dbNet_create $::block spare_${id}_low_$index]
+      [$inst findITerm L] connect $tie_net
+    } else {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          $iterm connect $::clock_net
+        } else {
+          $iterm connect $tie_net
+        }
+      }
+    }
+    if {$kind ne "sdff"} {
+      $inst setDoNotTouch 1
+    }
+    dict lappend ::taken $row_y [list $left [expr {$left + $width}]]
+    incr row_y $::row_height
+  }
+  $tie_net setDoNotTouch 1
+  lappend ::clusters [list $id [expr {$::spare_right - $::widest / 2}] \
+    [expr {$bottom + [llength $::column_cells] / 4 * $::row_height}]]
+}
+
+# Columns spread evenly from the south edge to the north edge, no further
+# apart than the pitch
+set column_height [expr {$column_rows * $row_height}]
+set span [expr {$core_top - $core_bottom - $column_height}]
+set columns [expr {int(ceil(double($span) / $column_pitch)) + 1}]
+for {set column 0} {$column < $columns} {incr column} {
+  add_column [expr {$core_bottom + round(double($column) * $span / ($columns - 1) / $row_height) * $row_height}]
+}
+
 # Points of the lattice beyond the core's edges come in onto the edge,
 # unless a cluster already stands within half a spacing of that spot.
 set missed 0
@@ -279,7 +365,7 @@ foreach target $targets {
     incr missed
   }
 }
-set lattice_count [llength $clusters]
+set lattice_count [expr {[llength $clusters] - $columns}]
 
 # Fill: the point of the rows that lies furthest from every cluster centre
 # gets a cluster of its own, until none is further than one spacing. The
@@ -331,5 +417,7 @@ foreach inst [$block getInsts] {
 }
 puts [format "spares: lattice %.2f um, dense %.2f um, %d clusters on the lattice (%d points without room), %d to fill" \
   [expr {double($spacing) / $dbu}] [expr {double($dense_spacing) / $dbu}] $lattice_count $missed $filled]
+puts [format "spares: %d columns at the reshape line, %.2f um apart, widest cell %.2f um from the east core edge" \
+  $columns [expr {double($column_pitch) / $dbu}] [expr {double($edge_reach) / $dbu}]]
 puts [format "spares: %d clusters, %.1f um2, worst distance from a sampled point to a cluster centre %.2f um" \
   [llength $clusters] $area [expr {double($distance) / $dbu}]]
