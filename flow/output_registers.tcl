@@ -7,9 +7,10 @@ set core [$block getCoreArea]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
-# West of the line that the reshape cuts, so that both outlines keep them
-# beside the pins and the cut moves none of them
-set cut_line [expr {[$core xMin] + $::env(RESHAPE_CORE_SITES) * $site_width}]
+# West of the line that the reshape cuts and of the end caps it puts there,
+# so that both outlines keep them beside the pins
+set end_cap [[[ord::get_db] findMaster $::env(TAP_CELL_NAME)] getWidth]
+set cut_line [expr {[$core xMin] + $::env(RESHAPE_CORE_SITES) * $site_width - $end_cap}]
 
 set moved 0
 set shared {}
