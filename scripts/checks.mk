@@ -1,4 +1,4 @@
-# Checks that the sign-off command does not make: clock tree, cell mix, reshape and clones
+# Checks that the sign-off command does not make: clock tree, cell mix, reshape, clones and spares
 
 CLOCK_DEF ?= $(FLOW_RESULTS)/6_final.def
 CLOCK_SPEF ?= $(FLOW_RESULTS)/6_final.spef
@@ -100,11 +100,15 @@ check-clone: check-clone-equiv
 	exit $$failed
 
 # Static drop under each alignment of the bump grid
-IR_DEF ?= $(patsubst $(CURDIR)/%,%,$(FLOW_RESULTS)/6_final.def)
+# IR_CONFIG=rss_reshape runs the same on the reshaped outline.
+IR_CONFIG ?= rss
+IR_DEF_rss := $(FLOW_RESULTS)/6_final.def
+IR_DEF_rss_reshape := $(RESHAPE_RESULTS)/6_final.def
+IR_DEF ?= $(patsubst $(CURDIR)/%,%,$(IR_DEF_$(IR_CONFIG)))
 IR_ALIGNMENTS ?= built x y xy
 IR_CORES ?= 4
-IR_DIR := $(BUILD)/ir
-IR_RUNS := $(BUILD)/signoff
+IR_DIR := $(BUILD)/ir/$(IR_CONFIG)
+IR_RUNS := $(BUILD)/signoff/ir_$(IR_CONFIG)
 IR_TARGETS := $(addprefix ir-alignment-,$(IR_ALIGNMENTS))
 
 .PHONY: ir-alignments $(IR_TARGETS)
@@ -114,10 +118,11 @@ IR_TARGETS := $(addprefix ir-alignment-,$(IR_ALIGNMENTS))
 # other alignments when one of them fails.
 $(IR_TARGETS): ir-alignment-%:
 	@rm -rf $(IR_DIR)/$* && mkdir -p $(IR_DIR)/$*
-	@cp signoff/rss.toml $(IR_DIR)/$*/rss.toml
-	@echo "ir $*: signoff run $(IR_DIR)/$*/rss.toml --only ir --out $(IR_RUNS)/ir_$*"
-	@scripts/bump_sources.py $(IR_DEF) --align $* --toml $(IR_DIR)/$*/rss.toml >$(IR_DIR)/$*/run.log 2>&1 \
-	  && signoff run $(IR_DIR)/$*/rss.toml --only ir -j $(IR_CORES) --out $(IR_RUNS)/ir_$* >>$(IR_DIR)/$*/run.log 2>&1; \
+	@cp signoff/$(IR_CONFIG).toml $(IR_DIR)/$*/$(IR_CONFIG).toml
+	@echo "ir $*: signoff run $(IR_DIR)/$*/$(IR_CONFIG).toml --only ir --out $(IR_RUNS)/ir_$*"
+	@scripts/bump_sources.py $(IR_DEF) --align $* --toml $(IR_DIR)/$*/$(IR_CONFIG).toml >$(IR_DIR)/$*/run.log 2>&1 \
+	  && signoff run $(IR_DIR)/$*/$(IR_CONFIG).toml --only ir -j $(IR_CORES) --out $(IR_RUNS)/ir_$* \
+	  >>$(IR_DIR)/$*/run.log 2>&1; \
 	  echo $$? >$(IR_DIR)/$*/run.rc
 	@tail -n 1 $(IR_DIR)/$*/run.log
 
@@ -146,3 +151,40 @@ hold-paths:
 	    >$(BUILD)/checks/hold/$$run.$$mode.log 2>&1 || status=1; \
 	  sed -n "s/^hold: /hold: $$run /p" $(BUILD)/checks/hold/$$run.$$mode.log; \
 	done; done; exit $$status
+
+# Spare cells: the placed design in CI, each outline's final layout in the
+# own checks, and the lists handed over with each outline's views
+SPARES_DEF ?= $(PLACED_DEF)
+SPARES_BASE_DEF ?=
+SPARES_DIR := $(BUILD)/checks/spares
+SPARES_REPORT ?= $(SPARES_DIR)/report.txt
+SPARES_JOBS ?= 2
+SPARES_SETTINGS := --kept-sites $(RESHAPE_CORE_SITES) \
+  --reach-um $(shell sed -n 's/^export SPARE_REACH = //p' flow/config.mk)
+
+.PHONY: check-spares check-spares-inputs
+
+check-spares:
+	@test -s $(SPARES_DEF) || { echo "spares: FAIL no $(SPARES_DEF)"; exit 1; }
+	@mkdir -p $(dir $(SPARES_REPORT))
+	@python3 scripts/spare_report.py $(SPARES_DEF) $(if $(SPARES_BASE_DEF),--base $(SPARES_BASE_DEF)) \
+	  $(SPARES_SETTINGS) --report $(SPARES_REPORT)
+
+# the report on broken copies of the placed design
+check-spares-inputs:
+	@test -s $(SPARES_DEF) || { echo "spares: FAIL no $(SPARES_DEF)"; exit 1; }
+	python3 tests/spares/check_bad_inputs.py $(SPARES_DEF) $(SPARES_DIR)/inputs $(SPARES_SETTINGS) --jobs $(SPARES_JOBS)
+
+# The list is written only when the report passes. The reshape's list
+# compares its spares with the base's final DEF as it stands.
+$(BUILD)/handoff/base/spare_cells.txt: $(FINAL_DEF) scripts/spare_report.py
+	@mkdir -p $(@D) $(SPARES_DIR)
+	python3 scripts/spare_report.py $(FINAL_DEF) $(SPARES_SETTINGS) --list $@.tmp --report $(SPARES_DIR)/base.txt \
+	  || { rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+$(BUILD)/handoff/reshape/spare_cells.txt: $(RESHAPE_DEF) scripts/spare_report.py
+	@mkdir -p $(@D) $(SPARES_DIR)
+	python3 scripts/spare_report.py $(RESHAPE_DEF) --base $(FINAL_DEF) $(SPARES_SETTINGS) --list $@.tmp \
+	  --report $(SPARES_DIR)/reshape.txt || { rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@

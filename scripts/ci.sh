@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Landing checks: sign-off's source groups, the flow through global placement,
-# equivalence, early sign-off and the floorplan check.
+# equivalence, early sign-off, the floorplan check and the spare cells.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -45,6 +45,8 @@ if [ -f "$log/place.rc" ] && [ "$(cat "$log/place.rc")" = 0 ]; then
   start equiv-placed make -s equiv-placed
   start signoff-early make -s signoff-early
   start check-floorplan make -s check-floorplan
+  start check-spares make -s check-spares
+  start check-spares-inputs make -s check-spares-inputs
 elif [ ! -f "$log/place.rc" ]; then
   steps+=(place)
 fi
@@ -63,6 +65,9 @@ for name in "${steps[@]}"; do
 done
 for name in check-floorplan signoff-early signoff-sources; do
   [ -f "$log/$name.log" ] && grep -E "^(ok|FAIL) |^(PASS|FAIL|OPEN|N/A) |^SIGNOFF|^figures" "$log/$name.log"
+done
+for name in check-spares check-spares-inputs; do
+  [ -f "$log/$name.log" ] && grep -E "^spares: |^MISS |^bad inputs: " "$log/$name.log"
 done
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

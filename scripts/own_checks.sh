@@ -33,6 +33,7 @@ case $outline in
     check clock make -s check-clock CLOCK_DEF="$final_def"
     check vt make -s check-vt VT_DESIGN="$final_def"
     check floorplan make -s check-floorplan PLACED_DEF="$other_def"
+    check spares make -s check-spares SPARES_DEF="$final_def" SPARES_REPORT="$log/spares_report.txt"
     ;;
   reshape)
     # The four-state reset check runs on the RTL, which the reshape keeps,
@@ -43,6 +44,8 @@ case $outline in
     check vt make -s check-vt VT_DESIGN="$final_def"
     check reshape make -s check-reshape RESHAPE_BASE_DEF="$other_def" RESHAPE_CHECK_DEF="$final_def"
     check equiv make -s equiv-reshape RESHAPE_CHECK_DEF="$final_def"
+    check spares make -s check-spares SPARES_DEF="$final_def" SPARES_BASE_DEF="$other_def" \
+      SPARES_REPORT="$log/spares_report.txt"
     ;;
   *)
     echo "own_checks.sh: no outline $outline"
