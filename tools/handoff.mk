@@ -35,6 +35,7 @@ HANDOFF_VIEWS_$(1) := $$(addprefix $(HANDOFF)/$(1)/,rss.odb rss.gds rss.lef rss.
 	$$(foreach mode,$(HANDOFF_MODES),rss_$$(mode).sdc))
 
 handoff-$(1): $$(HANDOFF_VIEWS_$(1))
+handoff-$(1): $(HANDOFF)/$(1)/spare_cells.txt
 
 $(HANDOFF)/$(1)/rss.odb: $$(HANDOFF_DEF_$(1))
 	@mkdir -p $$(@D)
