@@ -75,10 +75,11 @@ export RESHAPE_CORE_SITES = 4207
 # power grid
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
-# placement and the scan stitch
+# placement, the dispatch output registers beside their pins, and the scan
+# stitch
 export PLACE_DENSITY = 0.65
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/output_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/placed.tcl
-export EAST_OUTPUT_REGISTERS ?= 1
 export SCAN_CHAINS_CORE = 15
 export SCAN_CHAINS_APB = 1
 

@@ -1,4 +1,6 @@
-# Output registers of the east edge beside their pins
+# Output registers of the east edge beside their pins, held there through
+# global placement so that the placer and its timing-driven buffering see
+# them where they will stay
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -14,6 +16,7 @@ set cut_line [expr {[$core xMin] + $::env(RESHAPE_CORE_SITES) * $site_width - $e
 
 set moved 0
 set shared {}
+set ::east_output_cells {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
     continue
@@ -58,6 +61,8 @@ foreach bterm [$block getBTerms] {
   foreach inst $chain {
     set x [expr {$x - [[$inst getMaster] getWidth] - $site_width}]
     $inst setLocation $x [expr {$pin_y - $row_height / 2}]
+    $inst setPlacementStatus FIRM
+    lappend ::east_output_cells [$inst getName]
     incr moved
   }
   set register [lindex $chain end]

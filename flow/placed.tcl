@@ -1,7 +1,11 @@
-# After global placement: output registers to their pins, then the scan stitch
+# After global placement: the output registers free for legalization again,
+# then the scan stitch
 
-set hook_dir [file dirname [info script]]
-if {$::env(EAST_OUTPUT_REGISTERS)} {
-  source $hook_dir/output_registers.tcl
+set block [ord::get_db_block]
+if {[info exists ::east_output_cells]} {
+  foreach name $::east_output_cells {
+    [$block findInst $name] setPlacementStatus PLACED
+  }
+  puts "output registers: [llength $::east_output_cells] cells released after global placement"
 }
-source $hook_dir/scan.tcl
+source [file join [file dirname [info script]] scan.tcl]
