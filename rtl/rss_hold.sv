@@ -254,8 +254,13 @@ module rss_hold
     end
 
 `ifndef SYNTHESIS
+    // Checked from the first reset on. Before it the state is whatever the
+    // simulator started from, which nothing defines.
+    logic reset_seen = 1'b0;
+
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (!rst_n) reset_seen <= 1'b1;
+      if (rst_n && reset_seen) begin
         assert (32'(level) + 32'(push_count) - 32'(pop) <= WQ_DEPTH)
           else $error("rss_hold: write queue %0d overflow", f);
       end
@@ -521,8 +526,12 @@ module rss_hold
   end
 
 `ifndef SYNTHESIS
+  // from the first reset on, as for the write queues
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) reset_seen <= 1'b1;
+    if (rst_n && reset_seen) begin
       assert (!(need0 && !free_map[chunk0])) else $error("rss_hold: pool overflow on lane 0");
       assert (!(need1 && !free_map[chunk1])) else $error("rss_hold: pool overflow on lane 1");
       assert (!(need0 && need1 && chunk0 == chunk1)) else $error("rss_hold: one chunk given twice");
