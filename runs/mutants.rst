@@ -15,7 +15,8 @@ runs of that time, left five mutants that no run caught:
    * - 19
      - write clock of hold file H1 inverted (``rss_sram_hold.sv``, pin
        ``wclk``)
-     - survives, equivalent at the ports (see below)
+     - survives, equivalent at the ports, and every bench run checks the
+       condition that it rests on (see below)
    * - 21
      - chip enable of the history RAM stuck at 1 (``rss_sram_history.sv``,
        pin ``ce_in``)
@@ -119,6 +120,22 @@ entry in the cycle of its write and failed on stale descriptors ("lane 1 word
 write clock added as well, it saw 41 such reads and passed, because the word
 was already written. Only that cycle tells the two clocks apart.
 
+The monitor is now a check in the model of ``fakeregfile_128x64``, which
+only the hold files use, so it runs in every bench run, also on the mutated
+RTL and on the netlists. From the first core reset on, a read and a write of
+one entry in one cycle fail the run. The check samples on the read clock, so
+an inverted write clock cannot hide it. It cannot be a checker bound into the
+design or a block in the bench top, because the sign-off command refuses a
+bench that reaches inside the design. All twelve runs pass with it. On a
+scratch copy with both hold files on the inverted write clock they pass as
+well, with 10,670 writes and 10,458 reads checked and no collision. Without
+the landed condition (fault ``hold_read_unlanded``) ``test=release`` fails
+at once:
+
+.. code-block:: text
+
+   %Error: fakeregfile_128x64.v:45: Assertion failed in rss_tb.dut.u_hold.g_ram[0].u_ram.u_ram: rss_tb.dut.u_hold.g_ram[0].u_ram.u_ram: entry 2 read and written in one cycle
+
 Other new runs
 --------------
 
@@ -211,15 +228,29 @@ which clamp, because lane traffic alone cannot keep a bank queue busy.
 Weaknesses
 ----------
 
-The collision sweep's own coverage point (``COVER R7``, which fails the run
-if no round lands on the rebalancer's grant cycle) was not run with the
-collision cycle left out of the sweep, so that check has not been seen to
-fail on a bad input. The line-rate check with epoch sweeps runs no moves or
-table accesses beside the sweeps, which would use more of the margin. An
-assertion in ``rss_hold.sv`` ("write queue 0 overflow") fires at 1 ns,
-before any reset, when the RTL is simulated from an all-ones start state
-(``+verilator+rand+reset+1``). It kills every run in that setting, including
-the untouched ``test=saturate``. The sign-off bench starts from the default
-state, and gate-level runs carry no assertions, so neither sees it. The
-assertion lacks a reset qualifier, and the RTL is frozen, so it is listed
-here and not changed.
+Three weaknesses of release 1.0 are closed:
+
+* The collision sweep's coverage point (``COVER R7``) is now seen to fail.
+  With a sweep that steps two cycles at a time from three cycles before the
+  collision, the APB starts 505 and 507 are taken with grants in cycles 534
+  and 536 and the start at 509 is refused, so no round lands on cycle 537 and
+  the run fails (fault ``cover_r7_sweep_gap``).
+* The line-rate check now also runs with moves. The moves part of
+  ``test=credits`` offers the pair for 24,576 cycles while two APB moves and
+  a rebalancer move of bank 8 run beside the epoch sweeps (*rss
+  specification*, section Two full-rate flows in one bank).
+* The assertions of ``rss_hold.sv`` judge from the first reset on, so they
+  no longer fire from an all-ones or a random start, in Verilator
+  (``+verilator+rand+reset+1`` and ``+2``) or in the simulator. The
+  write-queue assertion still fires on a real overflow after reset (fault
+  ``hold_write_queue_file``). The synthesized netlist is the same byte for
+  byte before and after the change.
+
+One remains. The same start still trips assertions in six other RTL files,
+at the first two core edges, before the synchronized reset has acted:
+``rss_bank_queue.sv`` (lines 375 to 385), ``rss_xbar.sv`` (547),
+``rss_ingress.sv`` (127), ``rss_lane.sv`` (146 and 148), ``rss_slots.sv``
+(357) and ``rss_drain_slot.sv`` (196), so a run from that start still stops
+at 1 ns. They lack the same qualifier, and the RTL is frozen, so they are
+listed here and not changed. The sign-off bench starts from the default
+state and gate-level runs carry no assertions, so neither sees them.

@@ -68,6 +68,34 @@ there. The passing figures on the signed-off layout are in
        into an inverter
      - ``Verdict: NOT-EQUIVALENT`` after 366 to 431 s, so its fault runs
        with a budget of 1,200 s
+   * - the check of one entry read and written in one cycle, in the model
+       of ``fakeregfile_128x64`` and so in every bench run
+     - ``rss_hold.sv`` with the landed condition of the replay read removed
+       (a patch)
+     - ``test=release`` fails: "entry 2 read and written in one cycle"
+   * - the write-queue assertion of ``rss_hold.sv``, which now judges from
+       the first reset on
+     - ``rss_hold.sv`` with lane 1's park written to the hold file of lane 0's
+       entry (a patch)
+     - ``test=rebal_skew`` fails: "rss_hold: write queue 0 overflow"
+   * - the coverage point of the collision sweep of ``test=migration``
+       (``COVER R7``)
+     - the sweep stepping two cycles at a time from three cycles before the
+       collision, so that no round lands on it (a patch)
+     - "COVER R7 collision cycle hit 0 times" and "R7: no APB MOVE reached
+       the programming port in the rebalancer's request cycle"
+   * - the moves part of ``test=credits``: order at a change of queue
+     - a slot that flips on the probe answer whatever the count (scratch
+       copy, the moves part run alone)
+     - "bucket 17 went from queue 17 to 150 with 25 earlier words not
+       retired", then the queue manager's order check
+   * - the moves part of ``test=credits``: descriptors waiting
+     - bank queues of 16 entries (scratch copy)
+     - "1850 descriptors waited for acceptance, limit 32"
+   * - the moves part of ``test=credits``: every move seen
+     - a rebalancer whose candidate search is never enabled (scratch copy)
+     - "expected the rebalancer to move bucket 337 from 81 to 200, saw 0
+       moves", "MOVE_CNT 0 -> 2", "bucket 337 never changed queue"
    * - the bank-queue part of ``test=rebal_pair``, the underflow part of ``test=saturate``,
        the score part of ``test=rebal_history``, the abort-bar part of ``test=rebal_skew``, the collision sweep of ``test=migration`` and
        the first-cycle checks of ``test=core_reset`` and ``test=apb_reset``
@@ -125,6 +153,23 @@ check to fail there with the text below and to pass on an unchanged copy.
      - the pipeline model releasing the slot while the moving bucket is still
        in stage T (a patch)
      - ``error(s) found``
+   * - ``cover_r7_sweep_gap``
+     - the collision sweep stepping over the collision cycle (a patch)
+     - ``R7: no APB MOVE reached the programming port in the rebalancer's
+       request cycle``
+   * - ``hold_write_queue_file``
+     - lane 1's park written to the hold file of lane 0's entry (a patch)
+     - ``rss_hold: write queue 0 overflow``
+   * - ``hold_read_unlanded``
+     - a replay read that does not wait for its entries to land (a patch)
+     - ``read and written in one cycle``
+
+Each of the last three makes one bench run, of ``test=migration``,
+``test=rebal_skew`` or ``test=release``, through
+``tests/cases/faults/bench_run.sh``. The script builds the bench in Verilator
+and fails unless the run ends in BENCH PASS, because a failing run still
+exits with 0. It builds at ``-O0``, which takes about 40 s against five
+minutes at ``-O1``, and a run then takes about six times as long.
 
 The reshaped outline's configuration, ``signoff/rss_reshape.toml``, plants
 five more: a swapped SI pair in the reshape's netlist, the east branch of

@@ -125,6 +125,11 @@ module rss_tb;
   bit last_accept_both = 0;
   int underflow_expected = 0;
 
+  // a bucket that changes queue must have retired every earlier word (while queue_change_check is set)
+  bit queue_change_check = 0;
+  int last_queue[int];
+  int queue_changes[int];
+
   // expected synchronized resets, two flops each
   logic core_sync1 = 1;
   logic core_sync2 = 1;
@@ -143,6 +148,7 @@ module rss_tb;
       core_reset_edges <= core_reset_edges + 1;
     if (core_reset_edges >= 3)
       armed <= 1;
+    fakeregfile_128x64_check_pkg::judging = armed;
   end
 
   always @(posedge apb_pclk) begin
@@ -241,6 +247,19 @@ module rss_tb;
           longint serial;
           int queue;
           int bucket;
+          if (queue_change_check) begin
+            logic [66:0] word = lane == 0 ? qm_disp_word0 : qm_disp_word1;
+            int word_bucket = word[66:56];
+            int word_queue = word[55:48];
+            if (last_queue.exists(word_bucket) && word_queue != last_queue[word_bucket]) begin
+              queue_changes[word_bucket] = queue_changes.exists(word_bucket) ? queue_changes[word_bucket] + 1 : 1;
+              if (sb.outstanding[word_bucket] != sb.pending_in_flight[word_bucket])
+                rss_report::fail($sformatf("bucket %0d went from queue %0d to %0d with %0d earlier words not retired",
+                                           word_bucket, last_queue[word_bucket], word_queue,
+                                           sb.outstanding[word_bucket] - sb.pending_in_flight[word_bucket]));
+            end
+            last_queue[word_bucket] = word_queue;
+          end
           serial = sb.dispatch(lane, lane == 0 ? qm_disp_word0 : qm_disp_word1, cycle, queue, bucket);
           qm.receive(lane, queue, serial, bucket);
         end
@@ -587,6 +606,10 @@ module rss_tb;
   task automatic finish_run();
     drain_all(40000);
     end_checks();
+    $display("hold files: %0d writes and %0d reads checked in %0d files", fakeregfile_128x64_check_pkg::writes,
+             fakeregfile_128x64_check_pkg::reads, fakeregfile_128x64_check_pkg::instances);
+    if (fakeregfile_128x64_check_pkg::instances != 2)
+      rss_report::fail($sformatf("%0d hold files checked, expected 2", fakeregfile_128x64_check_pkg::instances));
     if (sb.rebalancer_aware)
       sb.settle_late();
     else
@@ -2034,6 +2057,192 @@ module rss_tb;
     reg_set(REG_EPOCH_LEN, EPOCH_LEN_MAX);
   endtask
 
+  // ---------------------------------------------------------------- two flows of one bank with moves
+
+  // The pair at lag 0 again, from a fresh reset and for three epochs of EPOCH_LEN_MIN, while three
+  // buckets of bank 8 move: bucket 49 (word 1) by APB early in the first epoch, the flow bucket 17 by
+  // APB in the middle of the first sweep, and bucket 337 (word 10, queue 81) by the rebalancer after
+  // the second sweep. Buckets 49 and 337 come once in 96 cycles each, in cycles that lane 0 leaves
+  // empty. The sweep reads bucket 81 eight table words after 17, so queue 81 is the hot queue even
+  // without 337, and 337 is then its only bucket whose load is below half the gap to the cold
+  // queue 200.
+  localparam int LINE_MOVE_OTHER = 49;
+  localparam int LINE_MOVE_PICK = 337;
+  localparam int LINE_MOVE_OTHER_QUEUE = 120;
+  localparam int LINE_MOVE_FLOW_QUEUE = 150;
+  localparam int LINE_MOVE_COLD = 200;
+  localparam longint LINE_MOVE_WINDOW = 3 * EPOCH_LEN_MIN;
+  localparam longint LINE_MOVE_OTHER_AT = 3000;
+  localparam longint LINE_MOVE_FLOW_AT = EPOCH_LEN_MIN + 2000;
+
+  // The old queue holds its words from the MOVE write until MOVE_STATUS has been read, about 120 cycles,
+  // so that the slot waits for words that the queue manager still has.
+  task automatic line_apb_move(input int bucket, input int queue, input longint at, inout int completed);
+    int old_queue = sb.mapping.lookup(bucket);
+    bit accepted;
+    int slot;
+    int final_queue;
+    while (cycle < at)
+      @(negedge core_clk);
+    qm.stalled[old_queue] = 1;
+    move_request(bucket, queue, accepted, slot);
+    qm.stalled[old_queue] = 0;
+    if (!accepted) begin
+      rss_report::fail($sformatf("line pair with moves: MOVE of bucket %0d refused", bucket));
+      return;
+    end
+    move_wait(bucket, slot, 4000, final_queue);
+    if (final_queue == queue)
+      completed++;
+    else
+      rss_report::fail($sformatf("line pair with moves: bucket %0d on queue %0d, expected %0d", bucket, final_queue,
+                                 queue));
+  endtask
+
+  task automatic run_line_moves();
+    int moved[3] = '{LINE_MOVE_OTHER, LINE_FLOW0, LINE_MOVE_PICK};
+    int list_max[3] = '{0, 0, 0};
+    int queues[$] = '{LINE_MOVE_COLD};
+    longint offered = 0;
+    longint accept_base;
+    longint backlog;
+    longint backlog_max = 0;
+    longint backlog_limit;
+    longint window_offered = 0;
+    longint window_start_count = 0;
+    longint window_accepted;
+    longint ready_low = 0;
+    longint start;
+    int list_longest = 0;
+    int move_cost;
+    int apb_moves = 0;
+    int moves_before;
+    int aborts_before;
+    int moves_after;
+    int aborts_after;
+    int final_queue;
+
+    // fresh counters, tables and history
+    drain_all(40000);
+    watchdog_cycles = cycle + 60000;
+    core_reset_pulse(8);
+    wait_link_up(4 * INIT_CYCLES);
+    underflow_expected = 0;
+    rebal_moves_seen = 0;
+    rebal_last_bucket = -1;
+    rebal_last_from = -1;
+    rebal_last_to = -1;
+    epoch_seen = 0;
+    sb.switch_bucket.delete();
+    sb.switch_from.delete();
+    sb.switch_to.delete();
+    rebal_start(queues);
+    reg_set(REG_CTRL, 1);
+    read_count(REG_MOVE_CNT, moves_before);
+    read_count(REG_ABORT_CNT, aborts_before);
+    last_queue.delete();
+    queue_changes.delete();
+    queue_change_check = 1;
+    parser.clear_choice();
+    ready_low_max = 0;
+
+    start = cycle;
+    accept_base = accept_count;
+    fork
+      for (longint n = 0; n < LINE_WARMUP + LINE_MOVE_WINDOW; n++) begin
+        @(negedge core_clk);
+        if (n == LINE_WARMUP) begin
+          window_offered = offered;
+          window_start_count = accept_count;
+        end
+        if (n % 3 != 2) begin
+          parser.forced[0].push_back(LINE_FLOW0);
+          parser.forced[1].push_back(LINE_FLOW1);
+          offered += 2;
+        end else if (n % 48 == 2) begin
+          parser.forced[0].push_back(n % 96 == 2 ? LINE_MOVE_PICK : LINE_MOVE_OTHER);
+          parser.forced[1].push_back(-1);
+          offered++;
+        end
+        backlog = offered - (accept_count - accept_base);
+        if (backlog > backlog_max)
+          backlog_max = backlog;
+        if (n >= LINE_WARMUP && parse_ready !== 1'b1)
+          ready_low++;
+        foreach (moved[i]) begin
+          int parked_now = sb.parked(moved[i], cycle);
+          if (parked_now > list_max[i])
+            list_max[i] = parked_now;
+        end
+      end
+      begin
+        line_apb_move(LINE_MOVE_OTHER, LINE_MOVE_OTHER_QUEUE, start + LINE_MOVE_OTHER_AT, apb_moves);
+        line_apb_move(LINE_FLOW0, LINE_MOVE_FLOW_QUEUE, start + LINE_MOVE_FLOW_AT, apb_moves);
+        rebal_observe(start + LINE_WARMUP + LINE_MOVE_WINDOW, 1024);
+      end
+    join
+    window_offered = offered - window_offered;
+    window_accepted = accept_count - window_start_count;
+    while (parser.forced[0].size() != 0 || parser.forced[1].size() != 0)
+      @(negedge core_clk);
+
+    // A move holds acceptance for its probe bubble, two cycles of flip and half its list plus one of
+    // replay, so the limit adds to the line-rate limit what the pair brings in that time.
+    foreach (list_max[i])
+      if (list_max[i] > list_longest)
+        list_longest = list_max[i];
+    move_cost = 4 + (list_longest + 1) / 2;
+    backlog_limit = LINE_BACKLOG_MAX + (4 * move_cost + 2) / 3;
+    $display("FIGURE line_pair_moves_descriptors_per_cycle %0.4f", real'(window_accepted) / real'(LINE_MOVE_WINDOW));
+    $display("FIGURE line_pair_moves_backlog %0d", backlog_max);
+    rss_report::note($sformatf("line pair with moves: %0d offered and %0d accepted in %0d cycles, at most %0d waiting (limit %0d), parse_ready low in %0d cycles",
+                               window_offered, window_accepted, LINE_MOVE_WINDOW, backlog_max, backlog_limit, ready_low));
+    rss_report::note($sformatf("line pair with moves: longest lists %0d (bucket %0d), %0d (bucket %0d), %0d (bucket %0d), longest stall %0d cycles (replay of the longest list by the count: %0d)",
+                               list_max[0], moved[0], list_max[1], moved[1], list_max[2], moved[2], ready_low_max,
+                               (list_longest + 1) / 2 + 1));
+    if (backlog_max > backlog_limit)
+      rss_report::fail($sformatf("line pair with moves: %0d descriptors waited for acceptance, limit %0d", backlog_max,
+                                 backlog_limit));
+    if (window_accepted < window_offered - LINE_BACKLOG_MAX || window_accepted > window_offered + LINE_BACKLOG_MAX)
+      rss_report::fail($sformatf("line pair with moves: %0d accepted against %0d offered", window_accepted,
+                                 window_offered));
+
+    // every move done, each seen once in the dispatch stream
+    read_count(REG_MOVE_CNT, moves_after);
+    read_count(REG_ABORT_CNT, aborts_after);
+    table_read(LINE_MOVE_PICK, final_queue);
+    rss_report::note($sformatf("line pair with moves: %0d APB moves, rebalancer moved bucket %0d from %0d to %0d, MOVE_CNT %0d -> %0d",
+                               apb_moves, rebal_last_bucket, rebal_last_from, rebal_last_to, moves_before, moves_after));
+    if (apb_moves != 2)
+      rss_report::fail($sformatf("line pair with moves: %0d of 2 APB moves completed", apb_moves));
+    if (rebal_moves_seen != 1 || rebal_last_bucket != LINE_MOVE_PICK || rebal_last_from != LINE_FLOW1 ||
+        rebal_last_to != LINE_MOVE_COLD || final_queue != LINE_MOVE_COLD)
+      rss_report::fail($sformatf("line pair with moves: expected the rebalancer to move bucket %0d from %0d to %0d, saw %0d moves (last %0d: %0d -> %0d), bucket on queue %0d",
+                                 LINE_MOVE_PICK, LINE_FLOW1, LINE_MOVE_COLD, rebal_moves_seen, rebal_last_bucket,
+                                 rebal_last_from, rebal_last_to, final_queue));
+    if (moves_after != moves_before + 3 || aborts_after != aborts_before)
+      rss_report::fail($sformatf("line pair with moves: MOVE_CNT %0d -> %0d, ABORT_CNT %0d -> %0d, expected three moves",
+                                 moves_before, moves_after, aborts_before, aborts_after));
+    foreach (moved[i])
+      if (!queue_changes.exists(moved[i]))
+        rss_report::fail($sformatf("line pair with moves: bucket %0d never changed queue in the dispatch stream", moved[i]));
+    foreach (queue_changes[b])
+      if (queue_changes[b] != 1 || !(b inside {moved}))
+        rss_report::fail($sformatf("line pair with moves: bucket %0d changed queue %0d times in the dispatch stream",
+                                   b, queue_changes[b]));
+    queue_change_check = 0;
+
+    // back to the settings of a reset
+    foreach (moved[i])
+      wait_quiet(moved[i], 4000);
+    sb.settle_late();
+    sb.rebalancer_aware = 0;
+    reg_set(REG_CTRL, 0);
+    reg_set(REG_EPOCH_LEN, EPOCH_LEN_MAX);
+    for (int j = 0; j < 8; j++)
+      reg_set(REG_QUEUE_EN0 + 4 * j, 32'hFFFF_FFFF);
+  endtask
+
   // ---------------------------------------------------------------- every bank and half
 
   // a MOVE of an idle bucket; the slot must be free again within `limit` cycles of the MOVE write
@@ -3159,6 +3368,7 @@ module rss_tb;
       "credits": begin
         run_credits();
         run_line_pair();
+        run_line_moves();
       end
       "saturate": begin
         run_saturate();
