@@ -687,6 +687,32 @@ the timing of every path into or out of a macro, the macro share of the
 power and the drop at the macros.
 
 
+Spare cells
+===========
+
+Both outlines carry 1,812 spare cells in 151 clusters for a metal-only
+change after the base layers are fixed: two inverters, a buffer, NAND2,
+NOR2, AO21, OA21, AO22 (the 2-to-1 mux, with an inverter on its select),
+XOR2 and a scan flop each, with every input tied low through the cluster's
+two tie cells and every output open. 127 clusters fill two rows each, and
+24 stand as columns of single cells against the reshape line. Every point
+of the standard-cell rows has a spare of each type within 15 um of wire,
+and the area beside the register file, APB logic, dispatch and credit
+counters has twice the density (*rss specification*, Spare cells). None
+lies in the reshape strip, and the reshape moved none of them, so both
+outlines have the same spares in the same places.
+
+A fix takes a spare's inputs off its tie net and onto the logic it needs,
+and its output onto the net it drives, in the metal and via layers only. The
+spare flops are already clocked by the core clock tree (a leaf of their
+quadrant), so a new state bit needs no clock wiring. Their D, SI and SE are
+tied low and they are on no scan chain, so a flop that a fix brings into use
+must also be stitched into a chain, or listed as unscanned. The tie cells
+can feed a constant to a changed gate.
+
+``spare_cells.txt`` in each outline's hand-off folder lists every spare:
+instance, type, master, the lower-left corner in um and the orientation.
+
 Hand-off files
 ==============
 
@@ -724,6 +750,9 @@ names.
    * - ``moved_instances.txt``
      - reshape only, the standard cells that its ECO moved, written by
        ``scripts/moved_instances.py`` from the base and reshaped DEFs
+   * - ``spare_cells.txt``
+     - every spare cell with its type, master, place and orientation,
+       written by ``scripts/spare_report.py`` from the outline's DEF
 
 
 Known limitations

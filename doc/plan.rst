@@ -318,6 +318,54 @@ both lanes offer every cycle for 4,096 cycles.
 A single hot word runs at full rate, because the second event of the word
 joins the first without a credit, and uniform traffic is not affected.
 
+After a fresh reset the same run makes the offer at lag 0 once more, for
+three epochs of 8,192 cycles, while three buckets of bank 8 move beside it.
+Bucket 49 (word 1) is moved by APB early in the first epoch, the flow bucket
+17 by APB in the middle of the first sweep, and the rebalancer moves bucket
+337 (word 10) from queue 81 to the cold queue 200 on its own pick after the
+second sweep. Buckets 49 and 337 add one descriptor every 48 cycles on lane 0,
+in the cycles that the pair leaves empty. For each APB move the queue manager
+holds the old queue's words from the ``MOVE`` write until ``MOVE_STATUS`` has
+been read, about 120 cycles, so the slot has to wait for its old queue, and
+bucket 17 parks 95 descriptors.
+
+While a move runs, more descriptors may wait. A move holds acceptance for its
+probe bubble, two cycles of flip and half its list plus one of replay (see
+Migration), and the pair brings four descriptors every three cycles
+meanwhile. The limit is therefore 16 plus 4/3 of that cost for the longest
+list, which for a list of 95 is 52 cycles and a limit of 86. It also fails if the accepted count differs from
+the offer by more than 16 over the window, if a word of a bucket goes to a
+new queue before every earlier word of that bucket has been retired, or if a
+move is missing from ``MOVE_CNT``, from ``REBAL_LAST`` or from the dispatch
+stream, where each moved bucket must change queue exactly once.
+
+.. list-table:: Two flows of bank 8 with three moves (bench run test=credits)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - offered and accepted in 24,576 cycles
+     - 33,280 and 33,280 (1.3542 a cycle)
+   * - most waiting
+     - 82, limit 86
+   * - longest parked list
+     - 95, bucket 17
+   * - longest run of ``parse_ready`` low
+     - 58 cycles, the replay of bucket 17
+   * - moves completed
+     - 3 (two by APB, one by the rebalancer), none aborted
+
+The replay of bucket 17 holds acceptance for 58 cycles, where half the list
+plus one gives 49. The first replay read waits until the descriptors accepted
+before ``parse_ready`` fell have parked and stage A is empty, the sweep's
+table reads take the T slot twice during the replay, and the release waits
+for the last replayed pair to leave stages T and Q. The count in Migration is
+therefore nine cycles short for this list, and the waiting descriptors stay
+within the limit because the sweep uses only 6 of the 16 that the limit
+starts from. With ``+seed=2`` to ``+seed=9`` the same run waited for 80 to 84
+descriptors, 2 to 4 below its limit each time.
+
 Counting
 ========
 
@@ -1024,10 +1072,54 @@ in layout_e, picture
 ``runs/layout_units_base.png``) two units settle away from the band that the
 plan gave them. The rebalancer's logic lies mostly in the west band (mean x
 44.5 um), between the hold files and the lanes whose counts it reads, and
-only R stays in the middle band. The dispatch output registers sit at mean x
-82 um, next to the hold files and drain slots that feed them, and their
-outputs are buffered across the bank band to the east pins. Both placements
-meet the port budgets and the sign-off timing, so they stand.
+only R stays in the middle band. That placement meets the port budgets and
+the sign-off timing, so it stands.
+
+The dispatch output registers also settled in the west band (mean x 82 um in
+layout_e), next to the drain slots and stage X that feed them, so the
+wire that the queue manager's budget counts as ours ran 150 um across the
+bank band. Since release 1.1 they stand beside their pins
+(``flow/output_registers.tcl``), with the inverters between them and the
+pins, and the cross-die wire lies on their input side, inside one core
+cycle. They stand just west of the reshape line and its end caps, so both
+outlines keep them beside the pins. They are placed before global placement
+and held there until it ends, so that the placer and its timing-driven
+buffering see them where they stay. Moved only after global placement
+(layout_f), they kept scan-enable buffers in the west band that drove them
+across 200 um, and sign-off failed their slew. At placement (slow corner,
+ideal clocks, ``make place-slack``) the three placements compare as
+follows, and the last one is kept:
+
+.. list-table:: Dispatch output registers at placement (slow corner)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Worst setup slack
+     - west band
+     - moved after placement
+     - held through placement
+   * - paths to ``qm_disp_word*``
+     - +216.2 ps
+     - +241.6 ps
+     - +346.6 ps
+   * - paths into the output registers
+     - +434.7 ps
+     - +355.2 ps
+     - +563.6 ps
+   * - worst register-to-register path
+     - +28.9 ps
+     - +29.5 ps
+     - +70.3 ps
+   * - worst path of all
+     - +28.9 ps
+     - +29.5 ps
+     - +30.9 ps (``qm_link_up``)
+
+The worst paths to ``qm_disp_valid`` and the retire outputs start at the
+core reset synchronizer, which gates those outputs, and stay within 4 ps
+(+166.8 and +150.0 ps in the west band, +163.1 and +150.5 ps held through
+placement). The two valid registers drive their pins through that gate, so
+they are left to the placer, which puts them at the east edge anyway.
 
 The whole core is at 49.4% with 10,423 um2 of routed cells (run layout_c).
 The bank band carries most of the cells, because the crossbar came out at
@@ -1103,6 +1195,120 @@ Pins on the west and east edges use the horizontal layer M4, and pins on the
 south edge use M5. The south pins step ten M5 tracks (0.48 um), so
 that all of them fit within the west band.
 
+
+Spare cells
+===========
+
+A late functional change after the base layers are fixed must be made in
+metal alone, so both outlines carry spare cells from release 1.1 on. They
+are placed in clusters of twelve cells by ``flow/spares.tcl``, in the
+floorplan stage after the taps, and are fixed before global placement, so
+the placer works around them. A cluster fills two abutting rows, except
+at the reshape line (see below), and holds:
+
+.. list-table:: Spare cluster
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Cell
+     - Count
+     - Use
+   * - ``INVx1``
+     - 2
+     - inversion, and the select of the mux
+   * - ``BUFx2``
+     - 1
+     - a buffer or a delay on a hold fix
+   * - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - gating and decoding
+   * - ``AO21x1``, ``OA21x2``
+     - 1 each
+     - AND-OR and OR-AND terms
+   * - ``AO22x1``
+     - 1
+     - the 2-to-1 mux, with one inverter on its select (the kit has no
+       mux cell)
+   * - ``XOR2x2``
+     - 1
+     - parity and compare
+   * - ``SDFHx1``
+     - 1
+     - a scan flop for a new state bit
+   * - ``TIELOx1``
+     - 2
+     - one tie for every input of its row
+
+All are RVT cells. Every input is tied low through its row's tie cell and
+every output is left open. Gates and ties are dont_touch, so repair leaves
+them alone. Names are ``spare_cNNN_KIND_I`` (``spare_c012_nand2_0``), and
+the hand-off lists every spare with its type and place.
+
+The spare flop's clock pin is on the core clock tree, as a sink of the
+nearest quadrant tree like any other register. A metal-only change can then
+use the flop without new clock wiring, and the tree builder balances it with
+the rest. The cost is 151 more sinks among 14,133 (1.1%), each a clock pin
+that toggles every cycle. D, SI and SE are tied low, so the flop has no
+timing path, and it is not on a scan chain. The figures that this costs
+(skew, clock power and the sign-off checks) are given in the run records of
+both outlines (*Release 1.1 layouts*).
+
+The clusters stand on a diamond lattice, whose points (m s, n s) with m + n
+even leave no point of the plane further than s from one of them along the
+wires. Every point of the rows must have a spare of each type within 15 um
+of wire. A cell can lie up to half the cluster's width and half its height
+from the cluster's centre, 1.24 + 0.27 um, so the lattice spacing s is
+15 - 1.51 = 13.49 um, and the lattice holds one cluster per 364 um2. Beside
+the register file and APB logic, and beside dispatch and the credit
+counters, where software-visible and link behaviour lives, the lattice is
+twice as dense, with a spacing of s / sqrt(2) = 9.54 um. Both windows lie in
+the west band, west of R. The first reaches from the core's south edge to
+10 um above the top of H0, where the register file and APB bridge were
+placed in layout_e, and the second from there to the bottom of H1, around
+stage D and the dispatch credit counters. A lattice point that falls on a
+macro, a tap or the reshape strip moves to the nearest free spot, and any
+point of the rows that is then left further than s from every cluster gets
+a cluster of its own.
+
+Spares stay west of the reshape line and of the end caps that the cut puts
+there, so the reshape moves none of them. In the base outline the strip's
+rows still need the reach, and a point at the east core edge can only be
+served from the line. Columns of single cells, one a row and flush against
+the line, stand there. The widest of them (the flop) has its centre 12.34 um
+from the east core edge, which leaves 2.66 um of the reach along the line,
+so the columns repeat at most 2 x 2.66 um apart, rounded down to whole rows
+(5.13 um). 24 columns spread evenly from the south edge to the north edge,
+and they are placed before the lattice so that they stand flush.
+
+The set is sized at about 1% of the standard-cell area, the area of the
+rows, and must stay under 2%.
+
+.. list-table:: Spare cells (run layout_f, ``make check-spares``)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Figure
+   * - clusters on the lattice, in columns at the line, filling gaps
+     - 107, 24 and 20 (151)
+   * - cells
+     - 1,812
+   * - area
+     - 191.5 um2
+   * - share of the rows (19,269.7 um2)
+     - 0.99%
+   * - share of the routed standard-cell area (11,101.2 um2)
+     - 1.73%
+   * - worst reach (NOR2, in the channel between banks 8 and 9)
+     - 14.85 um
+   * - worst reach at the base's east core edge (the flop)
+     - 14.77 um
+   * - spares in the strip
+     - 0
+
+``scripts/spare_report.py`` reports the spares of each outline by type,
+with their area and share, the worst reach of each type and the spares left
+in the strip. CI runs it on the placed design.
 
 Power grid
 ==========
@@ -1324,13 +1530,21 @@ that the reshaped core holds C at 55% or just above.
 
 The outline was sized at RTL freeze for 10,454 um2 of cells, which would
 have given a strip of 17.78 um. The bank queues grew from 16 to 18 entries
-after the freeze (section *Two full-rate flows in one bank*), and the base
-now routes 10,863.3 um2 of cells in the same outline, 51.5% of the free
-core (run layout_e). With M = 7,116.0 um2, W = 238.68 um and H = 118.26 um
-the exact new width is 227.191 um, rounded down to 4,207 sites
+after the freeze (section *Two full-rate flows in one bank*), and at release
+1.0 the base routed 10,863.3 um2 of cells in the same outline, 51.5% of the
+free core (run layout_e). With M = 7,116.0 um2, W = 238.68 um and H = 118.26
+um the exact new width was 227.191 um, rounded down to 4,207 sites
 (227.178 um). The strip is 11.502 um deep, the reshaped die is
 229.338 x 120.42 um (27,617 um2), and the reshape line is at x = 227.178 um
 from the core's west edge (run reshape_f).
+
+Chip integration plans on that outline, so from release 1.1 on the cut keeps
+the released core of 4,207 sites (``RESHAPE_CORE_SITES``) instead of
+deriving it again. The spare cells and the larger hold margin added cell
+area, and the rule now only has to hold as a floor: the cut must leave
+utilization at 55% or more. In run layout_f the base routes 11,077.9 um2,
+52.5% of its free core, and 56.09% after the cut. The rule alone would now
+keep 4,268 sites.
 
 The east pins move with the edge and keep their order, layer and pitch. West
 and south pins and every macro stay where they are. The strip holds no
@@ -1358,7 +1572,8 @@ restarts from the step that it touches.
      - Work
    * - 1 cut
      - ``eco/reshape.tcl``
-     - strip depth from the base's cell area, new die and core, rows cut at
+     - the released strip, checked against the base's cell area, new die
+       and core, rows cut at
        the edge with a tap as each row's end cap, supply grid cut at the
        edge, east pins moved west by the strip, routing tracks
    * - 2 place

@@ -5,46 +5,50 @@ rss,bench_line_pair_lag0_backlog,2
 rss,bench_line_pair_lag0_descriptors_per_cycle,1.3333
 rss,bench_line_pair_lag1_backlog,2
 rss,bench_line_pair_lag1_descriptors_per_cycle,1.3333
+rss,bench_line_pair_moves_backlog,82
+rss,bench_line_pair_moves_descriptors_per_cycle,1.3542
 rss,bench_line_pair_saturated_descriptors_per_cycle,1.4756
 rss,bench_line_pair_sweep_lag0_backlog,6
 rss,bench_line_pair_sweep_lag0_descriptors_per_cycle,1.3333
 rss,bench_line_pair_sweep_lag1_backlog,6
 rss,bench_line_pair_sweep_lag1_descriptors_per_cycle,1.3333
-rss,cell_area_um2,10698.5
+rss,cell_area_um2,10943.3
 rss,core_area_um2,28226.3
 rss,die_area_um2,29002
 rss,excepted_endpoints,360
 rss,exceptions,14
-rss,hold_slack_ns,0.002412
+rss,hold_slack_ns,0.010894
 rss,max_delays_ns,1.12
 rss,period_ns,1.12
-rss,power_mw,153.836
-rss,setup_slack_ns,0.047555
+rss,power_mw,154.088
+rss,setup_slack_ns,0.061814
 rss,synth_cells,64250
 rss,timed_endpoints,61727
-rss,wire_length_um,512485
+rss,wire_length_um,517133
 rss_reshape,bench_descriptors_per_cycle,2
 rss_reshape,bench_dispatch_latency,5
 rss_reshape,bench_line_pair_lag0_backlog,2
 rss_reshape,bench_line_pair_lag0_descriptors_per_cycle,1.3333
 rss_reshape,bench_line_pair_lag1_backlog,2
 rss_reshape,bench_line_pair_lag1_descriptors_per_cycle,1.3333
+rss_reshape,bench_line_pair_moves_backlog,82
+rss_reshape,bench_line_pair_moves_descriptors_per_cycle,1.3542
 rss_reshape,bench_line_pair_saturated_descriptors_per_cycle,1.4756
 rss_reshape,bench_line_pair_sweep_lag0_backlog,6
 rss_reshape,bench_line_pair_sweep_lag0_descriptors_per_cycle,1.3333
 rss_reshape,bench_line_pair_sweep_lag1_backlog,6
 rss_reshape,bench_line_pair_sweep_lag1_descriptors_per_cycle,1.3333
-rss_reshape,cell_area_um2,10721.7
+rss_reshape,cell_area_um2,10942.8
 rss_reshape,core_area_um2,26866.1
 rss_reshape,die_area_um2,27616.9
 rss_reshape,excepted_endpoints,360
 rss_reshape,exceptions,14
-rss_reshape,hold_slack_ns,0.010473
+rss_reshape,hold_slack_ns,0.004717
 rss_reshape,max_delays_ns,1.12
-rss_reshape,moved_share,0.0572933
+rss_reshape,moved_share,0.0551512
 rss_reshape,period_ns,1.12
-rss_reshape,power_mw,154.159
-rss_reshape,setup_slack_ns,0.042903
+rss_reshape,power_mw,154.427
+rss_reshape,setup_slack_ns,0.05245
 rss_reshape,synth_cells,64250
 rss_reshape,timed_endpoints,61727
-rss_reshape,wire_length_um,553110
+rss_reshape,wire_length_um,556550
