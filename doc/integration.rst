@@ -9,8 +9,10 @@ pins come out on the south edge in the west band. Port behaviour is in
 *rss interface* and the structure behind it in *rss specification*.
 
 Figures name the run that produced them. "sign-off" is the whole sign-off
-run on an outline (*Sign-off run*). The base outline's layout is run
-``layout_e`` and the reshaped outline's is run ``reshape_f``. "hand-off" is
+run on an outline (*Sign-off run*). Release 1.1's base layout is run
+``layout_g`` and its reshaped layout is run ``reshape_g``. The pins, macros
+and supply grid are those of release 1.0 (runs ``layout_e`` and
+``reshape_f``), which some tables below still name. "hand-off" is
 ``make handoff-base`` on the base layout, whose corner reports lie beside
 the views.
 
@@ -399,23 +401,49 @@ Both outlines close with these budgets in place. The worst slacks are below.
      - Base
      - Reshape
    * - setup, SS
-     - +47.6 ps
-     - +42.9 ps
+     - +61.8 ps
+     - +52.5 ps
    * - setup, FF
-     - +371.2 ps
-     - +375.6 ps
+     - +337.6 ps
+     - +318.0 ps
    * - hold, SS
-     - +25.2 ps
-     - +32.2 ps
+     - +34.0 ps
+     - +25.8 ps
    * - hold, FF
-     - +2.4 ps
-     - +10.5 ps
+     - +10.9 ps
+     - +4.7 ps
 
-The worst hold path at FF starts at an input on both outlines
-(``scan_in[8]`` into a scan input of bank 3's write data on the base,
-``apb_psel`` into the APB bridge on the reshape). Both rely on the minimum
-input delay of 0, so the top must not change these inputs before our mean
-clock arrival.
+Flat chip timing can read hold inside a block 4 to 6 ps worse than the
+block alone, so hold is repaired with a margin of 14 ps, and every
+register-to-register path keeps at least 6 ps at the fast corner beyond the
+8 ps of uncertainty. ``make hold-paths`` splits the fast-corner hold of each
+sign-off run by where the path starts and ends (functional mode; the shift
+mode reads within 0.2 ps of these):
+
+.. list-table:: Worst hold at FF by path class (``make hold-paths``)
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Paths
+     - Base
+     - Reshape
+   * - register to register
+     - +11.9 ps, bank 12's probe slot to a scan input of bank 10's queue
+     - +12.0 ps, the same path
+   * - from an input
+     - +10.9 ps, ``scan_in[9]`` to a scan input of bank 4's write data
+     - +4.7 ps, ``scan_in[11]`` to a scan input of bank 6's write data
+   * - to an output
+     - +48.9 ps, ``irq``
+     - +48.8 ps, ``irq``
+
+Input paths count from a minimum input delay of 0, at our mean clock
+arrival. The top must therefore not change any input before our mean clock
+edge at the fast corner. ``scan_in`` needs 2 ps more on the reshaped
+outline, whose worst scan-in path has 4.7 ps, less than the 6 ps that flat
+timing may take from it: the top must give ``scan_in`` a minimum delay of
+at least 2 ps after our mean clock arrival there. Every other input, and
+``scan_in`` on the base, keeps more than 6 ps from a minimum delay of 0.
 
 
 Clock
@@ -761,8 +789,9 @@ Known limitations
 * The SRAM views are typical-only fakes, so every figure through an SRAM is
   an estimate, and the slow and fast corners share one set of RC rules (see
   SRAM views and Hand-off files).
-* Hold at the fast corner of the base has 2.4 ps of margin, on the scan
-  input of bank 3's write data from ``scan_in[8]``.
+* Hold at the fast corner of the reshaped outline has 4.7 ps on
+  ``scan_in[11]``, so the top must give ``scan_in`` a minimum delay of
+  2 ps there (Port budgets).
 * One mutant survives, within the bars. It inverts the write clock of hold
   file H1, which no port can see (*Surviving mutants*).
 * The kit's DRC deck ran on 65 of the die's 325 windows, as the sign-off

@@ -1503,6 +1503,19 @@ setup slack at the slow corner and +0.5 ps of hold slack at the fast corner
 hops into the write-data registers of the south bank row, and that hold
 slack is not yet repaired.
 
+Flat chip timing can read hold inside a block 4 to 6 ps worse than the
+block alone, so from release 1.1 on every register-to-register path must
+keep at least 6 ps of hold slack at the fast corner beyond the 8 ps
+uncertainty. At release 1.0 sign-off read such paths at +10.9 ps with a
+repair margin of 10 ps, and a port path 7.6 ps below that margin. Hold is
+now repaired with ``HOLD_SLACK_MARGIN`` = 6 + 8 = 14 ps, so that port paths
+also clear 6 ps where repair reaches them. Sign-off reads +11.9 ps (base)
+and +12.0 ps (reshape) on register-to-register paths, and +10.9 and
++4.7 ps from an input (runs layout_g and reshape_g, ``make hold-paths``).
+The reshape's worst input path, ``scan_in[11]``, lost its margin in the
+ECO's detailed routing, and the top covers it with a minimum scan-in delay
+of 2 ps (*rss integration*, Port budgets).
+
 
 Scan
 ====

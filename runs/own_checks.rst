@@ -32,6 +32,19 @@ there. The passing figures on the signed-off layout are in
        routes up to M8
      - FAIL: "qm_link_up on north, expected east", a pin on the north edge, a
        broken east pitch; "signal routing layers M2 to M8"
+   * - ``make check-spares``
+     - 13 broken copies of the placed DEF written by
+       ``tests/spares/check_bad_inputs.py`` (``make check-spares-inputs``):
+       a spare in the strip, one type removed, one cluster removed, a loaded
+       output, an untied input, a flop clock left open or tied, a master of
+       another family, a spare not FIXED, the area over 2%, no spares, and a
+       reshape copy with one spare moved or missing
+     - FAIL on each with its own line (13 of 13), the good DEF and a copy
+       cut at the strip line pass
+   * - ``make check-reshape``
+     - 16 broken cuts of the base DEF (``make check-reshape-inputs``), among
+       them strips one site short and deep against the released strip
+     - FAIL on each with its own lines (16 of 16), the clean cut passes
    * - ``make check-placed``
      - a DEF with one bank register file moved onto its neighbour
      - FAIL: "macros inside, apart: 0 outside the die, 1 overlaps" (exit 1)
@@ -163,6 +176,9 @@ check to fail there with the text below and to pass on an unchanged copy.
    * - ``hold_read_unlanded``
      - a replay read that does not wait for its entries to land (a patch)
      - ``read and written in one cycle``
+   * - ``spare_in_strip``
+     - the placed DEF with the first spare moved into the strip
+     - ``in the strip (1)``
 
 Each of the last three makes one bench run, of ``test=migration``,
 ``test=rebal_skew`` or ``test=release``, through
@@ -172,11 +188,13 @@ exits with 0. It builds at ``-O0``, which takes about 40 s against five
 minutes at ``-O1``, and a run then takes about six times as long.
 
 The reshaped outline's configuration, ``signoff/rss_reshape.toml``, plants
-five more: a swapped SI pair in the reshape's netlist, the east branch of
+six more: a swapped SI pair in the reshape's netlist, the east branch of
 its H-tree downsized, its cells renamed to SLVT, two of its east pins
-swapped, and the driver of ``qm_link_up`` inverted in its DEF. Each fails
-``check-scan``, ``check-clock``, ``check-vt``, ``check-reshape`` or
-``equiv-reshape`` on the reshape and passes on an unchanged copy.
+swapped, the driver of ``qm_link_up`` inverted in its DEF, and one spare
+moved from its base place (``moved from the base (1)``). Each fails
+``check-scan``, ``check-clock``, ``check-vt``, ``check-reshape``,
+``equiv-reshape`` or ``check-spares`` on the reshape and passes on an
+unchanged copy.
 
 Four inputs differ from the table above. The clock fault downsizes the east
 branch of the H-tree, because a rebuilt tree takes a whole layout run. The

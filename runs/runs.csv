@@ -27,3 +27,9 @@ reshape_full_a,sign-off (reshape_f),42.9,0,10.5,0,0,17837.7
 sign-off base (release 099565a),sign-off (layout_e),47.6,0,2.4,0,0,17814.5
 sign-off reshape (release 099565a),sign-off (reshape_f),42.9,0,10.5,0,0,17837.7
 sign-off reshape (release 1ce657b),sign-off (reshape_f),42.9,0,10.5,0,0,17837.7
+layout_f,GDS,53.4,0,,2,0,
+full_f,sign-off (layout_f),62.3,0,12.0,0,0,18052.4
+layout_g,GDS,57.4,0,,2,0,
+reshape_g,GDS,47.7,0,0.2,1,0,
+full_g,sign-off (layout_g),61.8,0,10.9,0,0,18059.3
+reshape_full_g,sign-off (reshape_g),52.5,0,4.7,0,0,18058.8
