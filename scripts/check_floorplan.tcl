@@ -340,11 +340,17 @@ proc reaches_port {net port} {
   return [expr {$port in [lindex [downstream $net] 1]}]
 }
 
+# Spare flops (spare_*, placed by the floorplan stage with their inputs tied)
+# are on no chain: they are counted apart, and a spare that a chain reached
+# would make the chains longer than the functional scan flops.
 set scan_flops 0
+set spare_flops 0
 set synchronizers {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} {
+  if {[string match SDFH* $master] && [string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } elseif {[string match SDFH* $master]} {
     incr scan_flops
   } elseif {[regexp {^(DFF|SDF)} $master]} {
     lappend synchronizers [$inst getName]
@@ -412,6 +418,7 @@ result [expr {[llength $core_lengths] == 15 && [tcl::mathfunc::max {*}$core_leng
   "core_clk chain balance" "[tcl::mathfunc::min {*}$core_lengths] to [tcl::mathfunc::max {*}$core_lengths] flops" \
   "within one flop"
 result [expr {$chained == $scan_flops}] "scan flops on chains" "$chained of $scan_flops"
+puts "     spare flops, on no chain: $spare_flops"
 result [expr {$chain_faults eq {}}] "chain ends and domains" \
   [expr {$chain_faults eq {} ? "one domain each, ends at scan_out" : [join [lrange $chain_faults 0 5] "; "]}]
 
