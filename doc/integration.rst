@@ -12,7 +12,7 @@ Figures name the run that produced them. "sign-off" is the whole sign-off
 run on an outline (*Sign-off run*). Release 1.1's base layout is run
 ``layout_g`` and its reshaped layout is run ``reshape_g``. The pins, macros
 and supply grid are those of release 1.0 (runs ``layout_e`` and
-``reshape_f``), which some tables below still name. "hand-off" is
+``reshape_f``), unchanged. "hand-off" is
 ``make handoff-base`` on the base layout, whose corner reports lie beside
 the views.
 
@@ -23,8 +23,10 @@ Outlines
 The block comes in two outlines. The reshaped one gives the queue manager a
 strip of our east edge, as deep as it takes to bring the base's routed cells
 to 55% utilization (*rss specification*, section Reshape). The base routes
-10,863.3 um2 of standard cells with taps at 51.5%, so the strip is
-11.502 um deep. The reshape is an ECO on the routed base database. It moves
+10,863.3 um2 of standard cells with taps at 51.5% (release 1.0, run
+``layout_e``), so the strip is 11.502 um deep. Release 1.1 keeps that strip:
+with its spare cells the base routes 11,108.1 um2 (run ``layout_g``), and
+the rule now requires only that the cut leave at least 55%. The reshape is an ECO on the routed base database. It moves
 the east pins with the edge and keeps their order, layer and pitch, and
 west and south pins and every macro stay where they are.
 
@@ -43,30 +45,30 @@ ECO moved.
      - East edge x (um)
      - Utilization
      - Status
-   * - base (``layout_e``)
+   * - base (``layout_g``)
      - 240.84 x 120.42
      - 240.84
-     - 51.5% routed
+     - 52.6% routed
      - signed off, SIGNOFF PASS in the release run (runs/signoff.rst)
-   * - reshape (``reshape_f``)
+   * - reshape (``reshape_g``)
      - 229.338 x 120.42
      - 229.338
-     - 55.0% by the rule, 55.1% as built
+     - 56.24% after the cut, 56.21% as built
      - signed off, SIGNOFF PASS in the release run (runs/signoff.rst)
 
 The reshaped netlist is proved equal to the frozen one (sign-off, ``equiv``
 and ``frozen``). Its ECO made the changes below.
 
-.. list-table:: Reshape ECO against the base (run reshape_f)
+.. list-table:: Reshape ECO against the base (run reshape_g, ``make check-reshape``)
    :header-rows: 1
    :widths: 44 56
 
    * - Figure
      - Reshape
    * - standard cells moved
-     - 3,993 of 69,694 (5.7%, limit 20%)
+     - 3,986 of 72,274 (5.5%, limit 20%)
    * - cells added, resized
-     - 244, 3,494
+     - 330, 4,554
    * - registers cloned
      - none
    * - east pins
@@ -74,22 +76,26 @@ and ``frozen``). Its ECO made the changes below.
    * - west and south pins
      - 165 and 118, unchanged
    * - macros
-     - 21, unchanged, the nearest 16.6 um from the new core edge
+     - 21, unchanged, the nearest 16.59 um from the new core edge
+   * - spare cells
+     - 1,812, none moved (none in the strip)
 
 
 Pins
 ====
 
 All 448 signal pins lie on the west, east and south edges, none on the
-north (run ``layout_e``). West and east pins are on M4 at a 0.528 um pitch
-(11 M4 tracks), and south pins on M5 at 0.480 um (ten M5 tracks). The east
+north (run ``layout_g``, the same as in ``layout_e``). West and east pins
+are on M4 at a 0.528 um pitch (11 M4 tracks), and south pins on M5 at
+0.480 um (ten M5 tracks). The east
 row is centred on the core in y, so it keeps its y range when the edge
 moves. Positions are the pin centres along the edge, in um from the die's
 south-west corner (y for west and east pins, x for south pins). The table
 below is printed by ``scripts/pin_map.py`` from the base DEF of run
-``layout_e``.
+``layout_g``, and is the same row for row as release 1.0's (run
+``layout_e``).
 
-.. list-table:: Signal pins of the base outline (run layout_e)
+.. list-table:: Signal pins of the base outline (run layout_g)
    :header-rows: 1
    :widths: 10 34 8 8 8 12 20
 
@@ -326,7 +332,7 @@ below is printed by ``scripts/pin_map.py`` from the base DEF of run
      - 45.852 to 60.252
 
 For the reshaped outline only the east edge moves, to x = 229.338 um.
-``scripts/pin_map.py`` on the reshape DEF (run ``reshape_f``) prints the
+``scripts/pin_map.py`` on the reshape DEF (run ``reshape_g``) prints the
 same table row for row. The 165 east pins stay on M4 at the 0.528 um pitch,
 in the same order and at the same y, and the 165 west and 118 south pins are
 unchanged.
@@ -334,8 +340,9 @@ unchanged.
 The supply pins are the block's M8 and M9 straps. M9 straps are 1.6 um wide
 at a 5.4 um pitch and run north to south, with the two rails 2.7 um apart,
 and 22 M8 straps per rail run across them. Each rail has 44 M9 straps on the
-base (run ``layout_e``) and 42 on the reshape, whose cut took the two
-easternmost of each rail (run ``reshape_f``). The top connects to M9.
+base (runs ``layout_e`` and ``layout_g``) and 42 on the reshape, whose cut
+took the two easternmost of each rail (runs ``reshape_f`` and
+``reshape_g``). The top connects to M9.
 Signals use M2 to M7 only.
 
 
@@ -457,11 +464,12 @@ to ours should see its clock edge about as late as our mean arrival after
 the edge at our ``core_clk`` pin.
 
 The clock check (``make check-clock`` on each routed layout) measures the
-insertion delay at 13,889 flops and 39 macro clock pins of ``core_clk`` and
-91 flops of ``apb_clk``, without derate. The limits are 350 ps of insertion
+insertion delay at 14,040 flops (13,889 functional and 151 spare) and 39
+macro clock pins of ``core_clk`` and 91 flops of ``apb_clk``, without
+derate. The limits are 350 ps of insertion
 and 80 ps of skew.
 
-.. list-table:: Clock insertion delay (``make check-clock`` on layout_e and reshape_f)
+.. list-table:: Clock insertion delay (``make check-clock`` in the release run, on layout_g and reshape_g)
    :header-rows: 1
    :widths: 14 14 10 26 16 20
 
@@ -474,57 +482,57 @@ and 80 ps of skew.
    * - ``core_clk``
      - base
      - SS
-     - 273.1 to 309.9 ps
-     - 288.5 ps
-     - 36.8 ps
+     - 281.5 to 323.7 ps
+     - 290.6 ps
+     - 42.2 ps
    * - ``core_clk``
      - base
      - FF
-     - 168.1 to 188.6 ps
-     - 177.9 ps
-     - 20.5 ps
+     - 171.7 to 192.2 ps
+     - 178.9 ps
+     - 20.4 ps
    * - ``core_clk``
      - reshape
      - SS
-     - 273.4 to 310.4 ps
-     - 289.7 ps
-     - 37.0 ps
+     - 282.7 to 324.7 ps
+     - 293.3 ps
+     - 42.0 ps
    * - ``core_clk``
      - reshape
      - FF
-     - 168.4 to 188.5 ps
-     - 178.6 ps
-     - 20.2 ps
+     - 172.4 to 193.6 ps
+     - 180.4 ps
+     - 21.2 ps
    * - ``apb_clk``
      - base
      - SS
-     - 76.5 to 77.9 ps
-     - 77.2 ps
-     - 1.5 ps
+     - 79.0 to 80.2 ps
+     - 79.6 ps
+     - 1.2 ps
    * - ``apb_clk``
      - base
      - FF
-     - 40.6 to 42.6 ps
-     - 41.6 ps
-     - 2.0 ps
-   * - ``apb_clk``
-     - reshape
-     - SS
-     - 76.3 to 77.9 ps
-     - 77.1 ps
+     - 42.2 to 43.8 ps
+     - 43.0 ps
      - 1.6 ps
    * - ``apb_clk``
      - reshape
+     - SS
+     - 79.3 to 80.6 ps
+     - 79.9 ps
+     - 1.3 ps
+   * - ``apb_clk``
+     - reshape
      - FF
-     - 40.5 to 42.6 ps
-     - 41.6 ps
-     - 2.1 ps
+     - 42.3 to 44.0 ps
+     - 43.1 ps
+     - 1.7 ps
 
 The port budgets count from the mean arrival as the timer computes it, with
 the constraints loaded. The sign-off ``clocks`` group reports that mean, and
-the reshape moves it by about 1 ps.
+the reshape moves it by about 3 ps.
 
-.. list-table:: Clock tree at sign-off (``clocks``)
+.. list-table:: Clock tree at sign-off (``clocks``, release run of 1.1)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -532,22 +540,24 @@ the reshape moves it by about 1 ps.
      - Base
      - Reshape
    * - ``core_clk`` mean latency, SS
-     - 281.6 ps
-     - 282.7 ps
+     - 284.4 ps
+     - 287.1 ps
    * - ``core_clk`` skew
-     - 35.9 ps
-     - 35.9 ps
+     - 44.8 ps
+     - 45.1 ps
    * - port-register skew, SS
-     - 14.3 ps
-     - 15.3 ps
+     - 8.6 ps
+     - 12.0 ps
    * - worst clock slew, TT
-     - 26.9 ps
-     - 38.6 ps
+     - 26.7 ps
+     - 40.5 ps
 
-The hand-off corner reports of the base take every register clock pin that
-the timer lists (13,910 pins), which is a wider set than the clock check's
-flops and macros. They give ``core_clk`` 258.9 to 309.8 ps (mean 288.4 ps)
-at SS and 160.7 to 188.1 ps (mean 177.8 ps) at FF (hand-off).
+The hand-off corner reports take every register clock pin that the timer
+lists, 14,061 pins: the 14,040 flops and one clock pin of each of the 21
+macros. They give ``core_clk`` 267.2 to 323.7 ps (mean 290.5 ps) at SS and
+164.4 to 192.2 ps (mean 178.9 ps) at FF on the base, and 268.3 to 324.6 ps
+(mean 293.2 ps) at SS and 165.2 to 193.6 ps (mean 180.4 ps) at FF on the
+reshape (hand-off of the release run).
 
 
 Resets
@@ -661,8 +671,8 @@ the four VSS bumps of the base's east column fall in the reshape's strip.
    :widths: 30 35 35
 
    * - Rail
-     - Base (``layout_e``)
-     - Reshape (``reshape_f``)
+     - Base (``layout_g``)
+     - Reshape (``reshape_g``)
    * - VDD
      - 18 bumps, 240 points
      - 18 bumps, 240 points
