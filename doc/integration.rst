@@ -681,25 +681,32 @@ the four VSS bumps of the base's east column fall in the reshape's strip.
      - 24 bumps, 170 points
 
 Where the block lands in the chip's bump array is not known, so ``make
-ir-alignments`` repeated the sign-off drop check on the base of run
-``layout_d`` with the grid moved by half a pitch (20 um) in x, in y and in
-both (*Static drop at four bump alignments*). The grid as built gave the
-worst drop, on VSS. It was not repeated on ``layout_e`` or on the reshape.
+ir-alignments`` repeated the sign-off drop check on both outlines of
+release 1.1 (runs ``layout_g`` and ``reshape_g``) with the grid moved by
+half a pitch (20 um) in x, in y and in both (*Static drop at four bump
+alignments*). The grid as built gave the worst drop, on VSS, on both.
 
-.. list-table:: Worst VSS drop by bump alignment (``layout_d``)
+.. list-table:: Worst VSS drop by bump alignment (``make ir-alignments``)
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 30 30
 
    * - Alignment
-     - VSS drop
+     - Base (``layout_g``)
+     - Reshape (``reshape_g``)
    * - as built
-     - 2.009%
+     - 2.012%
+     - 2.021%
    * - x + 20 um
-     - 1.986%
+     - 1.988%
+     - 1.994%
    * - y + 20 um
-     - 1.475%
+     - 1.476%
+     - 1.482%
    * - x and y + 20 um
-     - 1.449%
+     - 1.450%
+     - 1.451%
+
+The worst VDD drop is 1.42%, with the grid moved in y, on both outlines.
 
 The figures hold for this bump model only. A top whose bumps land
 elsewhere on the block must write the points again from its own bump map

@@ -1334,9 +1334,11 @@ Where the block sits in the chip's bump array is not known yet. As built,
 the VSS rows fall on the north and south edges of the die, so the bumps
 there feed through half a footprint only. The sign-off drop check was
 therefore run at four alignments of the bump grid (``make ir-alignments``):
-as built, and moved by half a pitch in x, in y and in both. The worst rail
-is VSS as built, 2.01% (14.1 mV) at the bank 12 file in the north row (run
-ir_built). A move in y brings the VSS rows next to the bank rows and trades
+as built, and moved by half a pitch in x, in y and in both, on both
+outlines of release 1.1 (runs layout_g and reshape_g, *Static drop at four
+bump alignments*). The worst rail and alignment is VSS as built: 2.01%
+(14.1 mV) on the base and 2.02% (14.1 mV) on the reshape, at the bank 12
+file in the north row (run ir_built of each). A move in y brings the VSS rows next to the bank rows and trades
 some VSS drop for VDD drop, and a move in x changes little. Every alignment
 stays within the 3% limit, so the grid is kept as it is.
 
