@@ -1247,7 +1247,8 @@ the hand-off lists every spare with its type and place.
 The spare flop's clock pin is on the core clock tree, as a sink of the
 nearest quadrant tree like any other register. A metal-only change can then
 use the flop without new clock wiring, and the tree builder balances it with
-the rest. The cost is 151 more sinks among 14,133 (1.1%), each a clock pin
+the rest. The cost is 151 more sinks among the 14,079 clock pins of ``core_clk``
+(1.1%; 14,040 flops and 39 macro pins, ``make check-clock``), each a clock pin
 that toggles every cycle. D, SI and SE are tied low, so the flop has no
 timing path, and it is not on a scan chain. The figures that this costs
 (skew, clock power and the sign-off checks) are given in the run records of
@@ -1283,7 +1284,7 @@ and they are placed before the lattice so that they stand flush.
 The set is sized at about 1% of the standard-cell area, the area of the
 rows, and must stay under 2%.
 
-.. list-table:: Spare cells (run layout_f, ``make check-spares``)
+.. list-table:: Spare cells (runs layout_f and layout_g, the same cells; ``make check-spares`` in the release run of 1.1)
    :header-rows: 1
    :widths: 60 40
 
@@ -1297,8 +1298,8 @@ rows, and must stay under 2%.
      - 191.5 um2
    * - share of the rows (19,269.7 um2)
      - 0.99%
-   * - share of the routed standard-cell area (11,101.2 um2)
-     - 1.73%
+   * - share of the routed standard-cell area (11,108.1 um2, layout_g)
+     - 1.72%
    * - worst reach (NOR2, in the channel between banks 8 and 9)
      - 14.85 um
    * - worst reach at the base's east core edge (the flop)

@@ -31,7 +31,11 @@ there. The passing figures on the signed-off layout are in
      - a DEF with ``qm_link_up`` moved to the north edge; a flow setting that
        routes up to M8
      - FAIL: "qm_link_up on north, expected east", a pin on the north edge, a
-       broken east pitch; "signal routing layers M2 to M8"
+       broken east pitch; "signal routing layers M2 to M8". Before the spare
+       flops were counted apart, the placed design of 1.1 itself failed
+       "scan flops on chains 13972 of 14123" (CI and the first release run
+       on f5acd3a); the check now reports "13972 of 13972" and the 151 spare
+       flops on a line of their own
    * - ``make check-spares``
      - 13 broken copies of the placed DEF written by
        ``tests/spares/check_bad_inputs.py`` (``make check-spares-inputs``):

@@ -33,3 +33,7 @@ layout_g,GDS,57.4,0,,2,0,
 reshape_g,GDS,47.7,0,0.2,1,0,
 full_g,sign-off (layout_g),61.8,0,10.9,0,0,18059.3
 reshape_full_g,sign-off (reshape_g),52.5,0,4.7,0,0,18058.8
+sign-off base (release f5acd3a),sign-off (layout_g),61.8,0,10.9,0,0,18059.3
+sign-off reshape (release f5acd3a),sign-off (reshape_g),52.5,0,4.7,0,0,18058.8
+sign-off base (release 7b306b7),sign-off (layout_g),61.8,0,10.9,0,0,18059.3
+sign-off reshape (release 7b306b7),sign-off (reshape_g),52.5,0,4.7,0,0,18058.8

@@ -1,148 +1,141 @@
 Sign-off run
 ============
 
-The release of both outlines was made on a clean checkout of commit
-099565a. ``make -j2 signoff`` rebuilt the design from synthesis through the
-base layout (run ``layout_e``) and the reshape ECO (run ``reshape_f``), built
-both hand-off folders and ran the project's own checks on each outline. The
-two layouts came out identical to those of the working builds (the same
-DEFs, byte for byte). The sign-off command does not take ``--release`` and
-``--record`` together, so the figures were recorded first, by ``signoff run
-CONFIG --record --only bench,size,placement,routing,power,slack,constrained,exceptions``
-on each outline (``frozen`` too on the reshape), and committed as
-``runs/signoff.csv``. ``make -j2 signoff SIGNOFF_CORES=7
-SIGNOFF_FLAGS=--release`` then ran the whole sign-off command with the
-release bars on both configurations, side by side, and the own checks
-again.
+Release 1.1 was made on a clean checkout of commit 7b306b7. ``make -j2
+signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=6`` rebuilt the design from
+synthesis through the base layout (run ``layout_g``) and the reshape ECO
+(run ``reshape_g``) on four threads, built both hand-off folders, ran the
+whole sign-off command with the release bars on both configurations side
+by side, and then the project's own checks on each outline. The figures
+had been recorded on the same layouts (``signoff run CONFIG --record``, and
+``--record --only lock,design,bench`` for the bench figures of the moves
+phase) and committed as ``runs/signoff.csv`` in 6069d7f; the ``record``
+group of the release run compared every figure with them and passed, so
+the release layouts are those of the recorded runs.
 
-Base outline
-------------
+First release run
+-----------------
+
+The first release run, on commit f5acd3a and on a new machine, gave
+SIGNOFF PASS on the reshape (31 checks) and failed the base in one group:
 
 .. code-block:: text
 
-   N/A   rebuilt      no [[rebuilt]] view is listed
+   ERROR faults       10 of 12 items passed, 596 s
+           error model_release_stage_t: the command fails without the fault: make[2]: *** [model/model.mk:16: model-tools] Error 1
+           error floorplan_pin_north: the command fails without the fault: make[2]: *** [Makefile:73: check-floorplan] Error 1
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF FAIL rss (not signed off): 29 passed; failed: faults; not applicable: frozen, antenna, rebuilt, levels
+
+Both planted faults failed before their fault was planted, for two causes:
+
+* The Murphi models need the Debian package rumur, which the new machine
+  did not have. It was installed, and the README now names it among the
+  tools that ``make signoff`` needs.
+* The floorplan check counted the 151 spare flops among the scan flops and
+  failed with "scan flops on chains 13972 of 14123", also as an own check
+  of the base and in CI. The spare flops are on no chain by design; the
+  check now counts them apart (commit ec7bb0c) and still requires every
+  functional scan flop on a chain.
+
+The same CI run had failed lint on the initial values of the
+simulation-only checkers added for 1.1, which are waived with their reason
+in ``scripts/lint.vlt`` (commit ea628cc). None of these files feeds the
+layout, so the second run rebuilt the same layouts.
+
+Release run
+-----------
+
+The second release run, on commit 7b306b7, took 84 minutes from the empty
+build folder to the last own check. Its final DEFs are byte-identical to
+those of the first run.
+
+Base outline:
+
+.. code-block:: text
+
    N/A   frozen       the configuration freezes nothing
    PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   antenna      the kit has no antenna rules
-   PASS  placement    4 of 4 items passed, 82 s
-   PASS  size         2 of 2 items passed, 88 s
-   PASS  design       14 of 14 items passed, 98 s
-   PASS  structure    7 of 7 items passed, 107 s
-   PASS  grid         7 of 7 items passed, 111 s
-   PASS  equiv        6 of 6 items passed, 299 s
-   PASS  lvs          7 of 7 items passed, 602 s
-   PASS  coverage     3 of 3 items passed, 681 s
-   PASS  crossings    7 of 7 items passed, 773 s
-   PASS  bench        16 of 16 items passed, 1034 s
-   PASS  electrical   13 of 13 items passed, 1229 s
-   PASS  parasitics   3 of 3 items passed, 1234 s
-   PASS  slack        36 of 36 items passed, 1244 s
-   PASS  corners      11 of 11 items passed, 1244 s
-   PASS  routing      6 of 6 items passed, 1454 s
-   PASS  rtl          7 of 7 items passed, 1737 s
-   PASS  macros       19 of 19 items passed, 1861 s
-   PASS  power        4 of 4 items passed, 2055 s
-   PASS  ir           2 of 2 items passed, 2290 s
-   PASS  exceptions   3 of 3 items passed, 2791 s
-   PASS  constrained  19 of 19 items passed, 2792 s
-   PASS  clocks       16 of 16 items passed, 2793 s
-   PASS  sdc          23 of 23 items passed, 2793 s
-   PASS  gatesim      24 of 24 items passed, 2885 s
-   PASS  drc          3 of 3 items passed, 2916 s
-   PASS  mutants      2 of 2 items passed, 3212 s
+   PASS  placement    4 of 4 items passed, 78 s
+   PASS  size         2 of 2 items passed, 83 s
+   PASS  structure    7 of 7 items passed, 102 s
+   PASS  design       14 of 14 items passed, 111 s
+   PASS  grid         7 of 7 items passed, 131 s
+   PASS  lvs          7 of 7 items passed, 473 s
+   PASS  equiv        6 of 6 items passed, 621 s
+   PASS  crossings    7 of 7 items passed, 806 s
+   PASS  coverage     3 of 3 items passed, 975 s
+   PASS  bench        16 of 16 items passed, 988 s
+   PASS  electrical   13 of 13 items passed, 1052 s
+   PASS  parasitics   3 of 3 items passed, 1053 s
+   PASS  slack        36 of 36 items passed, 1060 s
+   PASS  corners      11 of 11 items passed, 1062 s
+   PASS  rtl          7 of 7 items passed, 2092 s
+   PASS  exceptions   3 of 3 items passed, 2361 s
+   PASS  constrained  19 of 19 items passed, 2362 s
+   PASS  clocks       16 of 16 items passed, 2362 s
+   PASS  sdc          23 of 23 items passed, 2363 s
+   PASS  power        4 of 4 items passed, 2370 s
+   PASS  routing      6 of 6 items passed, 2638 s
+   PASS  ir           2 of 2 items passed, 2836 s
+   PASS  macros       19 of 19 items passed, 2904 s
+   PASS  gatesim      24 of 24 items passed, 2983 s
+   PASS  drc          3 of 3 items passed, 3003 s
+   PASS  mutants      2 of 2 items passed, 3405 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        3 of 3 items passed, 0 s
-   PASS  faults       8 of 8 items passed, 491 s
-   PASS  record       26 of 26 items passed, 0 s
+   PASS  faults       12 of 12 items passed, 601 s
+   PASS  record       28 of 28 items passed, 0 s
    SIGNOFF PASS rss: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-Reshaped outline
-----------------
-
-.. code-block:: text
-
-   PASS  lock         1 of 1 items passed, 0 s
-   N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   antenna      the kit has no antenna rules
-   PASS  placement    4 of 4 items passed, 97 s
-   PASS  size         2 of 2 items passed, 114 s
-   PASS  grid         7 of 7 items passed, 130 s
-   PASS  structure    7 of 7 items passed, 135 s
-   PASS  design       14 of 14 items passed, 136 s
-   PASS  crossings    7 of 7 items passed, 438 s
-   PASS  frozen       3 of 3 items passed, 632 s
-   PASS  lvs          7 of 7 items passed, 782 s
-   PASS  equiv        6 of 6 items passed, 804 s
-   PASS  coverage     3 of 3 items passed, 1018 s
-   PASS  electrical   13 of 13 items passed, 1081 s
-   PASS  parasitics   3 of 3 items passed, 1085 s
-   PASS  slack        36 of 36 items passed, 1094 s
-   PASS  corners      11 of 11 items passed, 1094 s
-   PASS  rtl          7 of 7 items passed, 1186 s
-   PASS  bench        16 of 16 items passed, 1308 s
-   PASS  macros       19 of 19 items passed, 1422 s
-   PASS  routing      6 of 6 items passed, 1684 s
-   PASS  power        4 of 4 items passed, 2191 s
-   PASS  exceptions   3 of 3 items passed, 2447 s
-   PASS  constrained  19 of 19 items passed, 2448 s
-   PASS  clocks       16 of 16 items passed, 2448 s
-   PASS  sdc          23 of 23 items passed, 2449 s
-   PASS  gatesim      24 of 24 items passed, 2819 s
-   PASS  ir           2 of 2 items passed, 2897 s
-   PASS  drc          3 of 3 items passed, 2923 s
-   PASS  mutants      2 of 2 items passed, 3229 s
-   N/A   levels       no macro is a hardened block with a gds and no netlist
-   PASS  goals        6 of 6 items passed, 0 s
-   PASS  faults       5 of 5 items passed, 513 s
-   FAIL  record       25 of 26 items passed, 0 s
-           fail listed: 1 figures are not in runs/signoff.csv (--record writes them): moved_share
-   SIGNOFF FAIL rss_reshape (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, levels
-
-The reshape's run passed every check but ``record``: its goal formula
-``moved_share`` was not among the figures that the recording run had
-written, because that run left the goals out. ``signoff run
-signoff/rss_reshape.toml --record --only frozen,placement,goals`` recorded
-it (commit 1ce657b), and the release run of the reshape alone, on the same
-build, then gave:
+Reshaped outline:
 
 .. code-block:: text
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         1 of 1 items passed, 0 s
    N/A   antenna      the kit has no antenna rules
-   PASS  placement    4 of 4 items passed, 74 s
-   PASS  size         2 of 2 items passed, 99 s
-   PASS  grid         7 of 7 items passed, 110 s
-   PASS  structure    7 of 7 items passed, 114 s
-   PASS  design       14 of 14 items passed, 146 s
-   PASS  bench        16 of 16 items passed, 204 s
-   PASS  macros       19 of 19 items passed, 258 s
-   PASS  crossings    7 of 7 items passed, 265 s
-   PASS  equiv        6 of 6 items passed, 340 s
-   PASS  coverage     3 of 3 items passed, 354 s
-   PASS  parasitics   3 of 3 items passed, 463 s
-   PASS  electrical   13 of 13 items passed, 464 s
-   PASS  corners      11 of 11 items passed, 478 s
-   PASS  slack        36 of 36 items passed, 480 s
-   PASS  frozen       3 of 3 items passed, 489 s
-   PASS  lvs          7 of 7 items passed, 640 s
-   PASS  rtl          7 of 7 items passed, 972 s
-   PASS  routing      6 of 6 items passed, 1277 s
-   PASS  power        4 of 4 items passed, 1351 s
-   PASS  gatesim      24 of 24 items passed, 1453 s
-   PASS  drc          3 of 3 items passed, 1478 s
-   PASS  ir           2 of 2 items passed, 1513 s
-   PASS  exceptions   3 of 3 items passed, 1600 s
-   PASS  clocks       16 of 16 items passed, 1600 s
-   PASS  constrained  19 of 19 items passed, 1600 s
-   PASS  sdc          23 of 23 items passed, 1601 s
-   PASS  mutants      2 of 2 items passed, 1610 s
+   PASS  placement    4 of 4 items passed, 78 s
+   PASS  size         2 of 2 items passed, 106 s
+   PASS  design       14 of 14 items passed, 128 s
+   PASS  structure    7 of 7 items passed, 132 s
+   PASS  grid         7 of 7 items passed, 133 s
+   PASS  crossings    7 of 7 items passed, 466 s
+   PASS  frozen       3 of 3 items passed, 490 s
+   PASS  equiv        6 of 6 items passed, 598 s
+   PASS  lvs          7 of 7 items passed, 627 s
+   PASS  electrical   13 of 13 items passed, 1063 s
+   PASS  parasitics   3 of 3 items passed, 1067 s
+   PASS  slack        36 of 36 items passed, 1073 s
+   PASS  corners      11 of 11 items passed, 1073 s
+   PASS  bench        16 of 16 items passed, 1121 s
+   PASS  rtl          7 of 7 items passed, 1827 s
+   PASS  coverage     3 of 3 items passed, 1849 s
+   PASS  power        4 of 4 items passed, 2215 s
+   PASS  macros       19 of 19 items passed, 2267 s
+   PASS  exceptions   3 of 3 items passed, 2282 s
+   PASS  clocks       16 of 16 items passed, 2283 s
+   PASS  constrained  19 of 19 items passed, 2283 s
+   PASS  sdc          23 of 23 items passed, 2284 s
+   PASS  routing      6 of 6 items passed, 2366 s
+   PASS  ir           2 of 2 items passed, 2622 s
+   PASS  gatesim      24 of 24 items passed, 2893 s
+   PASS  drc          3 of 3 items passed, 2942 s
+   PASS  mutants      2 of 2 items passed, 3363 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        6 of 6 items passed, 0 s
-   PASS  faults       5 of 5 items passed, 401 s
-   PASS  record       27 of 27 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 524 s
+   PASS  record       29 of 29 items passed, 0 s
    SIGNOFF PASS rss_reshape: 31 passed; not applicable: antenna, rebuilt, levels
 
+The own checks passed on both outlines in the same checkout:
+
+.. code-block:: text
+
+   own base: 6 passed, 0 failed      (scan, xprop, clock, vt, floorplan, spares)
+   own reshape: 6 passed, 0 failed   (scan, clock, vt, reshape, equiv, spares)
 
 Figures
 -------
@@ -151,42 +144,49 @@ Figures
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure
-     - Base (layout_e)
-     - Reshape (reshape_f)
+   * - Figure (release run of 1.1)
+     - Base (layout_g)
+     - Reshape (reshape_g)
    * - setup slack, func, SS / TT / FF
-     - +47.6 / +243.5 / +371.2 ps
-     - +42.9 / +242.7 / +375.6 ps
+     - +61.8 / +273.5 / +337.6 ps
+     - +52.5 / +248.3 / +318.0 ps
    * - hold slack, func, SS / TT / FF
-     - +25.2 / +11.5 / +2.4 ps
-     - +32.2 / +17.0 / +10.5 ps
+     - +34.0 / +21.0 / +10.9 ps
+     - +25.8 / +14.0 / +4.7 ps
    * - setup slack, shift, SS
-     - +786.6 ps
-     - +789.5 ps
+     - +802.5 ps
+     - +822.4 ps
    * - core_clk mean arrival, SS / FF
-     - 281.6 / 174.9 ps
-     - 282.7 / 175.5 ps
+     - 284.4 / 176.5 ps
+     - 287.1 / 178.2 ps
    * - core_clk skew, port-register skew, clock slew
-     - 35.9, 14.3, 26.9 ps
-     - 35.9, 15.3, 38.6 ps
+     - 44.8, 8.6, 26.7 ps
+     - 45.1, 12.0, 40.5 ps
+   * - clock power at TT
+     - 6.89 mW
+     - 7.02 mW
    * - power at the workload, TT
-     - 153.8 mW (SRAMs 128.1 mW)
-     - 154.2 mW (SRAMs 128.1 mW)
+     - 154.1 mW (SRAMs 128.1 mW)
+     - 154.4 mW (SRAMs 128.1 mW)
    * - static drop, worst rail (VSS)
      - 2.01% (14.1 mV)
      - 2.02% (14.1 mV)
    * - router and DRC violations
-     - 0, 0 (62,262 markers in rules that stock blocks break too)
-     - 0, 0 (61,358 such markers)
+     - 0, 0 (62,421 markers in rules that stock blocks break too)
+     - 0, 0 (61,352 such markers)
    * - cells placed, cell area (without taps)
-     - 69,450, 10,698.5 um2
-     - 69,694, 10,721.7 um2
+     - 71,944, 10,943.3 um2
+     - 72,274, 10,942.8 um2
+   * - spare cells (``make check-spares``)
+     - 1,812, 191.5 um2, 0.99% of the rows, worst reach 14.85 um, 0 in
+       the strip
+     - the same cells in the same places
    * - die
      - 240.84 x 120.42 um
      - 229.338 x 120.42 um
    * - cells moved, share
      - (reference)
-     - 3,993, 0.057
+     - 3,986, 0.055
    * - lines and branches covered
      - 98.6%, 97.0%
      - 98.6%, 97.0%
@@ -194,10 +194,20 @@ Figures
      - 29 of 30, 20 of 20
      - 29 of 30, 20 of 20
 
-The own checks passed on both outlines in the same checkout: scan shift
-through all 16 chains, four-state reset, insertion and skew at both corners,
-SLVT share 0%, the floorplan and scan targets on the base, and on the
-reshape ``make check-reshape`` and ``make equiv-reshape`` (EQUIVALENT).
+Hold at the fast corner by path class, ``make hold-paths`` on the sign-off
+databases and parasitics of the first release run (the same layouts),
+functional mode; the shift mode reads within 0.2 ps of these:
+
+.. code-block:: text
+
+   hold: rss func FF register  30482 end points, worst +11.9 ps, u_xbar.g_bank[12].u_queue.probe_slot[0]$_DFFE_PP_/QN to u_xbar.g_bank[10].u_queue.ring[18]$_DFFE_PP_/SI
+   hold: rss func FF input       206 end points, worst +10.9 ps, scan_in[9] to u_xbar.g_bank[4].u_bank.write_data[6]$_DFF_P_/SI
+   hold: rss func FF output      191 end points, worst +48.9 ps, u_irq_sync.q$_DFF_P_/QN to irq
+   hold: rss func FF all worst +10.9 ps
+   hold: rss_reshape func FF register  30482 end points, worst +12.0 ps, u_xbar.g_bank[12].u_queue.probe_slot[0]$_DFFE_PP_/QN to u_xbar.g_bank[10].u_queue.ring[18]$_DFFE_PP_/SI
+   hold: rss_reshape func FF input       206 end points, worst +4.7 ps, scan_in[11] to u_xbar.g_bank[6].u_bank.write_data[9]$_DFF_P_/SI
+   hold: rss_reshape func FF output      191 end points, worst +48.8 ps, u_irq_sync.q$_DFF_P_/QN to irq
+   hold: rss_reshape func FF all worst +4.7 ps
 
 What was judged, and what wasn't
 --------------------------------
@@ -209,6 +219,9 @@ share their parasitics. The kit has no antenna rules and no LVS deck: the
 sign-off command traced the GDS's metal and vias to every cell pin, with the
 macros as black boxes, and its DRC ran the flow's deck on 65 of the die's 325
 windows. Equivalence compared the functional mode only, with scan_en held at
-0. The bump alignment sweep (``make ir-alignments``) ran on layout_d and was
-not repeated on layout_e, whose grid is the same. Not judged: antenna (no
-rules) and hardened levels (none).
+0. The bump-alignment sweep (``make ir-alignments``) ran on both outlines
+(``runs/ir_alignment.rst``). Not judged: antenna (no rules) and hardened
+levels (none).
+
+Release 1.0's record of its release runs (commit 099565a, layout_e and
+reshape_f) stands in this file at tag ``v1.0``.
