@@ -6,7 +6,8 @@ signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=6`` rebuilt the design from
 synthesis through the base layout (run ``layout_g``) and the reshape ECO
 (run ``reshape_g``) on four threads, built both hand-off folders, ran the
 whole sign-off command with the release bars on both configurations side
-by side, and then the project's own checks on each outline. The figures
+by side, and then the project's own checks on each outline. The sign-off
+command was version 1.6d. The figures
 had been recorded on the same layouts (``signoff run CONFIG --record``, and
 ``--record --only lock,design,bench`` for the bench figures of the moves
 phase) and committed as ``runs/signoff.csv`` in 6069d7f; the ``record``
