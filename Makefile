@@ -31,6 +31,7 @@ include tools/scan.mk
 include tools/xprop.mk
 include tools/clock.mk
 include tools/clone.mk
+include tools/functional.mk
 include scripts/checks.mk
 include model/model.mk
 
