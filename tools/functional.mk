@@ -37,3 +37,42 @@ $(ECO_SYNTH_NETLIST): $(ECO_SOURCES_DONE) $(call stamp,$(SYNTH_SDC) constraints/
 	  || { tail -n 30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h 'FLOW-04[012]' $(ECO_SYNTH_DIR)/synth.log
 	@test -s $@
+
+# The patch on each routed 1.1 outline, run by laypnr through
+# OpenROAD-flow-scripts into a variant of its own: eco from the base,
+# reshape_eco from the reshape. Each step restarts from the one before.
+include eco/config.mk
+
+.PHONY: functional functional-base functional-reshape
+
+functional: functional-base functional-reshape
+
+# outline, variant, start results folder
+define functional_outline
+$(1)_ECO_RESULTS := $(FLOW_WORK)/results/asap7/rss/$(2)
+$(1)_ECO_FLOW := $(FLOW) FLOW_VARIANT=$(2) ECO_START_ODB=$(3)/6_final.odb \
+	ROUTE_ACCESS_TCL=$(abspath tools/route_access.tcl)
+
+$$($(1)_ECO_RESULTS)/functional_1_grt.odb: $(3)/6_final.def $(call stamp,eco/functional.tcl eco/config.mk)
+	@test -x "$(LAYOUT_TOOL)" || { echo "functional: laypnr is not on PATH"; exit 1; }
+	rm -rf $$($(1)_ECO_RESULTS) $(FLOW_WORK)/logs/asap7/rss/$(2) $(FLOW_WORK)/reports/asap7/rss/$(2)
+	mkdir -p $$($(1)_ECO_RESULTS)
+	$$($(1)_ECO_FLOW) run RUN_SCRIPT=$(abspath eco/functional.tcl) RUN_LOG_NAME_STEM=functional_1_grt
+
+$$($(1)_ECO_RESULTS)/6_1_fill.odb: $$($(1)_ECO_RESULTS)/functional_1_grt.odb \
+  $(call stamp,eco/functional_route.tcl tools/route_access.tcl)
+	$$($(1)_ECO_FLOW) run RUN_SCRIPT=$(abspath eco/functional_route.tcl) RUN_LOG_NAME_STEM=functional_2_route
+	cp $(3)/6_final.sdc $$($(1)_ECO_RESULTS)/6_1_fill.sdc
+
+$$($(1)_ECO_RESULTS)/6_final.def: $$($(1)_ECO_RESULTS)/6_1_fill.odb
+	$$($(1)_ECO_FLOW) do-6_report
+	cp $$($(1)_ECO_RESULTS)/6_1_fill.sdc $$($(1)_ECO_RESULTS)/6_final.sdc
+
+$$($(1)_ECO_RESULTS)/6_final.gds: $$($(1)_ECO_RESULTS)/6_final.def
+	$$($(1)_ECO_FLOW) do-gds
+
+functional-$(1): $$($(1)_ECO_RESULTS)/6_final.gds
+endef
+
+$(eval $(call functional_outline,base,eco,$(FLOW_RESULTS)))
+$(eval $(call functional_outline,reshape,reshape_eco,$(RESHAPE_RESULTS)))
