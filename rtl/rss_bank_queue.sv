@@ -369,8 +369,15 @@ module rss_bank_queue
 
   assign occupancy = ring_count;
 
+  // Checked from the first reset on. Before it the state is whatever the
+  // simulator started from, which nothing defines. The flag's start value
+  // is meant, hence the lint waiver.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) reset_seen <= 1'b1;
+    if (rst_n && reset_seen) begin
       assert ($countones(grp_valid) <= 2)
         else $error("rss_bank_queue %0d: more than two groups in one cycle", BANK_ID);
       assert (32'(ring_count) - 32'(issue_entry) + 32'(alloc_count) <= DEPTH)
@@ -387,6 +394,7 @@ module rss_bank_queue
         else $error("rss_bank_queue %0d: two groups of one word", BANK_ID);
     end
   end
+  /* verilator lint_on PROCASSINIT */
 `endif
 
 endmodule

@@ -187,8 +187,15 @@ module rss_drain_slot
   assign state_code = state;
 
 `ifndef SYNTHESIS
+  // Checked from the first reset on. Before it the state is whatever the
+  // simulator started from, which nothing defines. The flag's start value
+  // is meant, hence the lint waiver.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) reset_seen <= 1'b1;
+    if (rst_n && reset_seen) begin
       assert (!(load && state != IDLE)) else $error("rss_drain_slot %0d: programmed while busy", SLOT);
       assert (!(flip_done && state != FLIP)) else $error("rss_drain_slot %0d: flip done outside FLIP", SLOT);
       assert (!(probe_taken && !probe_req)) else $error("rss_drain_slot %0d: probe taken without a request", SLOT);
@@ -196,6 +203,7 @@ module rss_drain_slot
       assert (!(state == IDLE && (bucket_at_q || replay_in_flight))) else $error("rss_drain_slot %0d: park or replay into an idle slot", SLOT);
     end
   end
+  /* verilator lint_on PROCASSINIT */
 `endif
 
 endmodule

@@ -121,12 +121,20 @@ module rss_ingress
     assign replay_credit[i] = credits[i] >= DISP_CREDIT_W'(1) + DISP_CREDIT_W'(parse_ready);
 
 `ifndef SYNTHESIS
+    // Checked from the first reset on. Before it the state is whatever the
+    // simulator started from, which nothing defines. The flag's start value
+    // is meant, hence the lint waiver.
+    /* verilator lint_off PROCASSINIT */
+    logic reset_seen = 1'b0;
+
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (!rst_n) reset_seen <= 1'b1;
+      if (rst_n && reset_seen) begin
         assert (!sum[DISP_CREDIT_W+1]) else $error("rss_ingress: lane %0d dispatch credit below zero", i);
         assert (!sum[DISP_CREDIT_W]) else $error("rss_ingress: lane %0d dispatch credit above 63", i);
       end
     end
+    /* verilator lint_on PROCASSINIT */
 `endif
   end
 
@@ -151,13 +159,19 @@ module rss_ingress
   end
 
 `ifndef SYNTHESIS
+  // from the first reset on, as for the credit counters
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) reset_seen <= 1'b1;
+    if (rst_n && reset_seen) begin
       assert (!(replay_take[1] && !replay_take[0])) else $error("rss_ingress: replay on lane 1 alone");
       assert (!(replay_take[0] && !replay_slot_free)) else $error("rss_ingress: replay without a free T slot");
       assert (!(a_valid != 2'b00 && !link_up)) else $error("rss_ingress: acceptance before the link is up");
     end
   end
+  /* verilator lint_on PROCASSINIT */
 `endif
 
 endmodule

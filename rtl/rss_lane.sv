@@ -141,13 +141,21 @@ module rss_lane
   assign q_replay_slot = q_hit_slot;
 
 `ifndef SYNTHESIS
+  // Checked from the first reset on. Before it the state is whatever the
+  // simulator started from, which nothing defines. The flag's start value
+  // is meant, hence the lint waiver.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) reset_seen <= 1'b1;
+    if (rst_n && reset_seen) begin
       assert (!(t_valid && rp_valid)) else $error("rss_lane: replay into an occupied T stage");
       assert (!(t_valid && tm_own)) else $error("rss_lane: table port taken under a descriptor");
       assert ($onehot0(t_match)) else $error("rss_lane: bucket held by two slots");
     end
   end
+  /* verilator lint_on PROCASSINIT */
 `endif
 
 endmodule

@@ -347,8 +347,15 @@ module rss_slots
   end
 
 `ifndef SYNTHESIS
+  // Checked from the first reset on. Before it the state is whatever the
+  // simulator started from, which nothing defines. The flag's start value
+  // is meant, hence the lint waiver.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) reset_seen <= 1'b1;
+    if (rst_n && reset_seen) begin
       assert ($onehot0(grant)) else $error("rss_slots: two slots granted at once");
       assert (!(accept && !use_apb && !use_reb)) else $error("rss_slots: grant without a request");
       for (int s = 0; s < DRAIN_SLOTS; s++) begin
@@ -359,6 +366,7 @@ module rss_slots
       end
     end
   end
+  /* verilator lint_on PROCASSINIT */
 `endif
 
 endmodule

@@ -539,8 +539,15 @@ module rss_xbar
   end
 
 `ifndef SYNTHESIS
+  // Checked from the first reset on. Before it the state is whatever the
+  // simulator started from, which nothing defines. The flag's start value
+  // is meant, hence the lint waiver.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) reset_seen <= 1'b1;
+    if (rst_n && reset_seen) begin
       for (int k = 0; k < BANKS; k++) begin
         assert (credit_base[k] >= (CREDIT_W+1)'(credit_spent[k]) &&
                 32'(credit_base[k]) - 32'(credit_spent[k]) <= BANK_QUEUE_DEPTH)
@@ -548,6 +555,7 @@ module rss_xbar
       end
     end
   end
+  /* verilator lint_on PROCASSINIT */
 `endif
 
 endmodule
