@@ -1,0 +1,180 @@
+Assertions from the first reset
+===============================
+
+The assertions of six more RTL files now judge only after the
+synchronized reset has acted once. Before that edge the registers hold
+whatever the simulator started from, and the specification defines none of
+it. Release 1.1 qualified the hold buffer's assertions with a ``reset_seen``
+flag. This run gives the same flag to the assertion blocks of the other six
+files that have them: ``rss_bank_queue.sv``, ``rss_xbar.sv``,
+``rss_ingress.sv`` (one flag per lane for the credit checks and one for the
+module), ``rss_lane.sv``, ``rss_slots.sv`` and ``rss_drain_slot.sv``.
+
+The flag is declared with a start value of 0, set by the first cycle in
+reset, and ANDed into the condition of each block. It lives under ```ifndef
+SYNTHESIS`` beside the assertions. Its start value is waived for lint in the
+file itself, between ``lint_off`` and ``lint_on`` pragmas for
+``PROCASSINIT``, so the lint configuration is unchanged and ``make lint``
+passes.
+
+Netlist
+-------
+
+``make synth`` ran on a clean export of the branch point 98fbd57 (in a
+scratch folder with its own build) and on the change. The two
+``build/synth/rss.v`` are equal under ``cmp``, and so are the synthesis
+stages that the equivalence check reads:
+
+==========  ================================================================
+Tree        sha256 of ``build/synth/rss.v``
+==========  ================================================================
+98fbd57     ``4bdeed104b7fb4891974e49f85dd268cff216f4c8e97fd9fbec503e1079c2445``
+change      ``4bdeed104b7fb4891974e49f85dd268cff216f4c8e97fd9fbec503e1079c2445``
+==========  ================================================================
+
+The same hash is that of the netlist in both 1.1 release builds, so the
+layout flow gets the netlist that it had in 1.1.
+
+Starts that no reset defines
+----------------------------
+
+We ran the start states that 1.1 used for the hold buffer. The bench ran in
+Verilator from all ones (``+verilator+rand+reset+1``) in each of its 12
+tests, and from random values (``+verilator+rand+reset+2``) in each test at
+seed 7 and in ``test=core_reset`` at seeds 1 to 24. The four-state bench of
+``make check-xprop`` ran in the simulator with the whole ``rss`` module in
+two states, all ones and random (seed 7). Each run went on past the first
+failed assertion so that all of them were counted.
+
+.. list-table:: Failed assertions before the change
+   :header-rows: 1
+   :widths: 22 16 22 20 20
+
+   * - File
+     - Verilator, all ones, each test
+     - Verilator, random, 24 seeds of ``core_reset``
+     - Simulator, all ones
+     - Simulator, random
+   * - ``rss_bank_queue.sv``
+     - 90
+     - 335 in 13 seeds
+     - 90
+     - 24
+   * - ``rss_xbar.sv``
+     - 17
+     - 153 in 13 seeds
+     - 16
+     - 21
+   * - ``rss_ingress.sv``
+     - 2
+     - 5 in 5 seeds
+     - 2
+     - 1
+   * - ``rss_lane.sv``
+     - 2
+     - 10 in 7 seeds
+     - 4
+     - 5
+   * - ``rss_slots.sv``
+     - 6
+     - 83 in 13 seeds
+     - 6
+     - 0
+   * - ``rss_drain_slot.sv``
+     - 0
+     - 3 in 3 seeds
+     - 4
+     - 1
+
+All of them fired at the first two core edges (1 and 2 ns in the bench,
+0.56 and 1.68 ns in the four-state bench). The random start at seed 7 gave
+52 in every test. After the change every one of these
+runs has no failed assertion, and every bench test prints ``BENCH PASS``
+from both starts. ``make check-xprop`` passes as before (637 core and 68 APB
+samples, 0 unknown).
+
+Eleven of the 24 random seeds fired nothing even before the change, most
+likely because the reset synchronizer started low there and so left no
+cycle before reset. The drain slot's check never fired from all ones in
+Verilator, whose state register then holds 7, a code that is not IDLE. It
+fired from random starts (seeds 13, 14 and 19) and from all ones in the
+simulator.
+
+Planted faults
+--------------
+
+Each file has one patch in ``tests/cases/faults/`` that breaks the rule its
+assertion guards. Each was applied to an export of the committed tree and
+run with ``tests/cases/faults/bench_run.sh``. Every run stopped at the
+assertion, no bench check had failed before it, and the script exited 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 32 12 36
+
+   * - Fault
+     - Change
+     - Test
+     - First failure
+   * - ``bank_queue_older_merge``
+     - a merge into the older window entry no longer needs the other group
+       of the cycle to merge too
+     - ``workload``
+     - 23,176 ns, "rss_bank_queue 10: merge and new entry in one column"
+   * - ``xbar_join_credit``
+     - lane 1's credit comes back for every pair of dispatches, joined or
+       not
+     - ``workload``
+     - 339 ns, "rss_xbar: bank 5 credits out of range"
+   * - ``ingress_replay_credit``
+     - a replay takes no dispatch credit
+     - ``release``
+     - 572 ns, "rss_ingress: lane 1 dispatch credit above 63"
+   * - ``lane_match_idle_slot``
+     - the slot match at T leaves out the slot's active bit
+     - ``workload``
+     - 478 ns, "rss_lane: bucket held by two slots"
+   * - ``slots_grant_held``
+     - the programming port grants a bucket that an active slot holds
+     - ``registers``
+     - 35,173 ns, "rss_slots: slots 0 and 1 hold one bucket"
+   * - ``drain_release_in_flight``
+     - a slot may release with a replayed descriptor still in flight
+     - ``release``
+     - 571 ns, "rss_drain_slot 0: park or replay into an idle slot"
+
+On the clean tree the same script passes all three tests used:
+``test=workload`` (76,732 descriptors in 41,448 cycles), ``test=release``
+(11,742 in 55,895) and ``test=registers`` (80,242 in 62,297). Each fault
+stands in ``signoff/rss.toml`` as a release ``[[fault]]`` beside the hold
+buffer's, with a fragment of its message as the text to find.
+
+The sign-off run of the faults group was not used here. Its faults all run
+only with ``--release``, and that plants every fault of the configuration,
+the layout ones among them. Each fault above was therefore run by hand as
+described, and the first release run will be the first to plant them
+through the sign-off command.
+
+``lane_match_idle_slot`` relies on the idle slots' bucket registers, which
+no reset clears, starting at 0 as the bench's Verilator build gives them.
+A bucket-0 descriptor then matches every idle slot. From another start the
+same fault is found only once two idle slots hold one bucket, which this
+test does not ensure.
+
+Bench
+-----
+
+The frozen bench of the sign-off command (``--only bench``) passed 16 of 16
+items on the change, with the figures of the 1.1 release run: 2.0
+descriptors a cycle, a dispatch latency of 5, 1.3333 for the line-rate pair
+(1.4756 saturated) and 1.3542 with 82 waiting in the moves part. It noted
+that the runs took 44 s against its 40 s guide, as the release runs did
+(43 and 46 s).
+
+Still open
+----------
+
+Three other RTL files have assertions without the flag: ``rss_fifo.sv`` and
+``rss_table_maint.sv`` check under ``rst_n`` alone, and ``rss_dispatch.sv``
+checks its credit count in the branch after reset and skips unknown values.
+None of them fired in any run above, so they were left as they are.
