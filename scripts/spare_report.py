@@ -385,6 +385,22 @@ def analyse(design, cells, sites, args, base=None):
         if not names:
             reasons.append("type %s missing" % kind)
     fault("master family", "masters outside the family of their type", wrong_family)
+
+    # The kit has no mux, so each AO22 takes an inverter of its own cluster
+    # on its select, the first AO22 the first INV and so on.
+    by_cluster = {}
+    for name, (cluster, kind) in sorted(spares.items(), key=lambda item: (item[1], int(item[0].rsplit("_", 1)[1]))):
+        if kind in ("ao22", "inv") and design.components[name][2] is not None:
+            by_cluster.setdefault(cluster, {"ao22": [], "inv": []})[kind].append(name)
+    unpaired = []
+    for cluster, members in sorted(by_cluster.items()):
+        for mux in members["ao22"][len(members["inv"]):]:
+            unpaired.append("c%03d %s" % (cluster, mux))
+            lines.append("MISS c%03d %s has no inverter of its cluster for its select (%d AO22, %d INV)"
+                         % (cluster, mux, len(members["ao22"]), len(members["inv"])))
+    fault("mux inverter", "AO22 without a select inverter in its cluster", unpaired)
+    muxes = sum(len(members["ao22"]) for members in by_cluster.values())
+    lines.append("AO22 with a select inverter in their cluster %d of %d" % (muxes - len(unpaired), muxes))
     fault("not FIXED", "spares not FIXED", unplaced)
     lines.append("masters outside their type's family %d, spares not FIXED %d" % (len(wrong_family), len(unplaced)))
 

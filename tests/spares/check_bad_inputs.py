@@ -32,6 +32,7 @@ CASES = {
     "no_spares": ["no spares"],
     "reshape_spare_moved": ["moved from the base"],
     "reshape_spare_missing": ["missing from the base"],
+    "mux_inverter_missing": ["mux inverter"],
 }
 REACH_MARGIN_UM = 1.0
 DUPLICATES = 2
@@ -143,12 +144,12 @@ def cut_at_line(good):
     return "\n".join(lines)
 
 
-def reach_without(good, points):
+def reach_without(good, points, kinds=tuple(spare_report.FAMILIES)):
     """The worst reach of each type once one cluster is taken out, for every cluster."""
     clusters = sorted({cluster for cluster, _kind in good.spares.values()})
     index_of = {cluster: index for index, cluster in enumerate(clusters)}
     worst = {}
-    for kind in spare_report.FAMILIES:
+    for kind in kinds:
         names = [name for name in good.of_kind(kind) if good.design.components[name][2] is not None]
         names.sort(key=lambda name: good.spares[name][0])
         boxes = [spare_report.box_of(good.design.components[name], good.cells, good.design.dbu) for name in names]
@@ -202,6 +203,16 @@ def broken(name, good, reach_um):
         text = remove_instances(text, [n for n, parsed in good.spares.items() if parsed[0] == cluster])
         print("cluster_removed: c%03d, worst reach without it %s" % (cluster, ", ".join(
             "%s %.2f um" % item for item in worst[cluster].items())))
+    elif name == "mux_inverter_missing":
+        # the cluster whose inverters the others cover best, so that the inverter reach still holds
+        points = spare_report.sample_points(good.design, good.site_width, good.row_height)
+        worst = reach_without(good, points, ("inv",))
+        cluster = min(worst, key=lambda c: worst[c]["inv"])
+        if worst[cluster]["inv"] > reach_um:
+            expected.append("reach inv")
+        text = remove_instances(text, [n for n, parsed in good.spares.items() if parsed == (cluster, "inv")])
+        print("mux_inverter_missing: c%03d without its inverters, worst inverter reach %.2f um"
+              % (cluster, worst[cluster]["inv"]))
     elif name == "output_loaded":
         text = add_pins(text, good.plain_net(), [(good.of_kind("nand2")[0], "Y")])
     elif name == "input_off_tie":
