@@ -188,3 +188,28 @@ $(BUILD)/handoff/reshape/spare_cells.txt: $(RESHAPE_DEF) scripts/spare_report.py
 	python3 scripts/spare_report.py $(RESHAPE_DEF) --base $(FINAL_DEF) $(SPARES_SETTINGS) --list $@.tmp \
 	  --report $(SPARES_DIR)/reshape.txt || { rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@
+
+# Spare cells after the metal-only ECO of an outline (OUTLINE=base or
+# reshape), against the final DEF of 1.1 that the ECO started from: the
+# spares used and what they serve, those left and their reach, and the
+# list for the hand-off with the used ones marked
+SPARES_ECO_DEF_base = $(FLOW_WORK)/results/asap7/rss/eco/6_final.def
+SPARES_ECO_DEF_reshape = $(FLOW_WORK)/results/asap7/rss/reshape_eco/6_final.def
+SPARES_ECO_START_base = $(FINAL_DEF)
+SPARES_ECO_START_reshape = $(RESHAPE_DEF)
+SPARES_ECO_DEF ?= $(SPARES_ECO_DEF_$(OUTLINE))
+SPARES_ECO_START_DEF ?= $(SPARES_ECO_START_$(OUTLINE))
+SPARES_ECO_REPORT ?= $(SPARES_DIR)/eco_$(OUTLINE).txt
+SPARES_ECO_LIST ?= $(SPARES_DIR)/eco_$(OUTLINE)_spare_cells.txt
+
+.PHONY: spare-eco-report
+
+spare-eco-report:
+	@test -n "$(SPARES_ECO_DEF)" -a -n "$(SPARES_ECO_START_DEF)" || { echo "spares: FAIL no ECO for OUTLINE=$(OUTLINE)"; exit 1; }
+	@for file in $(SPARES_ECO_DEF) $(SPARES_ECO_START_DEF); do \
+	  test -s $$file || { echo "spares: FAIL no $$file"; exit 1; }; \
+	done
+	@mkdir -p $(dir $(SPARES_ECO_REPORT)) $(dir $(SPARES_ECO_LIST))
+	@python3 scripts/spare_report.py $(SPARES_ECO_DEF) --start $(SPARES_ECO_START_DEF) $(SPARES_SETTINGS) \
+	  --report $(SPARES_ECO_REPORT) --list $(SPARES_ECO_LIST).tmp || { rm -f $(SPARES_ECO_LIST).tmp; exit 1; }
+	@mv $(SPARES_ECO_LIST).tmp $(SPARES_ECO_LIST)

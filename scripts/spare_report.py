@@ -2,6 +2,7 @@
 """Spare cells of one outline: types, area, reach, the reshape strip and their connections."""
 
 import argparse
+import collections
 import glob
 import os
 import re
@@ -66,8 +67,8 @@ def read_components(design, words):
     design.components[words[1]] = (words[2], status, x, y, orient)
 
 
-def read_def(path, with_nets=True):
-    """Stream a DEF: units, die, rows, components and the nets that touch a spare or a tie cell."""
+def read_def(path, with_nets=True, all_nets=False):
+    """Stream a DEF: units, die, rows, components and the nets that touch a spare or a tie cell (or every net)."""
     design = Design(path)
     declared = {}
     section = None
@@ -171,10 +172,10 @@ def read_def(path, with_nets=True):
                         if connection is not None:
                             raise ValueError("%s: unterminated pin of net %s" % (path, net))
                         net_count += 1
-                        if any(instance in keep for instance, _pin in pins):
+                        if all_nets or any(instance in keep for instance, _pin in pins):
                             design.nets[net] = {"pins": pins, "use": use}
                             for instance, pin in pins:
-                                if instance in keep:
+                                if all_nets and instance != "PIN" or instance in keep:
                                     design.pins_of.setdefault(instance, {})[pin] = net
                         state = "idle"
 
@@ -328,7 +329,71 @@ def centres_of(design, spares, cells):
     return {kind: numpy.array(points, dtype=float).reshape(-1, 2) for kind, points in by_kind.items()}
 
 
-def analyse(design, cells, sites, args, base=None):
+def sequential(cells, master):
+    return cells[master]["class"] == "BLOCK" or any(data["use"] == "CLOCK" for data in cells[master]["pins"].values())
+
+
+def driver_of(design, cells, net, skip=None):
+    """The instance and pin that drive a net, or the input port."""
+    for instance, pin in design.nets.get(net, {"pins": []})["pins"]:
+        if instance == "PIN":
+            return "port " + pin
+        if instance == skip:
+            continue
+        master = design.components.get(instance, ("",))[0]
+        if cells.get(master, {}).get("pins", {}).get(pin, {}).get("direction") == "OUTPUT":
+            return "%s %s" % (instance, pin)
+    return "no driver"
+
+
+def serves(design, cells, name, limit=20000):
+    """What a rewired spare now does: the register pins, macro pins and ports its outputs reach
+    through combinational cells, with the deepest count of cells, and the drivers of its inputs."""
+    master = design.components[name][0]
+    connected = design.pins_of.get(name, {})
+    inputs, outputs = [], []
+    for pin, data in sorted(cells[master]["pins"].items()):
+        if data["use"] in ("POWER", "GROUND") or data["use"] == "CLOCK":
+            continue
+        net = connected.get(pin)
+        if data["direction"] == "OUTPUT":
+            if net:
+                outputs.append(net)
+        else:
+            inputs.append("%s %s (%s)" % (pin, net, driver_of(design, cells, net, name)) if net
+                          else "%s unconnected" % pin)
+
+    # forward through combinational cells, breadth first
+    endpoints, seen, depth = set(), {name}, 0
+    front = collections.deque((net, 0) for net in outputs)
+    while front and len(seen) < limit:
+        net, level = front.popleft()
+        for instance, pin in design.nets.get(net, {"pins": []})["pins"]:
+            if instance == "PIN":
+                endpoints.add("port " + pin)
+                continue
+            if instance in seen:
+                continue
+            sink_master = design.components[instance][0]
+            data = cells[sink_master]["pins"].get(pin, {})
+            if data.get("direction") == "OUTPUT":
+                continue
+            if sequential(cells, sink_master):
+                endpoints.add("%s %s" % (instance, pin))
+                depth = max(depth, level)
+                continue
+            seen.add(instance)
+            for out_pin, out_net in design.pins_of.get(instance, {}).items():
+                if cells[sink_master]["pins"].get(out_pin, {}).get("direction") == "OUTPUT":
+                    front.append((out_net, level + 1))
+    if len(seen) >= limit:
+        endpoints.add("more than %d cells" % limit)
+    reached = ("reaches %s through at most %d cell%s" % (listed(sorted(endpoints), 3), depth, "" if depth == 1 else "s")
+               if endpoints else "reaches no register or port")
+    return "%s; inputs %s" % (reached, "; ".join(inputs) or "none")
+
+
+def analyse(design, cells, sites, args, base=None, start=None):
     """Every figure and fault of the outline: (lines, reasons, details, hand-off list)."""
     dbu = design.dbu
     lines, reasons, details = [], [], {}
@@ -440,19 +505,25 @@ def analyse(design, cells, sites, args, base=None):
     fault("in the strip", "spares in the strip", in_strip)
     lines.append("in the strip %d" % len(in_strip))
 
-    # the base outline's spares, as they were placed
-    if base is not None:
-        base_spares, _misnamed = spares_of(base)
+    # the base outline's spares as they were placed, and the ECO's start
+    for role, reference in (("base", base), ("start", start)):
+        if reference is None:
+            continue
+        base_spares, _misnamed = spares_of(reference)
         missing = sorted(name for name in base_spares if name not in spares)
-        moved = sorted("%s %s %.3f %.3f %s to %s %.3f %.3f %s" % ((name,) + spot(base, name) + spot(design, name))
-                       for name in base_spares if name in spares and spot(base, name) != spot(design, name))
+        moved = sorted("%s %s %.3f %.3f %s to %s %.3f %.3f %s"
+                       % ((name,) + spot(reference, name) + spot(design, name))
+                       for name in base_spares if name in spares and spot(reference, name) != spot(design, name))
         added = sorted(name for name in spares if name not in base_spares)
         if not base_spares:
-            reasons.append("no spares in the base")
-        fault("missing from the base", "base spares missing", missing)
-        fault("moved from the base", "base spares moved or changed", moved)
-        lines.append("against the base %s, %d base spares, %d missing, %d moved or changed, %d not in the base"
-                     % (shown(base.path), len(base_spares), len(missing), len(moved), len(added)))
+            reasons.append("no spares in the " + role)
+        fault("missing from the " + role, "%s spares missing" % role, missing)
+        fault("moved from the " + role, "%s spares moved or changed" % role, moved)
+        if role == "start":
+            fault("not in the start", "spares not in the start", added)
+        lines.append("against the %s %s, %d %s spares, %d missing, %d moved or changed, %d not in the %s"
+                     % (role, shown(reference.path), len(base_spares), role, len(missing), len(moved), len(added),
+                        role))
 
     # tied inputs, free outputs and clocked flops
     def driven_by_tie(net):
@@ -473,18 +544,38 @@ def analyse(design, cells, sites, args, base=None):
                 return True
         return False
 
-    loose_inputs, loaded_outputs, clock_faults = [], [], []
+    # After an ECO a spare is used when its output has a load; a tie when a
+    # pin of no spare hangs on its net. Only free spares must stay tied.
+    used = set()
+    if start is not None:
+        for name, (_cluster, kind) in spares.items():
+            for pin, net in design.pins_of.get(name, {}).items():
+                data = cells[design.components[name][0]]["pins"].get(pin, {})
+                if data.get("direction") != "OUTPUT":
+                    continue
+                others = [entry for entry in design.nets[net]["pins"] if entry != (name, pin)]
+                if kind == "tie":
+                    others = [entry for entry in others if entry[0] not in spares]
+                if others:
+                    used.add(name)
+
+    loose_inputs, loaded_outputs, clock_faults, floating = [], [], [], []
     inputs = own_tie = outputs = 0
     clock_nets = set()
     for name, (cluster, kind) in sorted(spares.items()):
         if kind == "tie":
             continue
+        if name in used:
+            for pin, data in sorted(cells[design.components[name][0]]["pins"].items()):
+                if data["direction"] == "INPUT" and data["use"] not in ("POWER", "GROUND") \
+                        and not design.pins_of.get(name, {}).get(pin):
+                    floating.append("%s %s" % (name, pin))
         connected = design.pins_of.get(name, {})
         for pin, data in sorted(cells[design.components[name][0]]["pins"].items()):
             if data["use"] in ("POWER", "GROUND"):
                 continue
             net = connected.get(pin)
-            if data["direction"] == "OUTPUT":
+            if data["direction"] == "OUTPUT" and name not in used:
                 outputs += 1
                 others = [entry for entry in design.nets[net]["pins"] if entry != (name, pin)] if net else []
                 if others:
@@ -498,7 +589,7 @@ def analyse(design, cells, sites, args, base=None):
                     clock_faults.append("%s %s on %s, off the clock network" % (name, pin, net))
                 else:
                     clock_nets.add(net)
-            else:
+            elif name not in used:
                 inputs += 1
                 tie = driven_by_tie(net) if net else None
                 if tie is None:
@@ -508,14 +599,42 @@ def analyse(design, cells, sites, args, base=None):
     fault("inputs off a tie net", "spare inputs off a tie net", loose_inputs)
     fault("outputs with a load", "spare outputs with a load", loaded_outputs)
     fault("flop clocks", "spare flop clocks", clock_faults)
-    lines.append("inputs off a tie net %d of %d (%d on their own cluster's tie)" % (len(loose_inputs), inputs, own_tie))
-    lines.append("outputs with a load %d of %d" % (len(loaded_outputs), outputs))
+    fault("used inputs unconnected", "used spare inputs unconnected", floating)
+    free = "free spares' " if start is not None else ""
+    lines.append("%sinputs off a tie net %d of %d (%d on their own cluster's tie)"
+                 % (free, len(loose_inputs), inputs, own_tie))
+    lines.append("%soutputs with a load %d of %d" % (free, len(loaded_outputs), outputs))
     flops = sum(1 for _cluster, kind in spares.values() if kind == "sdff")
     lines.append("flop clocks %d faults of %d flops, on %d clock nets (%s)"
                  % (len(clock_faults), flops, len(clock_nets), listed(sorted(clock_nets), 3) or "none"))
 
     handoff = ["%s %s %s %.3f %.3f %s" % ((name, kind) + spot(design, name))
                for name, (_cluster, kind) in sorted(spares.items()) if design.components[name][2] is not None]
+    if start is None:
+        return lines, reasons, details, handoff
+
+    # the ECO: used spares and their function, what is left and its reach
+    function = {}
+    for name in sorted(used):
+        _master, x, y, _orient = spot(design, name)
+        function[name] = serves(design, cells, name)
+        lines.append("used %s %s at (%.3f, %.3f) um, %s" % (name, spares[name][1], x, y, function[name]))
+    free_spares = {name: parsed for name, parsed in spares.items() if name not in used}
+    free_centres = centres_of(design, free_spares, cells)
+    for kind in FAMILIES:
+        total = sum(1 for parsed in spares.values() if parsed[1] == kind)
+        worst, where = worst_reach(points, free_centres[kind])
+        lines.append("left %s %d of %d, reach of the free cells %s"
+                     % (kind, total - sum(1 for name in used if spares[name][1] == kind), total,
+                        "%.2f um at (%.3f, %.3f) um" % (worst, where[0], where[1]) if where else "none left"))
+    muxes = [name for name, parsed in free_spares.items() if parsed[1] == "ao22"]
+    inverters = {parsed[0] for parsed in free_spares.values() if parsed[1] == "inv"}
+    lines.append("free AO22 with a free inverter in their cluster %d of %d"
+                 % (sum(1 for name in muxes if spares[name][0] in inverters), len(muxes)))
+    lines.append("used %d of %d spares, the reach limit holds for the placement, not for the free cells"
+                 % (len(used), len(spares)))
+    handoff = ["%s %s" % (entry, "used " + function[entry.split()[0]] if entry.split()[0] in used else "free")
+               for entry in handoff]
     return lines, reasons, details, handoff
 
 
@@ -523,6 +642,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_path", metavar="DEF")
     parser.add_argument("--base", help="the base outline's DEF, whose spares must stay as they were")
+    parser.add_argument("--start", help="the DEF that an ECO started from: the DEF is then read as that ECO")
     parser.add_argument("--kept-sites", type=int, default=4207, help="sites kept from the core's west edge")
     parser.add_argument("--reach-um", type=float, default=15.0)
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef"))
@@ -531,13 +651,15 @@ def main():
     args = parser.parse_args()
 
     try:
-        design = read_def(args.def_path)
+        design = read_def(args.def_path, all_nets=bool(args.start))
         base = read_def(args.base, with_nets=False) if args.base else None
+        start = read_def(args.start, with_nets=False) if args.start else None
         masters = {entry[0] for entry in design.components.values()}
-        if base:
-            masters |= {entry[0] for entry in base.components.values()}
+        for reference in (base, start):
+            if reference:
+                masters |= {entry[0] for entry in reference.components.values()}
         cells, sites = read_lefs(args.lef_dir, masters)
-        lines, reasons, details, handoff = analyse(design, cells, sites, args, base)
+        lines, reasons, details, handoff = analyse(design, cells, sites, args, base, start)
     except (OSError, ValueError, KeyError, IndexError) as error:
         print("spares: FAIL cannot read the inputs: %s" % error)
         return 1
@@ -561,7 +683,9 @@ def main():
             stream.write("\n" + verdict + "\n")
     if args.list:
         with open(args.list, "w") as stream:
-            stream.write(generated + ": instance, type, master, lower-left x y (um), orientation\n")
+            stream.write(generated + ": instance, type, master, lower-left x y (um), orientation%s\n"
+                         % (", and free or used with what it serves (after the ECO from %s)" % shown(args.start)
+                            if args.start else ""))
             stream.write("".join(entry + "\n" for entry in handoff))
     return 0 if not reasons else 1
 

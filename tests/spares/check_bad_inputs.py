@@ -33,7 +33,17 @@ CASES = {
     "reshape_spare_moved": ["moved from the base"],
     "reshape_spare_missing": ["missing from the base"],
     "mux_inverter_missing": ["mux inverter"],
+    "eco_free_input_off_tie": ["inputs off a tie net"],
+    "eco_spare_moved": ["moved from the start"],
+    "eco_spare_resized": ["moved from the start"],
 }
+# copies that must pass, and what they are
+PASSES = {
+    "reshape_cut": "cut at the strip line and checked against the good DEF",
+    "eco_rewired": "a NAND2 spare wired into the logic, checked against the good DEF as its start",
+}
+ECO_USED = "used 1 of"
+
 REACH_MARGIN_UM = 1.0
 DUPLICATES = 2
 
@@ -54,6 +64,7 @@ class Good:
         self.spares, _misnamed = spare_report.spares_of(self.design)
         if not self.spares:
             raise ValueError("%s has no spares to break" % path)
+        self.netlist = spare_report.read_def(path, all_nets=True)
 
     def net_of(self, instance, pin):
         return self.design.pins_of[instance][pin]
@@ -68,6 +79,55 @@ class Good:
 
     def of_kind(self, kind):
         return sorted(name for name, parsed in self.spares.items() if parsed[1] == kind)
+
+
+def signal_nets(good, count, avoid=()):
+    """Signal nets with a driving cell and a load that touch no spare, tie cell or port."""
+    found = []
+    for net, data in sorted(good.netlist.nets.items()):
+        if net in avoid or data["use"] != "SIGNAL" or len(data["pins"]) < 2:
+            continue
+        if any(instance == "PIN" or instance in good.design.pins_of for instance, _pin in data["pins"]):
+            continue
+        if spare_report.driver_of(good.netlist, good.cells, net).startswith("no "):
+            continue
+        found.append(net)
+        if len(found) == count:
+            return found
+    raise ValueError("fewer than %d plain signal nets" % count)
+
+
+def rewired(good):
+    """The good DEF after a small ECO: a NAND2 spare takes two signal nets and drives one input
+    of the combinational cell that feeds a register's D."""
+    netlist, cells = good.netlist, good.cells
+    for register in sorted(netlist.components):
+        master = netlist.components[register][0]
+        if register in good.spares or not spare_report.sequential(cells, master):
+            continue
+        data_net = netlist.pins_of.get(register, {}).get("D")
+        if not data_net:
+            continue
+        driver = spare_report.driver_of(netlist, cells, data_net).split()
+        if len(driver) != 2 or driver[0] == "port" or spare_report.sequential(cells, netlist.components[driver[0]][0]):
+            continue
+        gate = driver[0]
+        gate_inputs = [pin for pin, net in sorted(netlist.pins_of[gate].items())
+                       if cells[netlist.components[gate][0]]["pins"][pin]["direction"] == "INPUT"]
+        if gate_inputs:
+            break
+    else:
+        raise ValueError("no register fed by a combinational cell")
+    spare = good.of_kind("nand2")[0]
+    first, second = signal_nets(good, 2, avoid={data_net, netlist.pins_of[gate][gate_inputs[0]]})
+    text = drop_pin(drop_pin(good.text, spare, "A"), spare, "B")
+    text = add_pins(add_pins(text, first, [(spare, "A")]), second, [(spare, "B")])
+    text = drop_pin(text, gate, gate_inputs[0])
+    text = text.replace("\nEND NETS", "\n    - eco_spare_out ( %s Y ) ( %s %s ) + USE SIGNAL ;\nEND NETS"
+                        % (spare, gate, gate_inputs[0]), 1)
+    text = re.sub(r"^NETS (\d+) ;", lambda m: "NETS %d ;" % (int(m.group(1)) + 1), text, count=1, flags=re.M)
+    return text, spare, "%s on %s and %s drives %s %s, which feeds %s D" % (spare, first, second, gate,
+                                                                            gate_inputs[0], register)
 
 
 def components_count(text, change):
@@ -213,6 +273,23 @@ def broken(name, good, reach_um):
         text = remove_instances(text, [n for n, parsed in good.spares.items() if parsed == (cluster, "inv")])
         print("mux_inverter_missing: c%03d without its inverters, worst inverter reach %.2f um"
               % (cluster, worst[cluster]["inv"]))
+    elif name == "eco_rewired":
+        text, _spare, what = rewired(good)
+        options = ["--start", "GOOD"]
+        print("eco_rewired: " + what)
+    elif name == "eco_free_input_off_tie":
+        text, _spare, _what = rewired(good)
+        spare = good.of_kind("nor2")[0]
+        text = add_pins(drop_pin(text, spare, "A"), signal_nets(good, 3)[2], [(spare, "A")])
+        options = ["--start", "GOOD"]
+    elif name == "eco_spare_moved":
+        text, _spare, _what = rewired(good)
+        text = edit_component(text, good.of_kind("oa21")[0], move(-good.site_width))
+        options = ["--start", "GOOD"]
+    elif name == "eco_spare_resized":
+        text, spare, _what = rewired(good)
+        text = edit_component(text, spare, lambda line: line.replace(" NAND2x1_", " NAND2xp5_", 1))
+        options = ["--start", "GOOD"]
     elif name == "output_loaded":
         text = add_pins(text, good.plain_net(), [(good.of_kind("nand2")[0], "Y")])
     elif name == "input_off_tie":
@@ -312,17 +389,20 @@ def main():
         return run_report(def_path, options, os.path.join(args.out_dir, name + ".log"), args.lef_dir) + (expected,)
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-        runs = {name: pool.submit(check, name) for name in list(CASES) + ["reshape_cut"]}
+        runs = {name: pool.submit(check, name) for name in list(CASES) + list(PASSES)}
         runs["good"] = pool.submit(run_report, good_path, [], os.path.join(args.out_dir, "good.log"), args.lef_dir)
 
         status, _keys, output, passed = runs["good"].result()
         clean = {"good": status == 0 and passed}
         print("good (exit %d):" % status)
         print("".join("  " + line + "\n" for line in output.splitlines()), end="")
-        status, _keys, output, passed, _expected = runs["reshape_cut"].result()
-        clean["reshape_cut"] = status == 0 and passed
-        print("%-4s %-26s exit %d, cut at the strip line and checked against the good DEF"
-              % ("ok" if clean["reshape_cut"] else "MISS", "reshape_cut", status))
+        for name, what in PASSES.items():
+            status, _keys, output, passed, _expected = runs[name].result()
+            clean[name] = status == 0 and passed and (not name.startswith("eco_") or ECO_USED in output)
+            print("%-4s %-26s exit %d, %s" % ("ok" if clean[name] else "MISS", name, status, what))
+            if name.startswith("eco_"):
+                print("".join("  " + line + "\n" for line in output.splitlines()
+                              if line.startswith(("spares: used", "spares: left"))), end="")
 
         misses = 0
         for name in CASES:
@@ -335,9 +415,9 @@ def main():
                 "ok" if ok else "MISS", name, status, ", ".join(sorted(failed)) or "nothing",
                 "; expected also: " + ", ".join(missing) if missing else "",
                 "; not expected: " + ", ".join(stray) if stray else ""))
-    print("bad inputs: %d of %d caught as expected, good DEF %s, reshape cut %s"
+    print("bad inputs: %d of %d caught as expected, good DEF %s, %s"
           % (len(CASES) - misses, len(CASES), "passed" if clean["good"] else "FAILED",
-             "passed" if clean["reshape_cut"] else "FAILED"))
+             ", ".join("%s %s" % (name, "passed" if clean[name] else "FAILED") for name in PASSES)))
     return 0 if all(clean.values()) and not misses else 1
 
 
