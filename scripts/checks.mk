@@ -1,4 +1,4 @@
-# Checks that the sign-off command does not make: clock tree, cell mix, reshape, clones and spares
+# Checks that the sign-off command does not make: clock tree, cell mix, reshape, clones, spares and masks
 
 CLOCK_DEF ?= $(FLOW_RESULTS)/6_final.def
 CLOCK_SPEF ?= $(FLOW_RESULTS)/6_final.spef
@@ -213,3 +213,31 @@ spare-eco-report:
 	@python3 scripts/spare_report.py $(SPARES_ECO_DEF) --start $(SPARES_ECO_START_DEF) $(SPARES_SETTINGS) \
 	  --report $(SPARES_ECO_REPORT) --list $(SPARES_ECO_LIST).tmp || { rm -f $(SPARES_ECO_LIST).tmp; exit 1; }
 	@mv $(SPARES_ECO_LIST).tmp $(SPARES_ECO_LIST)
+
+# Mask layers of an ECO against the final DEF of 1.1 that it started from
+# (OUTLINE=base or reshape): the layers whose shapes changed and the nets
+# rerouted. A held layer that changed fails, and so do the base layers.
+MASKS_DEF ?= $(SPARES_ECO_DEF_$(OUTLINE))
+MASKS_START_DEF ?= $(SPARES_ECO_START_$(OUTLINE))
+MASKS_HOLD ?= M6,V6,M7,V7,M8,V8,M9,V9
+MASKS_DIR := $(BUILD)/checks/masks
+MASKS_REPORT ?= $(MASKS_DIR)/$(OUTLINE).txt
+MASKS_TECH_LEF ?= $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+MASKS_JOBS ?= 2
+
+.PHONY: check-masks check-masks-inputs
+
+check-masks:
+	@test -n "$(MASKS_DEF)" -a -n "$(MASKS_START_DEF)" || { echo "masks: FAIL no ECO for OUTLINE=$(OUTLINE)"; exit 1; }
+	@for file in $(MASKS_DEF) $(MASKS_START_DEF); do \
+	  test -s $$file || { echo "masks: FAIL no $$file"; exit 1; }; \
+	done
+	@mkdir -p $(dir $(MASKS_REPORT))
+	@python3 scripts/mask_report.py $(MASKS_DEF) --start $(MASKS_START_DEF) --hold $(MASKS_HOLD) \
+	  --tech-lef $(MASKS_TECH_LEF) --report $(MASKS_REPORT)
+
+# the report on changed copies of the start DEF, and on the DEF itself
+check-masks-inputs:
+	@test -s $(MASKS_START_DEF) || { echo "masks: FAIL no $(MASKS_START_DEF)"; exit 1; }
+	python3 tests/masks/check_bad_inputs.py $(MASKS_START_DEF) $(MASKS_DIR)/inputs --hold $(MASKS_HOLD) \
+	  --tech-lef $(MASKS_TECH_LEF) --jobs $(MASKS_JOBS)
