@@ -346,9 +346,10 @@ def driver_of(design, cells, net, skip=None):
     return "no driver"
 
 
-def serves(design, cells, name, limit=20000):
+def serves(design, cells, name, free=(), limit=20000, shown_count=3):
     """What a rewired spare now does: the register pins, macro pins and ports its outputs reach
-    through combinational cells, with the deepest count of cells, and the drivers of its inputs."""
+    through combinational cells other than free spares, with the deepest count of cells, and the
+    drivers of its inputs."""
     master = design.components[name][0]
     connected = design.pins_of.get(name, {})
     inputs, outputs = [], []
@@ -372,7 +373,7 @@ def serves(design, cells, name, limit=20000):
             if instance == "PIN":
                 endpoints.add("port " + pin)
                 continue
-            if instance in seen:
+            if instance in seen or instance in free:
                 continue
             sink_master = design.components[instance][0]
             data = cells[sink_master]["pins"].get(pin, {})
@@ -388,7 +389,8 @@ def serves(design, cells, name, limit=20000):
                     front.append((out_net, level + 1))
     if len(seen) >= limit:
         endpoints.add("more than %d cells" % limit)
-    reached = ("reaches %s through at most %d cell%s" % (listed(sorted(endpoints), 3), depth, "" if depth == 1 else "s")
+    reached = ("reaches %s through at most %d cell%s" % (listed(sorted(endpoints), shown_count or len(endpoints)),
+                                                        depth, "" if depth == 1 else "s")
                if endpoints else "reaches no register or port")
     return "%s; inputs %s" % (reached, "; ".join(inputs) or "none")
 
@@ -615,11 +617,11 @@ def analyse(design, cells, sites, args, base=None, start=None):
 
     # the ECO: used spares and their function, what is left and its reach
     function = {}
+    free_spares = {name: parsed for name, parsed in spares.items() if name not in used}
     for name in sorted(used):
         _master, x, y, _orient = spot(design, name)
-        function[name] = serves(design, cells, name)
-        lines.append("used %s %s at (%.3f, %.3f) um, %s" % (name, spares[name][1], x, y, function[name]))
-    free_spares = {name: parsed for name, parsed in spares.items() if name not in used}
+        function[name] = serves(design, cells, name, free_spares)
+        lines.append("used %s %s, lower left (%.3f, %.3f) um, %s" % (name, spares[name][1], x, y, function[name]))
     free_centres = centres_of(design, free_spares, cells)
     for kind in FAMILIES:
         total = sum(1 for parsed in spares.values() if parsed[1] == kind)
@@ -633,8 +635,8 @@ def analyse(design, cells, sites, args, base=None, start=None):
                  % (sum(1 for name in muxes if spares[name][0] in inverters), len(muxes)))
     lines.append("used %d of %d spares, the reach limit holds for the placement, not for the free cells"
                  % (len(used), len(spares)))
-    handoff = ["%s %s" % (entry, "used " + function[entry.split()[0]] if entry.split()[0] in used else "free")
-               for entry in handoff]
+    handoff = ["%s %s" % (entry, "used " + serves(design, cells, entry.split()[0], free_spares, shown_count=None)
+                          if entry.split()[0] in used else "free") for entry in handoff]
     return lines, reasons, details, handoff
 
 
