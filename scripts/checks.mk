@@ -1,4 +1,4 @@
-# Checks that the sign-off command does not make: clock tree, cell mix, reshape, clones and spares
+# Checks that the sign-off command does not make: clock tree, cell mix, reshape, clones, spares and masks
 
 CLOCK_DEF ?= $(FLOW_RESULTS)/6_final.def
 CLOCK_SPEF ?= $(FLOW_RESULTS)/6_final.spef
@@ -188,3 +188,56 @@ $(BUILD)/handoff/reshape/spare_cells.txt: $(RESHAPE_DEF) scripts/spare_report.py
 	python3 scripts/spare_report.py $(RESHAPE_DEF) --base $(FINAL_DEF) $(SPARES_SETTINGS) --list $@.tmp \
 	  --report $(SPARES_DIR)/reshape.txt || { rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@
+
+# Spare cells after the metal-only ECO of an outline (OUTLINE=base or
+# reshape), against the final DEF of 1.1 that the ECO started from: the
+# spares used and what they serve, those left and their reach, and the
+# list for the hand-off with the used ones marked
+SPARES_ECO_DEF_base = $(FLOW_WORK)/results/asap7/rss/eco/6_final.def
+SPARES_ECO_DEF_reshape = $(FLOW_WORK)/results/asap7/rss/reshape_eco/6_final.def
+SPARES_ECO_START_base = $(FINAL_DEF)
+SPARES_ECO_START_reshape = $(RESHAPE_DEF)
+SPARES_ECO_DEF ?= $(SPARES_ECO_DEF_$(OUTLINE))
+SPARES_ECO_START_DEF ?= $(SPARES_ECO_START_$(OUTLINE))
+SPARES_ECO_REPORT ?= $(SPARES_DIR)/eco_$(OUTLINE).txt
+SPARES_ECO_LIST ?= $(SPARES_DIR)/eco_$(OUTLINE)_spare_cells.txt
+
+.PHONY: spare-eco-report
+
+spare-eco-report:
+	@test -n "$(SPARES_ECO_DEF)" -a -n "$(SPARES_ECO_START_DEF)" || { echo "spares: FAIL no ECO for OUTLINE=$(OUTLINE)"; exit 1; }
+	@for file in $(SPARES_ECO_DEF) $(SPARES_ECO_START_DEF); do \
+	  test -s $$file || { echo "spares: FAIL no $$file"; exit 1; }; \
+	done
+	@mkdir -p $(dir $(SPARES_ECO_REPORT)) $(dir $(SPARES_ECO_LIST))
+	@python3 scripts/spare_report.py $(SPARES_ECO_DEF) --start $(SPARES_ECO_START_DEF) $(SPARES_SETTINGS) \
+	  --report $(SPARES_ECO_REPORT) --list $(SPARES_ECO_LIST).tmp || { rm -f $(SPARES_ECO_LIST).tmp; exit 1; }
+	@mv $(SPARES_ECO_LIST).tmp $(SPARES_ECO_LIST)
+
+# Mask layers of an ECO against the final DEF of 1.1 that it started from
+# (OUTLINE=base or reshape): the layers whose shapes changed and the nets
+# rerouted. A held layer that changed fails, and so do the base layers.
+MASKS_DEF ?= $(SPARES_ECO_DEF_$(OUTLINE))
+MASKS_START_DEF ?= $(SPARES_ECO_START_$(OUTLINE))
+MASKS_HOLD ?= M6,V6,M7,V7,M8,V8,M9,V9
+MASKS_DIR := $(BUILD)/checks/masks
+MASKS_REPORT ?= $(MASKS_DIR)/$(OUTLINE).txt
+MASKS_TECH_LEF ?= $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+MASKS_JOBS ?= 2
+
+.PHONY: check-masks check-masks-inputs
+
+check-masks:
+	@test -n "$(MASKS_DEF)" -a -n "$(MASKS_START_DEF)" || { echo "masks: FAIL no ECO for OUTLINE=$(OUTLINE)"; exit 1; }
+	@for file in $(MASKS_DEF) $(MASKS_START_DEF); do \
+	  test -s $$file || { echo "masks: FAIL no $$file"; exit 1; }; \
+	done
+	@mkdir -p $(dir $(MASKS_REPORT))
+	@python3 scripts/mask_report.py $(MASKS_DEF) --start $(MASKS_START_DEF) --hold $(MASKS_HOLD) \
+	  --tech-lef $(MASKS_TECH_LEF) --report $(MASKS_REPORT)
+
+# the report on changed copies of the start DEF, and on the DEF itself
+check-masks-inputs:
+	@test -s $(MASKS_START_DEF) || { echo "masks: FAIL no $(MASKS_START_DEF)"; exit 1; }
+	python3 tests/masks/check_bad_inputs.py $(MASKS_START_DEF) $(MASKS_DIR)/inputs --hold $(MASKS_HOLD) \
+	  --tech-lef $(MASKS_TECH_LEF) --jobs $(MASKS_JOBS)
