@@ -91,11 +91,11 @@ SIGNOFF_CORES ?= 8
 # --record writes runs/signoff.csv, to be committed after a run that moves the figures
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff-base signoff-reshape
+.PHONY: signoff-base signoff-reshape signoff-eco signoff-reshape-eco
 
-# One outline's miss does not stop the other's run.
+# One outline's miss does not stop the others' runs.
 signoff:
-	$(MAKE) --no-print-directory -k signoff-base signoff-reshape
+	$(MAKE) --no-print-directory -k signoff-base signoff-reshape signoff-eco signoff-reshape-eco
 
 signoff-base: layout
 	@mkdir -p $(BUILD)/signoff
@@ -111,6 +111,23 @@ signoff-reshape: reshape handoff-reshape
 	  echo $${PIPESTATUS[0]} >$(BUILD)/signoff/rss_reshape.rc
 	scripts/own_checks.sh reshape $(RESHAPE_RESULTS)/6_final.v $(RESHAPE_DEF) $(FINAL_DEF)
 	@test "$$(cat $(BUILD)/signoff/rss_reshape.rc)" = 0
+
+# release 1.2: the functional patch on each outline, against the patched RTL
+ECO_CONFIG_eco := rss_eco
+ECO_CONFIG_reshape_eco := rss_reshape_eco
+ECO_START_DEF_eco := $(FINAL_DEF)
+ECO_START_DEF_reshape_eco := $(RESHAPE_DEF)
+
+signoff-eco: functional-base handoff-eco eco-synth
+signoff-reshape-eco: functional-reshape handoff-reshape_eco eco-synth
+signoff-eco signoff-reshape-eco: signoff-%:
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/$(ECO_CONFIG_$(subst -,_,$*)).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	  --out $(BUILD)/signoff/$(ECO_CONFIG_$(subst -,_,$*)) | tee $(BUILD)/signoff/$(ECO_CONFIG_$(subst -,_,$*)).log; \
+	  echo $${PIPESTATUS[0]} >$(BUILD)/signoff/$(ECO_CONFIG_$(subst -,_,$*)).rc
+	scripts/own_checks.sh $(subst -,_,$*) $(FLOW_WORK)/results/asap7/rss/$(subst -,_,$*)/6_final.v \
+	  $(FLOW_WORK)/results/asap7/rss/$(subst -,_,$*)/6_final.def $(ECO_START_DEF_$(subst -,_,$*))
+	@test "$$(cat $(BUILD)/signoff/$(ECO_CONFIG_$(subst -,_,$*)).rc)" = 0
 
 # Routed layout coloured by unit, for the README. The final DEF is read as it
 # stands and never named as a prerequisite, so that a picture cannot start a

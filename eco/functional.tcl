@@ -4,11 +4,10 @@
 # The patch follows from the fan-in cones of the changed registers in the
 # 1.1 netlist. EPOCH_LEN bits 0 to 12 load wdata & hi (hi: wdata[18:13] not
 # zero), which the netlist builds as one NAND2 of lo_old (wdata[18:13] zero)
-# and the reset; feeding that NAND2 with lo_new (wdata[18:14] zero) instead
-# moves the floor for all of them. Bit 13 loads wdata[13] | lo_old and must
-# load wdata[13] & !lo_new, and bit 14 loads wdata[14] and must load
-# wdata[14] | lo_new. ID bit 16 of the read data must drop, and bit 17 rise,
-# when the index is 0.
+# and the reset. Bit 13 loads wdata[13] | lo_old and must load
+# wdata[13] & !lo_new (lo_new: wdata[18:14] zero), and bit 14 loads
+# wdata[14] and must load wdata[14] | lo_new. ID bit 16 of the read data
+# must drop, and bit 17 rise, when the index is 0.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -188,18 +187,6 @@ proc nearest_spare {family point} {
   return $best
 }
 
-# The point between the pins that a new gate joins
-proc pins_center {items} {
-  set x 0
-  set y 0
-  foreach item $items {
-    lassign [center $item] item_x item_y
-    set x [expr {$x + $item_x}]
-    set y [expr {$y + $item_y}]
-  }
-  return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
-}
-
 # edits
 
 proc mark_touched {net} {
@@ -268,19 +255,21 @@ expect_master $bit13 AO332*
 expect_master $bit14 AO32*
 
 set lo_old [pin_net $bit13 A2]
+set lo_gate [driver $lo_old]
 if {[conjunction $lo_old] ne [register_zero_words $wdata {13 14 15 16 17 18}]} {
   utl::error FLW 965 "functional: [$lo_old getName] is not wdata\[18:13\] == 0"
 }
-set high_zero NULL
-foreach net [input_nets [driver $lo_old]] {
-  if {[conjunction $net] eq [register_zero_words $wdata {15 16 17 18}]} {
-    set high_zero $net
+set wdata13_zero [qn_net "$wdata\[13\]\$_DFFE_PP_"]
+set wdata14_zero [qn_net "$wdata\[14\]\$_DFFE_PP_"]
+set wdata13_pin NULL
+foreach iterm [$lo_gate getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getNet] eq $wdata13_zero} {
+    set wdata13_pin [[$iterm getMTerm] getName]
   }
 }
-if {$high_zero eq "NULL"} {
-  utl::error FLW 966 "functional: no wdata\[18:15\] == 0 beside [$lo_old getName]"
+if {$wdata13_pin eq "NULL"} {
+  utl::error FLW 966 "functional: [$lo_gate getName] does not read wdata\[13\] itself"
 }
-set wdata14_zero [qn_net "$wdata\[14\]\$_DFFE_PP_"]
 
 set floor_nand NULL
 foreach iterm [$lo_old getITerms] {
@@ -296,20 +285,34 @@ if {[pin_net $bit0 A3] ne $floor_net} {
   utl::error FLW 968 "functional: bit 0 does not read the floor NAND2 [$floor_nand getName]"
 }
 
-# lo_new = wdata[18:14] == 0, into the floor NAND2 of bits 0 to 12
-set lo_new [use_spare oa21 [pins_center [list $floor_nand [driver $lo_old]]] \
-  [list A1 $wdata14_zero A2 $wdata14_zero B $high_zero] eco_epoch_floor_low "EPOCH_LEN wdata\[18:14\] == 0"]
-move_pin $floor_nand A $lo_new
+# The gate of lo_old reads wdata[18:15] == 0 twice in place of wdata[13],
+# so its net becomes lo_new, wdata[18:14] == 0, and reaches the floor NAND2
+# of bits 0 to 12 and bit 14 on its own route north. No spare is needed
+# for it, and the long wdata[14] net keeps its route.
+set high_zero NULL
+foreach net [input_nets $lo_gate] {
+  if {[conjunction $net] eq [register_zero_words $wdata {15 16 17 18}]} {
+    set high_zero $net
+  }
+}
+if {$high_zero eq "NULL"} {
+  utl::error FLW 975 "functional: [$lo_gate getName] reads no wdata\[18:15\] == 0"
+}
+move_pin $lo_gate $wdata13_pin $high_zero
+set lo_new $lo_old
+if {[conjunction $lo_new] ne [register_zero_words $wdata {14 15 16 17 18}]} {
+  utl::error FLW 969 "functional: [$lo_new getName] is not wdata\[18:14\] == 0 after the move"
+}
 
 # bit 13: the lo_old term off, the floor NAND2 on its wdata term
 set tie [nearest_spare tie [center $bit13]]
 move_pin $bit13 A2 [pin_net $tie L]
 move_pin $bit13 B3 $floor_net
 
-# bit 14: its wdata term or wdata[18:15] == 0
+# bit 14: its wdata term or lo_new, on a spare beside the bit
 set bit14_set_old [pin_net $bit14 B1]
 set bit14_set [use_spare ao21 [center $bit14] \
-  [list A1 $bit14_set_old A2 $bit14_set_old B $high_zero] eco_epoch_floor_bit14 "EPOCH_LEN bit 14 set below the floor"]
+  [list A1 $bit14_set_old A2 $bit14_set_old B $lo_new] eco_epoch_floor_bit14 "EPOCH_LEN bit 14 set below the floor"]
 move_pin $bit14 B1 $bit14_set
 
 # ID: read data bits 16 and 17 at index 0
@@ -353,7 +356,7 @@ foreach iterm [[qn_net "$addr\[2\]\$_DFFE_PP_"] getITerms] {
   }
 }
 if {$index_zero eq "NULL"} {
-  utl::error FLW 969 "functional: no decode of index 0 from reg_addr\[11:2\]"
+  utl::error FLW 974 "functional: no decode of index 0 from reg_addr\[11:2\]"
 }
 
 # bit 16: its read value and not index 0; the value arrives inverted

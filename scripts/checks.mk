@@ -136,7 +136,7 @@ $(RESHAPE_RESULTS)/moved_instances.txt: $(RESHAPE_DEF) scripts/moved_instances.p
 
 # Worst fast-corner hold of register-to-register and of port paths, on the
 # database and parasitics of each outline's sign-off run
-HOLD_OUTLINES := rss rss_reshape
+HOLD_OUTLINES ?= rss rss_reshape rss_eco rss_reshape_eco
 .PHONY: hold-paths
 hold-paths:
 	@for run in $(HOLD_OUTLINES); do \
@@ -217,9 +217,10 @@ spare-eco-report:
 # Mask layers of an ECO against the final DEF of 1.1 that it started from
 # (OUTLINE=base or reshape): the layers whose shapes changed and the nets
 # rerouted. A held layer that changed fails, and so do the base layers.
+# The hold list is the [frozen] layers of the ECO's sign-off configurations.
 MASKS_DEF ?= $(SPARES_ECO_DEF_$(OUTLINE))
 MASKS_START_DEF ?= $(SPARES_ECO_START_$(OUTLINE))
-MASKS_HOLD ?= M6,V6,M7,V7,M8,V8,M9,V9
+MASKS_HOLD ?= V6,M7,V7,M8,V8,M9,V9
 MASKS_DIR := $(BUILD)/checks/masks
 MASKS_REPORT ?= $(MASKS_DIR)/$(OUTLINE).txt
 MASKS_TECH_LEF ?= $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
@@ -241,3 +242,9 @@ check-masks-inputs:
 	@test -s $(MASKS_START_DEF) || { echo "masks: FAIL no $(MASKS_START_DEF)"; exit 1; }
 	python3 tests/masks/check_bad_inputs.py $(MASKS_START_DEF) $(MASKS_DIR)/inputs --hold $(MASKS_HOLD) \
 	  --tech-lef $(MASKS_TECH_LEF) --jobs $(MASKS_JOBS)
+
+# hand-off lists of the patched outlines, from the ECO report
+$(BUILD)/handoff/eco/spare_cells.txt $(BUILD)/handoff/reshape_eco/spare_cells.txt: $(BUILD)/handoff/%/spare_cells.txt: \
+  $(FLOW_WORK)/results/asap7/rss/%/6_final.def scripts/spare_report.py
+	$(MAKE) --no-print-directory spare-eco-report OUTLINE=$(if $(filter eco,$*),base,reshape) \
+	  SPARES_ECO_DEF=$< SPARES_ECO_LIST=$@

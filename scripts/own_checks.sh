@@ -2,9 +2,11 @@
 # The project's own checks on one outline's final layout:
 #   own_checks.sh base NETLIST FINAL_DEF PLACED_DEF
 #   own_checks.sh reshape NETLIST FINAL_DEF BASE_FINAL_DEF
+#   own_checks.sh eco NETLIST FINAL_DEF START_DEF
+#   own_checks.sh reshape_eco NETLIST FINAL_DEF START_DEF
 set -u
 cd "$(dirname "$0")/.."
-outline=${1:?usage: own_checks.sh base|reshape NETLIST FINAL_DEF PLACED_DEF|BASE_FINAL_DEF}
+outline=${1:?usage: own_checks.sh base|reshape|eco|reshape_eco NETLIST FINAL_DEF PLACED_DEF|BASE_FINAL_DEF|START_DEF}
 netlist=${2:?}
 final_def=${3:?}
 other_def=${4:?}
@@ -46,6 +48,25 @@ case $outline in
     check equiv make -s equiv-reshape RESHAPE_CHECK_DEF="$final_def"
     check spares make -s check-spares SPARES_DEF="$final_def" SPARES_BASE_DEF="$other_def" \
       SPARES_REPORT="$log/spares_report.txt"
+    ;;
+  eco | reshape_eco)
+    # The functional patch against its start, the outline's 1.1 layout. The
+    # four-state check runs on the patched RTL with the base ECO alone.
+    spare_outline=base
+    if [ "$outline" = eco ]; then
+      check xprop make -s check-xprop XPROP_REPLACE="build/eco/src/rtl/rss_pkg.sv build/eco/src/rtl/rss_regs.sv" \
+        XPROP_DIR=build/checks/xprop_eco
+    else
+      spare_outline=reshape
+    fi
+    check scan make -s check-scan SCAN_NETLIST="$netlist" SCAN_DIR="build/checks/scan_$outline"
+    check clock make -s check-clock CLOCK_DEF="$final_def" CLOCK_SPEF="${final_def%.def}.spef" \
+      CLOCK_DIR="build/checks/clock_$outline"
+    check vt make -s check-vt VT_DESIGN="$final_def"
+    check masks make -s check-masks MASKS_DEF="$final_def" MASKS_START_DEF="$other_def" \
+      MASKS_REPORT="$log/masks_report.txt"
+    check spares make -s spare-eco-report OUTLINE="$spare_outline" SPARES_ECO_DEF="$final_def" \
+      SPARES_ECO_START_DEF="$other_def" SPARES_ECO_REPORT="$log/spares_report.txt"
     ;;
   *)
     echo "own_checks.sh: no outline $outline"
