@@ -1,7 +1,7 @@
 # Hand-off views of each outline, written by laypnr from its final database
 
 HANDOFF := $(BUILD)/handoff
-HANDOFF_OUTLINES := base reshape
+HANDOFF_OUTLINES := base reshape eco reshape_eco
 HANDOFF_CORNERS := slow fast
 HANDOFF_MODES := func shift
 
@@ -12,6 +12,11 @@ HANDOFF_MODES := func shift
 HANDOFF_RESULTS_base := $(FLOW_RESULTS)
 HANDOFF_RESULTS_reshape := $(FLOW_WORK)/results/asap7/rss/reshape
 RESHAPE_MOVED ?= $(HANDOFF_RESULTS_reshape)/moved_instances.txt
+
+# Release 1.2: the functional patch on each outline (make functional), with
+# the same views and the patch's own report
+HANDOFF_RESULTS_eco := $(FLOW_WORK)/results/asap7/rss/eco
+HANDOFF_RESULTS_reshape_eco := $(FLOW_WORK)/results/asap7/rss/reshape_eco
 
 .PHONY: handoff layout $(addprefix handoff-,$(HANDOFF_OUTLINES))
 
@@ -85,6 +90,13 @@ handoff-reshape: $(HANDOFF)/reshape/moved_instances.txt
 $(HANDOFF)/reshape/moved_instances.txt: $(RESHAPE_MOVED)
 	@mkdir -p $(@D)
 	cp $< $@
+
+# the patched outlines also hand over the patch's changes, pin by pin
+handoff-eco: $(HANDOFF)/eco/functional_changes.txt
+handoff-reshape_eco: $(HANDOFF)/reshape_eco/functional_changes.txt
+$(HANDOFF)/%/functional_changes.txt: $(FLOW_WORK)/results/asap7/rss/%/6_final.def
+	@mkdir -p $(@D)
+	cp $(FLOW_WORK)/results/asap7/rss/$*/functional_changes.txt $@
 
 # routed database, GDS and the base outline's hand-off views
 layout: finish handoff-base
