@@ -35,7 +35,7 @@ include tools/functional.mk
 include scripts/checks.mk
 include model/model.mk
 
-.PHONY: help lint signoff-ci signoff-early check-floorplan check-placed equiv-placed ci signoff unit-picture spare-picture clean
+.PHONY: help lint signoff-ci signoff-early check-floorplan check-placed equiv-placed ci signoff unit-picture spare-picture eco-picture clean
 
 help:
 	@echo "make lint            RTL lint"
@@ -156,6 +156,21 @@ spare-picture:
 	  >$(FLOW_WORK)/spare_picture_$(OUTLINE).log 2>&1 || { tail -n 20 $(FLOW_WORK)/spare_picture_$(OUTLINE).log; exit 1; }
 	@grep "^spare picture:" $(FLOW_WORK)/spare_picture_$(OUTLINE).log
 	@test -s $(SPARE_PICTURE) || { echo "spare-picture: $(SPARE_PICTURE) was not written"; exit 1; }
+
+# The area of the functional patch on a patched outline (OUTLINE=eco or
+# reshape_eco), in um
+ECO_PICTURE_AREA ?= 2 0 50 46
+ECO_PICTURE := runs/functional_$(OUTLINE).png
+
+eco-picture:
+	@test -s $(UNIT_DEF) || { echo "eco-picture: no $(UNIT_DEF)"; exit 1; }
+	rm -f $(ECO_PICTURE)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(UNIT_DEF) PICTURE=$(abspath $(ECO_PICTURE)) \
+	  ECO_CHANGES=$(dir $(UNIT_DEF))functional_changes.txt ECO_AREA="$(ECO_PICTURE_AREA)" \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/eco_picture.tcl \
+	  >$(FLOW_WORK)/eco_picture_$(OUTLINE).log 2>&1 || { tail -n 20 $(FLOW_WORK)/eco_picture_$(OUTLINE).log; exit 1; }
+	@grep "^eco picture:" $(FLOW_WORK)/eco_picture_$(OUTLINE).log
+	@test -s $(ECO_PICTURE) || { echo "eco-picture: $(ECO_PICTURE) was not written"; exit 1; }
 
 clean:
 	rm -rf $(BUILD)/*
