@@ -35,7 +35,7 @@ include tools/functional.mk
 include scripts/checks.mk
 include model/model.mk
 
-.PHONY: help lint signoff-ci signoff-early check-floorplan check-placed equiv-placed ci signoff unit-picture spare-picture eco-picture clean
+.PHONY: help lint signoff-ci signoff-eco-ci signoff-early check-floorplan check-placed equiv-placed ci signoff unit-picture spare-picture eco-picture clean
 
 help:
 	@echo "make lint            RTL lint"
@@ -52,8 +52,13 @@ help:
 	@echo "make check-clone     a cloned register, compared by name and paired with its original"
 	@echo "make model           queue model and the two Murphi models (outside CI)"
 	@echo "make ir-alignments   sign-off drop at the four alignments of the bump grid (-j 2)"
+	@echo "make eco-synth       synthesis of the release 1.2 RTL, patched from eco/ into a copy"
+	@echo "make functional      the release 1.2 patch on both routed outlines (variants eco, reshape_eco)"
+	@echo "make check-masks     layers that a patched outline changed against 1.1 (OUTLINE=base or reshape)"
+	@echo "make spare-eco-report spares used and left by the patch (OUTLINE=base or reshape)"
+	@echo "make eco-picture     the patch's area with its spares and nets (OUTLINE=eco or reshape_eco)"
 	@echo "make ci              what CI runs"
-	@echo "make signoff         every level from a clean checkout to GDS and the whole sign-off run"
+	@echo "make signoff         all four outlines from a clean checkout, the whole sign-off run and own checks of each"
 
 # RTL lint
 LINT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -65,6 +70,10 @@ lint:
 # sign-off groups that need only the sources
 signoff-ci:
 	signoff run signoff/rss.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci
+
+# the patched bench on the patched RTL of release 1.2
+signoff-eco-ci: eco-sources
+	signoff run signoff/rss_eco.toml --only bench -j 4 --out $(BUILD)/signoff/ci_eco
 
 # constraints and taps on the placed design
 signoff-early: $(PLACED_DEF)

@@ -758,13 +758,48 @@ can feed a constant to a changed gate.
 ``spare_cells.txt`` in each outline's hand-off folder lists every spare:
 instance, type, master, the lower-left corner in um and the orientation.
 
+Release 1.2
+===========
+
+Release 1.2 changes two things that software sees, and nothing at the
+ports. EPOCH_LEN keeps its width and reset value (0x7_FFFF), but a write
+below 16,384 now stores 16,384, where 1.0 and 1.1 stored 8,192 for a write
+below 8,192. The ID register reads 0x0002_5253, against 0x0001_5253 in 1.0
+and 1.1, so a driver can tell the revisions apart and apply the floor that
+its block has (*rss interface*, Registers).
+
+The change was made as a metal-only ECO on both routed 1.1 databases
+(``make functional``, ``runs/functional_d.rst``). No cell was added,
+removed, moved or resized, so the cell placement, the fill, the pins, the
+outline and the power grid are those of 1.1, and the LEF abstract has the
+same pins. Three spare gates and one spare tie cell of the clusters c108
+and c115, beside the register file, now serve the patch, and five gates of
+the register logic had a pin moved. The top sees these differences:
+
+* The masks M1 to M6 and the vias V1 to V5 changed. V6 and everything above
+  it, the M7 straps, M8, M9 and their vias, are as in 1.1 on both
+  outlines.
+* Twenty nets were routed again on each outline, three of them nets that
+  the router moved aside, one a clock leaf net
+  (``clknet_leaf_14_clk_tap_southwest_out``). The timing views and SPEF are
+  therefore new, and the top must read those of 1.2.
+* ``spare_cells.txt`` marks the spares that the patch used and names what
+  they serve, and ``functional_changes.txt`` lists every pin that the patch
+  moved.
+
+The views of the patched outlines are in ``build/handoff/eco/`` (base) and
+``build/handoff/reshape_eco/`` (reshape), beside those of 1.1, with the
+same file names.
+
 Hand-off files
 ==============
 
-``make handoff`` writes the views of both outlines, ``make handoff-base``
-and ``make handoff-reshape`` one each. Each outline has its own folder,
-``build/handoff/base/`` and ``build/handoff/reshape/``, with the same file
-names.
+``make handoff`` writes the views of all four outlines, the two of 1.1 and
+their patched 1.2 versions, and ``make handoff-base``, ``make
+handoff-reshape``, ``make handoff-eco`` and ``make handoff-reshape_eco`` one
+each. Each outline has its own folder, ``build/handoff/base/``,
+``build/handoff/reshape/``, ``build/handoff/eco/`` and
+``build/handoff/reshape_eco/``, with the same file names.
 
 .. list-table:: Hand-off files
    :header-rows: 1
@@ -797,7 +832,13 @@ names.
        ``scripts/moved_instances.py`` from the base and reshaped DEFs
    * - ``spare_cells.txt``
      - every spare cell with its type, master, place and orientation,
-       written by ``scripts/spare_report.py`` from the outline's DEF
+       written by ``scripts/spare_report.py`` from the outline's DEF. On the
+       patched outlines the last column says whether the spare is free or
+       used, and what a used one serves.
+   * - ``functional_changes.txt``
+     - patched outlines only, every spare that the patch used and every pin
+       that it moved, with the nets before and after, as
+       ``eco/functional.tcl`` wrote them
 
 
 Known limitations

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Landing checks: sign-off's source groups, the flow through global placement,
-# equivalence, early sign-off, the floorplan check and the spare cells.
+# Landing checks: sign-off's source groups, the patched bench of release 1.2,
+# the flow through global placement, equivalence, early sign-off, the
+# floorplan check and the spare cells.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -33,6 +34,7 @@ make -s tools-check || exit 1
 
 # sources only, beside the flow
 start signoff-sources make -s signoff-ci
+start signoff-eco-bench make -s signoff-eco-ci
 start lint make -s lint
 
 # flow through global placement, then its checks side by side
@@ -63,7 +65,7 @@ for name in "${steps[@]}"; do
     tail -n 40 "$log/$name.log" 2>/dev/null
   fi
 done
-for name in check-floorplan signoff-early signoff-sources; do
+for name in check-floorplan signoff-early signoff-sources signoff-eco-bench; do
   [ -f "$log/$name.log" ] && grep -E "^(ok|FAIL) |^(PASS|FAIL|OPEN|N/A) |^SIGNOFF|^figures" "$log/$name.log"
 done
 for name in check-spares check-spares-inputs; do
