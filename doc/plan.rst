@@ -329,11 +329,13 @@ holds the old queue's words from the ``MOVE`` write until ``MOVE_STATUS`` has
 been read, about 120 cycles, so the slot has to wait for its old queue, and
 bucket 17 parks 95 descriptors.
 
-While a move runs, more descriptors may wait. A move holds acceptance for its
-probe bubble, two cycles of flip and half its list plus one of replay (see
-Migration), and the pair brings four descriptors every three cycles
-meanwhile. The limit is therefore 16 plus 4/3 of that cost for the longest
-list, which for a list of 95 is 52 cycles and a limit of 86. It also fails if the accepted count differs from
+While a move runs, more descriptors may wait, because the pair brings four
+descriptors every three cycles while acceptance is held. The limit is 16 plus
+4/3 of a first count of the move's cost for the longest list (one cycle of
+probe bubble, two of flip and half the list plus one of replay), which for a
+list of 95 is 52 cycles and a limit of 86. The run also fails if the longest
+run of ``parse_ready`` low exceeds the replay bound of Migration (Move cost)
+for the longest list that it saw parked, if the accepted count differs from
 the offer by more than 16 over the window, if a word of a bucket goes to a
 new queue before every earlier word of that bucket has been retired, or if a
 move is missing from ``MOVE_CNT``, from ``REBAL_LAST`` or from the dispatch
@@ -352,19 +354,75 @@ stream, where each moved bucket must change queue exactly once.
    * - longest parked list
      - 95, bucket 17
    * - longest run of ``parse_ready`` low
-     - 58 cycles, the replay of bucket 17
+     - 58 cycles, the replay of bucket 17 (bound 59)
    * - moves completed
      - 3 (two by APB, one by the rebalancer), none aborted
 
-The replay of bucket 17 holds acceptance for 58 cycles, where half the list
-plus one gives 49. The first replay read waits until the descriptors accepted
-before ``parse_ready`` fell have parked and stage A is empty, the sweep's
-table reads take the T slot twice during the replay, and the release waits
-for the last replayed pair to leave stages T and Q. The count in Migration is
-therefore nine cycles short for this list, and the waiting descriptors stay
-within the limit because the sweep uses only 6 of the 16 that the limit
-starts from. With ``+seed=2`` to ``+seed=9`` the same run waited for 80 to 84
-descriptors, 2 to 4 below its limit each time.
+The replay of bucket 17 holds acceptance for 58 cycles: 4 of start wait, 48
+reads, 2 sweep table reads and 4 of release. Its bound is 59, which a third
+sweep read during the replay would reach. The replay's hold is longer than
+the first count in the limit on waiting descriptors, and the waiting
+descriptors stay within that limit only because the sweep uses 6 of the 16
+that it starts from. The bound was seen to fail once on a scratch copy of the
+RTL whose first replay read waits one cycle more (60 cycles at ``+seed=9``).
+
+.. list-table:: Replay hold of bucket 17 by seed (bench run test=credits, +seed=1 to +seed=9)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Seed
+     - Longest list
+     - Longest stall
+     - Bound
+     - Most waiting, limit 86
+   * - 1
+     - 95
+     - 58
+     - 59
+     - 82
+   * - 2
+     - 94
+     - 57
+     - 58
+     - 82
+   * - 3
+     - 94
+     - 58
+     - 58
+     - 82
+   * - 4
+     - 94
+     - 58
+     - 58
+     - 82
+   * - 5
+     - 96
+     - 58
+     - 59
+     - 82
+   * - 6
+     - 93
+     - 57
+     - 58
+     - 80
+   * - 7
+     - 94
+     - 57
+     - 58
+     - 82
+   * - 8
+     - 94
+     - 58
+     - 58
+     - 82
+   * - 9
+     - 95
+     - 59
+     - 59
+     - 84
+
+The stall reaches its bound in four of the nine runs, each time with three
+sweep table reads during the replay.
 
 Counting
 ========
@@ -516,9 +574,9 @@ Flip
 Table maintenance takes a free T slot (stage A empty) and holds acceptance for
 it. A read-modify-write reads the word from both copies in one cycle, writes
 the merged word into both in the next, and reports the flip done in the cycle
-after that. A flip costs two acceptance cycles. Table writes are done one at a
-time, flips first, so a second write to the same word reads the result of the
-first.
+after that. A flip costs two or three acceptance cycles (see Move cost).
+Table writes are done one at a time, flips first, so a second write to the
+same word reads the result of the first.
 
 Replay
 ------
@@ -560,12 +618,64 @@ when a move to queue 0x10 is granted. The slot is active in the next cycle and
 forces its bubble. The probe reaches bank 2 and answers about 40 (a
 descriptor that was at Q may add to it, and retires may already have landed).
 Arrivals of 0x2A5 are parked meanwhile. When the last of the 40 retires, bank
-2 reports zero for address 21, upper half. Table maintenance takes two
-acceptance cycles to flip byte 5 of word 84 in T0 and T1. The parked list is
-replayed to 0x10 at two a cycle while acceptance is held, and the slot is
-released at least three cycles after the flip write. The move costs the
-lanes one acceptance cycle for the probe bubble, two for the flip and about
-half the list length, plus one, for the replay.
+2 reports zero for address 21, upper half. Table maintenance holds
+acceptance for two or three cycles to flip byte 5 of word 84 in T0 and T1.
+The parked list is replayed to 0x10 at two a cycle while acceptance is held,
+and the slot is released at least three cycles after the flip write.
+
+Move cost
+---------
+
+A move holds acceptance three times: for its probe bubble, its flip and its
+replay. The bubble is one cycle. The flip holds ``parse_ready`` low from the
+cycle after table maintenance starts to wait for its T slot until the cycle
+after the grant. That is two cycles, or three when a pair was accepted as the
+wait began, because a read-modify-write needs stage A empty and
+``parse_ready`` low. ``parse_ready`` is then high again for three cycles, the
+last of them cycle R, the slot's first cycle in REPLAY.
+
+The replay holds ``parse_ready`` low from cycle R+1 through the slot's first
+idle cycle. For a list of N descriptors, replayed in r = ceil(N/2) reads,
+the hold is made up of these parts:
+
+.. list-table:: Replay hold for a list of N descriptors, r = ceil(N/2)
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Part
+     - Cycles
+     - Cause
+   * - start wait
+     - 4
+     - The pair accepted at the edge that ends cycle R is at Q in R+3 and
+       writes its entries at D in R+4. A read needs every entry of the slot
+       landed, so the first read comes in R+5 at the earliest.
+   * - reads
+     - r
+     - Two entries a cycle, one for the last entry of an odd list.
+   * - sweep table reads
+     - at most ceil(r/21)
+     - Each takes the T slot for one cycle, in which no replay read can go.
+       A sweep reads a table word at most once in 22 cycles (five of fetch,
+       because the bank loads come back in the sixth, and 16 of fold).
+   * - release wait
+     - 4
+     - The last pair is at T in the next cycle and at Q in the one after,
+       release is decided in the third and the slot is idle in the fourth,
+       in which ``parse_ready`` is still low.
+
+The replay therefore holds acceptance for at most 8 + r + ceil(r/21) cycles,
+59 for a list of 95 (8 + 48 + 3), and a whole move costs at most 12 + r +
+ceil(r/21) acceptance cycles, 63 for a list of 95. An earlier count of half
+the list plus one (49 cycles for 95) left out the start wait, the sweep reads
+and most of the release.
+
+The bound holds for one slot replaying alone, with dispatch credit on both
+lanes and room in the bucket's bank queue (``bank_spare``). Any other table
+access during the replay takes the T slot as well, an APB table read for one
+cycle and an APB table write or another slot's flip for two. Parks of other slots that wait in a hold write
+queue delay the first read by up to four cycles, and an aborting slot may
+also wait for its probe answer before release.
 
 Hold buffer and abort
 ---------------------

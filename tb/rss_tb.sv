@@ -2115,6 +2115,8 @@ module rss_tb;
     longint start;
     int list_longest = 0;
     int move_cost;
+    int replay_reads;
+    int stall_bound;
     int apb_moves = 0;
     int moves_before;
     int aborts_before;
@@ -2186,23 +2188,33 @@ module rss_tb;
     while (parser.forced[0].size() != 0 || parser.forced[1].size() != 0)
       @(negedge core_clk);
 
-    // A move holds acceptance for its probe bubble, two cycles of flip and half its list plus one of
-    // replay, so the limit adds to the line-rate limit what the pair brings in that time.
+    // The waiting limit adds to the line-rate limit what the pair brings in the move's first count
+    // (probe bubble, two cycles of flip, half the list plus one of replay), 86 for a list of 95. The
+    // replay alone may stall for longer, up to the bound below.
     foreach (list_max[i])
       if (list_max[i] > list_longest)
         list_longest = list_max[i];
     move_cost = 4 + (list_longest + 1) / 2;
     backlog_limit = LINE_BACKLOG_MAX + (4 * move_cost + 2) / 3;
+
+    // Replay bound: 4 cycles before the first read, one a pair, one for each sweep table read
+    // (22 cycles apart at the least) and 4 for the release.
+    replay_reads = (list_longest + 1) / 2;
+    stall_bound = 8 + replay_reads + (replay_reads + 20) / 21;
     $display("FIGURE line_pair_moves_descriptors_per_cycle %0.4f", real'(window_accepted) / real'(LINE_MOVE_WINDOW));
     $display("FIGURE line_pair_moves_backlog %0d", backlog_max);
+    $display("FIGURE line_pair_moves_longest_stall %0d", ready_low_max);
     rss_report::note($sformatf("line pair with moves: %0d offered and %0d accepted in %0d cycles, at most %0d waiting (limit %0d), parse_ready low in %0d cycles",
                                window_offered, window_accepted, LINE_MOVE_WINDOW, backlog_max, backlog_limit, ready_low));
-    rss_report::note($sformatf("line pair with moves: longest lists %0d (bucket %0d), %0d (bucket %0d), %0d (bucket %0d), longest stall %0d cycles (replay of the longest list by the count: %0d)",
+    rss_report::note($sformatf("line pair with moves: longest lists %0d (bucket %0d), %0d (bucket %0d), %0d (bucket %0d), longest stall %0d cycles (bound for a list of %0d: %0d)",
                                list_max[0], moved[0], list_max[1], moved[1], list_max[2], moved[2], ready_low_max,
-                               (list_longest + 1) / 2 + 1));
+                               list_longest, stall_bound));
     if (backlog_max > backlog_limit)
       rss_report::fail($sformatf("line pair with moves: %0d descriptors waited for acceptance, limit %0d", backlog_max,
                                  backlog_limit));
+    if (ready_low_max > stall_bound)
+      rss_report::fail($sformatf("line pair with moves: parse_ready low for %0d cycles, bound %0d for a list of %0d",
+                                 ready_low_max, stall_bound, list_longest));
     if (window_accepted < window_offered - LINE_BACKLOG_MAX || window_accepted > window_offered + LINE_BACKLOG_MAX)
       rss_report::fail($sformatf("line pair with moves: %0d accepted against %0d offered", window_accepted,
                                  window_offered));
