@@ -363,8 +363,9 @@ Map
    * - 0x000
      - ``ID``
      - RO
-     - 0x0001_5253
-     - [31:0] block identifier
+     - 0x0002_5253
+     - [31:0] block identifier and release (0x0001_5253 in releases 1.0
+       and 1.1)
    * - 0x004
      - ``CTRL``
      - RW
@@ -374,8 +375,8 @@ Map
      - ``EPOCH_LEN``
      - RW
      - 0x7_FFFF
-     - [18:0] epoch length in ``core_clk`` cycles, at least 8,192 (a
-       smaller write stores 8,192)
+     - [18:0] epoch length in ``core_clk`` cycles, at least 16,384 (a
+       smaller write stores 16,384)
    * - 0x00C
      - ``MOVE_LIMIT``
      - RW
@@ -531,6 +532,13 @@ below the time already elapsed ends the epoch as soon as the previous sweep
 has finished. ``QUEUE_EN`` is read when the hot and cold queues are chosen
 after a sweep. Clearing ``CTRL.REBAL_EN`` stops new rebalancer requests, and a
 move already granted runs to its end.
+
+Release 1.2 raised the floor of ``EPOCH_LEN`` from 8,192 to 16,384 cycles
+and changed ``ID`` from 0x0001_5253 to 0x0002_5253. Software tells the
+releases apart by ``ID``. Releases 1.0 and 1.1 store a write of 8,192 to
+16,383 as written and a smaller one as 8,192, where 1.2 stores 16,384 for
+any write below 16,384. Nothing else at the ports or in the registers
+changed.
 
 
 Resets

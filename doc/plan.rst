@@ -285,41 +285,54 @@ and 2 of bank 8, on queues 17 and 81) at four descriptors every three cycles
 for 16,386 cycles, once with both lanes in the same two cycles (lag 0) and
 once with lane 1 a cycle behind lane 0 (lag 1). Credits and retires are
 returned at full rate. It then makes the same two offers with ``EPOCH_LEN``
-at its minimum of 8,192 cycles, each starting just after an epoch ends, so
-that the window holds the rest of that sweep, a whole sweep and the start of
-a third. The run fails if more than 16 descriptors wait, if the accepted count
+at its minimum, each for two epochs and two cycles (32,770 cycles at the
+floor of 16,384, 16,386 at release 1.1's 8,192) and each starting just after
+an epoch ends, so that the window holds the rest of that sweep, a whole sweep
+and the start of a third. The run fails if more than 16 descriptors wait, if the accepted count
 differs from the offer by more than 16, or if fewer than two epochs end
 during an offer with sweeps. Between the offers without and with sweeps,
 both lanes offer every cycle for 4,096 cycles.
 
 .. list-table:: Two flows of bank 8 (bench run test=credits, descriptors a cycle and most waiting)
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Offer
      - Depth 16
      - Depth 18
+     - Release 1.2
    * - Line rate, lag 0
+     - 1.3333, 2
      - 1.3333, 2
      - 1.3333, 2
    * - Line rate, lag 1
      - 1.3333, 2
      - 1.3333, 2
+     - 1.3333, 2
    * - Line rate with sweeps, lag 0
      - 1.2992, 586 (fails)
      - 1.3333, 6
+     - 1.3332, 6
    * - Line rate with sweeps, lag 1
      - 1.2990, 589 (fails)
+     - 1.3333, 6
      - 1.3333, 6
    * - Both lanes every cycle
      - 1.3037
      - 1.4756
+     - 1.4771
+
+The release 1.2 column is the run of the release 1.2 bench (the frozen bench
+with ``eco/bench.patch``) on the release 1.2 RTL, at a floor of 16,384. No
+sweep falls in the saturated window. Its figure still moved, because the
+queue manager model picks the queue that retires at random, and the earlier
+parts of the run, which follow epochs, leave its draws elsewhere.
 
 A single hot word runs at full rate, because the second event of the word
 joins the first without a credit, and uniform traffic is not affected.
 
 After a fresh reset the same run makes the offer at lag 0 once more, for
-three epochs of 8,192 cycles, while three buckets of bank 8 move beside it.
+three epochs at the floor, while three buckets of bank 8 move beside it.
 Bucket 49 (word 1) is moved by APB early in the first epoch, the flow bucket
 17 by APB in the middle of the first sweep, and the rebalancer moves bucket
 337 (word 10) from queue 81 to the cold queue 200 on its own pick after the
@@ -343,19 +356,25 @@ stream, where each moved bucket must change queue exactly once.
 
 .. list-table:: Two flows of bank 8 with three moves (bench run test=credits)
    :header-rows: 1
-   :widths: 50 50
+   :widths: 34 33 33
 
    * - Figure
-     - Value
-   * - offered and accepted in 24,576 cycles
-     - 33,280 and 33,280 (1.3542 a cycle)
+     - Release 1.1, 8,192-cycle epochs
+     - Release 1.2, 16,384-cycle epochs
+   * - offered and accepted in three epochs
+     - 33,280 and 33,280 in 24,576 cycles (1.3542 a cycle)
+     - 66,560 and 66,560 in 49,152 cycles (1.3542 a cycle)
    * - most waiting
      - 82, limit 86
+     - 83, limit 86
    * - longest parked list
+     - 95, bucket 17
      - 95, bucket 17
    * - longest run of ``parse_ready`` low
      - 58 cycles, the replay of bucket 17 (bound 59)
+     - 59 cycles, the replay of bucket 17 (bound 59)
    * - moves completed
+     - 3 (two by APB, one by the rebalancer), none aborted
      - 3 (two by APB, one by the rebalancer), none aborted
 
 The replay of bucket 17 holds acceptance for 58 cycles: 4 of start wait, 48
@@ -834,7 +853,7 @@ Epochs and rebalancing
 An epoch ends when it has lasted ``EPOCH_LEN`` cycles and the previous sweep
 has finished. ``EPOCH_LEN`` is at most, and by default, 2^19-1 cycles, so one
 bucket taking both lanes for a whole epoch adds at most 2^20-2 to its load and
-cannot saturate it. Its minimum is 8,192 cycles.
+cannot saturate it. Its minimum is 16,384 cycles (see below).
 
 At the end of an epoch the rebalancer sweeps all 256 table words. For each
 word w it reads the eight queues through table maintenance and sends a sweep
@@ -846,11 +865,23 @@ first add to a queue in a sweep replaces the field, and at the end of the
 sweep every queue that received no add gets zero in that field. Without that
 last step an idle queue would keep a load from four epochs ago.
 
-The table reads are spaced at most one every 16 cycles. R is single-port and
-has no write mask, so each of the eight loads of a word costs a read and a
-write of R, which is the sixteen cycles. Each table read costs the lanes one
-acceptance cycle, so a sweep takes at least 4,096 cycles and costs 256
-acceptance cycles, 0.05% of a full-length epoch.
+A word takes at least 22 cycles, five to fetch, because the bank loads come
+back in the sixth, and sixteen to fold. R is single-port and has no write
+mask, so each of the eight loads of a word costs a read and a write of R,
+which is the sixteen cycles. With the scan of R below (512 cycles), a sweep
+takes at least about 6,150 cycles, and longer when its markers wait in busy
+bank queues. Each table read holds acceptance for two cycles, or three when a
+pair was accepted as its wait began, so a sweep costs at most 768 acceptance
+cycles, 0.15% of a full-length epoch.
+
+The sweep sets the floor of ``EPOCH_LEN``. Releases 1.0 and 1.1 allowed 8,192
+cycles, at which a sweep filled three quarters of the shortest epoch and,
+held up in busy bank queues, could run back to back with the next. Release
+1.2 raised the floor to 16,384 cycles as a metal-only change on the routed
+1.1 layouts, so that a sweep that is not held up takes three eighths of the
+shortest epoch. A write below the floor stores the floor. The release also
+changed ``ID`` from 0x0001_5253 to 0x0002_5253, by which software tells the
+releases apart (*rss interface*, Registers).
 
 A queue's score is the sum of its four fields. After a sweep, a scan of R
 picks the hot queue (highest score) and the cold queue (lowest score among
