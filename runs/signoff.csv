@@ -25,6 +25,19 @@ rss,setup_slack_ns,0.061814
 rss,synth_cells,64250
 rss,timed_endpoints,61727
 rss,wire_length_um,517133
+rss_eco,cell_area_um2,10943.3
+rss_eco,core_area_um2,28226.3
+rss_eco,die_area_um2,29002
+rss_eco,excepted_endpoints,360
+rss_eco,exceptions,14
+rss_eco,hold_slack_ns,0.010946
+rss_eco,max_delays_ns,1.12
+rss_eco,period_ns,1.12
+rss_eco,power_mw,154.118
+rss_eco,setup_slack_ns,0.061813
+rss_eco,synth_cells,64004
+rss_eco,timed_endpoints,61727
+rss_eco,wire_length_um,517180
 rss_reshape,bench_descriptors_per_cycle,2
 rss_reshape,bench_dispatch_latency,5
 rss_reshape,bench_line_pair_lag0_backlog,2
@@ -52,3 +65,17 @@ rss_reshape,setup_slack_ns,0.05245
 rss_reshape,synth_cells,64250
 rss_reshape,timed_endpoints,61727
 rss_reshape,wire_length_um,556550
+rss_reshape_eco,cell_area_um2,10942.8
+rss_reshape_eco,core_area_um2,26866.1
+rss_reshape_eco,die_area_um2,27616.9
+rss_reshape_eco,excepted_endpoints,360
+rss_reshape_eco,exceptions,14
+rss_reshape_eco,hold_slack_ns,0.004723
+rss_reshape_eco,max_delays_ns,1.12
+rss_reshape_eco,moved_share,0
+rss_reshape_eco,period_ns,1.12
+rss_reshape_eco,power_mw,154.46
+rss_reshape_eco,setup_slack_ns,0.05245
+rss_reshape_eco,synth_cells,64004
+rss_reshape_eco,timed_endpoints,61727
+rss_reshape_eco,wire_length_um,556599
