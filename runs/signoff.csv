@@ -7,6 +7,7 @@ rss,bench_line_pair_lag1_backlog,2
 rss,bench_line_pair_lag1_descriptors_per_cycle,1.3333
 rss,bench_line_pair_moves_backlog,82
 rss,bench_line_pair_moves_descriptors_per_cycle,1.3542
+rss,bench_line_pair_moves_longest_stall,58
 rss,bench_line_pair_saturated_descriptors_per_cycle,1.4756
 rss,bench_line_pair_sweep_lag0_backlog,6
 rss,bench_line_pair_sweep_lag0_descriptors_per_cycle,1.3333
@@ -46,6 +47,7 @@ rss_reshape,bench_line_pair_lag1_backlog,2
 rss_reshape,bench_line_pair_lag1_descriptors_per_cycle,1.3333
 rss_reshape,bench_line_pair_moves_backlog,82
 rss_reshape,bench_line_pair_moves_descriptors_per_cycle,1.3542
+rss_reshape,bench_line_pair_moves_longest_stall,58
 rss_reshape,bench_line_pair_saturated_descriptors_per_cycle,1.4756
 rss_reshape,bench_line_pair_sweep_lag0_backlog,6
 rss_reshape,bench_line_pair_sweep_lag0_descriptors_per_cycle,1.3333
