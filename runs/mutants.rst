@@ -246,11 +246,14 @@ Three weaknesses of release 1.0 are closed:
   ``hold_write_queue_file``). The synthesized netlist is the same byte for
   byte before and after the change.
 
-One remains. The same start still trips assertions in six other RTL files,
-at the first two core edges, before the synchronized reset has acted:
-``rss_bank_queue.sv`` (lines 375 to 385), ``rss_xbar.sv`` (547),
-``rss_ingress.sv`` (127), ``rss_lane.sv`` (146 and 148), ``rss_slots.sv``
-(357) and ``rss_drain_slot.sv`` (196), so a run from that start still stops
-at 1 ns. They lack the same qualifier, and the RTL is frozen, so they are
-listed here and not changed. The sign-off bench starts from the default
-state and gate-level runs carry no assertions, so neither sees them.
+At 1.1 one remained: the same start tripped assertions in six other RTL
+files at the first two core edges, before the synchronized reset had acted
+(``rss_bank_queue.sv``, ``rss_xbar.sv``, ``rss_ingress.sv``,
+``rss_lane.sv``, ``rss_slots.sv`` and ``rss_drain_slot.sv``). Release 1.2
+gave them the same qualifier, with a planted fault in each file that its
+assertions still catch and a byte-identical synthesized netlist
+(``runs/assertions_reset.rst``).
+
+Release 1.2's mutants run on the patched RTL with the patched bench
+(sign-off configurations ``rss_eco`` and ``rss_reshape_eco``, group
+``mutants``); their figures are in ``runs/signoff.rst``.

@@ -37,3 +37,9 @@ sign-off base (release f5acd3a),sign-off (layout_g),61.8,0,10.9,0,0,18059.3
 sign-off reshape (release f5acd3a),sign-off (reshape_g),52.5,0,4.7,0,0,18058.8
 sign-off base (release 7b306b7),sign-off (layout_g),61.8,0,10.9,0,0,18059.3
 sign-off reshape (release 7b306b7),sign-off (reshape_g),52.5,0,4.7,0,0,18058.8
+functional_a,detailed route (stopped after its first pass),,,,,102489,
+functional_b,GDS,,,,,0,
+functional_c,GDS,,,,,0,
+functional_d,GDS,,,,,0,
+dev_eco,sign-off (functional_d base),61.8,0,10.9,,,18059.3
+dev_reshape_eco,sign-off (functional_d reshape),52.5,0,4.7,,,18058.8
