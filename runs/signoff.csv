@@ -26,6 +26,20 @@ rss,setup_slack_ns,0.061814
 rss,synth_cells,64250
 rss,timed_endpoints,61727
 rss,wire_length_um,517133
+rss_eco,bench_descriptors_per_cycle,2
+rss_eco,bench_dispatch_latency,5
+rss_eco,bench_line_pair_lag0_backlog,2
+rss_eco,bench_line_pair_lag0_descriptors_per_cycle,1.3333
+rss_eco,bench_line_pair_lag1_backlog,2
+rss_eco,bench_line_pair_lag1_descriptors_per_cycle,1.3333
+rss_eco,bench_line_pair_moves_backlog,83
+rss_eco,bench_line_pair_moves_descriptors_per_cycle,1.3542
+rss_eco,bench_line_pair_moves_longest_stall,59
+rss_eco,bench_line_pair_saturated_descriptors_per_cycle,1.4771
+rss_eco,bench_line_pair_sweep_lag0_backlog,6
+rss_eco,bench_line_pair_sweep_lag0_descriptors_per_cycle,1.3332
+rss_eco,bench_line_pair_sweep_lag1_backlog,6
+rss_eco,bench_line_pair_sweep_lag1_descriptors_per_cycle,1.3333
 rss_eco,cell_area_um2,10943.3
 rss_eco,core_area_um2,28226.3
 rss_eco,die_area_um2,29002
@@ -67,6 +81,20 @@ rss_reshape,setup_slack_ns,0.05245
 rss_reshape,synth_cells,64250
 rss_reshape,timed_endpoints,61727
 rss_reshape,wire_length_um,556550
+rss_reshape_eco,bench_descriptors_per_cycle,2
+rss_reshape_eco,bench_dispatch_latency,5
+rss_reshape_eco,bench_line_pair_lag0_backlog,2
+rss_reshape_eco,bench_line_pair_lag0_descriptors_per_cycle,1.3333
+rss_reshape_eco,bench_line_pair_lag1_backlog,2
+rss_reshape_eco,bench_line_pair_lag1_descriptors_per_cycle,1.3333
+rss_reshape_eco,bench_line_pair_moves_backlog,83
+rss_reshape_eco,bench_line_pair_moves_descriptors_per_cycle,1.3542
+rss_reshape_eco,bench_line_pair_moves_longest_stall,59
+rss_reshape_eco,bench_line_pair_saturated_descriptors_per_cycle,1.4771
+rss_reshape_eco,bench_line_pair_sweep_lag0_backlog,6
+rss_reshape_eco,bench_line_pair_sweep_lag0_descriptors_per_cycle,1.3332
+rss_reshape_eco,bench_line_pair_sweep_lag1_backlog,6
+rss_reshape_eco,bench_line_pair_sweep_lag1_descriptors_per_cycle,1.3333
 rss_reshape_eco,cell_area_um2,10942.8
 rss_reshape_eco,core_area_um2,26866.1
 rss_reshape_eco,die_area_um2,27616.9
