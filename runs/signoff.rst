@@ -1,6 +1,56 @@
 Sign-off run
 ============
 
+
+Release 1.2 run (not passed)
+----------------------------
+
+The release run of 1.2 ran on a clean checkout of commit f0240aa, with
+``make -j4 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=3``. It rebuilt
+both 1.1 outlines and both patched outlines and ran the sign-off command
+with the release bars and the own checks on all four. It gave no SIGNOFF
+PASS:
+
+.. code-block:: text
+
+   FAIL  record       27 of 28 items passed, 0 s
+           fail listed: 1 figures are not in runs/signoff.csv (--record writes them): bench_line_pair_moves_longest_stall
+   SIGNOFF FAIL rss (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF FAIL rss_reshape (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, levels
+   ERROR faults       1 of 2 items passed, 129 s
+           error eco_mask_m8_wire: the command fails without the fault: make[2]: *** [scripts/checks.mk:232: check-masks] Error 1
+   FAIL  record       14 of 15 items passed, 0 s
+   SIGNOFF FAIL rss_eco (not signed off): 29 passed; failed: faults, record; not applicable: antenna, rebuilt, levels
+   own base: 6 passed, 0 failed
+   own reshape: 6 passed, 0 failed
+   own eco: 6 passed, 0 failed
+   own reshape_eco: 5 passed, 0 failed
+
+``rss_reshape_eco`` ended with exit status 137: the kernel killed a
+sign-off process for lack of memory ("Out of memory: Killed process ...
+python3, anon-rss 7.1 GB"). Four sign-off runs and a CI run shared
+47 GB. Its slack, electrical, bench, coverage, power and rtl groups had
+passed by then.
+
+These are the causes, and what has followed:
+
+* The bench figure added for the move cost bound was not yet in
+  ``runs/signoff.csv``. It is now recorded for all four configurations,
+  together with the patched bench's 14 figures for ``rss_eco`` and
+  ``rss_reshape_eco``, by ``signoff run CONFIG --record --only
+  lock,design,bench``.
+* The planted M8 wire of ``rss_eco`` called the mask check with
+  ``OUTLINE=eco``. The mask check accepts only ``base`` or ``reshape``, so
+  it failed on the clean copy too. The command now names ``OUTLINE=base``.
+  The fix has not been tested, because the sign-off command runs faults
+  only in a full release run.
+* The next release run should run at most three sign-off runs side by
+  side.
+
+Among the groups that ran, the new assertion faults passed (``rss`` faults
+18 of 18), and so did ``frozen``, ``equiv`` and ``goals`` on ``rss_eco``
+and bench, coverage and mutants on both patched configurations.
+
 Release 1.1 was made on a clean checkout of commit 7b306b7. ``make -j2
 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=6`` rebuilt the design from
 synthesis through the base layout (run ``layout_g``) and the reshape ECO
