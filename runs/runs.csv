@@ -43,3 +43,7 @@ functional_c,GDS,,,,,0,
 functional_d,GDS,,,,,0,
 dev_eco,sign-off (functional_d base),61.8,0,10.9,,,18059.3
 dev_reshape_eco,sign-off (functional_d reshape),52.5,0,4.7,,,18058.8
+sign-off base (release 51c9f5f),sign-off (layout_g),61.8,0,10.9,0,0,18059.3
+sign-off reshape (release 51c9f5f),sign-off (reshape_g),52.5,0,4.7,0,0,18058.8
+sign-off eco (release 51c9f5f),sign-off (functional_d base),61.8,0,10.9,0,0,18059.3
+sign-off reshape_eco (release 51c9f5f),sign-off (functional_d reshape),52.5,0,4.7,0,0,18058.8

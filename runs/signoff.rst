@@ -2,8 +2,278 @@ Sign-off run
 ============
 
 
-Release 1.2 run (not passed)
-----------------------------
+Release 1.2 run
+---------------
+
+Release 1.2 was made on a clean checkout of commit 51c9f5f, with an
+empty build folder, by ``make -j3 signoff
+SIGNOFF_FLAGS=--release SIGNOFF_CORES=4 THREADS=4``. It rebuilt both 1.1
+outlines (runs ``layout_g`` and ``reshape_g``) and both patched outlines
+(run ``functional_d``), built the hand-off folders, ran the sign-off command
+(version 1.6d) with the release bars on all four configurations, at most
+three side by side, and the project's own checks on each outline. It took
+88 minutes from the empty build folder to the last own check, and every
+configuration gave SIGNOFF PASS. The ``record`` group of each compared
+every figure with ``runs/signoff.csv`` and passed, so the release layouts
+are those of the recorded development runs.
+
+Base outline, 1.1 (``rss``):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 35 s
+   PASS  size         2 of 2 items passed, 36 s
+   PASS  structure    7 of 7 items passed, 47 s
+   PASS  grid         7 of 7 items passed, 52 s
+   PASS  design       14 of 14 items passed, 77 s
+   PASS  crossings    7 of 7 items passed, 123 s
+   PASS  equiv        6 of 6 items passed, 234 s
+   PASS  lvs          7 of 7 items passed, 240 s
+   PASS  electrical   13 of 13 items passed, 675 s
+   PASS  parasitics   3 of 3 items passed, 685 s
+   PASS  coverage     3 of 3 items passed, 686 s
+   PASS  corners      11 of 11 items passed, 687 s
+   PASS  slack        36 of 36 items passed, 688 s
+   PASS  rtl          7 of 7 items passed, 798 s
+   PASS  bench        16 of 16 items passed, 899 s
+   PASS  power        4 of 4 items passed, 1130 s
+   PASS  ir           2 of 2 items passed, 1269 s
+   PASS  exceptions   3 of 3 items passed, 1317 s
+   PASS  constrained  19 of 19 items passed, 1317 s
+   PASS  clocks       16 of 16 items passed, 1318 s
+   PASS  sdc          23 of 23 items passed, 1318 s
+   PASS  routing      6 of 6 items passed, 1444 s
+   PASS  macros       19 of 19 items passed, 1546 s
+   PASS  gatesim      24 of 24 items passed, 1840 s
+   PASS  drc          3 of 3 items passed, 1990 s
+   PASS  mutants      2 of 2 items passed, 2195 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       18 of 18 items passed, 419 s
+   PASS  record       29 of 29 items passed, 0 s
+   SIGNOFF PASS rss: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Reshaped outline, 1.1 (``rss_reshape``):
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 47 s
+   PASS  grid         7 of 7 items passed, 65 s
+   PASS  size         2 of 2 items passed, 67 s
+   PASS  structure    7 of 7 items passed, 79 s
+   PASS  design       14 of 14 items passed, 86 s
+   PASS  frozen       3 of 3 items passed, 194 s
+   PASS  lvs          7 of 7 items passed, 281 s
+   PASS  crossings    7 of 7 items passed, 568 s
+   PASS  equiv        6 of 6 items passed, 625 s
+   PASS  rtl          7 of 7 items passed, 694 s
+   PASS  electrical   13 of 13 items passed, 762 s
+   PASS  parasitics   3 of 3 items passed, 762 s
+   PASS  corners      11 of 11 items passed, 764 s
+   PASS  slack        36 of 36 items passed, 764 s
+   PASS  routing      6 of 6 items passed, 871 s
+   PASS  power        4 of 4 items passed, 995 s
+   PASS  bench        16 of 16 items passed, 1220 s
+   PASS  coverage     3 of 3 items passed, 1260 s
+   PASS  ir           2 of 2 items passed, 1316 s
+   PASS  exceptions   3 of 3 items passed, 1404 s
+   PASS  clocks       16 of 16 items passed, 1404 s
+   PASS  constrained  19 of 19 items passed, 1404 s
+   PASS  sdc          23 of 23 items passed, 1405 s
+   PASS  macros       19 of 19 items passed, 1409 s
+   PASS  drc          3 of 3 items passed, 1824 s
+   PASS  gatesim      24 of 24 items passed, 1928 s
+   PASS  mutants      2 of 2 items passed, 2124 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 212 s
+   PASS  record       30 of 30 items passed, 0 s
+   SIGNOFF PASS rss_reshape: 31 passed; not applicable: antenna, rebuilt, levels
+
+Base outline with the patch, 1.2 (``rss_eco``):
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 44 s
+   PASS  grid         7 of 7 items passed, 62 s
+   PASS  size         2 of 2 items passed, 65 s
+   PASS  structure    7 of 7 items passed, 77 s
+   PASS  design       14 of 14 items passed, 151 s
+   PASS  frozen       12 of 12 items passed, 206 s
+   PASS  equiv        6 of 6 items passed, 233 s
+   PASS  lvs          7 of 7 items passed, 281 s
+   PASS  crossings    7 of 7 items passed, 511 s
+   PASS  electrical   13 of 13 items passed, 540 s
+   PASS  parasitics   3 of 3 items passed, 542 s
+   PASS  corners      11 of 11 items passed, 543 s
+   PASS  slack        36 of 36 items passed, 544 s
+   PASS  rtl          7 of 7 items passed, 655 s
+   PASS  macros       19 of 19 items passed, 1091 s
+   PASS  exceptions   3 of 3 items passed, 1153 s
+   PASS  clocks       16 of 16 items passed, 1154 s
+   PASS  constrained  19 of 19 items passed, 1154 s
+   PASS  sdc          23 of 23 items passed, 1154 s
+   PASS  power        4 of 4 items passed, 1174 s
+   PASS  coverage     3 of 3 items passed, 1210 s
+   PASS  routing      6 of 6 items passed, 1270 s
+   PASS  bench        16 of 16 items passed, 1293 s
+   PASS  ir           2 of 2 items passed, 1317 s
+   PASS  gatesim      24 of 24 items passed, 2037 s
+   PASS  drc          3 of 3 items passed, 2120 s
+   PASS  mutants      2 of 2 items passed, 2398 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 103 s
+   PASS  record       29 of 29 items passed, 0 s
+   SIGNOFF PASS rss_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+Reshaped outline with the patch, 1.2 (``rss_reshape_eco``):
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 30 s
+   PASS  size         2 of 2 items passed, 38 s
+   PASS  grid         7 of 7 items passed, 45 s
+   PASS  structure    7 of 7 items passed, 48 s
+   PASS  frozen       12 of 12 items passed, 139 s
+   PASS  design       14 of 14 items passed, 144 s
+   PASS  lvs          7 of 7 items passed, 211 s
+   PASS  crossings    7 of 7 items passed, 288 s
+   PASS  equiv        6 of 6 items passed, 323 s
+   PASS  electrical   13 of 13 items passed, 498 s
+   PASS  parasitics   3 of 3 items passed, 499 s
+   PASS  slack        36 of 36 items passed, 501 s
+   PASS  corners      11 of 11 items passed, 501 s
+   PASS  routing      6 of 6 items passed, 698 s
+   PASS  coverage     3 of 3 items passed, 716 s
+   PASS  macros       19 of 19 items passed, 743 s
+   PASS  power        4 of 4 items passed, 960 s
+   PASS  bench        16 of 16 items passed, 1081 s
+   PASS  constrained  19 of 19 items passed, 1147 s
+   PASS  exceptions   3 of 3 items passed, 1147 s
+   PASS  clocks       16 of 16 items passed, 1147 s
+   PASS  sdc          23 of 23 items passed, 1148 s
+   PASS  rtl          7 of 7 items passed, 1150 s
+   PASS  ir           2 of 2 items passed, 1225 s
+   PASS  gatesim      24 of 24 items passed, 1811 s
+   PASS  drc          3 of 3 items passed, 1846 s
+   PASS  mutants      2 of 2 items passed, 2127 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 122 s
+   PASS  record       30 of 30 items passed, 0 s
+   SIGNOFF PASS rss_reshape_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+The own checks, in the same checkout:
+
+.. code-block:: text
+
+   own base: 6 passed, 0 failed          (scan, xprop, clock, vt, floorplan, spares)
+   own reshape: 6 passed, 0 failed       (scan, clock, vt, reshape, equiv, spares)
+   own eco: 6 passed, 0 failed           (xprop, scan, clock, vt, masks, spares)
+   own reshape_eco: 5 passed, 0 failed   (scan, clock, vt, masks, spares)
+
+Masks of the base's patch against its 1.1 final DEF (``make check-masks``,
+own check ``masks`` of the release run); the reshape's patch changes the same
+layers and holds the same, with a few more shapes on M2 to M4 (M3: 179 added,
+115 removed):
+
+.. code-block:: text
+
+   masks: layer     added  removed owners  mask
+   masks: V0            0        0      0  same
+   masks: M1           24       22     17  changed
+   masks: V1           24       22     17  changed
+   masks: M2          145      115     20  changed
+   masks: V2           52       41     20  changed
+   masks: M3          163      115     20  changed
+   masks: V3           47       27     14  changed
+   masks: M4          112       67     14  changed
+   masks: V4           23       13      9  changed
+   masks: M5           40       20      9  changed
+   masks: V5            2        0      1  changed
+   masks: M6            3        0      1  changed
+   masks: V6            0        0      0  same, held
+   masks: M7            0        0      0  same, held
+   masks: V7            0        0      0  same, held
+   masks: M8            0        0      0  same, held
+   masks: V8            0        0      0  same, held
+   masks: M9            0        0      0  same, held
+   masks: V9            0        0      0  same, held
+
+Hold at the fast corner by path class, ``make hold-paths`` on the release
+run's sign-off databases and parasitics of all four configurations,
+functional mode (shift reads within 0.2 ps):
+
+.. code-block:: text
+
+   hold: rss_eco func FF register  30482 end points, worst +11.9 ps, u_xbar.g_bank[12].u_queue.probe_slot[0]$_DFFE_PP_/QN to u_xbar.g_bank[10].u_queue.ring[18]$_DFFE_PP_/SI
+   hold: rss_eco func FF input       206 end points, worst +10.9 ps, scan_in[9] to u_xbar.g_bank[4].u_bank.write_data[6]$_DFF_P_/SI
+   hold: rss_eco func FF output      191 end points, worst +48.9 ps, u_irq_sync.q$_DFF_P_/QN to irq
+   hold: rss_eco func FF all worst +10.9 ps
+   hold: rss_reshape_eco func FF register  30482 end points, worst +12.0 ps, u_xbar.g_bank[12].u_queue.probe_slot[0]$_DFFE_PP_/QN to u_xbar.g_bank[10].u_queue.ring[18]$_DFFE_PP_/SI
+   hold: rss_reshape_eco func FF input       206 end points, worst +4.7 ps, scan_in[11] to u_xbar.g_bank[6].u_bank.write_data[9]$_DFF_P_/SI
+   hold: rss_reshape_eco func FF output      191 end points, worst +48.8 ps, u_irq_sync.q$_DFF_P_/QN to irq
+   hold: rss_reshape_eco func FF all worst +4.7 ps
+
+The 1.1 configurations read the same figures as in the release run of 1.1
+(``rss`` +11.9, +10.9, +48.9 ps; ``rss_reshape`` +12.0, +4.7, +48.8 ps).
+
+Figures of the release run of 1.2, from the sign-off command's figures line
+of each patched configuration:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (release run of 1.2)
+     - Base, patched (functional_d)
+     - Reshape, patched (functional_d)
+   * - setup and hold slack, func (worst of SS and FF)
+     - +61.8 ps, +10.9 ps
+     - +52.5 ps, +4.7 ps
+   * - power at the workload, TT
+     - 154.12 mW
+     - 154.46 mW
+   * - cell area, wire length
+     - 10,943 um2, 517,180 um
+     - 10,943 um2, 556,600 um
+   * - die, core area
+     - 29,002 um2, 28,226 um2
+     - 27,617 um2, 26,866 um2
+   * - timed end points, exceptions
+     - 61,727, 14 (360 end points)
+     - 61,727, 14 (360 end points)
+   * - bench: line pair with moves, waiting, longest stall
+     - 1.3542, 83, 59 cycles
+     - the same
+   * - DRC windows, markers in rules that stock blocks break
+     - 65 of 325, 62,421
+     - 60 of 299, 61,352
+   * - mutants: survivor
+     - 1 (``rss_sram_hold.sv`` write clock inverted, as 1.1)
+     - the same
+
+The hand-off folders of the patched outlines were built in the same run.
+Each corner's timing view is written in a session of its own; the fast
+view's clock-to-output at ``irq`` reads 70.4 to 193.2 ps over its slew and
+load table, the slow view's 140.4 to 437.6 ps (``build/handoff/eco``).
+
+First release 1.2 run (not passed)
+----------------------------------
 
 The release run of 1.2 ran on a clean checkout of commit f0240aa, with
 ``make -j4 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=3``. It rebuilt
