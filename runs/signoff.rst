@@ -267,6 +267,16 @@ of each patched configuration:
      - 1 (``rss_sram_hold.sv`` write clock inverted, as 1.1)
      - the same
 
+.. figure:: functional_eco.png
+   :width: 720
+
+   The patch's area of the base outline (x = 2 to 50 um, y = 0 to 46 um,
+   register file macro on the left) in run ``functional_d``, the layout
+   that the release run rebuilt (its ``record`` matched), drawn by ``make
+   eco-picture OUTLINE=eco``: the four spares that the patch uses and the
+   nets routed again (``runs/functional_d.rst``; the reshape's is
+   ``functional_reshape_eco.png``, the same cells in the same places).
+
 The hand-off folders of the patched outlines were built in the same run.
 Each corner's timing view is written in a session of its own; the fast
 view's clock-to-output at ``irq`` reads 70.4 to 193.2 ps over its slew and
