@@ -8,7 +8,7 @@
 # one step's script reruns that step and those after it. Nothing is written
 # into the base variant.
 
-RESHAPE_VARIANT := reshape
+RESHAPE_VARIANT ?= reshape
 RESHAPE_RESULTS := $(FLOW_WORK)/results/asap7/rss/$(RESHAPE_VARIANT)
 RESHAPE_LOGS := $(FLOW_WORK)/logs/asap7/rss/$(RESHAPE_VARIANT)
 RESHAPE_BASE_ODB := $(FLOW_RESULTS)/6_final.odb

@@ -10,7 +10,7 @@ HANDOFF_MODES := func shift
 # its ECO (make reshape) and have no rule here, so its views never start a
 # layout run of their own and stop if the ECO has not been run.
 HANDOFF_RESULTS_base := $(FLOW_RESULTS)
-HANDOFF_RESULTS_reshape := $(FLOW_WORK)/results/asap7/rss/reshape
+HANDOFF_RESULTS_reshape := $(FLOW_WORK)/results/asap7/rss/$(RESHAPE_VARIANT)
 RESHAPE_MOVED ?= $(HANDOFF_RESULTS_reshape)/moved_instances.txt
 
 # Release 1.2: the functional patch on each outline (make functional), with

@@ -6,8 +6,9 @@ LAYOUT_SDC ?= constraints/rss_func.sdc
 LAYOUT_CONFIG := $(abspath flow/config.mk)
 
 FLOW_WORK := $(abspath $(BUILD)/flow)
-FLOW_RESULTS := $(FLOW_WORK)/results/asap7/rss/base
-FLOW_LOGS := $(FLOW_WORK)/logs/asap7/rss/base
+LAYOUT_VARIANT ?= base
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/rss/$(LAYOUT_VARIANT)
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/rss/$(LAYOUT_VARIANT)
 PLACED_DEF := $(FLOW_WORK)/rss_placed.def
 PLACED_NETLIST := $(FLOW_WORK)/rss_placed.v
 
@@ -34,8 +35,8 @@ LAYOUT_SOURCES := $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_SDC_INCLUDES) $(LAYOU
 LAYOUT_INPUTS := $(FLOW_WORK)/inputs.txt
 $(LAYOUT_INPUTS): layout-force
 	@mkdir -p $(@D)
-	@echo "$(abspath $(LAYOUT_NETLIST)) $(abspath $(LAYOUT_SDC)) $(THREADS)" | cmp -s - $@ \
-	  || echo "$(abspath $(LAYOUT_NETLIST)) $(abspath $(LAYOUT_SDC)) $(THREADS)" >$@
+	@echo "$(abspath $(LAYOUT_NETLIST)) $(abspath $(LAYOUT_SDC)) $(THREADS)$(if $(CORE_PERIOD), $(CORE_PERIOD))" | cmp -s - $@ \
+	  || echo "$(abspath $(LAYOUT_NETLIST)) $(abspath $(LAYOUT_SDC)) $(THREADS)$(if $(CORE_PERIOD), $(CORE_PERIOD))" >$@
 
 place: $(PLACED_DEF)
 
@@ -51,7 +52,7 @@ $(PLACED_DEF): $(call stamp,$(LAYOUT_SOURCES)) $(LAYOUT_INPUTS)
 	cp $(LAYOUT_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	cp $(LAYOUT_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(if $(LAYOUT_SDC_INCLUDES),cp $(LAYOUT_SDC_INCLUDES) $(FLOW_RESULTS)/)
-	$(FLOW) place
+	$(FLOW) FLOW_VARIANT=$(LAYOUT_VARIANT) place
 	printf 'read_db %s\nwrite_def %s\nwrite_verilog %s\n' $(FLOW_RESULTS)/3_place.odb $@.tmp \
 	  $(PLACED_NETLIST) >$(FLOW_WORK)/write_def.tcl
 	$(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) $(FLOW_WORK)/write_def.tcl >$(FLOW_WORK)/write_def.log
@@ -80,27 +81,27 @@ FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
 cts: $(CTS_ODB)
 $(CTS_ODB): $(PLACED_DEF) $(call stamp,flow/cts.tcl flow/cts_repair.tcl flow/clock_report.tcl tools/trunk_layers.tcl)
 	rm -f $(GRT_ODB) $(ROUTE_ODB) $(FINAL_DEF) $(FINAL_GDS)
-	$(FLOW) do-cts
+	$(FLOW) FLOW_VARIANT=$(LAYOUT_VARIANT) do-cts
 
 grt: $(GRT_ODB)
 # The router writes a congestion report only where it overflows, so old
 # ones are removed first.
 $(GRT_ODB): $(CTS_ODB) $(call stamp,flow/global_route.tcl)
-	rm -f $(FLOW_WORK)/reports/asap7/rss/base/congestion*.rpt
-	$(FLOW) do-5_1_grt
+	rm -f $(FLOW_WORK)/reports/asap7/rss/$(LAYOUT_VARIANT)/congestion*.rpt
+	$(FLOW) FLOW_VARIANT=$(LAYOUT_VARIANT) do-5_1_grt
 
 route: $(ROUTE_ODB)
 $(ROUTE_ODB): $(GRT_ODB)
-	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(FLOW) FLOW_VARIANT=$(LAYOUT_VARIANT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final report, DEF for sign-off and the merged GDS (the register files
 # have no layout, GDS_ALLOW_EMPTY)
 finish: $(FINAL_GDS)
 $(FINAL_DEF): $(ROUTE_ODB) $(call stamp,flow/final.tcl)
-	$(FLOW) do-finish
+	$(FLOW) FLOW_VARIANT=$(LAYOUT_VARIANT) do-finish
 
 $(FINAL_GDS): $(FINAL_DEF)
-	$(FLOW) do-gds
+	$(FLOW) FLOW_VARIANT=$(LAYOUT_VARIANT) do-gds
 
 route-picture: $(FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FINAL_DEF) PICTURE=$(FLOW_WORK)/rss_route.png \
@@ -114,6 +115,8 @@ power-sources: $(FINAL_DEF)
 
 # setup slack of the placed design by path class, at the slow corner
 place-slack: $(PLACED_DEF)
+	rm -f $(FLOW_WORK)/place_slack_paths.rpt
 	PLACED_ODB=$(FLOW_RESULTS)/3_place.odb PLACED_SDC=$(FLOW_RESULTS)/3_place.sdc \
+	  PLACE_SLACK_PATHS=$(FLOW_WORK)/place_slack_paths.rpt \
 	  $(LAYOUT_TOOL) -exit -no_init -threads $(THREADS) scripts/place_slack.tcl >$(FLOW_WORK)/place_slack.log 2>&1
 	@grep "^place:" $(FLOW_WORK)/place_slack.log
