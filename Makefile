@@ -7,6 +7,21 @@ BUILD ?= build
 THREADS ?= 4
 export THREADS
 
+# Speed grade. The 893 MHz grade builds in $(BUILD). GRADE=fast builds the
+# 1 GHz grade of the release 1.2 RTL in a folder of its own, with the flow
+# variants fast and fast_reshape.
+GRADE ?=
+export GRADE
+ifeq ($(GRADE),fast)
+BUILD := build/fast
+export CORE_PERIOD := 1000
+LAYOUT_VARIANT := fast
+RESHAPE_VARIANT := fast_reshape
+LAYOUT_NETLIST := $(BUILD)/eco/synth/rss.v
+else ifneq ($(GRADE),)
+$(error GRADE is empty for the 893 MHz grade or fast)
+endif
+
 RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 TB_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['bench']['files']))")
 
@@ -34,6 +49,15 @@ include tools/clone.mk
 include tools/functional.mk
 include scripts/checks.mk
 include model/model.mk
+
+# The 1 GHz grade's design description: the patched copy's, with core_clk
+# at 1 GHz, for its sign-off configurations.
+ifeq ($(GRADE),fast)
+$(BUILD)/design.json: $(ECO_SOURCES_DONE)
+	python3 -c "import json; d=json.load(open('$(ECO_SRC)/design.json')); \
+	  [c.update(period_ns=$(CORE_PERIOD)/1000, target_ns=$(CORE_PERIOD)/1000) for c in d['clocks'] if c['port']=='core_clk']; \
+	  json.dump(d,open('$@','w'),indent=2)"
+endif
 
 .PHONY: help lint signoff-ci signoff-eco-ci signoff-early check-floorplan check-placed equiv-placed ci signoff unit-picture spare-picture eco-picture clean
 

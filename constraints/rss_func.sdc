@@ -1,7 +1,13 @@
 # rss functional mode (times in ps, loads in fF)
 
 # clocks
-create_clock -name core_clk -period 1120 [get_ports core_clk]
+# The 893 MHz grade runs at 1120 ps. CORE_PERIOD sets the period of
+# another grade (1000 for the 1 GHz grade), so both share this file.
+set core_period 1120
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_pclk]
 
 # Scan is off in mission mode, which cuts the shift paths and the reset

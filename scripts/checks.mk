@@ -37,7 +37,7 @@ check-vt:
 
 # Reshape: the cut layout against the base, the moved share and clones
 RESHAPE_BASE_DEF ?= $(FINAL_DEF)
-RESHAPE_RESULTS := $(FLOW_WORK)/results/asap7/rss/reshape
+RESHAPE_RESULTS := $(FLOW_WORK)/results/asap7/rss/$(RESHAPE_VARIANT)
 RESHAPE_CHECK_DEF ?= $(RESHAPE_RESULTS)/6_final.def
 RESHAPE_RECORD ?= $(RESHAPE_RESULTS)/reshape_1_cut.txt
 RESHAPE_CHECK_DIR := $(BUILD)/checks/reshape

@@ -16,15 +16,31 @@ proc worst {label args} {
     return
   }
   set path [lindex $paths 0]
-  puts [format "place: %-22s worst %+.1f ps, %s to %s" $label [get_property $path slack] \
+  puts [format "place: %-34s worst %+.1f ps, %s to %s" $label [get_property $path slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  if {[info exists ::env(PLACE_SLACK_PATHS)]} {
+    report_checks -path_delay max -fields {slew cap fanout} -digits 1 {*}$args >> $::env(PLACE_SLACK_PATHS)
+  }
 }
+
+# The outputs that the synchronized core reset gates
+worst "reset-gated qm_link_up" -to [get_ports qm_link_up]
+worst "reset-gated qm_disp_valid" -to [get_ports qm_disp_valid*]
+worst "reset-gated qm_retire_credit" -to [get_ports qm_retire_credit*]
+worst "reset-gated parse_ready" -to [get_ports parse_ready]
+
+# memories
+set memories [get_cells -hierarchical -filter "ref_name =~ fake*"]
+worst "from the memories" -through [get_pins -of_objects $memories -filter "direction == output"]
+worst "into the memories" -to [get_pins -of_objects $memories -filter "direction == input"]
 
 worst "to qm_disp_word" -to [get_ports {qm_disp_word0* qm_disp_word1*}]
 worst "into the dispatch output registers" -to [get_pins {u_dispatch.disp_word*/D u_dispatch.disp_valid*/D}]
 worst "to qm_disp_valid" -to [get_ports qm_disp_valid*]
 worst "to qm_retire_*" -to [get_ports qm_retire_*]
 worst "to the south outputs" -to [get_ports {apb_prdata* apb_pready apb_pslverr irq scan_out*}]
+worst "from the parser inputs" -from [get_ports {parse_valid* parse_hash* parse_desc*}]
+worst "from the queue manager inputs" -from [get_ports {qm_disp_credit* qm_retire_valid* qm_retire_tag*}]
 worst "from the inputs" -from [all_inputs]
 worst "register to register" -from [all_registers -clock_pins] -to [all_registers -data_pins]
 worst "all"
