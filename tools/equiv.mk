@@ -4,7 +4,10 @@
 # chains stitched, give EQUIV_NETLIST and EQUIV_REMOVE_PORTS=scan_out: those
 # outputs then leave both the reference and a copy of the netlist.
 
-EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_RTL_FILES ?= $(RTL_FILES)
+EQUIV_SYNTH_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_SYNTH_DIR ?= $(SYNTH_DIR)
+EQUIV_NETLIST ?= $(EQUIV_SYNTH_NETLIST)
 EQUIV_REMOVE_PORTS ?=
 EQUIV_DIR := $(BUILD)/equiv
 EQUIV_BUDGET_S ?= 600
@@ -17,18 +20,18 @@ EQUIV_DROP_PORT := s{^(\s*module\s+rss\s*\()(.*?)(\)\s*;)}{my ($$head, $$list, $
 
 # eqcheck refuses paths through a link and inputs in its own folder, so it
 # runs in the real folder (cd -P) with every input one folder below.
-equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
+equiv: $(EQUIV_NETLIST) $(EQUIV_SYNTH_NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	gatesyn ref --top rss $(addprefix --lib ,$(SYNTH_LIBERTY)) $(addprefix --remove-port ,$(EQUIV_REMOVE_PORTS)) \
-	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) >$(EQUIV_DIR)/ref.log 2>&1 \
+	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(EQUIV_RTL_FILES) >$(EQUIV_DIR)/ref.log 2>&1 \
 	  || { tail -n 30 $(EQUIV_DIR)/ref.log; exit 1; }
 	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
 	for port in $(EQUIV_REMOVE_PORTS); do \
 	  PORT=$$port perl -0777 -i -pe '$(EQUIV_DROP_PORT)' $(EQUIV_DIR)/in/net.v; \
 	  if grep -Eq "^\s*output.*\b$$port\b" $(EQUIV_DIR)/in/net.v; then echo "equiv: $$port is still an output"; exit 1; fi; \
 	done
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	cp -r $(EQUIV_SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \

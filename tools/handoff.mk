@@ -1,7 +1,7 @@
 # Hand-off views of each outline, written by laypnr from its final database
 
 HANDOFF := $(BUILD)/handoff
-HANDOFF_OUTLINES := base reshape eco reshape_eco
+HANDOFF_OUTLINES ?= base reshape eco reshape_eco
 HANDOFF_CORNERS := slow fast
 HANDOFF_MODES := func shift
 
