@@ -18,6 +18,10 @@ export CORE_PERIOD := 1000
 LAYOUT_VARIANT := fast
 RESHAPE_VARIANT := fast_reshape
 LAYOUT_NETLIST := $(BUILD)/eco/synth/rss.v
+EQUIV_RTL_FILES = $(addprefix $(BUILD)/eco/src/,$(RTL_FILES))
+EQUIV_SYNTH_NETLIST := $(BUILD)/eco/synth/rss.v
+EQUIV_SYNTH_DIR := $(BUILD)/eco/synth
+HANDOFF_OUTLINES := base reshape
 else ifneq ($(GRADE),)
 $(error GRADE is empty for the 893 MHz grade or fast)
 endif
@@ -82,7 +86,8 @@ help:
 	@echo "make spare-eco-report spares used and left by the patch (OUTLINE=base or reshape)"
 	@echo "make eco-picture     the patch's area with its spares and nets (OUTLINE=eco or reshape_eco)"
 	@echo "make ci              what CI runs"
-	@echo "make signoff         all four outlines from a clean checkout, the whole sign-off run and own checks of each"
+	@echo "make signoff         all six outlines from a clean checkout, the whole sign-off run and own checks of each"
+	@echo "GRADE=fast make ...  the same targets for the 1 GHz grade, built in build/fast"
 
 # RTL lint
 LINT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -117,33 +122,66 @@ equiv-placed: $(PLACED_DEF)
 ci:
 	scripts/ci.sh
 
-# Both outlines from the sources, the ECO included: the whole sign-off run
-# and the own checks of each. SIGNOFF_FLAGS=--release makes it the release.
+# Every outline of both grades from the sources, the ECO included: the whole
+# sign-off run and the own checks of each. SIGNOFF_FLAGS=--release makes it
+# the release.
 FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
 SIGNOFF_CORES ?= 8
 # --record writes runs/signoff.csv, to be committed after a run that moves the figures
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff-base signoff-reshape signoff-eco signoff-reshape-eco
+# configuration and own-check outline of each grade's two outlines
+ifeq ($(GRADE),fast)
+SIGNOFF_BASE := rss_fast
+SIGNOFF_RESHAPE := rss_fast_reshape
+OWN_BASE := fast
+OWN_RESHAPE := fast_reshape
+SIGNOFF_DESIGN := $(BUILD)/design.json
+else
+SIGNOFF_BASE := rss
+SIGNOFF_RESHAPE := rss_reshape
+OWN_BASE := base
+OWN_RESHAPE := reshape
+SIGNOFF_DESIGN :=
+endif
+
+.PHONY: signoff-base signoff-reshape signoff-eco signoff-reshape-eco signoff-fast signoff-fast-reshape
 
 # One outline's miss does not stop the others' runs.
 signoff:
-	$(MAKE) --no-print-directory -k signoff-base signoff-reshape signoff-eco signoff-reshape-eco
+	$(MAKE) --no-print-directory -k signoff-base signoff-reshape signoff-eco signoff-reshape-eco \
+	  signoff-fast signoff-fast-reshape
 
-signoff-base: layout
+signoff-base: layout $(SIGNOFF_DESIGN)
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/rss.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rss | tee $(BUILD)/signoff/rss.log; \
-	  echo $${PIPESTATUS[0]} >$(BUILD)/signoff/rss.rc
-	scripts/own_checks.sh base $(FINAL_NETLIST) $(FINAL_DEF) $(PLACED_DEF)
-	@test "$$(cat $(BUILD)/signoff/rss.rc)" = 0
+	signoff run signoff/$(SIGNOFF_BASE).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(SIGNOFF_BASE) \
+	  | tee $(BUILD)/signoff/$(SIGNOFF_BASE).log; \
+	  echo $${PIPESTATUS[0]} >$(BUILD)/signoff/$(SIGNOFF_BASE).rc
+	scripts/own_checks.sh $(OWN_BASE) $(FINAL_NETLIST) $(FINAL_DEF) $(PLACED_DEF)
+	@test "$$(cat $(BUILD)/signoff/$(SIGNOFF_BASE).rc)" = 0
 
-signoff-reshape: reshape handoff-reshape
+signoff-reshape: reshape handoff-reshape $(SIGNOFF_DESIGN)
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/rss_reshape.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rss_reshape \
-	  | tee $(BUILD)/signoff/rss_reshape.log; \
-	  echo $${PIPESTATUS[0]} >$(BUILD)/signoff/rss_reshape.rc
-	scripts/own_checks.sh reshape $(RESHAPE_RESULTS)/6_final.v $(RESHAPE_DEF) $(FINAL_DEF)
-	@test "$$(cat $(BUILD)/signoff/rss_reshape.rc)" = 0
+	signoff run signoff/$(SIGNOFF_RESHAPE).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(SIGNOFF_RESHAPE) \
+	  | tee $(BUILD)/signoff/$(SIGNOFF_RESHAPE).log; \
+	  echo $${PIPESTATUS[0]} >$(BUILD)/signoff/$(SIGNOFF_RESHAPE).rc
+	scripts/own_checks.sh $(OWN_RESHAPE) $(RESHAPE_RESULTS)/6_final.v $(RESHAPE_DEF) $(FINAL_DEF)
+	@test "$$(cat $(BUILD)/signoff/$(SIGNOFF_RESHAPE).rc)" = 0
+
+# hand-off views of the 1 GHz grade's outlines, in build/fast/handoff
+.PHONY: handoff-fast
+ifneq ($(GRADE),fast)
+handoff: handoff-fast
+endif
+handoff-fast:
+	$(MAKE) --no-print-directory GRADE=fast handoff-base handoff-reshape
+
+# The 1 GHz grade builds in build/fast. Its pins are held against the 893
+# MHz outlines, so those are built first.
+signoff-fast: finish
+	$(MAKE) --no-print-directory GRADE=fast signoff-base
+signoff-fast-reshape: reshape
+	$(MAKE) --no-print-directory GRADE=fast signoff-reshape
 
 # release 1.2: the functional patch on each outline, against the patched RTL
 ECO_CONFIG_eco := rss_eco

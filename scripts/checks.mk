@@ -69,7 +69,7 @@ equiv-reshape:
 	  >$(RESHAPE_CHECK_DIR)/netlist.log 2>&1 || { tail -n 20 $(RESHAPE_CHECK_DIR)/netlist.log; exit 1; }
 	grep -v -E '^\s*(FILLER|DECAP)\w* \S+ \(\);$$' $(RESHAPE_NETLIST).full >$(RESHAPE_NETLIST)
 	rm -f $(RESHAPE_NETLIST).full
-	$(MAKE) --no-print-directory equiv -o $(SYNTH_NETLIST) EQUIV_NETLIST=$(RESHAPE_NETLIST) EQUIV_REMOVE_PORTS=scan_out
+	$(MAKE) --no-print-directory equiv -o $(EQUIV_SYNTH_NETLIST) EQUIV_NETLIST=$(RESHAPE_NETLIST) EQUIV_REMOVE_PORTS=scan_out
 
 # A register and its clone: compared flop by flop by name, the clone's
 # output is a free state and y1 stays unproved. Paired with its original
@@ -248,3 +248,14 @@ $(BUILD)/handoff/eco/spare_cells.txt $(BUILD)/handoff/reshape_eco/spare_cells.tx
   $(FLOW_WORK)/results/asap7/rss/%/6_final.def scripts/spare_report.py
 	$(MAKE) --no-print-directory spare-eco-report OUTLINE=$(if $(filter eco,$*),base,reshape) \
 	  SPARES_ECO_DEF=$< SPARES_ECO_LIST=$@
+
+# Die and pins of a 1 GHz outline against the 893 MHz outline of the same
+# shape, for the reshape, whose [frozen] table holds it to the fast base
+PINS_REF_DEF ?= build/flow/results/asap7/rss/reshape/6_final.def
+PINS_DEF ?= $(RESHAPE_DEF)
+
+.PHONY: check-pins
+
+check-pins:
+	@for file in $(PINS_REF_DEF) $(PINS_DEF); do test -s $$file || { echo "pins: FAIL no $$file"; exit 1; }; done
+	@python3 scripts/check_pins.py $(PINS_REF_DEF) $(PINS_DEF)

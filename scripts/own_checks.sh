@@ -4,9 +4,11 @@
 #   own_checks.sh reshape NETLIST FINAL_DEF BASE_FINAL_DEF
 #   own_checks.sh eco NETLIST FINAL_DEF START_DEF
 #   own_checks.sh reshape_eco NETLIST FINAL_DEF START_DEF
+#   own_checks.sh fast NETLIST FINAL_DEF PLACED_DEF (with GRADE=fast)
+#   own_checks.sh fast_reshape NETLIST FINAL_DEF BASE_FINAL_DEF (with GRADE=fast)
 set -u
 cd "$(dirname "$0")/.."
-outline=${1:?usage: own_checks.sh base|reshape|eco|reshape_eco NETLIST FINAL_DEF PLACED_DEF|BASE_FINAL_DEF|START_DEF}
+outline=${1:?usage: own_checks.sh base|reshape|eco|reshape_eco|fast|fast_reshape NETLIST FINAL_DEF PLACED_DEF|BASE_FINAL_DEF|START_DEF}
 netlist=${2:?}
 final_def=${3:?}
 other_def=${4:?}
@@ -67,6 +69,29 @@ case $outline in
       MASKS_REPORT="$log/masks_report.txt"
     check spares make -s spare-eco-report OUTLINE="$spare_outline" SPARES_ECO_DEF="$final_def" \
       SPARES_ECO_START_DEF="$other_def" SPARES_ECO_REPORT="$log/spares_report.txt"
+    ;;
+  fast)
+    # The 1 GHz grade (GRADE=fast) of the patched RTL. The four-state check
+    # runs on that RTL with the base alone.
+    check scan make -s check-scan SCAN_NETLIST="$netlist" SCAN_DIR=build/checks/scan_fast
+    check xprop make -s check-xprop XPROP_REPLACE="build/fast/eco/src/rtl/rss_pkg.sv build/fast/eco/src/rtl/rss_regs.sv" \
+      XPROP_DIR=build/checks/xprop_fast
+    check clock make -s check-clock CLOCK_DEF="$final_def" CLOCK_SPEF="${final_def%.def}.spef" \
+      CLOCK_DIR=build/checks/clock_fast
+    check vt make -s check-vt VT_DESIGN="$final_def"
+    check floorplan make -s check-floorplan PLACED_DEF="$other_def"
+    check spares make -s check-spares SPARES_DEF="$final_def" SPARES_REPORT="$log/spares_report.txt"
+    ;;
+  fast_reshape)
+    check scan make -s check-scan SCAN_NETLIST="$netlist" SCAN_DIR=build/checks/scan_fast_reshape
+    check clock make -s check-clock CLOCK_DEF="$final_def" CLOCK_SPEF="${final_def%.def}.spef" \
+      CLOCK_DIR=build/checks/clock_fast_reshape
+    check vt make -s check-vt VT_DESIGN="$final_def"
+    check reshape make -s check-reshape RESHAPE_BASE_DEF="$other_def" RESHAPE_CHECK_DEF="$final_def"
+    check equiv make -s equiv-reshape RESHAPE_CHECK_DEF="$final_def"
+    check pins make -s check-pins PINS_DEF="$final_def"
+    check spares make -s check-spares SPARES_DEF="$final_def" SPARES_BASE_DEF="$other_def" \
+      SPARES_REPORT="$log/spares_report.txt"
     ;;
   *)
     echo "own_checks.sh: no outline $outline"
