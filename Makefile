@@ -9,7 +9,7 @@ export THREADS
 
 # Speed grade. The 893 MHz grade builds in $(BUILD). GRADE=fast builds the
 # 1 GHz grade of the release 1.2 RTL in a folder of its own, with the flow
-# variants fast and fast_reshape.
+# variants fast and fast_reshape and sign-off configurations of its own.
 GRADE ?=
 export GRADE
 ifeq ($(GRADE),fast)
@@ -22,8 +22,19 @@ EQUIV_RTL_FILES = $(addprefix $(BUILD)/eco/src/,$(RTL_FILES))
 EQUIV_SYNTH_NETLIST := $(BUILD)/eco/synth/rss.v
 EQUIV_SYNTH_DIR := $(BUILD)/eco/synth
 HANDOFF_OUTLINES := base reshape
-else ifneq ($(GRADE),)
-$(error GRADE is empty for the 893 MHz grade or fast)
+SIGNOFF_BASE := rss_fast
+SIGNOFF_RESHAPE := rss_fast_reshape
+OWN_BASE := fast
+OWN_RESHAPE := fast_reshape
+SIGNOFF_DESIGN := $(BUILD)/design.json
+else ifeq ($(GRADE),)
+SIGNOFF_BASE := rss
+SIGNOFF_RESHAPE := rss_reshape
+OWN_BASE := base
+OWN_RESHAPE := reshape
+SIGNOFF_DESIGN :=
+else
+$(error GRADE must be empty for the 893 MHz grade, or fast)
 endif
 
 RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
@@ -105,8 +116,8 @@ signoff-eco-ci: eco-sources
 	signoff run signoff/rss_eco.toml --only bench -j 4 --out $(BUILD)/signoff/ci_eco
 
 # constraints and taps on the placed design
-signoff-early: $(PLACED_DEF)
-	signoff run signoff/rss.toml --early $(PLACED_DEF) -j 4 --out $(BUILD)/signoff/early
+signoff-early: $(PLACED_DEF) $(SIGNOFF_DESIGN)
+	signoff run signoff/$(SIGNOFF_BASE).toml --early $(PLACED_DEF) -j 4 --out $(BUILD)/signoff/early
 
 check-floorplan: $(PLACED_DEF)
 	scripts/check_floorplan.sh $(PLACED_DEF)
@@ -129,21 +140,6 @@ FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
 SIGNOFF_CORES ?= 8
 # --record writes runs/signoff.csv, to be committed after a run that moves the figures
 SIGNOFF_FLAGS ?=
-
-# configuration and own-check outline of each grade's two outlines
-ifeq ($(GRADE),fast)
-SIGNOFF_BASE := rss_fast
-SIGNOFF_RESHAPE := rss_fast_reshape
-OWN_BASE := fast
-OWN_RESHAPE := fast_reshape
-SIGNOFF_DESIGN := $(BUILD)/design.json
-else
-SIGNOFF_BASE := rss
-SIGNOFF_RESHAPE := rss_reshape
-OWN_BASE := base
-OWN_RESHAPE := reshape
-SIGNOFF_DESIGN :=
-endif
 
 .PHONY: signoff-base signoff-reshape signoff-eco signoff-reshape-eco signoff-fast signoff-fast-reshape
 

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Landing checks: sign-off's source groups, the patched bench of release 1.2,
 # the flow through global placement, equivalence, early sign-off, the
-# floorplan check and the spare cells.
+# floorplan check and the spare cells, and the 1 GHz grade's placement with
+# its early sign-off.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -32,10 +33,16 @@ for tool in python3 verilator signoff openroad make; do
 done
 make -s tools-check || exit 1
 
+# the 1 GHz grade through global placement and its early sign-off
+fast_grade() {
+  make -s GRADE=fast place && make -s GRADE=fast signoff-early
+}
+
 # sources only, beside the flow
 start signoff-sources make -s signoff-ci
 start signoff-eco-bench make -s signoff-eco-ci
 start lint make -s lint
+start fast-place-early fast_grade
 
 # flow through global placement, then its checks side by side
 run synth make -s synth
@@ -65,7 +72,7 @@ for name in "${steps[@]}"; do
     tail -n 40 "$log/$name.log" 2>/dev/null
   fi
 done
-for name in check-floorplan signoff-early signoff-sources signoff-eco-bench; do
+for name in check-floorplan signoff-early signoff-sources signoff-eco-bench fast-place-early; do
   [ -f "$log/$name.log" ] && grep -E "^(ok|FAIL) |^(PASS|FAIL|OPEN|N/A) |^SIGNOFF|^figures" "$log/$name.log"
 done
 for name in check-spares check-spares-inputs; do
