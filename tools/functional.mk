@@ -29,7 +29,7 @@ $(ECO_SOURCES_DONE): $(call stamp,$(ECO_PATCHES) $(ECO_COPIED))
 
 eco-synth: $(ECO_SYNTH_NETLIST)
 
-$(ECO_SYNTH_NETLIST): $(ECO_SOURCES_DONE) $(call stamp,$(SYNTH_SDC) constraints/rss_ports.tcl tools/synth.tcl) $(SYNTH_PACKED_LIBS)
+$(ECO_SYNTH_NETLIST): $(ECO_SOURCES_DONE) $(call stamp,$(SYNTH_SDC) constraints/rss_ports.tcl constraints/rss_grade.tcl tools/synth.tcl) $(SYNTH_PACKED_LIBS)
 	@mkdir -p $(ECO_SYNTH_DIR)
 	rm -rf $@ $(ECO_SYNTH_DIR)/stages
 	SYNTH_LIBERTY="$(SYNTH_LIBERTY)" SYNTH_RTL="$(ECO_RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) \

@@ -26,9 +26,10 @@ handoff: $(addprefix handoff-,$(HANDOFF_OUTLINES))
 # port drivers, since the model would count the clock port's driver into
 # every arc.
 HANDOFF_MODEL_SDC := $(HANDOFF)/model_sdc/rss_func.sdc
-$(HANDOFF_MODEL_SDC): constraints/rss_func.sdc constraints/rss_ports.tcl
+$(HANDOFF_MODEL_SDC): constraints/rss_func.sdc constraints/rss_ports.tcl constraints/rss_grade.tcl
 	@mkdir -p $(@D)
 	cp constraints/rss_func.sdc $@
+	cp constraints/rss_grade.tcl $(@D)/rss_grade.tcl
 	sed '/set_driving_cell/d' constraints/rss_ports.tcl >$(@D)/rss_ports.tcl
 
 # views of one outline: $(1) names it
@@ -75,7 +76,7 @@ $(HANDOFF)/$(1)/rss_%.rpt: $(HANDOFF)/$(1)/rss_%.spef flow/corner_report.tcl flo
 	mv $$@.log $$@
 	@grep "^slack:\|^clock:" $$@
 
-$(HANDOFF)/$(1)/rss_%.sdc: $$(HANDOFF_DEF_$(1)) constraints/rss_%.sdc constraints/rss_ports.tcl \
+$(HANDOFF)/$(1)/rss_%.sdc: $$(HANDOFF_DEF_$(1)) constraints/rss_%.sdc constraints/rss_ports.tcl constraints/rss_grade.tcl \
 	  flow/mode_sdc.tcl flow/libraries.tcl
 	@mkdir -p $$(@D)
 	FINAL_ODB=$$(HANDOFF_ODB_$(1)) MODE_SDC=$$(abspath constraints/rss_$$*.sdc) OUT_SDC=$$(abspath $$@) \

@@ -24,7 +24,7 @@ $(SYNTH_DIR)/lib/%.lib: $(SYNTH_KIT_LIB)/%.lib.gz
 	gunzip -c $< >$@.tmp
 	mv $@.tmp $@
 
-$(SYNTH_NETLIST): $(call stamp,$(RTL_FILES) design.json $(SYNTH_SDC) constraints/rss_ports.tcl tools/synth.tcl) $(SYNTH_PACKED_LIBS)
+$(SYNTH_NETLIST): $(call stamp,$(RTL_FILES) design.json $(SYNTH_SDC) constraints/rss_ports.tcl constraints/rss_grade.tcl tools/synth.tcl) $(SYNTH_PACKED_LIBS)
 	@mkdir -p $(SYNTH_DIR)
 	rm -rf $@ $(SYNTH_DIR)/stages
 	SYNTH_LIBERTY="$(SYNTH_LIBERTY)" SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) \
