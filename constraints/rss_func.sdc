@@ -1,12 +1,7 @@
 # rss functional mode (times in ps, loads in fF)
 
 # clocks
-# The 893 MHz grade runs at 1120 ps. CORE_PERIOD sets the period of
-# another grade (1000 for the 1 GHz grade), so both share this file.
-set core_period 1120
-if {[info exists ::env(CORE_PERIOD)]} {
-    set core_period $::env(CORE_PERIOD)
-}
+source [file join [file dirname [info script]] rss_grade.tcl]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_pclk]
 

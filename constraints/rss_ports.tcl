@@ -68,8 +68,8 @@ set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[15]}]
 # The two clocks are asynchronous. Every crossing goes through a two-flop
 # synchronizer or carries bridge words held stable under a synchronized
 # handshake, so we only bound the wire to one core period and drop hold.
-set_max_delay 1120 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
-set_max_delay 1120 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 
@@ -79,5 +79,5 @@ set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # hold check. The zero input delay only gives the timer a start for the bound.
 set_input_delay {*}$core_edge 0 [get_ports core_rst_n]
 set_input_delay {*}$apb_edge 0 [get_ports apb_presetn]
-set_max_delay 1120 -ignore_clock_latency -from [get_ports {core_rst_n apb_presetn}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n apb_presetn}]
 set_false_path -hold -from [get_ports {core_rst_n apb_presetn}]

@@ -1,6 +1,9 @@
 # rss scan shift mode (times in ps, loads in fF)
 
 # clocks
+# The tester shifts at 10 ns, and the grade's core period only sets the
+# crossing bound here.
+source [file join [file dirname [info script]] rss_grade.tcl]
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_pclk]
 

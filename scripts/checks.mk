@@ -100,10 +100,11 @@ check-clone: check-clone-equiv
 	exit $$failed
 
 # Static drop under each alignment of the bump grid
-# IR_CONFIG=rss_reshape runs the same on the reshaped outline.
-IR_CONFIG ?= rss
-IR_DEF_rss := $(FLOW_RESULTS)/6_final.def
-IR_DEF_rss_reshape := $(RESHAPE_RESULTS)/6_final.def
+# IR_CONFIG=rss_reshape runs the same on the reshaped outline, and with
+# GRADE=fast, rss_fast and rss_fast_reshape those of the 1 GHz grade.
+IR_CONFIG ?= $(SIGNOFF_BASE)
+IR_DEF_$(SIGNOFF_BASE) := $(FLOW_RESULTS)/6_final.def
+IR_DEF_$(SIGNOFF_RESHAPE) := $(RESHAPE_RESULTS)/6_final.def
 IR_DEF ?= $(patsubst $(CURDIR)/%,%,$(IR_DEF_$(IR_CONFIG)))
 IR_ALIGNMENTS ?= built x y xy
 IR_CORES ?= 4

@@ -31,6 +31,7 @@ vars = { CORE_PERIOD = "1000" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/rss_shift.sdc"]
+vars = { CORE_PERIOD = "1000" }
 
 # macros: the kit's views, with our simulation models
 [[macro]]
