@@ -74,7 +74,7 @@ $(HANDOFF)/$(1)/rss_%.rpt: $(HANDOFF)/$(1)/rss_%.spef flow/corner_report.tcl flo
 	  $$(LAYOUT_TOOL) -exit -no_init -threads $$(THREADS) flow/corner_report.tcl >$$@.log 2>&1 \
 	  || { tail -n 20 $$@.log; exit 1; }
 	mv $$@.log $$@
-	@grep "^slack:\|^clock:" $$@
+	@grep "^slack:\|^clock:\|^leakage:" $$@
 
 $(HANDOFF)/$(1)/rss_%.sdc: $$(HANDOFF_DEF_$(1)) constraints/rss_%.sdc constraints/rss_ports.tcl constraints/rss_grade.tcl \
 	  flow/mode_sdc.tcl flow/libraries.tcl
