@@ -22,6 +22,7 @@ EQUIV_RTL_FILES = $(addprefix $(BUILD)/eco/src/,$(RTL_FILES))
 EQUIV_SYNTH_NETLIST := $(BUILD)/eco/synth/rss.v
 EQUIV_SYNTH_DIR := $(BUILD)/eco/synth
 HANDOFF_OUTLINES := base reshape
+HOLD_OUTLINES := rss_fast rss_fast_reshape
 SIGNOFF_BASE := rss_fast
 SIGNOFF_RESHAPE := rss_fast_reshape
 OWN_BASE := fast

@@ -34,3 +34,11 @@ foreach clock {core_clk apb_clk} {
     $corner $clock [llength $pins] $earliest $latest [expr {$total / [llength $pins]}] \
     [expr {$latest - $earliest}]]
 }
+
+# Leakage at this corner with the default activity. The SRAMs have a typical
+# view only, so their share is the typical figure at every corner.
+set power [sta::design_power [sta::cmd_corner]]
+set leakage [lindex $power 2]
+set macro_leakage [lindex $power 18]
+puts [format "leakage: %s %.3f mW, %.3f mW in standard cells, %.3f mW in the SRAMs (typical view)" \
+  $corner [expr {1e3 * $leakage}] [expr {1e3 * ($leakage - $macro_leakage)}] [expr {1e3 * $macro_leakage}]]
