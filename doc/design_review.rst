@@ -5,7 +5,8 @@ rss design review
 Each row is a failing case of the architecture, worked through a concrete
 example, with its fix and the run that covers it. Rows R1 to R18 come from a
 first reading of the architecture against the requirements and rows C1 to C6
-from a second reading. Rows F1 to F8 were found in the design's own runs. The
+from a second reading. Rows F1 to F8 were found in the design's own runs.
+Rows R19 to R23 come from a reading of the 1 GHz grade of release 1.3. The
 fixes are part of *rss specification* and *rss interface*. ``test=`` names a
 testbench run, ``make model`` a Murphi model (the broken variant that must
 fail is given), and the queue model, trial synthesis and trial placement are
@@ -309,3 +310,65 @@ the runs of those names.
      - medium
      - The macro grid lays its own M5 straps at 1.08 um over every SRAM.
      - sign-off ``ir``, run layout_d
+   * - R19
+     - ``qm_link_up``, ``qm_disp_valid`` and ``qm_retire_credit`` are gated
+       by the synchronized core reset, whose register lies far from the
+       east pins. At 893 MHz placement ``qm_link_up`` used 494 ps of its
+       525 ps, so at 1 GHz the same path would be about 90 ps over its
+       405 ps. A register on a port path can sit only about 30 ps from the
+       mean clock arrival in ASAP7, so clock scheduling cannot recover it.
+     - high
+     - Judged at the first placement. If placing the synchronizer and the
+       gates cannot close it, the gates take a copy of the synchronized
+       reset from a register beside the east pins, asserted with the reset
+       and released one cycle later, with a review row of its own. The
+       first placement of the fast grade gave ``qm_link_up`` +98.4 ps,
+       ``qm_disp_valid`` +118.3 ps, ``qm_retire_credit`` +100.7 ps and
+       ``parse_ready`` +218.2 ps of setup slack against their 405 and
+       515 ps budgets, and the first routed sign-off timing gave +103.4,
+       +124.6, +116.8 and +84.7 ps. The register was therefore not added,
+       and the RTL is that of release 1.2. It was never built, so it has no
+       crossing entry.
+     - the first placed slack report of the fast grade by path class
+       (``make place-slack``, run fast_a), sign-off ``slack`` of
+       ``rss_fast``
+   * - R20
+     - The limits held only the die area, so a die of 246.0 x 117.9 um
+       (29,003 um2), or the right die with one east pin a track off, passed
+       while it did not fit the DPU's place for the block.
+     - medium
+     - Goals on die width and height in both fast limits. Pins, sides,
+       layers and order are held against the 893 MHz outline of the same
+       shape.
+     - sign-off goals, the ``[frozen]`` table of ``rss_fast`` (starting
+       from the 893 MHz base's final DEF, keeping ``ports``, ``pins``,
+       ``pin_order`` and ``outline``) and ``make check-pins`` for
+       ``rss_fast_reshape`` against the 893 MHz reshape's final DEF, each
+       with a planted fault that moves ``qm_link_up`` one M4 track
+       (0.048 um)
+   * - R21
+     - The fast grade fitted only the DPU floorplan without the queue
+       manager's strip. Once the strip is approved, the 240.84 um die
+       overlaps the queue manager by 11.502 um.
+     - medium
+     - A reshaped fast outline, ``rss_fast_reshape``, cut from the routed
+       fast base by the rules of the 893 MHz reshape.
+     - its own sign-off run, ``make check-reshape``, the moved share goal
+   * - R22
+     - ``cells = 96000`` was read as a ceiling, but the size check allows
+       1.5 times the setting, which is 144,000 cells.
+     - low
+     - The fast limits set ``cells = 64000``, the synthesized count, so
+       the ceiling is 96,000. The 893 MHz limits are released and stay as
+       they are.
+     - sign-off ``size``
+   * - R23
+     - An earlier count in the plan put the power rise at 3 mW, the logic's
+       share alone. The 39
+       SRAM clock pins scale with the clock as well (about 94 mW at
+       893 MHz, 105 mW at 1 GHz), so the workload draws about 169 mW at
+       typical instead of 154 mW, and the drop rises to about 2.2%.
+     - low
+     - The figures are corrected in the plan, and the drop is estimated on
+       the placed design.
+     - sign-off ``power`` and ``ir`` of the fast grade

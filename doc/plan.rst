@@ -20,6 +20,8 @@ and four drain slots. Synthesis gives 64,250 cells with bank queues of 18
 entries (61,924 at trial synthesis, with 16). Two descriptors a cycle is
 1.786 G/s. A minimum-size 800 GbE frame with its preamble and gap takes 84
 bytes, which is 1.19 G frames/s, so the block runs at 1.5 times line rate.
+Release 1.3 adds a second grade of the same block at 1 GHz (1.000 ns),
+described in 1 GHz grade.
 
 What the ports and registers show, with every handshake, reset outcome and
 collision rule, is given in the interface document (*rss interface*). This
@@ -1868,6 +1870,215 @@ rule's outline (27,610 to 27,620 um2) and the moved share
 (``cells_moved / placed_cells``) to 0.20. The supply sources are generated
 again for the reshaped DEF with ``scripts/bump_sources.py --toml
 signoff/rss_reshape.toml``.
+
+
+1 GHz grade
+===========
+
+Release 1.3 adds a second speed grade of the block, with ``core_clk`` at
+1.000 GHz (1.000 ns). It keeps the function of release 1.2 (the frozen RTL
+with the release 1.2 patch, ``eco/rtl.patch``), all 21 macros and the spare
+cells of release 1.1. It comes in the same two outlines, the base of
+240.84 x 120.42 um and the reshape of 229.338 x 120.42 um, with every pin on
+the same track, side and layer and in the same order, so either grade fits
+the same place in the DPU. Two descriptors a cycle are 2.0 G
+descriptors a second at 1 GHz, against 1.786 G/s at 893 MHz, which is 1.68
+times the line rate of 1.19 G frames/s.
+
+The grade is built with ``make GRADE=fast ...`` into ``build/fast``, as the
+flow variants ``fast`` and ``fast_reshape``, and signed off with
+``signoff/rss_fast.toml`` and ``signoff/rss_fast_reshape.toml``. The period
+comes from the variable ``CORE_PERIOD`` (1000 ps), read once in
+``constraints/rss_grade.tcl``, which keeps 1,120 ps when the variable is not
+set. Both modes source it, because the crossing bound is one core period in
+the shift mode too. The grade changes nothing in the two 893 MHz
+outlines or in the two patched outlines of release 1.2, and all four
+rebuild byte-identical.
+
+Limits
+------
+
+APB and scan shift stay at 100 MHz. Every other limit is the 893 MHz
+grade's, as given in Timing, Clocks, Power grid and Reshape. That includes
+the uncertainty and derates, the port delays, the clock insertion and skew,
+the static drop with each SRAM at 1.5 mW, the SLVT share, the hold margin at
+the fast corner and the moved share of the reshape. What differs is this:
+
+.. list-table:: Limits of the 1 GHz grade that differ from the 893 MHz grade
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - 1 GHz grade
+   * - ``core_clk`` in ``func``
+     - 1.000 ns
+   * - crossings and asynchronous inputs
+     - bounded by one core period, 1.000 ns, no hold check
+   * - size
+     - ``cells = 64000``, the synthesized count, so the size check's
+       ceiling of 1.5 times the setting is 96,000 cells
+   * - die
+     - width and height as well as area, each held to the 893 MHz outline
+       of the same shape
+   * - pins
+     - held against the final DEF of the 893 MHz outline of the same shape
+   * - equivalence of the reshape
+     - with the fast grade's own synthesized netlist
+
+The pins of the base are held by the ``[frozen]`` table of ``rss_fast``,
+which starts from the 893 MHz base's final DEF and keeps ``ports``,
+``pins``, ``pin_order`` and ``outline``. The fast grade is synthesized and
+laid out afresh, so its logic and placement are not kept. The pins of the
+reshape are compared with the 893 MHz reshape's final DEF by ``make
+check-pins``. Each of the two checks has a planted fault that moves
+``qm_link_up`` one M4 track (0.048 um) and must fail.
+
+The reshaped outline ``fast_reshape`` is cut from the routed ``fast`` base
+by the rules of Reshape. It keeps the released core of 4,207 sites, so the
+fast base's routed cell area must fill it to 55% or more, and ``make
+check-reshape`` and the moved share goal apply as they do at 893 MHz.
+
+Timing budgets
+--------------
+
+We derive the budgets the same way as at 893 MHz (Timing), with the derated
+macro figures of Memories (a read 240 ps after the clock, 55 ps of input
+setup). At the slow corner a cycle leaves 1,000 - 35 = 965 ps after the
+setup uncertainty. A path from an SRAM to a register starts 240 ps into the
+cycle and needs about 25 ps of setup at the register (an LVT scan flop at
+the slow corner), which leaves about 700 ps for logic and wire. A path from
+a register into an SRAM must arrive 55 ps before the edge and loses about
+60 ps to the register's clock-to-output, which leaves about 850 ps.
+
+The 893 MHz base signed off with 61.8 ps of setup slack, so its worst
+register path used 1,120 - 61.8 = 1,058 ps with the uncertainty. At
+1,000 ps that path is 58 ps short, so about 60 ps must come out of the
+worst register paths. The reshaped outline signed off with 52.5 ps, so its
+worst path used 1,067.5 ps and about 70 ps must come out there.
+
+Port delays count from the mean clock arrival, as at 893 MHz, and what is
+left inside is the period less the outside delay and the setup uncertainty:
+
+.. list-table:: Port budgets at 1 GHz
+   :header-rows: 1
+   :widths: 22 16 18 44
+
+   * - Interface
+     - Edge
+     - Outside delay
+     - Left inside
+   * - parser
+     - west
+     - 450 ps
+     - 515 ps from pin to stage A, and from clock to ``parse_ready``
+   * - queue manager
+     - east
+     - 560 ps
+     - 405 ps each way
+   * - APB, ``irq``, scan
+     - south
+     - 4 ns
+     - 5.97 ns
+   * - crossings, resets
+     -
+     -
+     - 1.00 ns bound, no hold check
+
+The dispatch output registers beside the east pins therefore have 405 ps for
+their clock-to-output, the inverters and the wire to the pin. The first
+registers behind the queue manager's inputs have the same 405 ps, and those
+behind the parser's inputs 515 ps.
+
+The tighter class is that of the outputs gated by the synchronized core
+reset (Resets and modes). ``qm_disp_valid``, ``qm_retire_credit`` and
+``qm_link_up`` are ANDed with it after their register, and the reset
+register sits far from the east edge. ``parse_ready`` in the west is gated
+the same way. At 893 MHz placement the worst of them, ``qm_link_up``, used
+494 ps of its 525 ps (+30.9 ps in the table of dispatch output registers
+at placement, Floorplan). The same path would be about 90 ps over its 405 ps
+at 1 GHz. A register on a port path can sit only about 30 ps from the mean
+clock arrival, because the port paths must meet hold as well, and clock
+scheduling cannot make up the rest.
+
+This path class is judged at the first placement of the grade. If placing
+the synchronizer and the gates cannot close it, the three east outputs take
+a copy of the synchronized reset from a register beside the east pins. The
+copy is asserted at the same edge as the synchronized reset and released one
+cycle after it. The later release costs nothing, because nothing is
+dispatched, retired or linked up during the 256 cycles of the
+initialization sweep. That register would be an RTL change with a review
+row of its own. The outcome is recorded in *rss design review*, R19.
+
+The worst register paths are closed with these levers, in this order:
+
+#. synthesis against the 1.000 ns clock,
+#. SLVT cells only where placed slack needs them, counted against the 32%,
+#. flop and clock-buffer Vt where clock-to-output paths need it,
+#. macro and band placement along the limiting path classes,
+#. clock arrival scheduled within the skew limit,
+#. repair.
+
+Any other RTL change needs a placed report that shows a path class these
+levers cannot reach. It must keep the dispatch latency within 6 cycles and
+the rate at 2.0 descriptors a cycle, and it gets a review row of its own.
+
+Power and drop
+--------------
+
+The workload runs the core clock at the SDC's period, so every dynamic part
+of the power scales by 1,120 / 1,000 = 1.12. Two parts do not scale. These
+are the leakage (about 3 mW at typical, nearly all of it in the SRAMs) and
+the 1.5 mW that the limits give each SRAM for the drop, which sign-off also
+counts in the power (31.5 mW for the 21 macros). At 893 MHz the 39 SRAM
+clock pins draw about 94 mW of the 154 mW and the logic with its clock tree
+about 26 mW. At 1 GHz the clock pins draw about 105 mW
+and the logic about 29 mW, so the workload is expected at about 169 mW at
+typical. Most of the rise of 15 mW is in the SRAMs, and the logic adds
+about 3 mW.
+
+SLVT cells leak about 6.5 times more at the slow corner than at typical,
+and the typical figure does not show that. It is one more reason to keep
+SLVT to the paths that need it.
+
+The static drop follows the current. The worst rail read 2.01% at 893 MHz,
+so it is expected at about 2.01% x 169 / 154 = 2.2% at 1 GHz, within the
+3%. The drop is estimated on the placed design before routing, so that a
+grid change can still be made in time.
+
+.. list-table:: Derived budgets of the 1 GHz grade
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Quantity
+     - 893 MHz
+     - 1 GHz
+   * - cycle after the setup uncertainty
+     - 1,085 ps
+     - 965 ps
+   * - SRAM to register, logic and wire
+     - about 820 ps
+     - about 700 ps
+   * - register into SRAM, logic and wire
+     - about 970 ps
+     - about 850 ps
+   * - to come out of the worst register paths
+     -
+     - about 60 ps (base), about 70 ps (reshape)
+   * - queue manager ports, inside
+     - 525 ps
+     - 405 ps
+   * - parser ports, inside
+     - 635 ps
+     - 515 ps
+   * - power at the workload, typical
+     - 154 mW
+     - about 169 mW
+   * - static drop, worst rail
+     - 2.01%
+     - about 2.2%
+   * - descriptors a second
+     - 1.786 G
+     - 2.0 G
 
 
 Hierarchy
