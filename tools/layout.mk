@@ -90,9 +90,13 @@ $(GRT_ODB): $(CTS_ODB) $(call stamp,flow/global_route.tcl)
 	rm -f $(FLOW_WORK)/reports/asap7/rss/$(LAYOUT_VARIANT)/congestion*.rpt
 	$(FLOW) FLOW_VARIANT=$(LAYOUT_VARIANT) do-5_1_grt
 
+# ROUTE_ECO_TCL, where a grade sets it, repairs the routed database before
+# the final report and is kept as 5_4_slew_eco.odb.
 route: $(ROUTE_ODB)
-$(ROUTE_ODB): $(GRT_ODB)
+$(ROUTE_ODB): $(GRT_ODB) $(call stamp,$(ROUTE_ECO_TCL))
 	$(FLOW) FLOW_VARIANT=$(LAYOUT_VARIANT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(if $(ROUTE_ECO_TCL),$(FLOW) FLOW_VARIANT=$(LAYOUT_VARIANT) run RUN_SCRIPT=$(abspath $(ROUTE_ECO_TCL)) \
+	  RUN_LOG_NAME_STEM=5_4_slew_eco)
 
 # final report, DEF for sign-off and the merged GDS (the register files
 # have no layout, GDS_ALLOW_EMPTY)
