@@ -23,6 +23,7 @@ EQUIV_SYNTH_NETLIST := $(BUILD)/eco/synth/rss.v
 EQUIV_SYNTH_DIR := $(BUILD)/eco/synth
 HANDOFF_OUTLINES := base reshape
 HOLD_OUTLINES := rss_fast rss_fast_reshape
+ROUTE_ECO_TCL := flow/slew_eco.tcl
 SIGNOFF_BASE := rss_fast
 SIGNOFF_RESHAPE := rss_fast_reshape
 OWN_BASE := fast

@@ -109,11 +109,3 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
 # finish
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
-
-# The 1 GHz grade repairs slew to 10% under the limits. Sign-off's
-# extraction read a 94 um net of its first routed base 5% over the 320 ps
-# limit, which repair had left just under it by its own estimate (run
-# fast_b).
-ifeq ($(GRADE),fast)
-export SLEW_MARGIN = 10
-endif

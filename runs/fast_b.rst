@@ -64,7 +64,7 @@ figures, for comparison with the next run:
      - +2.6 ps, ``scan_in[7]``
      - +7.1 ps, ``scan_in[11]``
 
-Fix: the grade's slew repair aims 10% under the limits (``SLEW_MARGIN = 10``
-in ``flow/config.mk`` for ``GRADE=fast`` only), which covers the 5% by which
-extraction exceeded the estimate here. The 893 MHz outlines do not read the
-setting. The grade was built again as run fast_c.
+The first fix tried was a slew margin for the grade (``SLEW_MARGIN = 10``
+in ``flow/config.mk`` for ``GRADE=fast`` only), on the reading that the
+flow's estimate of the wire had fallen 5% short of the extraction. Run
+fast_c shows that reading wrong and finds the cause.
