@@ -31,10 +31,6 @@ The missing port buffer on ``scan_in[10]`` and its hold miss of 3.3 ps came
 with the margin: the input buffer of that port was gone from the final
 netlist, and the flop's scan input hangs on the pin.
 
-Fix: the margin is dropped. After the clock tree, the grade runs the flow's
-slew repair once more with ``scan_en`` and ``scan_mode`` freed
-(``REPAIR_TEST_TREES = 1`` in ``flow/config.mk`` for ``GRADE=fast``, read
-by ``flow/cts_repair.tcl``), before timing repair and the detailed
-placement that legalizes its buffers. The 893 MHz grade does not set the
-variable, so its layouts stay byte-identical. The grade was built again as
-run fast_d.
+The margin is dropped. The next fix tried was to run the flow's slew
+repair once more after the clock tree with ``scan_en`` and ``scan_mode``
+freed, before timing repair (run fast_d).
