@@ -47,3 +47,14 @@ sign-off base (release 51c9f5f),sign-off (layout_g),61.8,0,10.9,0,0,18059.3
 sign-off reshape (release 51c9f5f),sign-off (reshape_g),52.5,0,4.7,0,0,18058.8
 sign-off eco (release 51c9f5f),sign-off (functional_d base),61.8,0,10.9,0,0,18059.3
 sign-off reshape_eco (release 51c9f5f),sign-off (functional_d reshape),52.5,0,4.7,0,0,18058.8
+fast_a placement,global placement (1 GHz),-18.0,-46.1,,,,
+fast_a,GDS (1 GHz),26.5,0,,1,0,18274
+fast_a timing,sign-off timing only (fast_a),30.8,0,7.3,0,0,
+fast_b placement,global placement (1 GHz),36.5,0,,,,
+fast_b,GDS (1 GHz),28.1,0,,1,0,18245
+fast_b sign-off,sign-off stopped (fast_b; slew failed),35.0,0,2.6,0,0,
+fast_reshape_b sign-off,sign-off stopped (fast_reshape_b),22.0,0,7.1,0,0,
+fast_c,GDS (1 GHz),18.1,0,,,0,
+fast_c sign-off,sign-off stopped (fast_c; slew and hold failed),,,-3.3,0,0,
+fast_d,GDS (1 GHz; routed slew over),,,,,0,
+fast_e,GDS (1 GHz; slew ECO),28.1,0,,1,0,18245

@@ -53,6 +53,61 @@ rss_eco,setup_slack_ns,0.061813
 rss_eco,synth_cells,64004
 rss_eco,timed_endpoints,61727
 rss_eco,wire_length_um,517180
+rss_fast,bench_descriptors_per_cycle,2
+rss_fast,bench_dispatch_latency,5
+rss_fast,bench_line_pair_lag0_backlog,2
+rss_fast,bench_line_pair_lag0_descriptors_per_cycle,1.3333
+rss_fast,bench_line_pair_lag1_backlog,2
+rss_fast,bench_line_pair_lag1_descriptors_per_cycle,1.3333
+rss_fast,bench_line_pair_moves_backlog,92
+rss_fast,bench_line_pair_moves_descriptors_per_cycle,1.3542
+rss_fast,bench_line_pair_moves_longest_stall,64
+rss_fast,bench_line_pair_saturated_descriptors_per_cycle,1.4771
+rss_fast,bench_line_pair_sweep_lag0_backlog,6
+rss_fast,bench_line_pair_sweep_lag0_descriptors_per_cycle,1.3334
+rss_fast,bench_line_pair_sweep_lag1_backlog,6
+rss_fast,bench_line_pair_sweep_lag1_descriptors_per_cycle,1.3333
+rss_fast,cell_area_um2,10964.5
+rss_fast,core_area_um2,28226.3
+rss_fast,die_area_um2,29002
+rss_fast,excepted_endpoints,366
+rss_fast,exceptions,14
+rss_fast,hold_slack_ns,0.00258
+rss_fast,max_delays_ns,1
+rss_fast,period_ns,1
+rss_fast,power_mw,168.471
+rss_fast,setup_slack_ns,0.035022
+rss_fast,synth_cells,64145
+rss_fast,timed_endpoints,61730
+rss_fast,wire_length_um,523217
+rss_fast_reshape,bench_descriptors_per_cycle,2
+rss_fast_reshape,bench_dispatch_latency,5
+rss_fast_reshape,bench_line_pair_lag0_backlog,2
+rss_fast_reshape,bench_line_pair_lag0_descriptors_per_cycle,1.3333
+rss_fast_reshape,bench_line_pair_lag1_backlog,2
+rss_fast_reshape,bench_line_pair_lag1_descriptors_per_cycle,1.3333
+rss_fast_reshape,bench_line_pair_moves_backlog,92
+rss_fast_reshape,bench_line_pair_moves_descriptors_per_cycle,1.3542
+rss_fast_reshape,bench_line_pair_moves_longest_stall,64
+rss_fast_reshape,bench_line_pair_saturated_descriptors_per_cycle,1.4771
+rss_fast_reshape,bench_line_pair_sweep_lag0_backlog,6
+rss_fast_reshape,bench_line_pair_sweep_lag0_descriptors_per_cycle,1.3334
+rss_fast_reshape,bench_line_pair_sweep_lag1_backlog,6
+rss_fast_reshape,bench_line_pair_sweep_lag1_descriptors_per_cycle,1.3333
+rss_fast_reshape,cell_area_um2,10992.8
+rss_fast_reshape,core_area_um2,26866.1
+rss_fast_reshape,die_area_um2,27616.9
+rss_fast_reshape,excepted_endpoints,366
+rss_fast_reshape,exceptions,14
+rss_fast_reshape,hold_slack_ns,0.006803
+rss_fast_reshape,max_delays_ns,1
+rss_fast_reshape,moved_share,0.0529945
+rss_fast_reshape,period_ns,1
+rss_fast_reshape,power_mw,168.843
+rss_fast_reshape,setup_slack_ns,0.024876
+rss_fast_reshape,synth_cells,64145
+rss_fast_reshape,timed_endpoints,61730
+rss_fast_reshape,wire_length_um,557480
 rss_reshape,bench_descriptors_per_cycle,2
 rss_reshape,bench_dispatch_latency,5
 rss_reshape,bench_line_pair_lag0_backlog,2
