@@ -3,7 +3,8 @@ rss integration
 ===============
 
 rss is delivered to the DPU top as a flat hard block with 21 SRAM macros,
-closed in ASAP7 at 893 MHz (1.120 ns). The parser sits against our west edge,
+closed in ASAP7 at 893 MHz (1.120 ns) and, from release 1.3, in a 1 GHz
+grade with the same footprint and pins (1 GHz grade). The parser sits against our west edge,
 the queue manager against our east edge, and the APB, interrupt and scan
 pins come out on the south edge in the west band. Port behaviour is in
 *rss interface* and the structure behind it in *rss specification*.
@@ -791,15 +792,117 @@ The views of the patched outlines are in ``build/handoff/eco/`` (base) and
 ``build/handoff/reshape_eco/`` (reshape), beside those of 1.1, with the
 same file names.
 
+1 GHz grade
+===========
+
+Release 1.3 adds a grade of the block that runs ``core_clk`` at 1.000 GHz
+(1.000 ns), with the function of release 1.2. Its two outlines have exactly
+the footprint and pins of the 893 MHz grade's: the base of 240.84 x 120.42 um
+and the reshape of 229.338 x 120.42 um, with every pin on the same track,
+side and layer and in the same order (sign-off ``frozen`` against the
+893 MHz base, ``make check-pins`` against the 893 MHz reshape). The 21
+macros sit where they sit in the 893 MHz grade, and the supply grid and the
+bump model are the same. The top can place either grade in either
+floorplan without touching its pins, grid or bump map, and its choice
+between the outlines is the same as at 893 MHz (Outlines). ``make handoff``
+writes the grade's views into ``build/fast/handoff/base/`` and
+``build/fast/handoff/reshape/``, with the file names of the 893 MHz views
+(Hand-off files). Figures below are those of run ``fast_e`` and its
+sign-off runs.
+
+What changes for the top is the clock, the time left inside at the ports,
+the power and the hold needs:
+
+.. list-table:: The 1 GHz grade against the 893 MHz grade
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - 893 MHz grade
+     - 1 GHz grade
+   * - ``core_clk`` period
+     - 1.120 ns
+     - 1.000 ns
+   * - ``apb_pclk``, scan shift
+     - 100 MHz
+     - 100 MHz
+   * - outside delays the top may use
+     - parser 450 ps, queue manager 560 ps, APB and scan 4,000 ps
+     - the same
+   * - left inside, parser and queue manager ports
+     - 635 ps and 525 ps
+     - 515 ps and 405 ps
+   * - crossings and resets, bound
+     - 1,120 ps
+     - 1,000 ps
+   * - clock insertion at SS (base)
+     - 281.5 to 323.7 ps
+     - 281.1 to 311.1 ps (reshape 282.0 to 311.2 ps)
+   * - clock insertion at FF (base)
+     - 171.7 to 192.2 ps
+     - 172.0 to 190.9 ps (reshape 172.0 to 191.0 ps)
+   * - power at the workload, TT (base)
+     - 154.1 mW
+     - 168.5 mW (reshape 168.8 mW), 139.3 mW of it in the SRAMs
+   * - leakage at SS (base)
+     - 2.879 mW, 0.172 mW of it in standard cells
+     - 2.895 mW, 0.188 mW of it in standard cells
+   * - static drop, worst rail (base, as built)
+     - 2.01% VSS
+     - 2.19% VSS (reshape 2.20%), 1.58 to 2.20% over the four bump alignments
+   * - descriptors a second
+     - 1.786 G
+     - 2.0 G
+
+Port timing holds the same budgets at the new period. The tightest port
+paths are the outputs that the synchronized core reset gates, which keep at
+least 88.9 ps (``qm_link_up`` on the reshape) of their 405 ps, and
+``parse_ready`` at least 117.2 ps of its 515 ps (sign-off, ``slack``). Setup
+slack at SS is +35.0 ps on the base and +24.9 ps on the reshape.
+
+Every register-to-register path keeps at least 11.5 ps of hold at the fast
+corner beyond the 8 ps of uncertainty (``make GRADE=fast hold-paths``), so
+flat chip timing has the 6 ps that it may take. Inputs are another matter on
+the base: its worst hold path from an input, ``scan_in[7]``, has 2.6 ps, so
+the top must give ``scan_in`` a minimum delay of at least 4 ps after our
+mean clock arrival there. The reshape's worst input path, ``scan_in[11]``,
+has 6.8 ps and needs nothing. This is the reverse of the 893 MHz grade,
+where the reshape needs 2 ps on ``scan_in`` and the base nothing, so a top
+that takes both grades can give ``scan_in`` 4 ps throughout.
+
+.. list-table:: Worst hold at FF by path class (``make GRADE=fast hold-paths``)
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Paths
+     - 1 GHz base
+     - 1 GHz reshape
+   * - register to register
+     - +11.5 ps, bank 5's read probe to a scan input of its add probe
+     - +11.6 ps, the same path
+   * - from an input
+     - +2.6 ps, ``scan_in[7]`` to a scan input of bank 2's write data
+     - +6.8 ps, ``scan_in[11]`` to a scan input of bank 6's write data
+   * - to an output
+     - +46.8 ps, ``irq``
+     - +46.7 ps, ``irq``
+
+The grade has no SLVT cells, so its leakage at SS is close to the 893 MHz
+grade's. The leakage of the SRAMs is that of their typical view at every
+corner, and is an estimate (SRAM views).
+
+
 Hand-off files
 ==============
 
-``make handoff`` writes the views of all four outlines, the two of 1.1 and
-their patched 1.2 versions, and ``make handoff-base``, ``make
-handoff-reshape``, ``make handoff-eco`` and ``make handoff-reshape_eco`` one
-each. Each outline has its own folder, ``build/handoff/base/``,
-``build/handoff/reshape/``, ``build/handoff/eco/`` and
-``build/handoff/reshape_eco/``, with the same file names.
+``make handoff`` writes the views of all six outlines: the two of 1.1,
+their patched 1.2 versions, and the two of the 1 GHz grade. ``make
+handoff-base``, ``make handoff-reshape``, ``make handoff-eco`` and ``make
+handoff-reshape_eco`` build one each, and ``make handoff-fast`` the 1 GHz
+pair. Each outline has its own folder, ``build/handoff/base/``,
+``build/handoff/reshape/``, ``build/handoff/eco/``,
+``build/handoff/reshape_eco/``, ``build/fast/handoff/base/`` and
+``build/fast/handoff/reshape/``, with the same file names.
 
 .. list-table:: Hand-off files
    :header-rows: 1
@@ -826,7 +929,7 @@ each. Each outline has its own folder, ``build/handoff/base/``,
    * - ``rss_func.sdc``, ``rss_shift.sdc``
      - constraints of each mode as read on the routed block
    * - ``rss_slow.rpt``, ``rss_fast.rpt``
-     - worst slack and clock insertion at each corner
+     - worst slack, clock insertion and leakage at each corner
    * - ``moved_instances.txt``
      - reshape only, the standard cells that its ECO moved, written by
        ``scripts/moved_instances.py`` from the base and reshaped DEFs
@@ -849,7 +952,8 @@ Known limitations
   SRAM views and Hand-off files).
 * Hold at the fast corner of the reshaped outline has 4.7 ps on
   ``scan_in[11]``, so the top must give ``scan_in`` a minimum delay of
-  2 ps there (Port budgets).
+  2 ps there (Port budgets). The 1 GHz base has 2.6 ps on ``scan_in[7]``
+  and needs 4 ps (1 GHz grade).
 * One mutant survives, within the bars. It inverts the write clock of hold
   file H1, which no port can see (*Surviving mutants*).
 * The kit's DRC deck ran on 65 of the die's 325 windows, as the sign-off

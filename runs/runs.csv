@@ -58,3 +58,5 @@ fast_c,GDS (1 GHz),18.1,0,,,0,
 fast_c sign-off,sign-off stopped (fast_c; slew and hold failed),,,-3.3,0,0,
 fast_d,GDS (1 GHz; routed slew over),,,,,0,
 fast_e,GDS (1 GHz; slew ECO),28.1,0,,1,0,18245
+full_fast_e,sign-off (fast_e),35.0,0,2.6,0,0,18080.5
+fast_reshape_full_e,sign-off (fast_reshape_e),24.9,0,6.8,0,0,18108.8
