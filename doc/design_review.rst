@@ -328,7 +328,11 @@ the runs of those names.
        515 ps budgets, and the first routed sign-off timing gave +103.4,
        +124.6, +116.8 and +84.7 ps. The register was therefore not added,
        and the RTL is that of release 1.2. It was never built, so it has no
-       crossing entry.
+       crossing entry. The signed-off layouts (run fast_e) keep at least
+       +88.9 ps on these outputs, ``qm_link_up`` on the reshape. The
+       494 ps of the failing case is that of the 893 MHz base at placement
+       (+30.9 ps, *rss specification*, Floorplan), where synthesis and
+       placement still aimed at 1,120 ps.
      - the first placed slack report of the fast grade by path class
        (``make place-slack``, run fast_a), sign-off ``slack`` of
        ``rss_fast``
