@@ -117,3 +117,17 @@ plan's estimate of 2.2% for the higher clock.
    * - x and y + 20 um
      - 1.582%
      - 1.583%
+
+The 893 MHz grade
+-----------------
+
+Every change to a shared script or constraint of this release was followed
+by ``make finish reshape`` on the 893 MHz grade, and its final DEFs came out
+byte-identical to those of release 1.2 each time (after the period file,
+the crossing bound, the slew margin of fast_c and its removal, and the
+ECO step of the route rule):
+
+.. code-block:: text
+
+   2c072e94c790c44475917ca3d5410db4adc1f6cc5502afc26057d913bc9d1944  build/flow/results/asap7/rss/base/6_final.def
+   9a61b0a50dedf1a47e8233cdee30a94802455ce1fb6beb218b3f0b5774e79336  build/flow/results/asap7/rss/reshape/6_final.def
