@@ -2018,6 +2018,13 @@ The worst register paths are closed with these levers, in this order:
 #. clock arrival scheduled within the skew limit,
 #. repair.
 
+Repair includes one step that the 893 MHz flow does not have. The
+functional constraints hold ``scan_en`` and ``scan_mode`` at 0, so the
+flow's slew repair never sees their trees, while sign-off judges their
+slew. After detailed routing the grade extracts the routed wires, frees the
+two ports and repairs slew once more, with only the new and resized cells
+placed and their nets routed again (``flow/slew_eco.tcl``).
+
 Any other RTL change needs a placed report that shows a path class these
 levers cannot reach. It must keep the dispatch latency within 6 cycles and
 the rate at 2.0 descriptors a cycle, and it gets a review row of its own.
