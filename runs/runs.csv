@@ -60,3 +60,9 @@ fast_d,GDS (1 GHz; routed slew over),,,,,0,
 fast_e,GDS (1 GHz; slew ECO),28.1,0,,1,0,18245
 full_fast_e,sign-off (fast_e),35.0,0,2.6,0,0,18080.5
 fast_reshape_full_e,sign-off (fast_reshape_e),24.9,0,6.8,0,0,18108.8
+sign-off base (release 4ad2481),sign-off (layout_g),61.8,0,10.9,0,0,18059.3
+sign-off reshape (release 4ad2481),sign-off (reshape_g),52.5,0,4.7,0,0,18058.8
+sign-off eco (release 4ad2481),sign-off (functional_d base),61.8,0,10.9,0,0,18059.3
+sign-off reshape_eco (release 4ad2481),sign-off (functional_d reshape),52.5,0,4.7,0,0,18058.8
+sign-off fast (release 4ad2481),sign-off (fast_e),35.0,0,2.6,0,0,18080.5
+sign-off fast_reshape (release 4ad2481),sign-off (fast_reshape_e),24.9,0,6.8,0,0,18108.8

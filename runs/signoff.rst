@@ -2,6 +2,131 @@ Sign-off run
 ============
 
 
+Release 1.3 run
+---------------
+
+Release 1.3 was made on a clean checkout of commit 4ad2481, with an empty
+build folder, by ``make -j3 signoff SIGNOFF_FLAGS=--release
+SIGNOFF_CORES=4 THREADS=4``. It rebuilt both 1.1 outlines, both patched
+outlines of 1.2 and both outlines of the 1 GHz grade (run ``fast_e``),
+built the hand-off folders, ran the sign-off command (version 1.6d) with
+the release bars on all six configurations, at most three side by side,
+and the project's own checks on each outline. It took 99 minutes from the
+empty build folder to the last own check, and every configuration gave
+SIGNOFF PASS:
+
+.. code-block:: text
+
+   SIGNOFF PASS rss: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS rss_reshape: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS rss_eco: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS rss_reshape_eco: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS rss_fast: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS rss_fast_reshape: 31 passed; not applicable: antenna, rebuilt, levels
+
+   own base: 6 passed, 0 failed
+   own reshape: 6 passed, 0 failed
+   own eco: 6 passed, 0 failed
+   own reshape_eco: 5 passed, 0 failed
+   own fast: 6 passed, 0 failed
+   own fast_reshape: 7 passed, 0 failed
+
+The planted faults passed on each (``rss`` 18 of 18, ``rss_reshape`` 6 of
+6, ``rss_eco`` and ``rss_reshape_eco`` 2 of 2, ``rss_fast`` 3 of 3,
+``rss_fast_reshape`` 2 of 2), and every ``record`` group matched
+``runs/signoff.csv``. The final DEFs of the four outlines of 1.1 and 1.2
+are byte-identical to those of the release 1.2 run (SHA-256 2c072e94...
+base, 9a61b0a5... reshape, 4d77328d... patched base, 1551b7a6... patched
+reshape), and those of the 1 GHz grade to the development run fast_e
+(91e207d0... and 39157af8...).
+
+1 GHz base (``rss_fast``):
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 41 s
+   PASS  size         2 of 2 items passed, 49 s
+   PASS  grid         7 of 7 items passed, 60 s
+   PASS  structure    7 of 7 items passed, 63 s
+   PASS  design       14 of 14 items passed, 80 s
+   PASS  frozen       4 of 4 items passed, 182 s
+   PASS  equiv        6 of 6 items passed, 187 s
+   PASS  lvs          7 of 7 items passed, 245 s
+   PASS  crossings    7 of 7 items passed, 499 s
+   PASS  electrical   13 of 13 items passed, 755 s
+   PASS  parasitics   3 of 3 items passed, 759 s
+   PASS  corners      11 of 11 items passed, 760 s
+   PASS  slack        36 of 36 items passed, 761 s
+   PASS  rtl          7 of 7 items passed, 796 s
+   PASS  bench        16 of 16 items passed, 858 s
+   PASS  coverage     3 of 3 items passed, 1066 s
+   PASS  routing      6 of 6 items passed, 1101 s
+   PASS  macros       19 of 19 items passed, 1101 s
+   PASS  power        4 of 4 items passed, 1274 s
+   PASS  ir           2 of 2 items passed, 1475 s
+   PASS  constrained  19 of 19 items passed, 1532 s
+   PASS  clocks       16 of 16 items passed, 1532 s
+   PASS  exceptions   3 of 3 items passed, 1533 s
+   PASS  sdc          23 of 23 items passed, 1533 s
+   PASS  gatesim      24 of 24 items passed, 2085 s
+   PASS  drc          3 of 3 items passed, 2182 s
+   PASS  mutants      2 of 2 items passed, 2493 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 211 s
+   PASS  record       29 of 29 items passed, 0 s
+   SIGNOFF PASS rss_fast: 31 passed; not applicable: antenna, rebuilt, levels
+
+1 GHz reshape (``rss_fast_reshape``):
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 39 s
+   PASS  size         2 of 2 items passed, 42 s
+   PASS  structure    7 of 7 items passed, 55 s
+   PASS  grid         7 of 7 items passed, 59 s
+   PASS  design       14 of 14 items passed, 105 s
+   PASS  frozen       3 of 3 items passed, 214 s
+   PASS  equiv        6 of 6 items passed, 276 s
+   PASS  lvs          7 of 7 items passed, 302 s
+   PASS  rtl          7 of 7 items passed, 542 s
+   PASS  crossings    7 of 7 items passed, 631 s
+   PASS  electrical   13 of 13 items passed, 771 s
+   PASS  parasitics   3 of 3 items passed, 772 s
+   PASS  corners      11 of 11 items passed, 774 s
+   PASS  slack        36 of 36 items passed, 775 s
+   PASS  coverage     3 of 3 items passed, 955 s
+   PASS  power        4 of 4 items passed, 970 s
+   PASS  routing      6 of 6 items passed, 1272 s
+   PASS  ir           2 of 2 items passed, 1316 s
+   PASS  bench        16 of 16 items passed, 1490 s
+   PASS  macros       19 of 19 items passed, 1526 s
+   PASS  exceptions   3 of 3 items passed, 1574 s
+   PASS  clocks       16 of 16 items passed, 1575 s
+   PASS  constrained  19 of 19 items passed, 1575 s
+   PASS  sdc          23 of 23 items passed, 1575 s
+   PASS  gatesim      24 of 24 items passed, 2113 s
+   PASS  drc          3 of 3 items passed, 2124 s
+   PASS  mutants      2 of 2 items passed, 2409 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 9 s
+   PASS  record       30 of 30 items passed, 0 s
+   SIGNOFF PASS rss_fast_reshape: 31 passed; not applicable: antenna, rebuilt, levels
+
+``make hold-paths`` and ``make GRADE=fast hold-paths`` on the release
+run's databases gave the same register-to-register margins at FF as the
+development runs: +11.9 ps (``rss``, ``rss_eco``), +12.0 ps
+(``rss_reshape``, ``rss_reshape_eco``), +11.5 ps (``rss_fast``) and
++11.6 ps (``rss_fast_reshape``). From an input the worst are +10.9, +4.7,
++2.6 and +6.8 ps in the same order.
+
 Release 1.2 run
 ---------------
 
