@@ -85,6 +85,11 @@ reshape, equivalence, pins, spares).
      -
      - 5.3%
 
+Of the plan's levers, only the first (synthesis against 1.000 ns) and
+repair were needed. The grade has no SLVT cell, its flops and clock buffers
+keep the 893 MHz grade's Vt, the macros and bands did not move, and the
+clock tree is the 893 MHz grade's with no scheduled arrivals.
+
 The scan input paths are the only ones under the 6 ps that flat chip timing
 may take. The base's ``scan_in[7]`` keeps 2.6 ps at the fast corner, which
 the integration notes turn into a minimum input delay of 4 ps for the top.
