@@ -87,8 +87,9 @@ reshape, equivalence, pins, spares).
 
 Of the plan's levers, only the first (synthesis against 1.000 ns) and
 repair were needed. The grade has no SLVT cell, its flops and clock buffers
-keep the 893 MHz grade's Vt, the macros and bands did not move, and the
-clock tree is the 893 MHz grade's with no scheduled arrivals.
+come from the same RVT and LVT cells as at 893 MHz, the macros and bands
+stayed where they are, and the clock tree is built as at 893 MHz, with no
+scheduled arrivals.
 
 The scan input paths are the only ones under the 6 ps that flat chip timing
 may take. The base's ``scan_in[7]`` keeps 2.6 ps at the fast corner, which
