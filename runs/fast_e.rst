@@ -21,6 +21,12 @@ its repair frees both test ports already. The flow's extraction of either
 final layout, read at SS with the two ports free, shows no pin over its
 slew limit.
 
+.. image:: layout_units_fast.png
+   :width: 480
+
+The picture (``make GRADE=fast unit-picture OUTLINE=fast``) shows the base
+of this run by unit, with the floorplan of the 893 MHz grade.
+
 The whole sign-off run passed on both outlines (``signoff run
 signoff/rss_fast.toml --record`` and ``signoff/rss_fast_reshape.toml
 --record``), and their figures stand in ``runs/signoff.csv``:
