@@ -18,6 +18,9 @@ RESHAPE_MOVED ?= $(HANDOFF_RESULTS_reshape)/moved_instances.txt
 HANDOFF_RESULTS_eco := $(FLOW_WORK)/results/asap7/rss/eco
 HANDOFF_RESULTS_reshape_eco := $(FLOW_WORK)/results/asap7/rss/reshape_eco
 
+# Release 1.4: the compact outline (GRADE=compact), from its own layout run
+HANDOFF_RESULTS_compact := $(FLOW_RESULTS)
+
 .PHONY: handoff layout $(addprefix handoff-,$(HANDOFF_OUTLINES))
 
 handoff: $(addprefix handoff-,$(HANDOFF_OUTLINES))
@@ -100,4 +103,4 @@ $(HANDOFF)/%/functional_changes.txt: $(FLOW_WORK)/results/asap7/rss/%/6_final.de
 	cp $(FLOW_WORK)/results/asap7/rss/$*/functional_changes.txt $@
 
 # routed database, GDS and the base outline's hand-off views
-layout: finish handoff-base
+layout: finish handoff-$(firstword $(HANDOFF_OUTLINES))

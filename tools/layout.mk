@@ -24,7 +24,7 @@ FLOW := $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 LAYOUT_HOOKS := $(addprefix flow/,floorplan.tcl pins.tcl macros.tcl taps.tcl spares.tcl pdn.tcl placed.tcl \
-  output_registers.tcl scan.tcl)
+  output_registers.tcl scan.tcl free_test_ports.tcl compact.mk)
 # The SDC sources its neighbours by its own path, so they travel with it.
 LAYOUT_SDC_INCLUDES := $(wildcard $(dir $(LAYOUT_SDC))*.tcl)
 LAYOUT_SOURCES := $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_SDC_INCLUDES) $(LAYOUT_HOOKS) flow/config.mk
@@ -86,7 +86,7 @@ $(CTS_ODB): $(PLACED_DEF) $(call stamp,flow/cts.tcl flow/cts_repair.tcl flow/clo
 grt: $(GRT_ODB)
 # The router writes a congestion report only where it overflows, so old
 # ones are removed first.
-$(GRT_ODB): $(CTS_ODB) $(call stamp,flow/global_route.tcl)
+$(GRT_ODB): $(CTS_ODB) $(call stamp,flow/global_route.tcl flow/free_test_ports.tcl)
 	rm -f $(FLOW_WORK)/reports/asap7/rss/$(LAYOUT_VARIANT)/congestion*.rpt
 	$(FLOW) FLOW_VARIANT=$(LAYOUT_VARIANT) do-5_1_grt
 
