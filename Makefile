@@ -29,6 +29,22 @@ SIGNOFF_RESHAPE := rss_fast_reshape
 OWN_BASE := fast
 OWN_RESHAPE := fast_reshape
 SIGNOFF_DESIGN := $(BUILD)/design.json
+else ifeq ($(GRADE),compact)
+# Release 1.4: the release 1.2 RTL at 893 MHz in the compact outline (flow
+# variant compact, settings in flow/compact.mk), built in a folder of its
+# own. It has no reshape.
+BUILD := build/compact
+LAYOUT_VARIANT := compact
+LAYOUT_NETLIST := $(BUILD)/eco/synth/rss.v
+EQUIV_RTL_FILES = $(addprefix $(BUILD)/eco/src/,$(RTL_FILES))
+EQUIV_SYNTH_NETLIST := $(BUILD)/eco/synth/rss.v
+EQUIV_SYNTH_DIR := $(BUILD)/eco/synth
+HANDOFF_OUTLINES := compact
+HOLD_OUTLINES := rss_compact
+SIGNOFF_BASE := rss_compact
+OWN_BASE := compact
+SIGNOFF_DESIGN := $(BUILD)/eco/src/applied.txt
+FLOOR_CONFIG := flow/compact.mk
 else ifeq ($(GRADE),)
 SIGNOFF_BASE := rss
 SIGNOFF_RESHAPE := rss_reshape
@@ -36,7 +52,7 @@ OWN_BASE := base
 OWN_RESHAPE := reshape
 SIGNOFF_DESIGN :=
 else
-$(error GRADE must be empty for the 893 MHz grade, or fast)
+$(error GRADE must be empty for the 893 MHz grade, fast or compact)
 endif
 
 RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
@@ -99,8 +115,9 @@ help:
 	@echo "make spare-eco-report spares used and left by the patch (OUTLINE=base or reshape)"
 	@echo "make eco-picture     the patch's area with its spares and nets (OUTLINE=eco or reshape_eco)"
 	@echo "make ci              what CI runs"
-	@echo "make signoff         all six outlines from a clean checkout, the whole sign-off run and own checks of each"
+	@echo "make signoff         all seven outlines from a clean checkout, the whole sign-off run and own checks of each"
 	@echo "GRADE=fast make ...  the same targets for the 1 GHz grade, built in build/fast"
+	@echo "GRADE=compact make ... the base targets for the compact outline, built in build/compact"
 
 # RTL lint
 LINT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -122,7 +139,7 @@ signoff-early: $(PLACED_DEF) $(SIGNOFF_DESIGN)
 	signoff run signoff/$(SIGNOFF_BASE).toml --early $(PLACED_DEF) -j 4 --out $(BUILD)/signoff/early
 
 check-floorplan: $(PLACED_DEF)
-	scripts/check_floorplan.sh $(PLACED_DEF)
+	scripts/check_floorplan.sh $(PLACED_DEF) $(FLOOR_CONFIG)
 
 # legal macros and connected supplies on the placed design
 check-placed: $(PLACED_DEF)
@@ -148,7 +165,7 @@ SIGNOFF_FLAGS ?=
 # One outline's miss does not stop the others' runs.
 signoff:
 	$(MAKE) --no-print-directory -k signoff-base signoff-reshape signoff-eco signoff-reshape-eco \
-	  signoff-fast signoff-fast-reshape
+	  signoff-fast signoff-fast-reshape signoff-compact
 
 signoff-base: layout $(SIGNOFF_DESIGN)
 	@mkdir -p $(BUILD)/signoff
@@ -168,7 +185,7 @@ signoff-reshape: reshape handoff-reshape $(SIGNOFF_DESIGN)
 
 # hand-off views of the 1 GHz grade's outlines, in build/fast/handoff
 .PHONY: handoff-fast
-ifneq ($(GRADE),fast)
+ifeq ($(GRADE),)
 handoff: handoff-fast
 endif
 handoff-fast:
@@ -180,6 +197,17 @@ signoff-fast: finish
 	$(MAKE) --no-print-directory GRADE=fast signoff-base
 signoff-fast-reshape: reshape
 	$(MAKE) --no-print-directory GRADE=fast signoff-reshape
+
+# Release 1.4: the compact outline builds in build/compact. Its own checks
+# run with the sign-off run.
+.PHONY: signoff-compact handoff-compact-grade
+signoff-compact:
+	$(MAKE) --no-print-directory GRADE=compact signoff-base
+ifeq ($(GRADE),)
+handoff: handoff-compact-grade
+endif
+handoff-compact-grade:
+	$(MAKE) --no-print-directory GRADE=compact handoff-compact
 
 # release 1.2: the functional patch on each outline, against the patched RTL
 ECO_CONFIG_eco := rss_eco

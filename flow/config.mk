@@ -109,3 +109,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
 # finish
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
+
+# The compact outline of release 1.4 sets its own outline, bands and repair
+# on top of these.
+ifeq ($(FLOW_VARIANT),compact)
+include $(FLOW_DIR)/compact.mk
+endif

@@ -59,3 +59,9 @@ foreach inst [$block getInsts] {
   }
   puts "grt: no vias on the pins of [$inst getName] ([$master getName])"
 }
+
+# A variant that repairs its test trees frees the test ports for design
+# repair after global routing too (flow/free_test_ports.tcl).
+if {[info exists ::env(FREE_TEST_PORTS_IN_REPAIR)] && $::env(FREE_TEST_PORTS_IN_REPAIR) == 1} {
+  source [file join [file dirname [info script]] free_test_ports.tcl]
+}

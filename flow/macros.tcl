@@ -50,20 +50,29 @@ set bottom_y [expr {0.048 * ceil($core_bottom / 0.048)}]
 
 # Tables beside the parser inputs, mirrored so that their pins face east
 lassign [macros_of fakeram_256x64 2] table0 table1
-put_macro $table0 [expr {$core_left + 8.0}] $bottom_y MY
-put_macro $table1 [expr {$core_left + 8.0}] [top_y $table1] MY
+set table_x [expr {[info exists ::env(TABLE_X)] ? $::env(TABLE_X) : 8.0}]
+put_macro $table0 [expr {$core_left + $table_x}] $bottom_y MY
+put_macro $table1 [expr {$core_left + $table_x}] [top_y $table1] MY
 
 # Hold buffer files on the south and north edges, pins facing the lanes
 lassign [macros_of fakeregfile_128x64 2] hold0 hold1
-put_macro $hold0 [expr {$core_left + 42.0}] $bottom_y R0
-put_macro $hold1 [expr {$core_left + 42.0}] [top_y $hold1] R0
+set hold_x [expr {[info exists ::env(HOLD_X)] ? $::env(HOLD_X) : 42.0}]
+put_macro $hold0 [expr {$core_left + $hold_x}] $bottom_y R0
+put_macro $hold1 [expr {$core_left + $hold_x}] [top_y $hold1] R0
 
-# History table against the east side of the rebalancer band, pins facing west
+# History table against the east side of the rebalancer band, pins facing
+# west, centred in height or against the edge that HISTORY_EDGE names
 set history [macros_of fakeram_256x128 1]
 lassign [macro_size $history] history_width history_height
 set history_right [expr {$core_left + $::env(BANK_BAND_X) - 0.5}]
-put_macro $history [expr {$history_right - $history_width}] \
-  [expr {($core_bottom + $core_top - $history_height) / 2}] R0
+set history_edge [expr {[info exists ::env(HISTORY_EDGE)] ? $::env(HISTORY_EDGE) : "centre"}]
+switch $history_edge {
+  centre { set history_y [expr {($core_bottom + $core_top - $history_height) / 2}] }
+  north { set history_y [top_y $history] }
+  south { set history_y $bottom_y }
+  default { utl::error FLW 913 "macros: HISTORY_EDGE $history_edge is not centre, north or south" }
+}
+put_macro $history [expr {$history_right - $history_width}] $history_y R0
 
 # Counter banks: two rows of four pairs, each pair's pins facing a shared
 # channel. The reshape strip takes utilization from 50 to 55 % at the frozen
@@ -81,8 +90,15 @@ foreach inst [$block getInsts] {
 }
 set core_width [expr {$core_right - $core_left}]
 set core_height [expr {$core_top - $core_bottom}]
-set strip [expr {$core_width - ($::env(CORE_CELL_AREA) / 0.55 + $macro_area) / $core_height}]
-set keepout [expr {$strip + 5.0 + 5.0}]
+if {[info exists ::env(EAST_BAND_WIDTH)] && $::env(EAST_BAND_WIDTH) ne ""} {
+  # An outline without a reshape strip: the bank rows end where the east
+  # band, which the variant sizes from its cells, begins.
+  set strip 0.0
+  set keepout $::env(EAST_BAND_WIDTH)
+} else {
+  set strip [expr {$core_width - ($::env(CORE_CELL_AREA) / 0.55 + $macro_area) / $core_height}]
+  set keepout [expr {$strip + 5.0 + 5.0}]
+}
 set banks [macros_of fakeregfile_64x64 16]
 set bank_width [lindex [macro_size [lindex $banks 0]] 0]
 set bank_start [expr {$history_right + 0.5}]

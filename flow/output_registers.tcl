@@ -10,9 +10,14 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 # West of the line that the reshape cuts and of the end caps it puts there,
-# so that both outlines keep them beside the pins
+# so that both outlines keep them beside the pins; an outline that is never
+# reshaped (no RESHAPE_CORE_SITES) takes the core's east edge and its end caps
 set end_cap [[[ord::get_db] findMaster $::env(TAP_CELL_NAME)] getWidth]
-set cut_line [expr {[$core xMin] + $::env(RESHAPE_CORE_SITES) * $site_width - $end_cap}]
+if {[info exists ::env(RESHAPE_CORE_SITES)] && $::env(RESHAPE_CORE_SITES) ne ""} {
+  set cut_line [expr {[$core xMin] + $::env(RESHAPE_CORE_SITES) * $site_width - $end_cap}]
+} else {
+  set cut_line [expr {[$core xMax] - $end_cap}]
+}
 
 set moved 0
 set shared {}

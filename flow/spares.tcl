@@ -41,8 +41,14 @@ set cluster_height [expr {[llength $cluster_rows] * $row_height}]
 
 # The strip that the reshape cuts off the east edge is kept clear, and so
 # are the end caps that the cut puts at the new row ends. Rows are already
-# cut around the macros' halos.
-set cut_line [expr {$core_left + $::env(RESHAPE_CORE_SITES) * $site_width}]
+# cut around the macros' halos. An outline that is never reshaped (no
+# RESHAPE_CORE_SITES) takes the core's east edge, where the rows end in
+# end caps all the same.
+if {[info exists ::env(RESHAPE_CORE_SITES)] && $::env(RESHAPE_CORE_SITES) ne ""} {
+  set cut_line [expr {$core_left + $::env(RESHAPE_CORE_SITES) * $site_width}]
+} else {
+  set cut_line $core_right
+}
 set end_cap [[$db findMaster $::env(TAP_CELL_NAME)] getWidth]
 set spare_right [expr {$cut_line - $end_cap - $site_width}]
 

@@ -31,13 +31,18 @@ proc um {value} {
 
 # flow settings
 set settings {}
-set config [open $config_file]
-foreach line [split [read $config] "\n"] {
-  if {[regexp {^\s*(?:override\s+)?export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+foreach file $config_file {
+  set config [open $file]
+  foreach line [split [read $config] "\n"] {
+    if {[regexp {^\s*(?:override\s+)?export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
   }
+  close $config
 }
-close $config
+proc setting {name default} {
+  return [expr {[dict exists $::settings $name] ? [dict get $::settings $name] : $default}]
+}
 
 # outline and bands, with x counted from the core's west edge
 set die [$block getDieArea]
@@ -53,8 +58,8 @@ set die_height [um [$die dy]]
 set rebalancer_x [dict get $settings REBALANCER_BAND_X]
 set bank_x [dict get $settings BANK_BAND_X]
 set bands [list west 0 $rebalancer_x rebalancer $rebalancer_x $bank_x banks $bank_x $core_width]
-set band_limit 60.0
-set utilization_range {45.0 55.0}
+set band_limit [setting FLOORPLAN_BAND_LIMIT 60.0]
+set utilization_range [setting FLOORPLAN_UTILIZATION_RANGE {45.0 55.0}]
 result [expr {abs($die_width - 2 * $die_height) < 0.001}] "die aspect" \
   [format "%.3f x %.3f um" $die_width $die_height] "exactly 2:1"
 
@@ -112,7 +117,16 @@ foreach {name low high} $bands {
 
 # Macros: orientation, grid and distance from the reshape line. The strip
 # is as deep as it takes to bring utilization from 50 to 55 %.
-set strip [expr {$core_width - ($cell_area / 0.55 + $macro_area) / $core_height}]
+# An outline that is never reshaped keeps its macros out of its east band.
+if {[setting RESHAPE_CORE_SITES ""] ne ""} {
+  set strip [expr {$core_width - ($cell_area / 0.55 + $macro_area) / $core_height}]
+  set line_name "reshape line"
+  set margin_limit 5.0
+} else {
+  set strip [setting EAST_BAND_WIDTH 0]
+  set line_name "east band"
+  set margin_limit 0.0
+}
 set reshape_line [expr {$core_right - $strip}]
 set worst_margin 1e9
 set site_width 0.054
@@ -138,8 +152,8 @@ result [expr {$bad_orientation eq {}}] "macro orientation" \
   [expr {$bad_orientation eq {} ? "R0 or MY" : [join $bad_orientation ", "]}]
 result [expr {$off_grid eq {}}] "macros on sites and M4 tracks" \
   [expr {$off_grid eq {} ? "all, fixed" : [join $off_grid ", "]}]
-result [expr {$worst_margin >= 5.0}] "macro margin to reshape line" \
-  [format "%.2f um (strip %.2f um, line at x %.2f um)" $worst_margin $strip $reshape_line] "at least 5 um"
+result [expr {$worst_margin >= $margin_limit}] "macro margin to $line_name" \
+  [format "%.2f um (strip %.2f um, line at x %.2f um)" $worst_margin $strip $reshape_line] "at least $margin_limit um"
 
 # Pins: edge by interface, clock at the southwest corner, nothing north
 proc pin_edge {bterm} {

@@ -41,7 +41,12 @@ RESHAPE_RESULTS := $(FLOW_WORK)/results/asap7/rss/$(RESHAPE_VARIANT)
 RESHAPE_CHECK_DEF ?= $(RESHAPE_RESULTS)/6_final.def
 RESHAPE_RECORD ?= $(RESHAPE_RESULTS)/reshape_1_cut.txt
 RESHAPE_CHECK_DIR := $(BUILD)/checks/reshape
+# The compact outline has no strip: its spare report keeps every site.
+ifeq ($(GRADE),compact)
+RESHAPE_CORE_SITES := $(shell sed -n 's/^export OUTLINE_SITES = //p' flow/compact.mk)
+else
 RESHAPE_CORE_SITES := $(shell sed -n 's/^export RESHAPE_CORE_SITES = //p' flow/config.mk)
+endif
 RESHAPE_NETLIST := $(RESHAPE_CHECK_DIR)/rss_reshape.v
 
 .PHONY: check-reshape check-reshape-inputs equiv-reshape check-clone
@@ -184,6 +189,12 @@ $(BUILD)/handoff/base/spare_cells.txt: $(FINAL_DEF) scripts/spare_report.py
 	  || { rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@
 
+$(BUILD)/handoff/compact/spare_cells.txt: $(FINAL_DEF) scripts/spare_report.py
+	@mkdir -p $(@D) $(SPARES_DIR)
+	python3 scripts/spare_report.py $(FINAL_DEF) $(SPARES_SETTINGS) --list $@.tmp --report $(SPARES_DIR)/compact.txt \
+	  || { rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+
 $(BUILD)/handoff/reshape/spare_cells.txt: $(RESHAPE_DEF) scripts/spare_report.py
 	@mkdir -p $(@D) $(SPARES_DIR)
 	python3 scripts/spare_report.py $(RESHAPE_DEF) --base $(FINAL_DEF) $(SPARES_SETTINGS) --list $@.tmp \
@@ -252,11 +263,21 @@ $(BUILD)/handoff/eco/spare_cells.txt $(BUILD)/handoff/reshape_eco/spare_cells.tx
 
 # Die and pins of a 1 GHz outline against the 893 MHz outline of the same
 # shape, for the reshape, whose [frozen] table holds it to the fast base
+# shape, for the reshape, whose [frozen] table holds it to the fast base.
+# The compact outline (GRADE=compact) against the 893 MHz base: sides,
+# layers, order and the steps between pins, each side's row moved as a whole.
+ifeq ($(GRADE),compact)
+PINS_REF_DEF ?= build/flow/results/asap7/rss/base/6_final.def
+PINS_DEF ?= $(FINAL_DEF)
+PINS_FLAGS := --shifted
+else
 PINS_REF_DEF ?= build/flow/results/asap7/rss/reshape/6_final.def
 PINS_DEF ?= $(RESHAPE_DEF)
+PINS_FLAGS :=
+endif
 
 .PHONY: check-pins
 
 check-pins:
 	@for file in $(PINS_REF_DEF) $(PINS_DEF); do test -s $$file || { echo "pins: FAIL no $$file"; exit 1; }; done
-	@python3 scripts/check_pins.py $(PINS_REF_DEF) $(PINS_DEF)
+	@python3 scripts/check_pins.py $(PINS_FLAGS) $(PINS_REF_DEF) $(PINS_DEF)

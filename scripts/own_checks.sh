@@ -6,9 +6,10 @@
 #   own_checks.sh reshape_eco NETLIST FINAL_DEF START_DEF
 #   own_checks.sh fast NETLIST FINAL_DEF PLACED_DEF (with GRADE=fast)
 #   own_checks.sh fast_reshape NETLIST FINAL_DEF BASE_FINAL_DEF (with GRADE=fast)
+#   own_checks.sh compact NETLIST FINAL_DEF PLACED_DEF (with GRADE=compact)
 set -u
 cd "$(dirname "$0")/.."
-outline=${1:?usage: own_checks.sh base|reshape|eco|reshape_eco|fast|fast_reshape NETLIST FINAL_DEF PLACED_DEF|BASE_FINAL_DEF|START_DEF}
+outline=${1:?usage: own_checks.sh base|reshape|eco|reshape_eco|fast|fast_reshape|compact NETLIST FINAL_DEF PLACED_DEF|BASE_FINAL_DEF|START_DEF}
 netlist=${2:?}
 final_def=${3:?}
 other_def=${4:?}
@@ -92,6 +93,20 @@ case $outline in
     check pins make -s check-pins PINS_DEF="$final_def"
     check spares make -s check-spares SPARES_DEF="$final_def" SPARES_BASE_DEF="$other_def" \
       SPARES_REPORT="$log/spares_report.txt"
+    ;;
+  compact)
+    # The compact outline (GRADE=compact) of the patched RTL. The four-state
+    # check runs on that RTL, and the pins are held to the 893 MHz base's
+    # sides, layers and order.
+    check scan make -s check-scan SCAN_NETLIST="$netlist" SCAN_DIR=build/checks/scan_compact
+    check xprop make -s check-xprop XPROP_REPLACE="build/compact/eco/src/rtl/rss_pkg.sv build/compact/eco/src/rtl/rss_regs.sv" \
+      XPROP_DIR=build/checks/xprop_compact
+    check clock make -s check-clock CLOCK_DEF="$final_def" CLOCK_SPEF="${final_def%.def}.spef" \
+      CLOCK_DIR=build/checks/clock_compact
+    check vt make -s check-vt VT_DESIGN="$final_def"
+    check floorplan make -s check-floorplan PLACED_DEF="$other_def"
+    check pins make -s check-pins PINS_DEF="$final_def"
+    check spares make -s check-spares SPARES_DEF="$final_def" SPARES_REPORT="$log/spares_report.txt"
     ;;
   *)
     echo "own_checks.sh: no outline $outline"
