@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # Landing checks: sign-off's source groups, the patched bench of release 1.2,
 # the flow through global placement, equivalence, early sign-off, the
-# floorplan check and the spare cells, and the 1 GHz grade's placement with
-# its early sign-off.
+# floorplan check and the spare cells, the 1 GHz grade's placement with its
+# early sign-off, and the compact outline's placement with its early
+# sign-off and floorplan check.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -38,11 +39,18 @@ fast_grade() {
   make -s GRADE=fast place && make -s GRADE=fast signoff-early
 }
 
+# the compact outline through global placement, its early sign-off and its
+# floorplan check
+compact_outline() {
+  make -s GRADE=compact place && make -s GRADE=compact signoff-early && make -s GRADE=compact check-floorplan
+}
+
 # sources only, beside the flow
 start signoff-sources make -s signoff-ci
 start signoff-eco-bench make -s signoff-eco-ci
 start lint make -s lint
 start fast-place-early fast_grade
+start compact-place-early compact_outline
 
 # flow through global placement, then its checks side by side
 run synth make -s synth
@@ -72,7 +80,7 @@ for name in "${steps[@]}"; do
     tail -n 40 "$log/$name.log" 2>/dev/null
   fi
 done
-for name in check-floorplan signoff-early signoff-sources signoff-eco-bench fast-place-early; do
+for name in check-floorplan signoff-early signoff-sources signoff-eco-bench fast-place-early compact-place-early; do
   [ -f "$log/$name.log" ] && grep -E "^(ok|FAIL) |^(PASS|FAIL|OPEN|N/A) |^SIGNOFF|^figures" "$log/$name.log"
 done
 for name in check-spares check-spares-inputs; do
