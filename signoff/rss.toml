@@ -204,8 +204,8 @@ release = true
 [[fault]]
 name = "lane_match_idle_slot"
 patch = "tests/cases/faults/lane_match_idle_slot.patch"
-command = "tests/cases/faults/bench_run.sh +test=workload"
-says = "rss_lane: bucket held by two slots"
+command = "tests/cases/faults/bench_starts.sh +test=workload"
+says = "3 of 3 starts failed, 3 of them first at an assertion"
 release = true
 
 [[fault]]
