@@ -90,13 +90,13 @@ $(GRT_ODB): $(CTS_ODB) $(call stamp,flow/global_route.tcl flow/free_test_ports.t
 	rm -f $(FLOW_WORK)/reports/asap7/rss/$(LAYOUT_VARIANT)/congestion*.rpt
 	$(FLOW) FLOW_VARIANT=$(LAYOUT_VARIANT) do-5_1_grt
 
-# ROUTE_ECO_TCL, where a grade sets it, repairs the routed database before
-# the final report and is kept as 5_4_slew_eco.odb.
+# ROUTE_ECO_TCL, where a grade or outline sets it, repairs the routed
+# database before the final report and is kept as 5_4_<script name>.odb.
 route: $(ROUTE_ODB)
 $(ROUTE_ODB): $(GRT_ODB) $(call stamp,$(ROUTE_ECO_TCL))
 	$(FLOW) FLOW_VARIANT=$(LAYOUT_VARIANT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(if $(ROUTE_ECO_TCL),$(FLOW) FLOW_VARIANT=$(LAYOUT_VARIANT) run RUN_SCRIPT=$(abspath $(ROUTE_ECO_TCL)) \
-	  RUN_LOG_NAME_STEM=5_4_slew_eco)
+	  RUN_LOG_NAME_STEM=5_4_$(basename $(notdir $(ROUTE_ECO_TCL))))
 
 # final report, DEF for sign-off and the merged GDS (the register files
 # have no layout, GDS_ALLOW_EMPTY)
