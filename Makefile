@@ -45,6 +45,7 @@ SIGNOFF_BASE := rss_compact
 OWN_BASE := compact
 SIGNOFF_DESIGN := $(BUILD)/eco/src/applied.txt
 FLOOR_CONFIG := flow/compact.mk
+ROUTE_ECO_TCL := flow/hold_eco.tcl
 else ifeq ($(GRADE),)
 SIGNOFF_BASE := rss
 SIGNOFF_RESHAPE := rss_reshape
@@ -253,6 +254,14 @@ spare-picture:
 	  >$(FLOW_WORK)/spare_picture_$(OUTLINE).log 2>&1 || { tail -n 20 $(FLOW_WORK)/spare_picture_$(OUTLINE).log; exit 1; }
 	@grep "^spare picture:" $(FLOW_WORK)/spare_picture_$(OUTLINE).log
 	@test -s $(SPARE_PICTURE) || { echo "spare-picture: $(SPARE_PICTURE) was not written"; exit 1; }
+
+# The RUDY congestion map of the placed design, 1000 pixels wide, for a run
+# record (RUDY_PICTURE names it)
+RUDY_PICTURE ?= runs/$(LAYOUT_VARIANT)_rudy.png
+.PHONY: rudy-picture
+rudy-picture: place-picture
+	convert $(FLOW_WORK)/heatmap_rudy.png -resize 1000x $(RUDY_PICTURE)
+	@echo "rudy picture: $(RUDY_PICTURE)"
 
 # The area of the functional patch on a patched outline (OUTLINE=eco or
 # reshape_eco), in um
