@@ -6,10 +6,15 @@ and places must be equal. With --shifted the layout is another outline (the
 compact outline against the 893 MHz base): each pin must keep its side, layer
 and shape, the pins of each side their order, and the steps between
 neighbours along each side must be those of the reference, so that a side's
-row of pins may only move as a whole."""
+row of pins may only move as a whole. The supply pins (USE POWER or GROUND)
+are the grid's straps, which follow the outline, and are left out there;
+the floorplan check holds their layers."""
 import argparse
 import re
 import sys
+
+
+shifted_mode = False
 
 
 def read_def(path):
@@ -32,6 +37,8 @@ def read_def(path):
         place = re.findall(r"\+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", entry)
         if not shapes or not place:
             sys.exit(f"pins: FAIL pin {name.group(1)} in {path} has no shape or place")
+        if shifted_mode and re.search(r"\+ USE (?:POWER|GROUND)\b", entry):
+            continue
         pins[name.group(1)] = (direction.group(1) if direction else "", tuple(shapes), tuple(place))
     return " ".join(die.group(1).split()), pins
 
@@ -50,6 +57,8 @@ def main():
     parser.add_argument("--shifted", action="store_true",
                         help="another outline: sides, layers, shapes, order and steps along each side")
     arguments = parser.parse_args()
+    global shifted_mode
+    shifted_mode = arguments.shifted
 
     reference_die, reference = read_def(arguments.reference)
     die, pins = read_def(arguments.layout)
