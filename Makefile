@@ -200,9 +200,10 @@ signoff-fast-reshape: reshape
 	$(MAKE) --no-print-directory GRADE=fast signoff-reshape
 
 # Release 1.4: the compact outline builds in build/compact. Its own checks
-# run with the sign-off run.
+# run with the sign-off run. Its pins are checked against the 893 MHz base,
+# so that is built first.
 .PHONY: signoff-compact handoff-compact-grade
-signoff-compact:
+signoff-compact: finish
 	$(MAKE) --no-print-directory GRADE=compact signoff-base
 ifeq ($(GRADE),)
 handoff: handoff-compact-grade
