@@ -153,7 +153,7 @@ equiv-placed: $(PLACED_DEF)
 ci:
 	scripts/ci.sh
 
-# Every outline of both grades from the sources, the ECO included: the whole
+# Every outline of both grades and the compact outline from the sources, the ECO included: the whole
 # sign-off run and the own checks of each. SIGNOFF_FLAGS=--release makes it
 # the release.
 FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
