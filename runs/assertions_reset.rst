@@ -178,3 +178,48 @@ Three other RTL files have assertions without the flag: ``rss_fifo.sv`` and
 ``rss_table_maint.sv`` check under ``rst_n`` alone, and ``rss_dispatch.sv``
 checks its credit count in the branch after reset and skips unknown values.
 None of them fired in any run above, so they were left as they are.
+
+Release 1.4: the lane fault from three starts
+---------------------------------------------
+
+The note above, that ``lane_match_idle_slot`` relies on the idle slots'
+bucket registers starting at 0, was a reading of the fault, not a run. It
+was run for release 1.4 with ``tests/cases/faults/bench_starts.sh``, which
+builds the bench once in Verilator with ``--x-initial unique`` and runs
+one test from three start states of every register that no reset sets:
+all zeros (``+verilator+rand+reset+0``), all ones (``+1``) and random
+(``+2`` with seed 7). A small module with one unreset 11-bit register,
+built the same way, started at ``000``, ``7ff`` and ``0c2``, so the three
+starts do reach such registers. On an export of the release 1.3 tree with
+the fault applied, ``test=workload``:
+
+.. code-block:: text
+
+   bench start zeros: FAIL, first failure: [478000] %Error: rss_lane.sv:155: Assertion failed in rss_tb.dut.g_lane[0].u_lane: rss_lane: bucket held by two slots
+   bench start ones: FAIL, first failure: [478000] %Error: rss_lane.sv:155: Assertion failed in rss_tb.dut.g_lane[0].u_lane: rss_lane: bucket held by two slots
+   bench start random: FAIL, first failure: [478000] %Error: rss_lane.sv:155: Assertion failed in rss_tb.dut.g_lane[0].u_lane: rss_lane: bucket held by two slots
+   bench starts: 3 of 3 starts failed, 3 of them first at an assertion
+
+and on the same tree without the fault:
+
+.. code-block:: text
+
+   bench start zeros: pass
+   bench start ones: pass
+   bench start random: pass
+   bench starts: 0 of 3 starts failed, 0 of them first at an assertion
+
+The assertion fires at the same instant from every start, so what trips
+it is a state that the run itself makes, not the start values: most
+likely an idle slot that still holds the bucket of a migration it has
+finished, met by a descriptor of that bucket while another slot holds or
+is granted it. Which two slots match was not traced. The netlist is
+untouched (the assertion and the fault are simulation-only and the RTL
+files unchanged).
+
+The fault's ``[[fault]]`` entry in ``signoff/rss.toml`` now runs
+``bench_starts.sh +test=workload`` and must print "3 of 3 starts failed,
+3 of them first at an assertion", so every release run plants it from all
+three starts. A second fault was tried as well, the slot match at T
+without the bucket comparison: it failed the bench's own checks (89
+errors) without reaching the assertion first, so it was not kept.
