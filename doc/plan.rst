@@ -21,7 +21,8 @@ entries (61,924 at trial synthesis, with 16). Two descriptors a cycle is
 1.786 G/s. A minimum-size 800 GbE frame with its preamble and gap takes 84
 bytes, which is 1.19 G frames/s, so the block runs at 1.5 times line rate.
 Release 1.3 adds a second grade of the same block at 1 GHz (1.000 ns),
-described in 1 GHz grade.
+described in 1 GHz grade, and release 1.4 a compact outline at 893 MHz,
+described in Compact outline.
 
 What the ports and registers show, with every handshake, reset outcome and
 collision rule, is given in the interface document (*rss interface*). This
@@ -2025,6 +2026,20 @@ slew. After detailed routing the grade extracts the routed wires, frees the
 two ports and repairs slew once more, with only the new and resized cells
 placed and their nets routed again (``flow/slew_eco.tcl``).
 
+That step treats the symptom. Its cause is the functional case analysis
+during the flow's design repair, and the compact outline of release 1.4
+removes the cause: its design repair runs with ``scan_en`` and
+``scan_mode`` free (Compact outline). The 1 GHz grade keeps its step all
+the same, because its two layouts are released and signed off as they
+stand, and the top has their views. The fix at the cause would change those
+layouts from placement on. A trial build of the 1 GHz base with it (run
+``fast_free``) routed with no pin over its slew limit and needed no step
+after routing, but only 15,252 of 76,097 instances kept their master and
+place, and the flow's final setup slack came out +20.0 ps against
++28.1 ps. Adopting it means two new layouts of the grade, with their own
+sign-off runs, hand-off views and release; it is the change for the grade's
+next layout, not for the released one.
+
 Any other RTL change needs a placed report that shows a path class these
 levers cannot reach. It must keep the dispatch latency within 6 cycles and
 the rate at 2.0 descriptors a cycle, and it gets a review row of its own.
@@ -2086,6 +2101,215 @@ grid change can still be made in time.
    * - descriptors a second
      - 1.786 G
      - 2.0 G
+
+
+Compact outline
+===============
+
+Release 1.4 adds a derivative of the block in an outline 10.5% smaller, for
+a floorplan that has less room for it. It has the function of release 1.2
+(the frozen RTL with ``eco/rtl.patch``, synthesized at 1.120 ns), all 21
+macros, the 893 MHz clock and every limit of the 893 MHz grade: 35 ps of
+setup and 8 ps of hold uncertainty, 5% OCV (10% on the SRAMs), the same
+port delays, insertion delay at most 350 ps and skew at most 80 ps, static
+drop at most 3% per rail with each SRAM at 1.5 mW, SLVT at most 32%, signals
+on M1 to M7 and power on M8 and M9, 6 ps of hold margin register to
+register at FF, and no minimum input delay asked of the top. It is built
+with ``make GRADE=compact ...`` into ``build/compact`` as the flow variant
+``compact`` (settings in ``flow/compact.mk``, read by ``flow/config.mk`` for
+that variant alone) and signed off with ``signoff/rss_compact.toml``. The
+six released configurations rebuild byte-identical.
+
+Outline
+-------
+
+The outline is a slot in the top's floorplan and is exact: die
+227.88 x 113.94 um (25,964.6 um2), core 225.72 x 111.78 um, 414 rows of
+0.27 um and 4,180 sites of 0.054 um, with the base's margin of four rows
+(1.08 um) on every side. The floorplan step takes the rows and sites as the
+variant's settings (``OUTLINE_ROWS``, ``OUTLINE_SITES``) in place of the
+base's rule from the planned cell area. Less the 7,116 um2 of macros the
+core leaves 18,115 um2. The base routes 10,943 um2 of standard cells in the
+release 1.2 build (spares included), so the compact core runs at about
+60.4%, against 52.6% in the base. There is no reshape strip: the spare
+lattice and the dispatch output registers reach the core's east edge.
+
+The seam
+--------
+
+The macros block M1 to M4, so traffic over them runs on M5 to M7, and
+horizontal traffic over them on M6 alone. R (the history RAM,
+16.72 x 84 um) stays 84 um tall, so the whole 6.48 um that the core loses
+in height comes out of the open span beside it: 34.26 um in the base
+(17.1 um south and north of R, centred), 27.77 um in the compact outline.
+The seam was settled before the first placement by setting the base's
+routed demand across R's column against the compact supply, both read by
+``scripts/seam_table.py`` (run ``compact_a`` has the commands):
+
+.. list-table:: Horizontal tracks across R's column
+   :header-rows: 1
+   :widths: 14 24 20 20 22
+
+   * - Layer
+     - Base demand, routed
+     - Base supply
+     - Compact supply, R north
+     - Demand over supply
+   * - M2
+     - 90
+     - 771
+     - 623
+     - 14%
+   * - M4
+     - 193
+     - 713
+     - 578
+     - 33%
+   * - M6
+     - 503 (457 over R)
+     - 1,584
+     - 1,495
+     - 34%
+   * - all
+     - 786
+     - 3,068
+     - 2,696
+     - 29%
+
+Supply is the layer's tracks less those that a crossing strap blocks and
+less those over a macro that blocks the layer. The column loses 19% of its
+M2 and M4 tracks and 6% of its M6 tracks, and still has three times the
+base's demand, in any place of R along it. The limit is one step east, at
+the first bank pair: the base's M6 over the south bank row there carried
+297 of its 367 tracks, and the south span carried more of the crossing
+than the north (181 against 148 segments). R therefore stands against the
+north edge, so that its one open span of 27.77 um lies on the south side,
+where the base's traffic ran, and meets the south bank row and, round the
+corner of bank 0, the channel between the rows. R is not moved into the
+west band: 84 um tall, it would block M1 to M4 over most of the lanes'
+band between the parser pins and the tables, for no shortage that the
+table shows. The clock trunk and the H-tree root keep out of the span: the
+root is at the core's centre, in the bank channel, and the trunk crosses
+R's column over R.
+
+Bands and macros
+----------------
+
+Each band is sized from its own cells in the routed base at the outline's
+density of 60.4%, plus its macros:
+
+.. list-table:: Bands (x from the core's west edge)
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Band
+     - Cells in the base
+     - Width
+     - Settings and macros
+   * - west: lanes, tables, slots, hold buffer, registers, rebalancer
+     - 3,049 um2
+     - 0 to 62.8 um
+     - ``TABLE_X = 8.0``: T0 and T1 at the south and north edges, MY;
+       ``HOLD_X = 38.0``: H0 and H1 at the edges, R0
+   * - R's column
+     - 228 um2
+     - 62.8 to 79.5 um
+     - ``BANK_BAND_X = 80``: R's east edge 0.5 um west of it,
+       ``HISTORY_EDGE = north``, R0
+   * - bank band
+     - 5,980 um2
+     - 80.0 to 200.7 um
+     - four bank pairs a row, MY and R0, pins facing a shared channel
+       of 13.23 um, pairs 30.186 um apart, rows at the south and north
+       edges
+   * - east band: queues, retire FIFOs, dispatch, output registers
+     - 1,686 um2
+     - 200.7 to 225.7 um
+     - ``EAST_BAND_WIDTH = 25``; the dispatch output registers beside the
+       east pins before global placement
+
+Every macro is on the site grid in x and on an M4 track in y, in R0 or MY.
+The channel between the bank rows narrows from 62.2 um to 55.7 um, and the
+gap between T0 and T1 from 34.2 um to 27.7 um.
+
+Pins, grid and clock
+--------------------
+
+The pins follow the base by interface, side, layer and order: ``core_clk``
+and ``core_rst_n`` at the southwest corner, the parser's 163 pins on the
+west edge and the queue manager's 165 on the east edge on M4, APB,
+``irq`` and scan on the south edge on M5 up to x = 60.7 um, inside the
+west band; nothing on the north edge. The edges are 6.48 um shorter, and
+the base's pitches still fit (0.528 um west and east, 0.480 um south), so
+each side's row of pins keeps its steps and moves as a whole. ``make
+GRADE=compact check-pins`` holds sides, layers, shapes, order and steps to
+the 893 MHz base's final DEF.
+
+The power grid keeps the base's strap pitches and widths and the bumps
+their 40 um pitch. The clock tree keeps the base's structure: the trunk
+from the southwest corner on M6 and M7, the H-tree from the core's centre
+to four quadrant taps, and the tree builder below them. The die's
+half-diagonal falls from about 134 um to about 127 um, so insertion delay
+should come out a few picoseconds shorter than the base's.
+
+Spare cells follow release 1.1: the same lattice rule, about 1% of the
+rows, every type within 15 um of every point of the core.
+
+Repair
+------
+
+The design repair of this variant runs with ``scan_en`` and ``scan_mode``
+free of their case analysis (``flow/free_test_ports.tcl``, before design
+repair at placement and after global routing), so that slew, capacitance
+and fanout of the test trees are repaired before routing, in every mode.
+Timing repair keeps the functional case analysis. No slew step runs after
+routing.
+
+Expected figures
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Base (893 MHz)
+     - Compact, expected
+   * - utilization, routed
+     - 52.6%
+     - about 61%
+   * - bank band density
+     - 51.5% at 49.4% overall
+     - about 64%
+   * - power at the workload, TT
+     - 154.1 mW
+     - about 154 mW
+   * - mean current density
+     - 1
+     - 29,002 / 25,965 = 1.117
+   * - static drop, worst rail, as built
+     - 2.01%
+     - about 2.5%
+   * - static drop, worst bump alignment
+     - 2.01%
+     - about 2.6%
+   * - clock insertion at SS
+     - 282 to 324 ps
+     - a few ps less
+
+The drop follows the densest band, whose density rises by about 1.24, and
+the smaller die sits over fewer bumps of each rail (*rss design review*,
+R25). It is estimated on the placed design and judged by sign-off's ``ir``
+and ``make GRADE=compact ir-alignments``.
+
+The levers, in the order in which they are tried: macro and band placement
+from the congestion map and the placed paths; the placement density and the
+router's layer adjustments, each with a reason from the map; cell padding
+at the hot spots that the map shows; then repair. If three different,
+well-founded floorplans cannot route at this outline, the best of them stays
+open with its overflow or violations and their cause. The first floorplan
+(run ``compact_a``) routed without overflow and signed off, so no lever
+beyond the floorplan was used.
 
 
 Hierarchy
