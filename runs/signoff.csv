@@ -26,6 +26,33 @@ rss,setup_slack_ns,0.061814
 rss,synth_cells,64250
 rss,timed_endpoints,61727
 rss,wire_length_um,517133
+rss_compact,bench_descriptors_per_cycle,2
+rss_compact,bench_dispatch_latency,5
+rss_compact,bench_line_pair_lag0_backlog,2
+rss_compact,bench_line_pair_lag0_descriptors_per_cycle,1.3333
+rss_compact,bench_line_pair_lag1_backlog,2
+rss_compact,bench_line_pair_lag1_descriptors_per_cycle,1.3333
+rss_compact,bench_line_pair_moves_backlog,83
+rss_compact,bench_line_pair_moves_descriptors_per_cycle,1.3542
+rss_compact,bench_line_pair_moves_longest_stall,59
+rss_compact,bench_line_pair_saturated_descriptors_per_cycle,1.4771
+rss_compact,bench_line_pair_sweep_lag0_backlog,6
+rss_compact,bench_line_pair_sweep_lag0_descriptors_per_cycle,1.3332
+rss_compact,bench_line_pair_sweep_lag1_backlog,6
+rss_compact,bench_line_pair_sweep_lag1_descriptors_per_cycle,1.3333
+rss_compact,cell_area_um2,10874.9
+rss_compact,core_area_um2,25231
+rss_compact,die_area_um2,25964.6
+rss_compact,excepted_endpoints,360
+rss_compact,exceptions,14
+rss_compact,hold_slack_ns,0.012335
+rss_compact,max_delays_ns,1.12
+rss_compact,period_ns,1.12
+rss_compact,power_mw,154.088
+rss_compact,setup_slack_ns,0.040629
+rss_compact,synth_cells,64004
+rss_compact,timed_endpoints,61727
+rss_compact,wire_length_um,506668
 rss_eco,bench_descriptors_per_cycle,2
 rss_eco,bench_dispatch_latency,5
 rss_eco,bench_line_pair_lag0_backlog,2
