@@ -6,7 +6,8 @@ Each row is a failing case of the architecture, worked through a concrete
 example, with its fix and the run that covers it. Rows R1 to R18 come from a
 first reading of the architecture against the requirements and rows C1 to C6
 from a second reading. Rows F1 to F8 were found in the design's own runs.
-Rows R19 to R23 come from a reading of the 1 GHz grade of release 1.3. The
+Rows R19 to R23 come from a reading of the 1 GHz grade of release 1.3, and
+rows R24 and R25 from a reading of the compact outline of release 1.4. The
 fixes are part of *rss specification* and *rss interface*. ``test=`` names a
 testbench run, ``make model`` a Murphi model (the broken variant that must
 fail is given), and the queue model, trial synthesis and trial placement are
@@ -376,3 +377,43 @@ the runs of those names.
      - The figures are corrected in the plan, and the drop is estimated on
        the placed design.
      - sign-off ``power`` and ``ir`` of the fast grade
+   * - R24
+     - R stays 84 um tall, so all 6.48 um of lost core height comes out of
+       the open span beside it (34.26 to 27.78 um). Over R's column the
+       horizontal supply on M4 and M6 falls by 9% (12% with M2), and the
+       bank channel narrows by 10%, where the base's seam already ran at 8
+       tracks on 7. The frozen netlist keeps the demand, so the hot edge
+       comes to about 1.26 times capacity, and density, layer adjustment
+       and padding only move it. The plan's "5% fewer M6 tracks"
+       understated this.
+     - high
+     - The seam is settled by the floorplan before the first placement:
+       the base's routed demand across R's column is set against the
+       compact supply (the seam table of the plan), R goes against the
+       north edge so that its one open span of 27.77 um lies on the south
+       side, where the base's traffic ran, and the clock trunk and H-tree
+       root stay out of that span. The table shows the column at 29% of
+       its supply (786 of 2,696 tracks on M2, M4 and M6): the base's
+       overflow was a local one, at the first bank pair, and the compact
+       outline's last overflow in global routing stood at the corner of R
+       and bank 0 before the router's own iterations cleared it.
+     - run ``compact_a``: the seam table, the RUDY map at placement, the
+       global route's overflow by iteration and by layer, 0 overflow
+       before detailed routing; sign-off ``routing`` and ``drc``
+   * - R25
+     - The plan scaled the drop by the mean density (2.25%), but the bank
+       band's density rises by about 1.24 and the smaller die sits over
+       fewer bumps: about 2.5% as built and 2.6% at the worst bump
+       alignment.
+     - low
+     - The figures are corrected in the plan (still within 3%, with less
+       margin), the drop is estimated on the placed design, and sign-off
+       ``ir`` and the four bump alignments judge it. Sign-off read 1.83%
+       VSS as built and 1.57 to 1.83% over the four alignments, below both
+       the expectation and the base's 2.01%: the die's top row of VSS feed
+       points comes 3.4 um lower with the die, which shortens the span over
+       the north bank row more than the density lengthens it (run
+       ``compact_b``). The estimate on the placed design read 0.54%, a
+       relative figure only.
+     - ``make GRADE=compact place-ir`` in run ``compact_a``, sign-off
+       ``ir`` and ``make GRADE=compact ir-alignments`` on run ``compact_b``

@@ -4,7 +4,8 @@ rss integration
 
 rss is delivered to the DPU top as a flat hard block with 21 SRAM macros,
 closed in ASAP7 at 893 MHz (1.120 ns) and, from release 1.3, in a 1 GHz
-grade with the same footprint and pins (1 GHz grade). The parser sits against our west edge,
+grade with the same footprint and pins (1 GHz grade). Release 1.4 adds a
+compact outline at 893 MHz for a smaller slot (Compact outline). The parser sits against our west edge,
 the queue manager against our east edge, and the APB, interrupt and scan
 pins come out on the south edge in the west band. Port behaviour is in
 *rss interface* and the structure behind it in *rss specification*.
@@ -892,17 +893,102 @@ grade's. The leakage of the SRAMs is that of their typical view at every
 corner, and is an estimate (SRAM views).
 
 
+Compact outline
+===============
+
+Release 1.4 adds the block in a compact outline for a floorplan that has
+less room for it: die 227.88 x 113.94 um (25,964.6 um2), 10.5% less than the
+base, with the function of release 1.2 (the patched RTL) at 893 MHz, all 21
+macros and the limits of the 893 MHz grade (``make GRADE=compact``, sign-off
+configuration ``rss_compact``). Figures below are those of run
+``compact_b`` and its sign-off run, which the release run of 1.4 repeated.
+``make handoff`` writes its views into ``build/compact/handoff/compact/``,
+with the file names of the other outlines (Hand-off files).
+
+The slot. The die is exact, with the core 1.08 um inside it on every side,
+as in the base. The pins keep the base's interfaces, sides, layers, order
+and pitches: ``core_clk`` and ``core_rst_n`` at the southwest corner, the
+parser's pins on the west edge and the queue manager's on the east edge on
+M4 at 0.528 um, APB, ``irq`` and scan on the south edge on M5 at 0.480 um up
+to x = 60.7 um, nothing on the north edge. The west and south rows stand
+where they stand in the base, counted from the die's southwest corner; the
+east row is centred on the core as in the base, so it sits 3.216 um lower
+(``make GRADE=compact check-pins``). The supply pins are the M8 and M9
+straps at the base's pitches, and the bumps stay on the 40 um pitch.
+
+.. list-table:: The compact outline against the base
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Base (893 MHz)
+     - Compact
+   * - die
+     - 240.84 x 120.42 um
+     - 227.88 x 113.94 um
+   * - utilization, routed
+     - 52.6%
+     - 60.9%
+   * - history RAM (R)
+     - centred in height, x = 69.9 um
+     - against the north edge, x = 63.9 um
+   * - east pins
+     - centred on the core
+     - centred on the core, 3.216 um lower
+   * - clock insertion at SS
+     - 281.5 to 323.7 ps
+     - 274.2 to 318.9 ps
+   * - clock insertion at FF
+     - 171.7 to 192.2 ps
+     - 168.6 to 192.6 ps
+   * - power at the workload, TT
+     - 154.1 mW
+     - 154.1 mW, 128.1 mW of it in the SRAMs
+   * - leakage at SS
+     - 2.879 mW
+     - 2.878 mW, 0.171 mW of it in standard cells
+   * - static drop, worst rail
+     - 2.01% VSS as built
+     - 1.83% VSS as built, 1.57 to 1.83% over the four bump alignments
+   * - minimum input delay asked of the top
+     - none
+     - none
+   * - spare cells
+     - 1,812 in 151 clusters
+     - 1,536 in 128 clusters, the same types and reach rule
+   * - step after routing
+     - none
+     - a hold ECO for paths from the inputs (``flow/hold_eco.tcl``)
+
+Hold. Every register-to-register path keeps at least 12.3 ps of hold at
+the fast corner beyond the 8 ps of uncertainty, every path from an input at
+least 13.4 ps and every path to an output 49.0 ps (``make GRADE=compact
+hold-paths``), so flat chip timing has the 6 ps that it may take and the
+top needs to give no input a minimum delay. Setup at SS is +40.6 ps, and
+the outputs that the synchronized core reset gates keep at least 104.5 ps
+(``qm_retire_credit[1]``) of their 525 ps.
+
+What else differs. The netlist is the patched RTL's synthesized at
+1.120 ns, as in the patched outlines of 1.2, laid out afresh, so instance
+names and places differ from the base's; equivalence with the patched RTL
+is proved (sign-off ``equiv``). There is no reshape of this outline and no
+moved-cell list. Its design repair saw the scan test trees with the test
+ports free, so their slew is repaired in the layout itself.
+
+
 Hand-off files
 ==============
 
-``make handoff`` writes the views of all six outlines: the two of 1.1,
-their patched 1.2 versions, and the two of the 1 GHz grade. ``make
-handoff-base``, ``make handoff-reshape``, ``make handoff-eco`` and ``make
-handoff-reshape_eco`` build one each, and ``make handoff-fast`` the 1 GHz
-pair. Each outline has its own folder, ``build/handoff/base/``,
+``make handoff`` writes the views of all seven outlines: the two of 1.1,
+their patched 1.2 versions, the two of the 1 GHz grade and the compact
+outline. ``make handoff-base``, ``make handoff-reshape``, ``make
+handoff-eco`` and ``make handoff-reshape_eco`` build one each, ``make
+handoff-fast`` the 1 GHz pair and ``make handoff-compact-grade`` the compact
+outline. Each outline has its own folder, ``build/handoff/base/``,
 ``build/handoff/reshape/``, ``build/handoff/eco/``,
-``build/handoff/reshape_eco/``, ``build/fast/handoff/base/`` and
-``build/fast/handoff/reshape/``, with the same file names.
+``build/handoff/reshape_eco/``, ``build/fast/handoff/base/``,
+``build/fast/handoff/reshape/`` and ``build/compact/handoff/compact/``, with
+the same file names.
 
 .. list-table:: Hand-off files
    :header-rows: 1

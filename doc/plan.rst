@@ -2308,8 +2308,19 @@ router's layer adjustments, each with a reason from the map; cell padding
 at the hot spots that the map shows; then repair. If three different,
 well-founded floorplans cannot route at this outline, the best of them stays
 open with its overflow or violations and their cause. The first floorplan
-(run ``compact_a``) routed without overflow and signed off, so no lever
-beyond the floorplan was used.
+(run ``compact_a``) routed without overflow, so no lever beyond the
+floorplan was used. Its worst hold path from an input lost the repair's
+margin in detailed routing (+2.6 ps at FF in sign-off), so the compact
+outline has one step after routing: a hold ECO that puts a buffer in front
+of each endpoint of an input path under the margin (``flow/hold_eco.tcl``,
+run ``compact_b``, 12 buffers).
+
+As built (run ``compact_b``) the outline routes at 60.9%, with 61.7% in the
+bank band; the drop reads 1.83% on VSS as built and 1.57 to 1.83% over the
+four bump alignments, below the expected 2.5%, because the die's top row of
+VSS feed points comes lower with the die and shortens the span over the
+north bank row (*rss design review*, R25); insertion delay is 274.2 to
+318.9 ps at SS and the power at the workload 154.1 mW.
 
 
 Hierarchy
