@@ -66,3 +66,10 @@ sign-off eco (release 4ad2481),sign-off (functional_d base),61.8,0,10.9,0,0,1805
 sign-off reshape_eco (release 4ad2481),sign-off (functional_d reshape),52.5,0,4.7,0,0,18058.8
 sign-off fast (release 4ad2481),sign-off (fast_e),35.0,0,2.6,0,0,18080.5
 sign-off fast_reshape (release 4ad2481),sign-off (fast_reshape_e),24.9,0,6.8,0,0,18108.8
+compact_a,global placement,67.2,0,,,,10816
+compact_a,global route,22.6,0,,0,,
+compact_a,detailed route,20.7,0,0.7,0,0,
+sign-off compact_a (dev),sign-off (compact_a),40.6,0,2.6,0,0,10874.0
+compact_b,hold ECO,20.7,0,13.1,0,0,
+sign-off compact_b (dev --record),sign-off (compact_b),40.6,0,12.3,0,0,10874.9
+fast_free (trial),detailed route,20.0,0,,0,,
