@@ -1039,7 +1039,11 @@ Known limitations
 * Hold at the fast corner of the reshaped outline has 4.7 ps on
   ``scan_in[11]``, so the top must give ``scan_in`` a minimum delay of
   2 ps there (Port budgets). The 1 GHz base has 2.6 ps on ``scan_in[7]``
-  and needs 4 ps (1 GHz grade).
+  and needs 4 ps (1 GHz grade). The compact outline needs none (Compact
+  outline).
+* The compact outline's input paths keep their hold margin through a hold
+  ECO after routing (run ``compact_b``); its first layout had 2.6 ps on
+  ``scan_in[9]``.
 * One mutant survives, within the bars. It inverts the write clock of hold
   file H1, which no port can see (*Surviving mutants*).
 * The kit's DRC deck ran on 65 of the die's 325 windows, as the sign-off
