@@ -152,6 +152,10 @@ module rss_lane
     if (rst_n && reset_seen) begin
       assert (!(t_valid && rp_valid)) else $error("rss_lane: replay into an occupied T stage");
       assert (!(t_valid && tm_own)) else $error("rss_lane: table port taken under a descriptor");
+      // Idle slots keep their last bucket and the bench starts unused ones
+      // at 0. The one-hot test sees an idle match only when two idle slots
+      // share the bucket, so the idle match is checked on its own first.
+      assert (!(|(t_match & ~slot_active & ~grant))) else $error("rss_lane: bucket matched in an idle slot");
       assert ($onehot0(t_match)) else $error("rss_lane: bucket held by two slots");
     end
   end

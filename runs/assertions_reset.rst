@@ -223,3 +223,172 @@ The fault's ``[[fault]]`` entry in ``signoff/rss.toml`` now runs
 three starts. A second fault was tried as well, the slot match at T
 without the bucket comparison: it failed the bench's own checks (89
 errors) without reaching the assertion first, so it was not kept.
+
+Release 1.5: which slots match
+------------------------------
+
+We traced ``lane_match_idle_slot`` on an export of 365f436 with the patch
+applied. The bench was built as ``tests/cases/faults/bench_starts.sh``
+builds it, with temporary ``$display`` lines in the export at the lane's
+assertions, at the grants and releases of ``rss_slots`` and in the drain
+slot, and run with ``+test=workload`` from the three starts. The unit has
+four drain slots. At the failing edge (478 ns, ``g_lane[0]``) the three
+starts printed the same values:
+
+.. list-table:: Lane 0 at 478 ns, slot 3 first in each vector
+   :header-rows: 1
+   :widths: 12 10 12 12 12 20 12 12
+
+   * - Start
+     - ``t_valid``
+     - ``t_bucket``
+     - ``grant_hit``
+     - ``slot_active``
+     - ``slot_bucket``
+     - ``grant``
+     - ``t_match``
+   * - zeros
+     - 1
+     - ``000``
+     - 1
+     - ``0000``
+     - ``000 000 000 000``
+     - ``0000``
+     - ``1111``
+   * - ones
+     - 1
+     - ``000``
+     - 1
+     - ``0000``
+     - ``000 000 000 000``
+     - ``0000``
+     - ``1111``
+   * - random
+     - 1
+     - ``000``
+     - 1
+     - ``0000``
+     - ``000 000 000 000``
+     - ``0000``
+     - ``1111``
+
+``grant_hit`` is 1 only because ``grant_bucket`` is also ``000``. No slot
+is granted at that edge, and none was granted between reset and the stop.
+The descriptor at T is the first one of bucket 0 in the workload. With the
+active bit left out it matches all four slots, which are idle and have
+never been programmed. The stop has nothing to do with released slots or
+the grant path.
+
+Cause
+~~~~~
+
+A slot's bucket register is loaded only when the slot is granted, and no
+reset clears it. In the Verilator build it does not take the start value
+of ``+verilator+rand+reset`` either. The slot's ``bucket`` output drives
+a slice of the packed ``slot_bucket`` array in ``rss_slots``, and Verilator
+keeps that register in a variable of its own, which the generated model
+sets to 0:
+
+.. code-block:: text
+
+   vlSelf->rss_tb__DOT__dut__DOT__u_slots__DOT____Vcellout__g_slot__BRA__0__KET____DOT__u_slot__bucket = 0;
+
+The slot's state register beside it does follow the start. At the first
+edge (1 ns) the trace showed the states at 7 from all ones and at 5, 6, 7
+and 1 from random, while all four bucket registers read ``000`` in all
+three starts. The three starts of ``bench_starts.sh`` therefore do not
+reach these registers. The guess in the section "Planted faults" above,
+that the fault relies on idle slots starting at bucket 0, is right for this
+build, and the reading in the section "Release 1.4: the lane fault from
+three starts", that a state made by the run trips the check, is not.
+
+The catch is accidental. The fault makes a descriptor match an idle slot.
+The one-hot check sees that only when two or more idle slots hold the
+descriptor's bucket, which here comes from the four unused slots sharing 0.
+To check this we gave the four bucket registers distinct start values
+(``0aa``, ``1ff``, ``354`` and ``4a9``) with an ``initial`` line in the
+drain slot, in an export only. With the fault and the assertions of
+365f436 the lane's check did not fire, and the first failure came one
+cycle later from another module:
+
+.. code-block:: text
+
+   bench start zeros: FAIL, first failure: [491000] %Error: rss_hold.sv:538: Assertion failed in rss_tb.dut.u_hold: rss_hold: park into an idle slot
+   bench start ones: FAIL, first failure: [491000] %Error: rss_hold.sv:538: Assertion failed in rss_tb.dut.u_hold: rss_hold: park into an idle slot
+   bench start random: FAIL, first failure: [491000] %Error: rss_hold.sv:538: Assertion failed in rss_tb.dut.u_hold: rss_hold: park into an idle slot
+   bench starts: 3 of 3 starts failed, 3 of them first at an assertion
+
+Change
+~~~~~~
+
+``rss_lane.sv`` has one more assertion under ```ifndef SYNTHESIS``, ahead
+of the one-hot check, which is kept:
+
+.. code-block:: systemverilog
+
+   assert (!(|(t_match & ~slot_active & ~grant))) else $error("rss_lane: bucket matched in an idle slot");
+
+In the RTL a match at T comes either from an active slot or from the slot
+granted in the same cycle, so the check holds on the correct design
+whatever the idle slots hold. The fault's ``says`` text in
+``signoff/rss.toml`` is unchanged and is still printed.
+
+``make synth`` ran in scratch exports of 365f436 and of the change, each
+with its own build folder. The netlists are equal under ``cmp``, and the
+25 files of ``build/synth/stages`` are equal under ``diff -r``:
+
+==========  ================================================================
+Tree        sha256 of ``build/synth/rss.v``
+==========  ================================================================
+365f436     ``4bdeed104b7fb4891974e49f85dd268cff216f4c8e97fd9fbec503e1079c2445``
+change      ``4bdeed104b7fb4891974e49f85dd268cff216f4c8e97fd9fbec503e1079c2445``
+==========  ================================================================
+
+Runs
+~~~~
+
+With the change and the fault, ``+test=workload``:
+
+.. code-block:: text
+
+   bench start zeros: FAIL, first failure: [478000] %Error: rss_lane.sv:158: Assertion failed in rss_tb.dut.g_lane[0].u_lane: rss_lane: bucket matched in an idle slot
+   bench start ones: FAIL, first failure: [478000] %Error: rss_lane.sv:158: Assertion failed in rss_tb.dut.g_lane[0].u_lane: rss_lane: bucket matched in an idle slot
+   bench start random: FAIL, first failure: [478000] %Error: rss_lane.sv:158: Assertion failed in rss_tb.dut.g_lane[0].u_lane: rss_lane: bucket matched in an idle slot
+   bench starts: 3 of 3 starts failed, 3 of them first at an assertion
+
+With the change, the fault and the distinct start values, the new check
+fired at 490 ns in all three starts, one cycle before the hold buffer's.
+There slot 0 alone matched (``t_bucket`` ``0aa``, slot 0 idle with
+``0aa``, slots 1 to 3 idle with other buckets). The same export without
+the fault passed ``+test=workload`` from all three starts.
+
+On the clean tree with the change, ``+test=workload``, ``+test=release``
+and ``+test=registers`` each printed ``BENCH PASS`` from all three starts
+and the line below. The clean export of 365f436 printed the same line for
+the three tests.
+
+.. code-block:: text
+
+   bench starts: 0 of 3 starts failed, 0 of them first at an assertion
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run, first failure
+     - Before
+     - After
+   * - Fault, bucket registers at 0
+     - 478 ns, "bucket held by two slots"
+     - 478 ns, "bucket matched in an idle slot"
+   * - Fault, distinct bucket start values
+     - 491 ns, "rss_hold: park into an idle slot"
+     - 490 ns, "bucket matched in an idle slot"
+   * - Clean tree, three tests
+     - pass from all three starts
+     - pass from all three starts
+
+``make lint`` passes on the change, and ``make check-xprop`` passes (637
+core and 68 APB samples, 0 unknown). The sign-off command, the frozen
+bench and the other planted faults were not run. We did not look for other
+registers that the Verilator build starts at 0 in the same way.
