@@ -4,7 +4,7 @@
 
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
+ECO_PATCHES := eco/rtl.patch $(LOW_POWER_PATCH) $(wildcard eco/bench.patch)
 ECO_COPIED := $(RTL_FILES) $(TB_FILES) $(wildcard tb/macros/*.v) design.json
 ECO_SOURCES_DONE := $(ECO_SRC)/applied.txt
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))

@@ -24,7 +24,7 @@ FLOW := $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 LAYOUT_HOOKS := $(addprefix flow/,floorplan.tcl pins.tcl macros.tcl taps.tcl spares.tcl pdn.tcl placed.tcl \
-  output_registers.tcl scan.tcl free_test_ports.tcl compact.mk)
+  output_registers.tcl scan.tcl free_test_ports.tcl compact.mk low_power.mk)
 # The SDC sources its neighbours by its own path, so they travel with it.
 LAYOUT_SDC_INCLUDES := $(wildcard $(dir $(LAYOUT_SDC))*.tcl)
 LAYOUT_SOURCES := $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_SDC_INCLUDES) $(LAYOUT_HOOKS) flow/config.mk
