@@ -46,6 +46,23 @@ OWN_BASE := compact
 SIGNOFF_DESIGN := $(BUILD)/eco/src/applied.txt
 FLOOR_CONFIG := flow/compact.mk
 ROUTE_ECO_TCL := flow/hold_eco.tcl
+else ifeq ($(GRADE),low_power)
+# Release 1.5: the release 1.2 RTL with clock gating (eco/low_power.patch,
+# applied after the 1.2 patch) at 893 MHz in the base outline (flow variant
+# low_power, settings in flow/low_power.mk), built in a folder of its own.
+BUILD := build/low_power
+LOW_POWER_PATCH := eco/low_power.patch
+LAYOUT_VARIANT := low_power
+LAYOUT_NETLIST := $(BUILD)/eco/synth/rss.v
+EQUIV_RTL_FILES = $(addprefix $(BUILD)/eco/src/,$(RTL_FILES))
+EQUIV_SYNTH_NETLIST := $(BUILD)/eco/synth/rss.v
+EQUIV_SYNTH_DIR := $(BUILD)/eco/synth
+HANDOFF_OUTLINES := low_power
+HOLD_OUTLINES := rss_low_power
+SIGNOFF_BASE := rss_low_power
+OWN_BASE := low_power
+SIGNOFF_DESIGN := $(BUILD)/eco/src/applied.txt
+ROUTE_ECO_TCL := flow/hold_eco.tcl
 else ifeq ($(GRADE),)
 SIGNOFF_BASE := rss
 SIGNOFF_RESHAPE := rss_reshape
@@ -53,7 +70,7 @@ OWN_BASE := base
 OWN_RESHAPE := reshape
 SIGNOFF_DESIGN :=
 else
-$(error GRADE must be empty for the 893 MHz grade, fast or compact)
+$(error GRADE must be empty for the 893 MHz grade, fast, compact or low_power)
 endif
 
 RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
@@ -82,6 +99,7 @@ include tools/clock.mk
 include tools/clone.mk
 include tools/functional.mk
 include scripts/checks.mk
+include scripts/power.mk
 include model/model.mk
 
 # The 1 GHz grade's design description: the patched copy's, with core_clk

@@ -115,3 +115,9 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
 ifeq ($(FLOW_VARIANT),compact)
 include $(FLOW_DIR)/compact.mk
 endif
+
+# The low-power derivative of release 1.5 keeps the base's floorplan and
+# sets its repair on top of these.
+ifeq ($(FLOW_VARIANT),low_power)
+include $(FLOW_DIR)/low_power.mk
+endif

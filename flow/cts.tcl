@@ -74,6 +74,24 @@ foreach iterm [$clock_net getITerms] {
     $iterm disconnect
   }
 }
+
+# A clock gate that drives a macro pin stands in for that macro's buffer,
+# so it comes off the net as well and is hung on the register tree with the
+# macros.
+set ::sram_clock_gates {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      lappend ::sram_clock_gates [$inst getName]
+      $iterm disconnect
+      break
+    }
+  }
+}
 set sinks [$clock_net getITerms]
 
 # Trunk: a staircase from the pin to the core centre, one buffer about
@@ -113,13 +131,32 @@ foreach side {west east} {
 # 20 ps early after routing.
 set gate_master [$db findMaster BUFx4_ASAP7_75t_L]
 set moved {southwest 0 northwest 0 southeast 0 northeast 0 west 0 east 0}
+
+# With many register gates (GATE_TAPS), each quadrant's gates share a tap
+# of their own on the arm, 4 um north of the register tap, and the tree
+# builder gives that tap a tree to its gates. The gate's own delay then
+# stands in for the levels that the larger register tree has.
+set gate_taps [expr {[info exists ::env(GATE_TAPS)] && $::env(GATE_TAPS) eq "1"}]
+if {$gate_taps} {
+  foreach side {west east} {
+    foreach half {south north} {
+      set gate_tap_net($half$side) [clock_buffer clk_gate_tap_${half}$side $trunk_master $arm_net($side) \
+        $arm_x($side) [expr {$tap_y($half) + 4.0}]]
+      lappend tap_nets [$gate_tap_net($half$side) getName]
+    }
+  }
+}
+
 foreach iterm $sinks {
   lassign [$iterm getAvgXY] found x y
   set x [expr {double($x) / $dbu}]
   set y [expr {double($y) / $dbu}]
   set quadrant [expr {$y < $center_y ? "south" : "north"}][expr {$x < $center_x ? "west" : "east"}]
   $iterm disconnect
-  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+  if {$gate_taps && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    $iterm connect $gate_tap_net($quadrant)
+    dict incr moved $quadrant
+  } elseif {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
     set side [expr {$x < $center_x ? "west" : "east"}]
     set gate_net [clock_buffer clk_gate_[dict get $moved $side]_$side $gate_master $arm_net($side) $x $y]
     $iterm connect $gate_net
@@ -142,6 +179,9 @@ foreach name $::clock_trunk_insts {
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 puts "cts: sinks by quadrant $moved, [llength $::sram_clock_pins] SRAM clock pins held back"
+if {[llength $::sram_clock_gates] > 0} {
+  puts "cts: [llength $::sram_clock_gates] SRAM clock gates held back"
+}
 
 # Trunk wires on M6 and M7. The command that binds a net to layers is the
 # router's own, so it comes from a hook outside the flow.
@@ -154,7 +194,7 @@ if {[info exists ::env(CLOCK_TRUNK_LAYERS_TCL)] && $::env(CLOCK_TRUNK_LAYERS_TCL
 # APB clock.
 set gated_nets {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && [lsearch -exact $::sram_clock_gates [$inst getName]] < 0} {
     lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }

@@ -92,6 +92,47 @@ dict for {inst_name pin_names} $pins_of {
     $name [$feed_net getName] [$leaf_net getName]]
   incr index
 }
+
+# Each SRAM clock gate takes the place of the buffer for its one macro pin,
+# just outside the macro edge beside the pin, in the tree's faster cells.
+set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+foreach gate_name $::sram_clock_gates {
+  set gate [$block findInst $gate_name]
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      set pin $load
+    }
+  }
+  set inst [$pin getInst]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf net x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $net $distance]
+    }
+  }
+  set leaf_net [lindex $best 0]
+  foreach iterm [$leaf_net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      set feed_net [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+
+  $gate swapMaster $gate_master
+  [$gate findITerm CLK] connect $feed_net
+  set box [$inst getBBox]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set x [expr {[$box xMin] - 2 * $dbu - [$gate_master getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + 2 * $dbu}]
+  }
+  $gate setLocation $x [expr {$pin_y - [$gate_master getHeight] / 2}]
+  $gate setPlacementStatus PLACED
+  puts [format "cts: %s (%s) by gate %s from %s, beside leaf %s" [$inst getName] [[$pin getMTerm] getName] \
+    $gate_name [$feed_net getName] [$leaf_net getName]]
+}
 global_connect
 
 # The trunk is built by hand, so repair must leave it as it is.

@@ -270,6 +270,12 @@ ifeq ($(GRADE),compact)
 PINS_REF_DEF ?= build/flow/results/asap7/rss/base/6_final.def
 PINS_DEF ?= $(FINAL_DEF)
 PINS_FLAGS := --shifted
+else ifeq ($(GRADE),low_power)
+# The low-power derivative (GRADE=low_power) against the 893 MHz base:
+# every pin on its track.
+PINS_REF_DEF ?= build/flow/results/asap7/rss/base/6_final.def
+PINS_DEF ?= $(FINAL_DEF)
+PINS_FLAGS :=
 else
 PINS_REF_DEF ?= build/flow/results/asap7/rss/reshape/6_final.def
 PINS_DEF ?= $(RESHAPE_DEF)
@@ -281,3 +287,14 @@ endif
 check-pins:
 	@for file in $(PINS_REF_DEF) $(PINS_DEF); do test -s $$file || { echo "pins: FAIL no $$file"; exit 1; }; done
 	@python3 scripts/check_pins.py $(PINS_FLAGS) $(PINS_REF_DEF) $(PINS_DEF)
+
+# Macros of an outline against the 893 MHz base: every macro of the base at
+# its place and orientation, and no other
+MACROS_REF_DEF ?= build/flow/results/asap7/rss/base/6_final.def
+MACROS_DEF ?= $(FINAL_DEF)
+
+.PHONY: check-macros
+
+check-macros:
+	@for file in $(MACROS_REF_DEF) $(MACROS_DEF); do test -s $$file || { echo "macros: FAIL no $$file"; exit 1; }; done
+	@python3 scripts/check_macros.py $(MACROS_REF_DEF) $(MACROS_DEF)

@@ -7,9 +7,10 @@
 #   own_checks.sh fast NETLIST FINAL_DEF PLACED_DEF (with GRADE=fast)
 #   own_checks.sh fast_reshape NETLIST FINAL_DEF BASE_FINAL_DEF (with GRADE=fast)
 #   own_checks.sh compact NETLIST FINAL_DEF PLACED_DEF (with GRADE=compact)
+#   own_checks.sh low_power NETLIST FINAL_DEF PLACED_DEF (with GRADE=low_power)
 set -u
 cd "$(dirname "$0")/.."
-outline=${1:?usage: own_checks.sh base|reshape|eco|reshape_eco|fast|fast_reshape|compact NETLIST FINAL_DEF PLACED_DEF|BASE_FINAL_DEF|START_DEF}
+outline=${1:?usage: own_checks.sh base|reshape|eco|reshape_eco|fast|fast_reshape|compact|low_power NETLIST FINAL_DEF PLACED_DEF|BASE_FINAL_DEF|START_DEF}
 netlist=${2:?}
 final_def=${3:?}
 other_def=${4:?}
@@ -106,6 +107,21 @@ case $outline in
     check vt make -s check-vt VT_DESIGN="$final_def"
     check floorplan make -s check-floorplan PLACED_DEF="$other_def"
     check pins make -s check-pins PINS_DEF="$final_def"
+    check spares make -s check-spares SPARES_DEF="$final_def" SPARES_REPORT="$log/spares_report.txt"
+    ;;
+  low_power)
+    # The low-power derivative (GRADE=low_power) in the base outline. The
+    # four-state check runs on its RTL, the clock check counts the sinks
+    # behind the gates, and pins and macros are held to the base's.
+    patched=$(sed -n 's|^+++ b/||p' eco/rtl.patch eco/low_power.patch | sort -u | sed 's|^|build/low_power/eco/src/|')
+    check scan make -s check-scan SCAN_NETLIST="$netlist" SCAN_DIR=build/checks/scan_low_power
+    check xprop make -s check-xprop XPROP_REPLACE="$(echo $patched)" XPROP_DIR=build/checks/xprop_low_power
+    check clock make -s check-clock CLOCK_DEF="$final_def" CLOCK_SPEF="${final_def%.def}.spef" \
+      CLOCK_DIR=build/checks/clock_low_power
+    check vt make -s check-vt VT_DESIGN="$final_def"
+    check floorplan make -s check-floorplan PLACED_DEF="$other_def"
+    check pins make -s check-pins PINS_DEF="$final_def"
+    check macros make -s check-macros MACROS_DEF="$final_def"
     check spares make -s check-spares SPARES_DEF="$final_def" SPARES_REPORT="$log/spares_report.txt"
     ;;
   *)
