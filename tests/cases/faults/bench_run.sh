@@ -4,7 +4,8 @@ set -u
 out=build/faults/bench
 rm -rf "$out"
 mkdir -p "$out"
-files=$(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+# DESIGN_JSON names another design description, such as a patched copy's.
+files=$(DESIGN_JSON=${DESIGN_JSON:-design.json} python3 -c 'import json, os; d = json.load(open(os.environ["DESIGN_JSON"])); print(" ".join(d["files"] + d["bench"]["files"]))')
 
 # The bench's event code comes out as one C++ function of about 95,000 lines, which takes the
 # compiler five minutes at -O1 and half a minute at -O0. The runs are short, so -O0 it is.
