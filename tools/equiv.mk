@@ -55,3 +55,47 @@ equiv: $(EQUIV_NETLIST) $(EQUIV_SYNTH_NETLIST)
 	cd -P $(EQUIV_DIR) && eqcheck --config job.yaml >run.log 2>&1; status=$$?; \
 	  grep -h 'Verdict' run.log || tail -n 20 run.log; \
 	  exit $$status
+
+# The release 1.2 RTL against the netlist of the low-power RTL
+# (GRADE=low_power), with the netlist's clock gates read as enables, proved
+# by eqcheck. eqcheck takes only a netlist as the candidate, so together
+# with make equiv (the netlist against the low-power RTL) this stands for
+# the low-power RTL against the 1.2 RTL. The 1.2 copy is the base grade's
+# (make eco-sources).
+LOW_POWER_EQUIV_DIR := $(BUILD)/equiv_rtl
+EQUIV_GOLDEN_RTL := $(addprefix build/eco/src/,$(RTL_FILES))
+
+.PHONY: equiv-low-power-rtl
+
+equiv-low-power-rtl: $(EQUIV_SYNTH_NETLIST)
+	@test "$(GRADE)" = low_power || { echo "equiv-low-power-rtl: needs GRADE=low_power"; exit 1; }
+	@test -s build/eco/src/applied.txt || { echo "equiv-low-power-rtl: no build/eco/src, run make eco-sources"; exit 1; }
+	rm -rf $(LOW_POWER_EQUIV_DIR)
+	mkdir -p $(LOW_POWER_EQUIV_DIR)/in
+	gatesyn ref --top rss $(addprefix --lib ,$(SYNTH_LIBERTY)) -o $(LOW_POWER_EQUIV_DIR)/in/golden.v \
+	  --findings $(LOW_POWER_EQUIV_DIR)/in/golden.findings $(EQUIV_GOLDEN_RTL) >$(LOW_POWER_EQUIV_DIR)/golden.log 2>&1 \
+	  || { tail -n 30 $(LOW_POWER_EQUIV_DIR)/golden.log; exit 1; }
+	cp $(EQUIV_SYNTH_NETLIST) $(LOW_POWER_EQUIV_DIR)/in/gated.v
+	{ echo "input_paths:"; \
+	  echo "  - ['in/golden.v', 'in/golden.v.boxes']"; \
+	  echo "  - ['in/gated.v', 'in/golden.v.boxes']"; \
+	  echo "verilog_design1_top: 'rss'"; \
+	  echo "verilog_design2_top: 'rss'"; \
+	  echo "liberty_files: [$$(for lib in $(SYNTH_LIBERTY); do printf "'%s', " "$$(readlink -f $$lib)"; done | sed 's/, $$//')]"; \
+	  echo "mode: replace"; \
+	  echo "reset: {core_rst_n: 0, apb_presetn: 0}"; \
+	  echo "reset_cycles: 4"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['core_clk', 'apb_pclk']"; \
+	  echo "control_rule: off"; \
+	  echo "clock_gates: as_enables"; \
+	  echo "constants: {scan_en: 0, scan_mode: 0}"; \
+	  echo "threads: 4"; \
+	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; \
+	} >$(LOW_POWER_EQUIV_DIR)/job.yaml
+	cd -P $(LOW_POWER_EQUIV_DIR) && eqcheck --config job.yaml >run.log 2>&1; status=$$?; \
+	  grep -h 'Verdict' run.log || tail -n 20 run.log; \
+	  exit $$status

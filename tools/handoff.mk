@@ -21,6 +21,10 @@ HANDOFF_RESULTS_reshape_eco := $(FLOW_WORK)/results/asap7/rss/reshape_eco
 # Release 1.4: the compact outline (GRADE=compact), from its own layout run
 HANDOFF_RESULTS_compact := $(FLOW_RESULTS)
 
+# Release 1.5: the low-power derivative (GRADE=low_power), from its own
+# layout run
+HANDOFF_RESULTS_low_power := $(FLOW_RESULTS)
+
 .PHONY: handoff layout $(addprefix handoff-,$(HANDOFF_OUTLINES))
 
 handoff: $(addprefix handoff-,$(HANDOFF_OUTLINES))
