@@ -63,6 +63,7 @@ SIGNOFF_BASE := rss_low_power
 OWN_BASE := low_power
 SIGNOFF_DESIGN := $(BUILD)/eco/src/applied.txt
 ROUTE_ECO_TCL := flow/hold_eco.tcl
+FLOOR_CONFIG := flow/low_power.mk
 else ifeq ($(GRADE),)
 SIGNOFF_BASE := rss
 SIGNOFF_RESHAPE := rss_reshape
@@ -134,9 +135,10 @@ help:
 	@echo "make spare-eco-report spares used and left by the patch (OUTLINE=base or reshape)"
 	@echo "make eco-picture     the patch's area with its spares and nets (OUTLINE=eco or reshape_eco)"
 	@echo "make ci              what CI runs"
-	@echo "make signoff         all seven outlines from a clean checkout, the whole sign-off run and own checks of each"
+	@echo "make signoff         all eight configurations from a clean checkout, the whole sign-off run and own checks of each"
 	@echo "GRADE=fast make ...  the same targets for the 1 GHz grade, built in build/fast"
 	@echo "GRADE=compact make ... the base targets for the compact outline, built in build/compact"
+	@echo "GRADE=low_power make ... the base targets for the low-power derivative, built in build/low_power"
 
 # RTL lint
 LINT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -171,7 +173,8 @@ equiv-placed: $(PLACED_DEF)
 ci:
 	scripts/ci.sh
 
-# Every outline of both grades and the compact outline from the sources, the ECO included: the whole
+# Every outline of both grades, the compact outline and the low-power derivative from the sources,
+# the ECO included, after a check that every tool and package is installed: the whole
 # sign-off run and the own checks of each. SIGNOFF_FLAGS=--release makes it
 # the release.
 FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
@@ -182,9 +185,9 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff-base signoff-reshape signoff-eco signoff-reshape-eco signoff-fast signoff-fast-reshape
 
 # One outline's miss does not stop the others' runs.
-signoff:
+signoff: signoff-preflight
 	$(MAKE) --no-print-directory -k signoff-base signoff-reshape signoff-eco signoff-reshape-eco \
-	  signoff-fast signoff-fast-reshape signoff-compact
+	  signoff-fast signoff-fast-reshape signoff-compact signoff-low-power
 
 signoff-base: layout $(SIGNOFF_DESIGN)
 	@mkdir -p $(BUILD)/signoff
@@ -228,6 +231,26 @@ handoff: handoff-compact-grade
 endif
 handoff-compact-grade:
 	$(MAKE) --no-print-directory GRADE=compact handoff-compact
+
+# Release 1.5: the low-power derivative builds in build/low_power. Its pins
+# and macros are checked against the 893 MHz base, so that is built first.
+.PHONY: signoff-low-power handoff-low-power-grade
+signoff-low-power: finish
+	$(MAKE) --no-print-directory GRADE=low_power signoff-base
+	$(MAKE) --no-print-directory GRADE=low_power handoff-low-power-power
+
+# power by part at the workload, from the sign-off run, with the views
+.PHONY: handoff-low-power-power
+handoff-low-power-power:
+	@mkdir -p $(BUILD)/handoff/low_power
+	python3 scripts/power_parts.py $(BUILD)/signoff/$(SIGNOFF_BASE) >$(BUILD)/handoff/low_power/power_parts.txt.tmp \
+	  || { rm -f $(BUILD)/handoff/low_power/power_parts.txt.tmp; exit 1; }
+	mv $(BUILD)/handoff/low_power/power_parts.txt.tmp $(BUILD)/handoff/low_power/power_parts.txt
+ifeq ($(GRADE),)
+handoff: handoff-low-power-grade
+endif
+handoff-low-power-grade:
+	$(MAKE) --no-print-directory GRADE=low_power handoff-low_power
 
 # release 1.2: the functional patch on each outline, against the patched RTL
 ECO_CONFIG_eco := rss_eco

@@ -11,3 +11,7 @@ export FREE_TEST_PORTS_IN_REPAIR = 1
 # Clock tree: the register gates of each quadrant on a gate tap of their own
 # (flow/cts.tcl)
 export GATE_TAPS = 1
+
+# Targets of the placed floorplan's own check: the macros are held to the
+# line where the base's reshape cuts (scripts/check_floorplan.tcl)
+export FLOORPLAN_BASE_STRIP = 1

@@ -118,7 +118,13 @@ foreach {name low high} $bands {
 # Macros: orientation, grid and distance from the reshape line. The strip
 # is as deep as it takes to bring utilization from 50 to 55 %.
 # An outline that is never reshaped keeps its macros out of its east band.
-if {[setting RESHAPE_CORE_SITES ""] ne ""} {
+# A derivative in the base's floorplan (FLOORPLAN_BASE_STRIP) has fewer
+# cells, so it is held to the line where the base's reshape cuts.
+if {[setting RESHAPE_CORE_SITES ""] ne "" && [setting FLOORPLAN_BASE_STRIP 0] == 1} {
+  set strip [expr {$core_width - [setting RESHAPE_CORE_SITES 0] * 0.054}]
+  set line_name "the base's reshape line"
+  set margin_limit 5.0
+} elseif {[setting RESHAPE_CORE_SITES ""] ne ""} {
   set strip [expr {$core_width - ($cell_area / 0.55 + $macro_area) / $core_height}]
   set line_name "reshape line"
   set margin_limit 5.0

@@ -195,6 +195,12 @@ $(BUILD)/handoff/compact/spare_cells.txt: $(FINAL_DEF) scripts/spare_report.py
 	  || { rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@
 
+$(BUILD)/handoff/low_power/spare_cells.txt: $(FINAL_DEF) scripts/spare_report.py
+	@mkdir -p $(@D) $(SPARES_DIR)
+	python3 scripts/spare_report.py $(FINAL_DEF) $(SPARES_SETTINGS) --list $@.tmp --report $(SPARES_DIR)/low_power.txt \
+	  || { rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+
 $(BUILD)/handoff/reshape/spare_cells.txt: $(RESHAPE_DEF) scripts/spare_report.py
 	@mkdir -p $(@D) $(SPARES_DIR)
 	python3 scripts/spare_report.py $(RESHAPE_DEF) --base $(FINAL_DEF) $(SPARES_SETTINGS) --list $@.tmp \

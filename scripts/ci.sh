@@ -2,8 +2,8 @@
 # Landing checks: sign-off's source groups, the patched bench of release 1.2,
 # the flow through global placement, equivalence, early sign-off, the
 # floorplan check and the spare cells, the 1 GHz grade's placement with its
-# early sign-off, and the compact outline's placement with its early
-# sign-off and floorplan check.
+# early sign-off, and the placement of the compact outline and of the
+# low-power derivative, each with its early sign-off and floorplan check.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -51,6 +51,7 @@ start signoff-eco-bench make -s signoff-eco-ci
 start lint make -s lint
 start fast-place-early fast_grade
 start compact-place-early compact_outline
+start low-power-place-early low_power_outline
 
 # flow through global placement, then its checks side by side
 run synth make -s synth
@@ -80,7 +81,8 @@ for name in "${steps[@]}"; do
     tail -n 40 "$log/$name.log" 2>/dev/null
   fi
 done
-for name in check-floorplan signoff-early signoff-sources signoff-eco-bench fast-place-early compact-place-early; do
+for name in check-floorplan signoff-early signoff-sources signoff-eco-bench fast-place-early compact-place-early \
+  low-power-place-early; do
   [ -f "$log/$name.log" ] && grep -E "^(ok|FAIL) |^(PASS|FAIL|OPEN|N/A) |^SIGNOFF|^figures" "$log/$name.log"
 done
 for name in check-spares check-spares-inputs; do

@@ -20,8 +20,39 @@ read_spef $run_dir/parasitics/$corner.spef
 set ::clock_tree_built 1
 read_sdc constraints/rss_$mode.sdc
 
-# Every hold end point once, classed by where its path starts and ends
-set classes {register {} input {} output {}}
+# Registers behind a register clock gate, through the buffers below it
+set gated {}
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match ICG* $master] || [string match ICGx8DC* $master]} {
+    continue
+  }
+  set pending [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+        foreach output [$load getITerms] {
+          if {[[$output getMTerm] getIoType] eq "OUTPUT"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } else {
+        dict set gated [string map {\\ {}} [$load getName]] 1
+      }
+    }
+  }
+}
+
+# Every hold end point once, classed by where its path starts and ends, and
+# register paths by whether the capturing register is behind a gate
+set classes {register {} gated {} input {} output {}}
 foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
   set start [get_property $path startpoint]
   set end [get_property $path endpoint]
@@ -30,6 +61,8 @@ foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpo
     set class output
   } elseif {[$start is_top_level_port]} {
     set class input
+  } elseif {[dict exists $gated [string map {\\ {}} [get_full_name [get_cells -of_objects $end]]]]} {
+    set class gated
   } else {
     set class register
   }
@@ -37,7 +70,11 @@ foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpo
 }
 
 set missing 0
-foreach class {register input output} {
+set reported {register input output}
+if {[dict size $gated] > 0} {
+  set reported {register gated input output}
+}
+foreach class $reported {
   set paths [lsort -real -index 0 [dict get $classes $class]]
   if {[llength $paths] == 0} {
     puts "hold: $mode $corner $class no paths"

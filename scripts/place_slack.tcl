@@ -34,6 +34,16 @@ set memories [get_cells -hierarchical -filter "ref_name =~ fake*"]
 worst "from the memories" -through [get_pins -of_objects $memories -filter "direction == output"]
 worst "into the memories" -to [get_pins -of_objects $memories -filter "direction == input"]
 
+# clock gate enables, the macro ports' and the register groups'
+set macro_gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICGx8DC*"]
+set register_gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG* && ref_name !~ ICGx8DC*"]
+if {[llength $macro_gates] > 0} {
+  worst "into the macro gate enables" -to [get_pins -of_objects $macro_gates -filter "name == ENA"]
+}
+if {[llength $register_gates] > 0} {
+  worst "into the register gate enables" -to [get_pins -of_objects $register_gates -filter "name == ENA"]
+}
+
 worst "to qm_disp_word" -to [get_ports {qm_disp_word0* qm_disp_word1*}]
 worst "into the dispatch output registers" -to [get_pins {u_dispatch.disp_word*/D u_dispatch.disp_valid*/D}]
 worst "to qm_disp_valid" -to [get_ports qm_disp_valid*]
