@@ -132,7 +132,7 @@ foreach side {west east} {
 set gate_master [$db findMaster BUFx4_ASAP7_75t_L]
 set moved {southwest 0 northwest 0 southeast 0 northeast 0 west 0 east 0}
 
-# With many register gates (GATE_TAPS), each quadrant's gates of up to 80
+# With many register gates (GATE_TAPS), each quadrant's gates of up to 40
 # registers share a tap of their own on the arm, 4 um north of the register
 # tap, and the tree builder gives that tap a tree to its gates. The gate's
 # own delay then stands in for the levels that the larger register tree
@@ -155,7 +155,7 @@ foreach iterm $sinks {
   set quadrant [expr {$y < $center_y ? "south" : "north"}][expr {$x < $center_x ? "west" : "east"}]
   $iterm disconnect
   if {$gate_taps && [string match ICG* [[[$iterm getInst] getMaster] getName]] &&
-      [llength [[[[$iterm getInst] findITerm GCLK] getNet] getITerms]] <= 81} {
+      [llength [[[[$iterm getInst] findITerm GCLK] getNet] getITerms]] <= 41} {
     $iterm connect $gate_tap_net($quadrant)
     dict incr moved $quadrant
   } elseif {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
@@ -194,10 +194,11 @@ if {[info exists ::env(CLOCK_TRUNK_LAYERS_TCL)] && $::env(CLOCK_TRUNK_LAYERS_TCL
 # Below the taps the tree builder works on each tap net, on both clock
 # gates' outputs (unlisted, their registers would get no tree) and on the
 # APB clock.
-# With gate taps, a gate of up to 80 registers drives them itself, at a
+# With gate taps, a gate of up to 40 registers drives them itself, at a
 # drive chosen by their count, because a tree below it adds two or three
-# levels to a branch that already has the gate's.
-set gate_drives {12 ICGx2 20 ICGx3 32 ICGx4 48 ICGx6p67DC 80 ICGx8DC}
+# levels to a branch that already has the gate's. Above 40 the clock slew
+# at the registers passed 60 ps at typical.
+set gate_drives {12 ICGx2 20 ICGx3 32 ICGx4 40 ICGx8DC}
 set gated_nets {}
 set sized_gates 0
 foreach inst [$block getInsts] {
@@ -206,7 +207,7 @@ foreach inst [$block getInsts] {
   }
   set gated_net [[$inst findITerm GCLK] getNet]
   set loads [expr {[llength [$gated_net getITerms]] - 1}]
-  if {$gate_taps && $loads <= 80} {
+  if {$gate_taps && $loads <= 40} {
     foreach {limit drive} $gate_drives {
       if {$loads <= $limit} {
         $inst swapMaster [$db findMaster ${drive}_ASAP7_75t_L]
