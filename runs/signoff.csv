@@ -135,6 +135,33 @@ rss_fast_reshape,setup_slack_ns,0.024876
 rss_fast_reshape,synth_cells,64145
 rss_fast_reshape,timed_endpoints,61730
 rss_fast_reshape,wire_length_um,557480
+rss_low_power,bench_descriptors_per_cycle,2
+rss_low_power,bench_dispatch_latency,5
+rss_low_power,bench_line_pair_lag0_backlog,2
+rss_low_power,bench_line_pair_lag0_descriptors_per_cycle,1.3333
+rss_low_power,bench_line_pair_lag1_backlog,2
+rss_low_power,bench_line_pair_lag1_descriptors_per_cycle,1.3333
+rss_low_power,bench_line_pair_moves_backlog,83
+rss_low_power,bench_line_pair_moves_descriptors_per_cycle,1.3542
+rss_low_power,bench_line_pair_moves_longest_stall,59
+rss_low_power,bench_line_pair_saturated_descriptors_per_cycle,1.4771
+rss_low_power,bench_line_pair_sweep_lag0_backlog,6
+rss_low_power,bench_line_pair_sweep_lag0_descriptors_per_cycle,1.3332
+rss_low_power,bench_line_pair_sweep_lag1_backlog,6
+rss_low_power,bench_line_pair_sweep_lag1_descriptors_per_cycle,1.3333
+rss_low_power,cell_area_um2,10343.6
+rss_low_power,core_area_um2,28226.3
+rss_low_power,die_area_um2,29002
+rss_low_power,excepted_endpoints,360
+rss_low_power,exceptions,14
+rss_low_power,hold_slack_ns,0.010344
+rss_low_power,max_delays_ns,1.12
+rss_low_power,period_ns,1.12
+rss_low_power,power_mw,76.2598
+rss_low_power,setup_slack_ns,0.033394
+rss_low_power,synth_cells,52834
+rss_low_power,timed_endpoints,62549
+rss_low_power,wire_length_um,488576
 rss_reshape,bench_descriptors_per_cycle,2
 rss_reshape,bench_dispatch_latency,5
 rss_reshape,bench_line_pair_lag0_backlog,2
