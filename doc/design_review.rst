@@ -7,7 +7,8 @@ example, with its fix and the run that covers it. Rows R1 to R18 come from a
 first reading of the architecture against the requirements and rows C1 to C6
 from a second reading. Rows F1 to F8 were found in the design's own runs.
 Rows R19 to R23 come from a reading of the 1 GHz grade of release 1.3, and
-rows R24 and R25 from a reading of the compact outline of release 1.4. The
+rows R24 and R25 from a reading of the compact outline of release 1.4, and
+rows R26 to R29 from a reading of the low-power derivative of release 1.5. The
 fixes are part of *rss specification* and *rss interface*. ``test=`` names a
 testbench run, ``make model`` a Murphi model (the broken variant that must
 fail is given), and the queue model, trial synthesis and trial placement are
@@ -417,3 +418,52 @@ the runs of those names.
        relative figure only.
      - ``make GRADE=compact place-ir`` in run ``compact_a``, sign-off
        ``ir`` and ``make GRADE=compact ir-alignments`` on run ``compact_b``
+   * - R26
+     - The macro gates were put behind the base's BUFx12f for each macro.
+       That buffer took 59 ps at SS to drive a bank's two pins; with a gate
+       after it a bank branch grows by 23 ps (ICGx8DC), 49 ps (ICGx4) or
+       167 ps (ICGx1), and R's by about 61 ps. The base's macro pins reach
+       324 ps, so with ICGx4 every gated pin above 301 ps passes 350 ps.
+     - high
+     - Each macro gate takes the buffer's place, one a pin, fed from the
+       net that feeds the nearest register leaf, at the ICGx8DC's strength,
+       which the wrapper names. At SS the derivative's sinks reach
+       323.9 ps, the base's 323.7 ps, and skew is 48.9 ps at SS and
+       31.5 ps at FF. The planted fault ``low_power_macro_gates_small``
+       (the bank gates as ICGx1) reads 448.2 ps and fails the check.
+     - ``make check-clock GRADE=low_power`` on runs ``low_power_b`` and
+       ``low_power_d`` and in the own checks of its sign-off
+   * - R27
+     - The rule that a gate enable comes from a register or one small level
+       of logic excludes the bank queue entries, whose enable is an OR over
+       the events of the cycle with the window compare and the allocation.
+       The real budget at SS is 840 to 965 ps.
+     - low
+     - The rule is replaced by that budget, and the placed slack has
+       classes into the macro and the register gate enables. At placement
+       they read +212.8 and +202.8 ps at SS, against +45.3 ps register to
+       register.
+     - ``make GRADE=low_power place-slack``, run ``low_power_d``
+   * - R28
+     - The limits state no insertion, skew or fast-corner hold margin,
+       though gating moves all three.
+     - low
+     - None in the limits. The project's checks count every sink behind a
+       gate: the clock check takes every register clock pin that a clock
+       reaches, gates passed through, and the hold check splits register
+       paths by a gated capture. Run ``low_power_c`` shows what the checks
+       caught: 130.6 ps of skew with a tree below every gate.
+     - ``make check-clock``, ``make hold-paths`` on runs ``low_power_c``
+       and ``low_power_d``
+   * - R29
+     - The 78 mW assumes that sign-off's power charges a gated macro pin at
+       its enable duty. If it charged every clock pin at the full clock
+       rate, the figure would stay near 147 mW whatever the gating does.
+     - medium
+     - Settled on the first gated layout before the register gating was
+       built: sign-off's activity of each gated macro clock is its port's
+       enable duty (bank 0 ``rclk`` 0.2380 for ``ren_in`` 0.2379), and its
+       power read 83.8 mW with the SRAM clock pins at 23.8 mW. No fault of
+       the command is listed.
+     - sign-off ``power`` of run ``low_power_b`` against ``make
+       enable-duty`` of that run

@@ -1051,3 +1051,100 @@ Known limitations
 * The project's own equivalence job finds a one-gate change at an output
   within its budget, but not one deep in the logic (*Own checks and their
   failing inputs*).
+
+Low-power derivative
+====================
+
+Release 1.5 adds a low-power derivative of the 893 MHz block for the same
+slot: the base's die (240.84 x 120.42 um), pins on the base's tracks and
+macros at the base's places, with the function of release 1.2 and clock
+gating on the SRAM ports and on 374 register groups (``make
+GRADE=low_power``, sign-off configuration ``rss_low_power``). It is a drop-in
+replacement for the base at the top: the LEF abstract has the same
+outline, pins and blockage layers, and the ports, registers and software
+view of the interface specification do not change. Figures below are those
+of run ``low_power_d`` and its sign-off run. ``make handoff`` writes its
+views into ``build/low_power/handoff/low_power/``, with the file names of
+the other outlines (Hand-off files), and ``power_parts.txt`` with the power
+by part at the workload.
+
+.. list-table:: The low-power derivative against the base
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Base (893 MHz)
+     - Low-power derivative
+   * - die, pins, macros
+     - 240.84 x 120.42 um
+     - the same (``make GRADE=low_power check-pins``, ``check-macros``)
+   * - power at the workload, TT
+     - 154.1 mW
+     - 76.3 mW, an estimate (see below)
+   * - leakage at SS
+     - 2.879 mW
+     - 2.896 mW, 0.189 mW of it in standard cells
+   * - static drop, worst rail
+     - 2.01% as built
+     - 1.17% as built
+   * - clock insertion at SS, registers and macro pins
+     - 281.5 to 323.7 ps
+     - 275.0 to 323.9 ps
+   * - clock insertion at FF
+     - 171.7 to 192.2 ps
+     - 169.6 to 201.0 ps
+   * - setup at SS
+     - +61.8 ps (1.2 patch)
+     - +33.4 ps
+   * - minimum input delay asked of the top
+     - none
+     - none
+   * - cells, synthesized
+     - 64,004 (1.2 RTL)
+     - 52,834
+   * - utilization, routed
+     - 52.6%
+     - 49.8%
+   * - spare cells
+     - 1,812 in 151 clusters
+     - the same lattice and types
+   * - step after routing
+     - none
+     - a hold ECO for paths from the inputs (``flow/hold_eco.tcl``)
+
+Power. The figure is sign-off's power at typical on the workload's activity
+with each SRAM at the limits' 1.5 mW, which sign-off counts on top of the
+views. The SRAM clock pins draw 23.8 mW against 93.8 mW in the base, as the
+fake views count it: they charge each clock edge whether or not the port is
+enabled. A compiled macro with an internal enable already draws less in
+an idle cycle, so on real views the base would draw less than 154 mW and the
+saving would be smaller. Power planning at the top should take 76 mW as an
+estimate and use the register part (sequential 8.7, clock tree and gates
+5.8, combinational 3.6 mW) as the firmer figure.
+
+The clock gates as the top's timing sees them. There are 413 gates inside
+the block. Each macro clock pin has its own ICGx8DC, enabled by that port's
+enable, and the register gates sit below the four quadrant taps of the
+block's own tree. All of them lie behind ``core_clk``, so the top sees one
+clock pin, as before: the Liberty views carry the block's insertion at each
+corner and no generated clock. In scan shift ``scan_en`` opens every gate,
+so the chains shift as in the base. A gate's functional enable comes from
+registers inside the block, and its test enable from ``scan_en``, which
+the functional mode holds at 0, so the top has no path of its own to a
+gate. The corner
+reports' clock lines count the gates' own clock pins too, and so read
+257.3 ps as the earliest at SS, before the registers.
+
+Hold. At the fast corner every register-to-register path keeps at least
+10.3 ps beyond the 8 ps of uncertainty (13.1 ps into gated registers), every
+path from an input 13.5 ps and every path to an output 42.0 ps (``make
+GRADE=low_power hold-paths``), so flat chip timing has the 6 ps that it may
+take and the top gives no input a minimum delay.
+
+What else differs. The netlist is the low-power RTL's synthesized at
+1.120 ns, laid out afresh, so instance and register names differ from the
+base's (the gated ring entries are ``g_column[c].g_row[r].entry`` in each
+bank queue). Equivalence of the netlist with the low-power RTL is proved
+(sign-off ``equiv``); equivalence with the 1.2 RTL is not (the plan,
+section Low-power derivative). Its design repair ran with the test ports
+free, as in the compact outline, so no slew step follows routing.

@@ -2329,3 +2329,272 @@ Hierarchy
 The design is closed flat, as one partition, so there is no timing across a
 hierarchy to check and no flat-timing script is needed. The whole IR budget of
 3% is ours.
+
+Low-power derivative
+====================
+
+Release 1.5 adds a derivative of the 893 MHz block that draws at most 90 mW
+at the workload at typical, against the 154.1 mW of the released base, and
+gets there by clock gating. It has the function of release 1.2, all 21
+macros and the base's exact outline (240.84 x 120.42 um), pins (sides,
+layers, order and tracks) and macro places and orientations, so it drops
+into the base's slot. Every limit of the 893 MHz grade holds, as listed for
+the compact outline above. The change is ``eco/low_power.patch``, which
+make applies to the patched copy after ``eco/rtl.patch``, so the frozen RTL
+and the 1.2 patch stay as they are. It is built with
+``make GRADE=low_power ...`` into ``build/low_power`` as the flow variant
+``low_power`` (``flow/low_power.mk``) and signed off with
+``signoff/rss_low_power.toml``. The seven released configurations rebuild
+byte-identical.
+
+Where the power goes
+--------------------
+
+The sign-off power of the released base, split by ``scripts/power_parts.py``
+from the run's per-instance table (run ``low_power_a``, on the release 1.4
+run's ``rss_eco``, which is the 1.2 function in the base outline), at
+typical with the workload's activity:
+
+.. list-table:: Power by part, mW
+   :header-rows: 1
+   :widths: 34 14 14 38
+
+   * - Part
+     - Base (1.2)
+     - Derivative
+     - Note
+   * - SRAM clock pins
+     - 93.79
+     - 23.84
+     - the fake views charge 1.345 pJ on every clock edge
+   * - SRAM fixed, 21 x 1.5 mW
+     - 31.50
+     - 31.50
+     - the limits' figure for the drop, counted in the power
+   * - SRAM leakage
+     - 2.71
+     - 2.71
+     -
+   * - SRAM outputs
+     - 0.07
+     - 0.07
+     -
+   * - Sequential
+     - 15.41
+     - 8.71
+     - flops, clock pin and output
+   * - Clock tree
+     - 6.88
+     - 5.32
+     - buffers and inverters on clock nets
+   * - Clock gates
+     - 0.00
+     - 0.45
+     - 2 gates in the base, 413 in the derivative
+   * - Combinational
+     - 3.75
+     - 3.64
+     -
+   * - Cell leakage
+     - 0.02
+     - 0.02
+     -
+   * - Total
+     - 154.12
+     - 76.26
+     - sign-off ``power_mw``
+
+The derivative's column is the sign-off of run ``low_power_d``. The SRAM clock pins are 61%
+of the base. Each pin takes 2.40 mW at 893 MHz whatever its port does,
+because the fake views charge each edge whether or not the port is
+enabled. The SRAM part of the saving is therefore an estimate as the fake
+views count it: a compiled macro with an internal enable already draws less
+in an idle cycle than in an access, so on real views part of the 70 mW
+would be there without the gates.
+
+Enable duty
+-----------
+
+``scripts/enable_duty.py`` reads the duty of every SRAM port enable, and of
+every register group that shares a write enable, from the workload's
+activity as sign-off records it. A group in the base is a set of flops
+whose feedback mux shares one select net. It found the select of 9,575 of
+the 9,669 flops that synthesis wrote with an enable.
+
+.. list-table:: SRAM ports in the workload (run low_power_a)
+   :header-rows: 1
+   :widths: 30 22 22 26
+
+   * - Macro
+     - Port
+     - Enable duty
+     - Gated
+   * - B0 to B15 (banks)
+     - read, write
+     - 0.230 to 0.246
+     - yes, each port
+   * - H0, H1 (hold files)
+     - read, write
+     - 0.000
+     - yes, each port
+   * - R (history)
+     - one port
+     - 0.219
+     - yes
+   * - T0, T1 (tables)
+     - one port
+     - 0.964
+     - no
+
+Both lanes read their table copy in nearly every cycle at line rate, so T0
+and T1 stay on the free-running clock. Gating them would save about 0.17
+mW (2 pins x 2.40 mW x 0.036) for two more gates in the lanes' read path.
+
+Width threshold
+---------------
+
+A gate replaces one feedback mux a bit. In the typical view an ICGx1 is
+0.262 um2 and the AO32 that synthesis uses for most feedback muxes is 0.117
+um2, so a gate saves area from three bits on. For power, a scan flop takes
+1.205 fJ a cycle on its clock pin when its data holds (measured over the
+6,980 quiet SDFHx1 of the base), and a small gate takes 0.343 + 2.27 d fJ a
+cycle at enable duty d (measured on the base's two gates). Gating N bits
+saves power when 0.343 + 2.27 d < N (1 - d) 1.205 fJ. We gate a group when
+it has at least three bits and passes that test, which for d up to 0.5
+is three bits and for the line-rate words (d = 0.943) is 37 bits.
+
+Gated groups
+------------
+
+.. list-table:: Register groups on gated clocks (duty from run low_power_d)
+   :header-rows: 1
+   :widths: 34 10 10 30 16
+
+   * - Group
+     - Gates
+     - Bits
+     - Enable
+     - Duty
+   * - Bank queue ring entries
+     - 288
+     - 5,184
+     - a new entry or a merge into this entry
+     - 0.0131
+   * - Hold buffer write queue entries
+     - 8
+     - 504
+     - a push at this entry
+     - 0.0000
+   * - Retire FIFO entries
+     - 32
+     - 352
+     - a push at the write pointer
+     - 0.0589
+   * - Queue enable words
+     - 8
+     - 256
+     - an APB write of the word, or the reset
+     - 0.0008
+   * - Bank queue probe fields
+     - 16
+     - 176
+     - a probe group arrives
+     - 0.0000
+   * - Sweep loads
+     - 4
+     - 160
+     - a sweep answer of the pair's four banks
+     - 0.0125
+   * - Bank queue sweep addresses
+     - 16
+     - 96
+     - a sweep arrives
+     - 0.0031
+   * - Table maintenance answer
+     - 1
+     - 72
+     - the capture state
+     - 0.0132
+   * - Rebalancer table word
+     - 1
+     - 64
+     - a fetch is acknowledged
+     - 0.0125
+
+With the rebalancer's two gates of release 1.0 (406 bits) and the 37 macro
+gates the derivative has 413 gates. The queue enable words are the only
+gated group with a reset value, and their enable holds the reset, so they
+are clocked while the synchronized reset is asserted. The other groups
+have no reset in the 1.2 RTL either. Left on the free-running clock are the
+line-rate words of ingress, the lanes and dispatch (63 to 134 bits at
+duty 0.94 to 0.95, which the test above passes only just, so the gate and
+its enable path would buy less than a tenth of a milliwatt), the banks'
+write data (duty 0.999), and groups of up to six bits and the counters
+whose enable the tool could not separate from their adders. The bank
+queue window copies (317 bits, duty 0.13) pass the test and are not gated
+in this release.
+
+Each gate's test enable is ``scan_en``, so every gated clock runs in shift
+and every chain shifts. A gated group has no enable mux, so the patched RTL
+checks each gate against the write it stands for: a port clock or entry
+clock must have an edge exactly where its write (or the port's enable) is
+set, or the chains shift. These checks are in the SRAM wrappers, the ring
+entries, the retire FIFO entries and the hold write queue entries, and each
+was seen to fire on a planted fault (``tests/cases/faults/low_power_*``).
+
+Macro gates and the clock tree
+------------------------------
+
+Each macro clock pin gets its own gate of the ICGx8DC's strength in the
+SRAM wrapper, enabled by the port's own enable, which still goes to the
+macro's pin too. In layout the gate takes the place of the base's
+BUFx12f for that macro: it comes off the clock net with the macro pins,
+and after the tree is built it is fed from the net that feeds the nearest
+register leaf and placed just outside the macro edge beside its pin, in
+the tree's LVT cells. The macro branches keep about the base's delay: at SS
+the derivative's sinks reach 323.9 ps (run ``low_power_d``) and the base's
+323.7 ps.
+
+The register gates hang on four gate taps, one a quadrant, placed on the
+arm 4 um north of the register tap, and the tree builder gives each tap a
+tree to its gates. A gate of up to 40 registers drives them without a tree
+of its own, at a drive chosen by their count (ICGx2 up to 12, ICGx3 up to
+20, ICGx4 up to 32, ICGx8DC up to 40), because a tree below a gate adds two
+or three levels to a branch that already has the gate's. Run
+``low_power_c`` shows why: with a tree below every gate the gated
+registers came 130 ps after the earliest flops. The twelve larger gates
+(the rebalancer's two, the hold write queue entries, the table word and
+the answer) keep a buffer on the arm and a tree below, as the rebalancer's
+gates have in the base. Above 40 registers a gate alone gave the clock
+more than the 60 ps slew limit at typical (run ``low_power_d``). The
+design repair later upsizes most register gates for their enable timing.
+At SS the sinks run from 275.0 to 323.9 ps (48.9 ps of skew), at FF from
+169.6 to 201.0 ps (31.5 ps). The base keeps its clock
+tree, because the gate taps are a setting of the variant (``GATE_TAPS``).
+
+Enable timing
+-------------
+
+A gate's enable must meet setup at the gate's clock pin, which leads the
+register pins by the gate, and the gate's enable setup is 65 to 115 ps at
+SS. The worst enable paths are an OR over the events of the cycle with the
+window compare and the allocation, into the ring entries' gates. The
+placed slack gets two classes of its own (``make place-slack``): into the
+macro gate enables +212.8 ps and into the register gate enables +202.8 ps
+at SS in run ``low_power_d``, against +45.3 ps register to register.
+
+Equivalence
+-----------
+
+The netlist is proved equal to the low-power RTL by ``make equiv
+GRADE=low_power``. The low-power RTL against the 1.2 RTL cannot be matched
+flop for flop, because a gated register's next state depends on its clock.
+The equivalence tool can read a register gate as an enable, and ``make
+equiv-low-power-rtl GRADE=low_power`` asks it to prove the 1.2 RTL against
+the low-power netlist that way. It does not prove it: the macros are black
+boxes compared at their pins, and a gated macro clock pin differs from a
+free-running one whatever the enable (the first difference is
+``u_hold.g_ram[0].u_ram.u_ram.rclk``). The step stays in as a listed miss.
+What stands instead is the released bench on the patched RTL and the
+netlists (16 items, throughput 2.0, latency 5), the gate checks above, and
+the four-state check after reset.

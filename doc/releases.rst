@@ -7,6 +7,56 @@ SIGNOFF_FLAGS=--release``), whose record is in ``runs/signoff.rst``
 together with the tables of targets and results of every configuration.
 The notes of 1.0 and 1.1 are those that the README gave at each release.
 
+Release 1.5
+-----------
+
+Release 1.5 is signed off. Its release run on a clean checkout of commit
+1587264 (``make -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=4
+THREADS=4``, 128 minutes) checked the installed tools and packages first,
+rebuilt all eight configurations, with the seven released DEFs
+byte-identical to release 1.4's, and gave SIGNOFF PASS on ``rss`` (30
+groups passed, faults 18 of 18), ``rss_eco`` (31, 2 of 2),
+``rss_reshape_eco`` (31, 2 of 2), ``rss_fast`` (31, 3 of 3),
+``rss_fast_reshape`` (31, 2 of 2), ``rss_compact`` (30, 4 of 4) and
+``rss_low_power`` (30, 9 of 9). ``rss_reshape`` failed ``faults`` alone:
+the disk filled during the run, and four of its six planted faults could
+not copy the project. With space freed its release sign-off ran again in
+the same checkout (``runs/signoff.rst``, Release 1.5 run). The own checks
+passed on all eight, and every ``record`` group matched. Release 1.5 is
+tag ``v1.5``.
+
+Release 1.5 added, against 1.4:
+
+* The low-power derivative (``rss_low_power``, flow variant
+  ``low_power``, ``make GRADE=low_power`` in ``build/low_power``): the
+  release 1.2 RTL with ``eco/low_power.patch``, at 893 MHz in the base's
+  outline, pins and macro places, 76.3 mW at the workload against 154.1 mW
+  (an estimate, as the fake SRAM views count it). Each SRAM port but the
+  tables' has a clock gate in its wrapper that takes the place of the
+  base's macro buffer, and 374 register groups are written on gated clocks
+  with no enable mux (*rss specification*, Low-power derivative). The gate
+  checks in the patched RTL fire on five planted faults.
+* Its clock tree: the small register gates on a gate tap a quadrant and
+  sized to their registers, the larger ones on the arm as in the base
+  (runs ``low_power_c`` and ``low_power_d``). Insertion 275.0 to 323.9 ps
+  and skew 48.9 ps at SS.
+* ``scripts/power_parts.py`` and ``scripts/enable_duty.py`` (``make
+  power-parts``, ``make enable-duty``), which split a sign-off run's power
+  by part and read the enable duty of every port, gate and register group
+  from its workload activity (run ``low_power_a``). Sign-off charges a gated
+  clock at its duty (run ``low_power_b``).
+* Own checks ``make check-macros`` (the macros against the base's) and the
+  low-power derivative's ``check-pins``; ``make place-slack`` classes into
+  the gate enables, ``make hold-paths`` a class of gated captures.
+* ``make signoff`` builds eight configurations and first runs ``make
+  signoff-preflight``, which fails on a missing tool or package.
+* CI also places the low-power derivative with its early check and
+  floorplan check.
+* The lane assertion's fault was traced (``runs/assertions_reset.rst``):
+  the four idle slots matched because their bucket registers start at 0 in
+  the simulator, so a new assertion checks that a match at T is with an
+  active or granted slot, and the fault is now caught by it.
+
 Release 1.4
 -----------
 

@@ -73,3 +73,8 @@ sign-off compact_a (dev),sign-off (compact_a),40.6,0,2.6,0,0,10874.0
 compact_b,hold ECO,20.7,0,13.1,0,0,
 sign-off compact_b (dev --record),sign-off (compact_b),40.6,0,12.3,0,0,10874.9
 fast_free (trial),detailed route,20.0,0,,0,,
+low_power_b,detailed route,43.9,0,12.8,0,0,
+low_power_c,detailed route,,,,0,0,
+low_power_d,hold ECO,33.4,0,10.3,0,0,10344
+sign-off low_power_d (dev --record),sign-off (low_power_d),33.4,0,10.3,0,0,10344
+release 1.5 rss_low_power,sign-off (release),33.4,0,10.3,0,0,10344
