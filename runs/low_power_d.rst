@@ -69,7 +69,9 @@ and design repair ran with the test ports free, so no slew step follows
 routing. The design repair later upsized most register gates to the
 ICGx8DC for their enable timing.
 
-Clock check of the routed layout, every register and macro pin counted,
+``runs/layout_units_low_power.png`` is the routed layout by unit (``make
+GRADE=low_power unit-picture OUTLINE=low_power``). Clock check of the
+routed layout, every register and macro pin counted,
 the gated ones included:
 
 .. code-block:: text
