@@ -45,6 +45,12 @@ compact_outline() {
   make -s GRADE=compact place && make -s GRADE=compact signoff-early && make -s GRADE=compact check-floorplan
 }
 
+# the low-power derivative through global placement, its early sign-off
+# and its floorplan check
+low_power_outline() {
+  make -s GRADE=low_power place && make -s GRADE=low_power signoff-early && make -s GRADE=low_power check-floorplan
+}
+
 # sources only, beside the flow
 start signoff-sources make -s signoff-ci
 start signoff-eco-bench make -s signoff-eco-ci
