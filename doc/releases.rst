@@ -21,7 +21,8 @@ groups passed, faults 18 of 18), ``rss_eco`` (31, 2 of 2),
 ``rss_low_power`` (30, 9 of 9). ``rss_reshape`` failed ``faults`` alone:
 the disk filled during the run, and four of its six planted faults could
 not copy the project. With space freed its release sign-off ran again in
-the same checkout (``runs/signoff.rst``, Release 1.5 run). The own checks
+the same checkout and passed (31 groups, faults 6 of 6; ``runs/signoff.rst``,
+Release 1.5 run). The own checks
 passed on all eight, and every ``record`` group matched. Release 1.5 is
 tag ``v1.5``.
 
