@@ -62,7 +62,15 @@ equiv: $(EQUIV_NETLIST) $(EQUIV_SYNTH_NETLIST)
 # with make equiv (the netlist against the low-power RTL) this stands for
 # the low-power RTL against the 1.2 RTL. The 1.2 copy is the base grade's
 # (make eco-sources).
-LOW_POWER_EQUIV_DIR := $(BUILD)/equiv_rtl
+#
+# LOW_POWER_EQUIV_MACRO_GATES=buffered asks the same of a copy of the netlist
+# in which each of the 37 macro clock gates (ICGx8DC) is a buffer from its
+# clock, so that the macros' clock pins match and the register gates are
+# left; the run goes to $(BUILD)/equiv_rtl_buffered, and any other count of
+# gates than 37 stops it.
+LOW_POWER_EQUIV_MACRO_GATES ?= kept
+LOW_POWER_MACRO_GATE_COUNT := 37
+LOW_POWER_EQUIV_DIR := $(BUILD)/equiv_rtl$(if $(filter buffered,$(LOW_POWER_EQUIV_MACRO_GATES)),_buffered)
 EQUIV_GOLDEN_RTL := $(addprefix build/eco/src/,$(RTL_FILES))
 
 .PHONY: equiv-low-power-rtl
@@ -76,6 +84,14 @@ equiv-low-power-rtl: $(EQUIV_SYNTH_NETLIST)
 	  --findings $(LOW_POWER_EQUIV_DIR)/in/golden.findings $(EQUIV_GOLDEN_RTL) >$(LOW_POWER_EQUIV_DIR)/golden.log 2>&1 \
 	  || { tail -n 30 $(LOW_POWER_EQUIV_DIR)/golden.log; exit 1; }
 	cp $(EQUIV_SYNTH_NETLIST) $(LOW_POWER_EQUIV_DIR)/in/gated.v
+	case "$(LOW_POWER_EQUIV_MACRO_GATES)" in \
+	  kept) ;; \
+	  buffered) n=$$(perl -0777 -i -pe '$$n += s{ICGx8DC_ASAP7_75t_R\s+(\S+)\s+\(\s*\.GCLK\((\w+)\),\s*\.CLK\((\w+)\),\s*\.ENA\(\w+\),\s*\.SE\(\w+\)\s*\);}{BUFx2_ASAP7_75t_R $$1 (.A($$3), .Y($$2));}g; END { print STDERR "$$n\n" }' \
+	    $(LOW_POWER_EQUIV_DIR)/in/gated.v 2>&1); \
+	    echo "equiv-low-power-rtl: $$n macro clock gates made buffers"; \
+	    test "$$n" = $(LOW_POWER_MACRO_GATE_COUNT) || { echo "equiv-low-power-rtl: expected $(LOW_POWER_MACRO_GATE_COUNT) macro clock gates"; exit 1; } ;; \
+	  *) echo "equiv-low-power-rtl: LOW_POWER_EQUIV_MACRO_GATES is kept or buffered"; exit 1 ;; \
+	esac
 	{ echo "input_paths:"; \
 	  echo "  - ['in/golden.v', 'in/golden.v.boxes']"; \
 	  echo "  - ['in/gated.v', 'in/golden.v.boxes']"; \
