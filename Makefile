@@ -126,6 +126,8 @@ help:
 	@echo "make spare-picture   routed layout with the spare cells marked (OUTLINE=base or reshape)"
 	@echo "make check-reshape   reshaped layout against the base: pins, macros, utilization, moved cells"
 	@echo "make equiv-reshape   equivalence of the reshaped netlist with the RTL"
+	@echo "make equiv-low-power-rtl  GRADE=low_power: the 1.2 RTL against the gated netlist, a listed miss"
+	@echo "                     (LOW_POWER_EQUIV_MACRO_GATES=buffered: macro gates made buffers in a copy)"
 	@echo "make check-clone     a cloned register, compared by name and paired with its original"
 	@echo "make model           queue model and the two Murphi models (outside CI)"
 	@echo "make ir-alignments   sign-off drop at the four alignments of the bump grid (-j 2)"

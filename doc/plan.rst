@@ -2594,7 +2594,11 @@ equiv-low-power-rtl GRADE=low_power`` asks it to prove the 1.2 RTL against
 the low-power netlist that way. It does not prove it: the macros are black
 boxes compared at their pins, and a gated macro clock pin differs from a
 free-running one whatever the enable (the first difference is
-``u_hold.g_ram[0].u_ram.u_ram.rclk``). The step stays in as a listed miss.
+``u_hold.g_ram[0].u_ram.u_ram.rclk``). With the 37 macro gates made
+buffers in a copy of the netlist (``LOW_POWER_EQUIV_MACRO_GATES=buffered``),
+so that only the register gates stay, it gives no answer within 900 s
+(run ``low_power_equiv``), so the register gating is not proved against
+the 1.2 RTL either. Both steps stay in as listed misses.
 What stands instead is the released bench on the patched RTL and the
 netlists (16 items, throughput 2.0, latency 5), the gate checks above, and
 the four-state check after reset.

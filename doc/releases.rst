@@ -57,6 +57,12 @@ Release 1.5 added, against 1.4:
   the four idle slots matched because their bucket registers start at 0 in
   the simulator, so a new assertion checks that a match at T is with an
   active or granted slot, and the fault is now caught by it.
+* Not proved: the low-power RTL against the 1.2 RTL. The equivalence
+  check, with the gates read as enables, fails at the gated macro clock
+  pins, and with those gates made buffers in a copy of the netlist it gives
+  no answer within 900 s (run ``low_power_equiv``). The bench, the gate
+  checks and the proof of the netlist against the low-power RTL stand
+  instead.
 
 Release 1.4
 -----------
