@@ -1,14 +1,16 @@
 Low power equiv: the low-power netlist against the 1.2 RTL
 ===========================================================
 
-Issue item 7 asks for the equivalence of the low-power RTL with the 1.2 RTL
-if the equivalence check can treat a clock gate as an enable, or else a
-plain statement that it was not proved and what stands instead. It was not
-proved. This record gives the two runs behind that statement. Both were
-made on commit d6ea97d, whose RTL, patches, constraints and synthesis
-script are those of the release commit 1587264; the low-power netlist
-(``build/low_power/eco/synth/rss.v``, sha256 ``bda6f580d593a1d2...``) was
-synthesized in the same checkout, and the 1.2 RTL is ``make eco-sources``.
+The targets of the low-power derivative ask for the equivalence of the
+low-power RTL with the 1.2 RTL if the equivalence check can treat a clock
+gate as an enable, or else a plain statement that it was not proved and
+what stands instead. It was not proved. This record gives the two runs
+behind that statement. The first was made in a checkout of commit ecec746,
+the second with the change of commit d6ea97d that adds its option; the RTL,
+patches, constraints and synthesis script of both are those of the release
+commit 1587264. The low-power netlist (``build/low_power/eco/synth/rss.v``,
+sha256 ``bda6f580d593a1d2...``) was synthesized in the same checkout, and
+the 1.2 RTL is that of ``make eco-sources``.
 
 .. list-table::
    :header-rows: 1
