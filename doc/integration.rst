@@ -599,7 +599,9 @@ and no retire until ``qm_link_up`` rises, and then returns its whole dispatch
 credit and starts again with 16 retire credits a lane. The same rule holds
 after a core reset alone, in mid-traffic (*rss interface*, section Link-up
 rule). An APB reset alone leaves the core, the registers and any move in
-progress running.
+progress running. The top may stop ``apb_pclk`` low at any time, and an
+access in progress then ends after the clock runs again (*rss interface*,
+section Resets).
 
 
 Throughput
@@ -607,8 +609,12 @@ Throughput
 
 The block takes two descriptors a cycle. Each bank queue holds 18 entries,
 which lets two line-rate flows whose buckets fall in one bank, one on each
-lane, keep up with minimum-size 800 GbE. Both outlines have the same
-netlist, so the figures below hold for both.
+lane, keep up with minimum-size 800 GbE. Line rate is kept when it falls on
+up to three buckets of one bank, and not when it falls on four. The bank
+then takes retires more slowly than descriptors are accepted, and the queue
+manager must withhold dispatch credit before it holds 4,095 words of one
+bucket (*rss interface*, Link-up rule). Both outlines have the same netlist,
+so the figures below hold for both.
 
 .. list-table:: Throughput and latency
    :header-rows: 1
@@ -629,6 +635,19 @@ netlist, so the figures below hold for both.
    * - the same pair, saturated
      - 1.4756 descriptors a cycle
      - ``test=credits``
+   * - line rate over three buckets of one bank, retires 64 cycles after
+       dispatch
+     - 1.333 descriptors a cycle, at most 14 waiting
+     - no bench run
+   * - line rate over four buckets of one bank, retires 64 cycles after
+       dispatch
+     - 1.23 descriptors and 1.0 retires a cycle, with 1,224 waiting and
+       2,759 words in the queue manager after 12,000 cycles, both growing
+     - no bench run
+   * - the same with four, six and eight buckets, and a queue manager that
+       stops returning credit once it holds 3,000 words
+     - about 1.07, 0.82 and 0.69 descriptors a cycle
+     - no bench run
 
 
 Power

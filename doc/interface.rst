@@ -191,10 +191,14 @@ and initialization), and from the start of a move's replay until its slot is
 released. With dispatch and retire credits returned at full rate, buckets
 spread evenly, no slot active, no epoch sweep running and no APB table
 access, ``parse_ready`` stays high and the block takes two descriptors every
-cycle. A move costs one acceptance cycle for its probe bubble, two for the
-table write and about half its parked list for the replay. An epoch sweep
-costs one acceptance cycle in 16 for at least 4,096 cycles, and a
-``TBL_DATA`` access costs two (write) or one (read).
+cycle. A move costs one acceptance cycle for its probe bubble and two or
+three for the table write. The replay of a parked list of N descriptors
+costs up to 8 + r + ceil(r/21) more, where r = ceil(N/2), 59 for a list of
+95. That bound holds while no retire reaches the bucket's bank during the
+replay. Retires into that bank, the replayed bucket's own included, go ahead
+of replay reads and lengthen the hold (see *rss specification*, section Move
+cost). A ``TBL_DATA`` access costs up to three acceptance cycles, and an
+epoch sweep up to 768.
 
 Two full-rate flows whose buckets fall in one bank (``bucket[4:1]``), one on
 each lane, are accepted at about 1.47 descriptors a cycle, because each of
@@ -233,6 +237,12 @@ The queue manager holds 16 retire credits per lane after link-up, spends one
 for each retire it sends on that lane, and gets one back for each pulse on
 ``qm_retire_credit[i]``. The block sends at most one pulse a lane a cycle.
 
+Lane events go ahead of retires in a bank queue, and a FIFO head that waits
+for its bank holds the retires behind it. A bank that takes line rate on four
+or more of its buckets therefore takes retires more slowly than descriptors
+are accepted, and it delays the retires of the other banks (see *rss
+specification*, section Two full-rate flows in one bank).
+
 
 Link-up rule
 ============
@@ -254,7 +264,7 @@ The queue manager must:
 * enqueue dispatch words to each queue in dispatch-cycle order, lane 0 first,
 * retire every dispatched word exactly once with its bucket tag, including a
   word it drops,
-* hold at most 4,095 words of any one bucket,
+* withhold dispatch credit before it holds 4,095 words of any one bucket,
 * send no credit and no retire while ``qm_link_up`` is low, and never retire a
   word that was dispatched before ``qm_link_up`` fell,
 * send a retire only against a retire credit, and at most one retire and one
@@ -307,7 +317,7 @@ core-side register file by a four-phase request and acknowledge pair through
 two-flop synchronizers. The core acts within a few ``core_clk`` cycles, and
 the acknowledge takes two or three ``apb_pclk`` edges to come back. An access
 that follows another closely also waits for the previous handshake to return
-to zero. At the functional clocks the testbench runs, every access ends after
+to zero. At the functional clocks the testbench runs, an access ends after
 this many wait states:
 
 .. list-table::
@@ -324,7 +334,7 @@ this many wait states:
      - 5
      - all twelve bench runs
    * - ``TBL_DATA`` read or write
-     - 6
+     - 6, more while the table port is busy
      - all twelve bench runs
    * - any access while the core is in reset or initialization
      - 2, with ``apb_pslverr``
@@ -343,6 +353,9 @@ The bounds for verification are:
 * While the core is in reset or initialization, an access ends in the third
   access-phase cycle with ``apb_pslverr`` high and no effect. No request
   reaches the core.
+* The first access after an APB reset while the core is in reset or
+  initialization ends within 8 wait states with ``apb_pslverr`` and no
+  effect.
 
 An access to an unmapped address ends with ``apb_pslverr`` high and has no
 effect. A write to a read-only register is ignored and ends without error.
@@ -386,7 +399,8 @@ Map
      - ``STATUS``
      - RO
      - 0x0000_0001
-     - [0] ``INIT_DONE``, [15:8] active slots, [31:16] epoch number (wraps)
+     - [0] ``INIT_DONE``, [15:8] number of active slots, [31:16] epoch
+       number (wraps)
    * - 0x014
      - ``ERR``
      - RW1C
@@ -421,8 +435,9 @@ Map
      - ``REBAL_LAST``
      - RO
      - 0
-     - [31] valid, [26:16] bucket, [15:8] old queue, [7:0] new queue of the
-       last move the rebalancer programmed
+     - [31] valid, [26:16] bucket, [15:8] the hot queue that the bucket was
+       picked from, [7:0] new queue of the last move the rebalancer
+       programmed
    * - 0x030
      - ``MOVE``
      - WO
@@ -489,9 +504,10 @@ outstanding. Its slot parks the bucket at once and sends its probe once the
 bank can take it.
 
 ``MOVE_CNT`` counts moves that flipped the table and released, whoever
-requested them, and ``ABORT_CNT`` counts aborted moves. Both, and
-``ERR.ABORT``, change two ``core_clk`` cycles after the slot leaves its
-state. A read of ``MOVE`` returns 0.
+requested them, and ``ABORT_CNT`` counts aborted moves. ``MOVE_CNT`` changes
+two ``core_clk`` cycles after the slot is released, and ``ABORT_CNT`` and
+``ERR.ABORT`` two cycles after the slot leaves DRAIN. A read of ``MOVE``
+returns 0.
 
 ``SLOT_i`` reads 0 while the slot is idle. The state field is coded as
 follows:
@@ -549,6 +565,9 @@ flops on their own clock. Each must be held low for at least three cycles of
 its clock, with the clock running. In ``scan_mode`` the raw reset is used
 directly.
 
+``apb_pclk`` may stop low at any time. An access in progress then ends after
+the clock runs again, under the rules of Core reset alone.
+
 Core reset alone
 ----------------
 
@@ -568,18 +587,20 @@ history and writes the default mapping into both table copies.
 no later than 300 ``core_clk`` cycles after ``core_rst_n`` rises.
 
 A credit that the queue manager returns in the first cycle with
-``qm_link_up`` high is counted. ``parse_ready`` rises once each lane holds two
-credits, and a pair offered in the first cycle that ``parse_ready`` is high is
-accepted and dispatched five cycles later with the default mapping.
+``qm_link_up`` high is counted. ``parse_ready`` rises once each lane holds one
+credit, and one credit a lane is enough for progress. A pair offered in the
+first cycle that ``parse_ready`` is high is accepted and dispatched five
+cycles later with the default mapping.
 
 The APB domain goes on running. The bridge sees the core's link state
 through a synchronizer. An access while the core is in reset or
 initialization ends after two wait states with ``apb_pslverr`` high and
 ``apb_prdata`` 0, and has no effect. An access in progress when the core
-reset arrives ends either without error or with ``apb_pslverr``, and leaves
-nothing behind, because the reset restores every register and the sweep
-rewrites the table. An access whose setup phase ends four or more
-``apb_pclk`` edges after ``qm_link_up`` rises is served normally, and an
+reset arrives ends either without error or with ``apb_pslverr``. It has no
+effect, because the reset restores every register and the sweep rewrites the
+table, unless its request first reaches the core after the initialization,
+in which case it is served then. An access whose setup phase ends four or
+more ``apb_pclk`` edges after ``qm_link_up`` rises is served normally, and an
 earlier one is either served or refused with ``apb_pslverr`` and no effect.
 
 The sweep lasts 287 ns and the bridge needs about 35 ns to see the core go

@@ -200,8 +200,10 @@ each hop to be half the die rather than all of it.
 
 The table RAM is a single-port macro, so a lane read, a table write and a
 rebalancer read all compete for it. Table maintenance gets the port by
-holding acceptance for the cycles it needs (two for a write, one for a read).
-No lane read therefore meets a table write in the same cycle.
+holding acceptance for the cycles it needs. With stage A empty that is two
+for a write and one for a read, and while pairs are being accepted it is up
+to three for either. No lane read therefore meets a table write in the same
+cycle.
 
 
 Acceptance and credits
@@ -226,8 +228,11 @@ each registered ``qm_disp_credit`` pulse and for each descriptor parked at D,
 and loses one for each valid descriptor at A and for each replay take.
 Acceptance needs, on each lane, a count of at least 1 + ``a_valid`` +
 ``parse_ready``, which covers stage A (not yet taken from the counter) and the
-pair that the current ``parse_ready`` may accept. A replay take needs at least
-1 + ``parse_ready``. The queue manager therefore never has to refuse a word.
+pair that the current ``parse_ready`` may accept. With stage A empty and
+``parse_ready`` low that is one credit, so a queue manager that gives one
+credit a lane still raises ``parse_ready`` and makes progress. A replay take
+needs at least 1 + ``parse_ready``. The queue manager therefore never has to
+refuse a word.
 
 Each bank has a free-credit counter for its queue, reset to
 ``BANK_QUEUE_DEPTH`` (18). The rules are:
@@ -265,19 +270,19 @@ Two full-rate flows in one bank
 Minimum-size frames at 800 Gb/s (84 bytes with preamble and gap) arrive at
 1.19 G a second, which is exactly four descriptors every three cycles at
 892.9 MHz. Two such flows whose buckets share a bank, one on each lane, are
-the hardest case for the bank credits, because every descriptor opens a group
-of its own and takes a credit. Each lane group holds its credit for about 6
+a hard case for the bank credits, because every descriptor opens a group of
+its own and takes a credit. Each lane group holds its credit for about 6
 cycles, from the take at A until its group merges in the queue or its entry
 issues, and ``banks_open`` keeps ``BANK_RESERVE`` + 2 = 6 credits in reserve.
 
-With 16 credits only 10 are above the reserve. The pair is then taken at
-1.3037 descriptors a cycle when both lanes offer every cycle, and at a line
-rate offer it just keeps up, as long as no acceptance cycle is lost. An epoch
-sweep costs one cycle in 16 for at least 4,096 cycles, and over two sweeps
+With 16 credits only 10 are above the reserve. The pair is then taken at 1.3037
+descriptors a cycle when both lanes offer every cycle, and at a line rate offer
+it just keeps up, as long as no acceptance cycle is lost. An epoch sweep takes
+up to 768 acceptance cycles (see Epochs and rebalancing), and over two sweeps
 the descriptors waiting in the parser grew to 586 and were never made up. We
 therefore made the queues 18 deep, which leaves 12 credits above the reserve.
-The pair is now taken at 1.4756 descriptors a cycle, 11% above line rate and
-still above it with one cycle in 16 lost to a sweep (1.383). The ring holds
+The pair is now taken at 1.4756 descriptors a cycle, 11% above line rate, and a
+line-rate offer is taken in full while sweeps run (table below). The ring holds
 two columns, so a depth of 17 builds the same 18-entry ring with one credit
 less. It takes the pair at only 1.4536, with the same 13,980 registers and
 14 um2 less area. A depth of 20 takes the pair at 2.0 but costs 7.3% more
@@ -334,13 +339,32 @@ parts of the run, which follow epochs, leave its draws elsewhere.
 A single hot word runs at full rate, because the second event of the word
 joins the first without a credit, and uniform traffic is not affected.
 
+Line rate is kept when it falls on up to three buckets of one bank, and not
+when it falls on four. Take a line-rate offer spread at random over buckets
+0x010, 0x131, 0x250 and 0x371 (four words of bank 8), with every word retired
+64 cycles after its dispatch. The block accepts 1.23 descriptors and takes
+1.0 retires a cycle, and after 12,000 cycles 1,224 descriptors wait at the
+parser and the queue manager holds 2,759 words, both still growing. Spread
+over three of these buckets, the same offer is taken in full (1.333 a cycle,
+at most 14 waiting). The retires fall behind because lane events go ahead of
+retires in a bank queue. A retire FIFO whose head waits for the busy bank
+also holds every other bank's retires behind it, which delays the drains of
+unrelated moves. The queue manager must withhold dispatch credit before it
+holds 4,095 words of one bucket (*rss interface*, Link-up rule). One that
+stops returning credit once it holds 3,000 words settles at about 1.07
+descriptors a cycle with four buckets, 0.82 with six and 0.69 with eight.
+The bench has no run of these cases.
+
 After a fresh reset the same run makes the offer at lag 0 once more, for
 three epochs at the floor, while three buckets of bank 8 move beside it.
 Bucket 49 (word 1) is moved by APB early in the first epoch, the flow bucket
 17 by APB in the middle of the first sweep, and the rebalancer moves bucket
 337 (word 10) from queue 81 to the cold queue 200 on its own pick after the
 second sweep. Buckets 49 and 337 add one descriptor every 48 cycles on lane 0,
-in the cycles that the pair leaves empty. For each APB move the queue manager
+in the cycles that the pair leaves empty. The queue manager model retires at
+full rate, each lane taking a word from a random queue that holds one, so
+every word is retired within a few cycles of its dispatch unless its queue
+is held. For each APB move the queue manager
 holds the old queue's words from the ``MOVE`` write until ``MOVE_STATUS`` has
 been read, about 120 cycles, so the slot has to wait for its old queue, and
 bucket 17 parks 95 descriptors.
@@ -445,6 +469,15 @@ RTL whose first replay read waits one cycle more (60 cycles at ``+seed=9``).
 
 The stall reaches its bound in four of the nine runs, each time with three
 sweep table reads during the replay.
+
+These figures rest on the short retire latency of the model. With every word
+retired 64 cycles after its dispatch, the latency of the queue model in
+Counting, the same schedule has 114 to 121 descriptors waiting against 86,
+and its replays hold ``parse_ready`` low for 80 to 85 cycles against bounds
+of 66 to 72. The retires of the pair then reach bank 8 during each replay
+and go ahead of its reads (see Move cost). The moves, ``MOVE_CNT`` and
+``REBAL_LAST`` are still right, and the accepted count stays within 16 of
+the offer. The bench has no run with this latency.
 
 Counting
 ========
@@ -693,11 +726,27 @@ the list plus one (49 cycles for 95) left out the start wait, the sweep reads
 and most of the release.
 
 The bound holds for one slot replaying alone, with dispatch credit on both
-lanes and room in the bucket's bank queue (``bank_spare``). Any other table
-access during the replay takes the T slot as well, an APB table read for one
-cycle and an APB table write or another slot's flip for two. Parks of other slots that wait in a hold write
-queue delay the first read by up to four cycles, and an aborting slot may
-also wait for its probe answer before release.
+lanes, while no retire reaches the bucket's bank during the replay. Retires
+into that bank, the replayed bucket's own included, go ahead of replay reads
+and lengthen the hold. A replay read waits for eight free entries in the
+bank queue (``bank_spare``), and a retire pops with seven, so a steady stream
+of retires into the bank takes the entries first. Any other table access
+during the replay takes the T slot as well, an APB table read for one cycle
+and an APB table write or another slot's flip for two. Parks of other slots
+that wait in a hold write queue delay the first read by up to four cycles,
+and an aborting slot may also wait for its probe answer before release.
+
+Two line-rate flows show how far retires stretch the hold. Buckets 17 and 81
+(bank 8) are offered at four descriptors every three cycles on both lanes in
+the same two cycles, credits come back two cycles after each word and every
+word is retired 64 cycles after its dispatch. After 2,000 cycles bucket 17
+is moved to queue 0x91, with queue 0x11 held from the ``MOVE`` write until
+the ``MOVE_STATUS`` read. Then 108 to 119 descriptors park, the replay holds
+``parse_ready`` low for 75 to 83 cycles against bounds of 65 to 71, and up
+to 114 descriptors wait at the parser. In a replay of 75 cycles, 13 were lost
+to the pair's retire pops. With uniform traffic and retires a few cycles
+after dispatch, the same cause stretches the replay of a list of 156 to 92
+cycles against a bound of 90. The bench has no run of these cases.
 
 Hold buffer and abort
 ---------------------
@@ -873,9 +922,9 @@ back in the sixth, and sixteen to fold. R is single-port and has no write
 mask, so each of the eight loads of a word costs a read and a write of R,
 which is the sixteen cycles. With the scan of R below (512 cycles), a sweep
 takes at least about 6,150 cycles, and longer when its markers wait in busy
-bank queues. Each table read holds acceptance for two cycles, or three when a
-pair was accepted as its wait began, so a sweep costs at most 768 acceptance
-cycles, 0.15% of a full-length epoch.
+bank queues. Each table read holds acceptance for one cycle with stage A
+empty and for up to three while pairs are being accepted, so a sweep costs at
+most 768 acceptance cycles, 0.15% of a full-length epoch.
 
 The sweep sets the floor of ``EPOCH_LEN``. Releases 1.0 and 1.1 allowed 8,192
 cycles, at which a sweep filled three quarters of the shortest epoch and,
@@ -893,15 +942,15 @@ used in the next sweep, during which the rebalancer looks for the hot queue's
 bucket with the largest nonzero load not above half the gap between the two
 last-epoch loads. After that sweep it programs a free slot to move the bucket
 to the cold queue. The comparison is in one-epoch units on both sides, which
-keeps a move from overshooting.
+keeps a move from overshooting. Ties go to the lowest queue or bucket number.
 
-The rebalancer makes no move when the hot and cold queue are the same or no
-bucket qualifies, and at most ``MOVE_LIMIT`` moves an epoch. After a move is
-programmed, nothing is picked until a whole epoch that began after the move's
-release has been swept and scanned, so the next pick sees the new mapping. In
-practice this allows one move at a time, so ``MOVE_LIMIT`` values above 1
-behave as 1. Rebalancing is off after reset (``CTRL.REBAL_EN`` = 0), but
-sweeps and the history always run.
+The rebalancer makes no move when the hot and cold queue are the same, when
+``QUEUE_EN`` allows no queue or when no bucket qualifies, and at most
+``MOVE_LIMIT`` moves an epoch. After a move is programmed, nothing is picked
+until a whole epoch that began after the move's release has been swept and
+scanned, so the next pick sees the new mapping. In practice this allows one
+move at a time, so ``MOVE_LIMIT`` values above 1 behave as 1. Rebalancing is
+off after reset (``CTRL.REBAL_EN`` = 0), but sweeps and the history always run.
 
 
 Resets and modes
