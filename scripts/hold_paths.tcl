@@ -76,12 +76,6 @@ if {[dict size $gated] > 0} {
 }
 foreach class $reported {
   set paths [lsort -real -index 0 [dict get $classes $class]]
-  if {[llength $paths] == 0 && $class eq "gated" && $mode eq "shift"} {
-    # In shift every gate's test enable is held at 1, and OpenSTA passes no
-    # clock edge through such a gate, so its registers are not timed here.
-    puts "hold: $mode $corner $class not timed here: OpenSTA passes no edge through a gate whose test enable is held at 1"
-    continue
-  }
   if {[llength $paths] == 0} {
     puts "hold: $mode $corner $class no paths"
     set missing 1
