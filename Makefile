@@ -24,6 +24,7 @@ EQUIV_SYNTH_DIR := $(BUILD)/eco/synth
 HANDOFF_OUTLINES := base reshape
 HOLD_OUTLINES := rss_fast rss_fast_reshape
 ROUTE_ECO_TCL := flow/slew_eco.tcl
+SHIFT_HOLD_TCL := flow/shift_hold_eco.tcl
 SIGNOFF_BASE := rss_fast
 SIGNOFF_RESHAPE := rss_fast_reshape
 OWN_BASE := fast
@@ -46,6 +47,7 @@ OWN_BASE := compact
 SIGNOFF_DESIGN := $(BUILD)/eco/src/applied.txt
 FLOOR_CONFIG := flow/compact.mk
 ROUTE_ECO_TCL := flow/hold_eco.tcl
+SHIFT_HOLD_TCL := flow/shift_hold_eco.tcl
 else ifeq ($(GRADE),low_power)
 # Release 1.5: the release 1.2 RTL with clock gating (eco/low_power.patch,
 # applied after the 1.2 patch) at 893 MHz in the base outline (flow variant
@@ -63,6 +65,7 @@ SIGNOFF_BASE := rss_low_power
 OWN_BASE := low_power
 SIGNOFF_DESIGN := $(BUILD)/eco/src/applied.txt
 ROUTE_ECO_TCL := flow/hold_eco.tcl
+SHIFT_HOLD_TCL := flow/shift_hold_eco.tcl
 FLOOR_CONFIG := flow/low_power.mk
 else ifeq ($(GRADE),)
 SIGNOFF_BASE := rss
@@ -73,6 +76,12 @@ SIGNOFF_DESIGN :=
 else
 $(error GRADE must be empty for the 893 MHz grade, fast, compact or low_power)
 endif
+
+# Shift-mode hold, timed and repaired on the routed database of each layout
+# built from the patched RTL. The 1.1 outlines are frozen; their patched
+# copies get it in the functional ECO.
+SHIFT_HOLD_FILES := $(if $(SHIFT_HOLD_TCL),$(SHIFT_HOLD_TCL) flow/shift_hold.tcl flow/eco_cells.tcl \
+  constraints/rss_shift.sdc constraints/rss_ports.tcl constraints/rss_grade.tcl)
 
 RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 TB_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['bench']['files']))")

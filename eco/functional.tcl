@@ -1,5 +1,7 @@
-# Release 1.2 functional patch on a routed 1.1 database: EPOCH_LEN floor
-# 16,384 and ID 0x0002_5253, made with spare cells and pin moves only.
+# Functional patch on a routed 1.1 database, made with spare cells and pin
+# moves only: the release 1.2 change (EPOCH_LEN floor 16,384 and ID
+# 0x0002_5253), then every saturation reported in ERR, and spare buffers
+# in front of the scan inputs whose shift-mode hold is under the margin.
 #
 # The patch follows from the fan-in cones of the changed registers in the
 # 1.1 netlist. EPOCH_LEN bits 0 to 12 load wdata & hi (hi: wdata[18:13] not
@@ -238,6 +240,18 @@ proc use_spare {family point inputs output_name purpose} {
   return $output
 }
 
+# Shift-mode hold of the routed database, read before any edit. A scan
+# input under the margin gets a spare buffer in front of it below.
+source [file join [file dirname [info script]] .. flow shift_hold.tcl]
+read_shift_constraints
+set shift_ends [report_shift_hold "routed, before the patch"]
+set scan_inputs {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] ne "NULL"} {
+    dict set scan_inputs "[string map {\\ ""} [$inst getName]]/SI" $inst
+  }
+}
+
 # The global router takes the routed database as it stands and reroutes
 # only the nets that the edits touch, on the patch's layers.
 set_routing_layers -signal $::env(ECO_BOTTOM_LAYER)-$::env(ECO_TOP_LAYER)
@@ -373,6 +387,44 @@ set value17 [pin_net $read17 A3]
 set read17_value [use_spare ao22 [center $read17] \
   [list A1 $value17 A2 $value17 B1 $index_zero B2 $index_zero] eco_id_bit17 "ID bit 17 set at index 0"]
 move_pin $read17 A3 $read17_value
+
+# ERR.SATURATED: every saturation is reported
+
+# The crossbar reported a saturation only while saturation_seen was clear.
+# Wherever the report reads the flag's inverted output, it reads a logic 1
+# from a spare inverter on its cluster's tie-low instead, so the flag only
+# holds itself and feeds its scan chain.
+set seen "u_xbar.saturation_seen\$_DFFE_PP_"
+set seen_next [d_driver $seen]
+set readers {}
+foreach iterm [[qn_net $seen] getITerms] {
+  set pin [[$iterm getMTerm] getName]
+  if {[$iterm isOutputSignal] || [$iterm getInst] eq $seen_next || $pin eq "SI"} {
+    continue
+  }
+  lappend readers [list [$iterm getInst] $pin]
+}
+if {[llength $readers] != 1} {
+  utl::error FLW 980 "functional: the saturation report reads saturation_seen at [llength $readers] pins, one expected"
+}
+lassign [lindex $readers 0] reader pin
+set report_high [use_spare inv [center $reader] {} eco_saturation_report_high \
+  "logic 1 for the saturation report's first-saturation term"]
+move_pin $reader $pin $report_high
+
+# shift-mode hold: a spare buffer in front of each scan input under the margin
+set index 0
+foreach end $shift_ends {
+  lassign $end pin slack
+  if {![dict exists $scan_inputs $pin]} {
+    utl::error FLW 981 "functional: shift hold $slack ps at $pin, which is no scan input"
+  }
+  set flop [dict get $scan_inputs $pin]
+  set shifted [use_spare buf [center $flop] [list A [pin_net $flop SI]] eco_shift_hold_$index \
+    [format "shift hold of %s at %.2f ps" $pin $slack]]
+  move_pin $flop SI $shifted
+  incr index
+}
 
 # the touched nets lose their wires and are routed again
 close $changes

@@ -57,4 +57,13 @@ if {$violations > 0} {
 if {$antennas > 0} {
   utl::error FLW 973 "functional: $antennas nets break the antenna rule"
 }
+# The step stops if shift-mode hold is short of zero on the routed wires.
+source [file join [file dirname [info script]] .. flow shift_hold.tcl]
+read_shift_constraints
+report_shift_hold "patched and routed"
+set shift_worst [sta::worst_slack -min]
+if {$shift_worst < 0} {
+  utl::error FLW 983 "functional: shift-mode hold $shift_worst ps after routing"
+}
+
 log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb

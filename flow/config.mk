@@ -104,6 +104,12 @@ export CONSTRAINTS_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 14
 export SETUP_SLACK_MARGIN = 0
 
+# Shift-mode hold is repaired on the routed wires to the 6 ps of flat chip
+# timing. Those wires read up to 2 ps under sign-off's figure (run
+# compact_b), and the hold uncertainty is in the SDC.
+export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/rss_shift.sdc
+export SHIFT_HOLD_MARGIN = 6
+
 # global and detailed routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 

@@ -15,6 +15,7 @@
 # and the rows filled.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_cells.tcl]
 load_design 5_route.odb 5_route.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
@@ -29,10 +30,7 @@ proc worst_hold {label} {
   return $worst
 }
 
-set start {}
-foreach inst [$block getInsts] {
-  dict set start [$inst getName] [[$inst getMaster] getName]
-}
+set start [master_names]
 set before [worst_hold "routed"]
 
 # Endpoints of paths from the inputs (clocks aside) with hold under the
@@ -49,7 +47,6 @@ proc short_input_ends {margin} {
 remove_fillers
 set margin $::env(HOLD_SLACK_MARGIN)
 set buffer_master BUFx2_ASAP7_75t_R
-set changed {}
 set index 0
 for {set round 0} {$round < 8} {incr round} {
   set ends [short_input_ends $margin]
@@ -70,45 +67,7 @@ set ends [short_input_ends $margin]
 if {[llength $ends] > 0} {
   utl::error FLW 973 "hold eco: [llength $ends] input paths still under $margin ps after 8 rounds"
 }
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $start $name] || [dict get $start $name] ne [[$inst getMaster] getName]} {
-    dict set changed $name 1
-  }
-}
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-log_cmd global_route -start_incremental
-log_cmd detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Every net of a changed cell is routed again.
-foreach name [dict keys $changed] {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_eco.rpt
-puts "hold eco: [dict size $changed] cells added or resized"
-
-log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_4_hold_eco_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-if {![design_is_routed]} {
-  utl::error FLW 971 "hold eco: nets left unrouted"
-}
-log_cmd filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+place_and_route_changed $start "hold eco"
 
 # The step stops if hold is still short of zero on the routed wires.
 set after [worst_hold "after the ECO"]

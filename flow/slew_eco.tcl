@@ -8,6 +8,7 @@
 # ports, repairs slew, and routes the changed nets again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_cells.tcl]
 load_design 5_route.odb 5_route.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
@@ -29,52 +30,10 @@ set before [slew_violations "routed"]
 
 # repair on those parasitics; the cells that it adds or resizes are placed
 # with every other cell locked
-set start {}
-foreach inst [$block getInsts] {
-  dict set start [$inst getName] [[$inst getMaster] getName]
-}
+set start [master_names]
 remove_fillers
 repair_design_helper
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $start $name] || [dict get $start $name] ne [[$inst getMaster] getName]} {
-    dict set changed $name 1
-  }
-}
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-log_cmd global_route -start_incremental
-log_cmd detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Every net of a changed cell is routed again.
-foreach name [dict keys $changed] {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_slew_eco.rpt
-puts "slew eco: [dict size $changed] cells added or resized"
-
-log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_4_slew_eco_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-if {![design_is_routed]} {
-  utl::error FLW 961 "slew eco: nets left unrouted"
-}
-log_cmd filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+place_and_route_changed $start "slew eco"
 
 # The step stops on any pin that is still over its limit.
 set after [slew_violations "after the ECO"]
