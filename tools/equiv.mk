@@ -56,12 +56,12 @@ equiv: $(EQUIV_NETLIST) $(EQUIV_SYNTH_NETLIST)
 	  grep -h 'Verdict' run.log || tail -n 20 run.log; \
 	  exit $$status
 
-# The release 1.2 RTL against the netlist of the low-power RTL
-# (GRADE=low_power), with the netlist's clock gates read as enables, proved
-# by eqcheck. eqcheck takes only a netlist as the candidate, so together
-# with make equiv (the netlist against the low-power RTL) this stands for
-# the low-power RTL against the 1.2 RTL. The 1.2 copy is the base grade's
-# (make eco-sources).
+# The patched RTL without clock gating against the netlist of the low-power
+# RTL (GRADE=low_power), with the netlist's clock gates read as enables,
+# proved by eqcheck. eqcheck takes only a netlist as the candidate, so
+# together with make equiv (the netlist against the low-power RTL) this
+# stands for the low-power RTL against the patched RTL. That copy is the
+# base grade's (make eco-sources).
 #
 # LOW_POWER_EQUIV_MACRO_GATES=buffered asks the same of a copy of the netlist
 # in which each of the 37 macro clock gates (ICGx8DC) is a buffer from its

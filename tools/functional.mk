@@ -4,7 +4,7 @@
 
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := eco/rtl.patch $(LOW_POWER_PATCH) $(wildcard eco/bench.patch)
+ECO_PATCHES := eco/rtl.patch $(LOW_POWER_PATCH) eco/saturation.patch $(wildcard eco/bench.patch) eco/saturation_bench.patch
 ECO_COPIED := $(RTL_FILES) $(TB_FILES) $(wildcard tb/macros/*.v) design.json
 ECO_SOURCES_DONE := $(ECO_SRC)/applied.txt
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
@@ -42,6 +42,7 @@ $(ECO_SYNTH_NETLIST): $(ECO_SOURCES_DONE) $(call stamp,$(SYNTH_SDC) constraints/
 # OpenROAD-flow-scripts into a variant of its own: eco from the base,
 # reshape_eco from the reshape. Each step restarts from the one before.
 include eco/config.mk
+SHIFT_HOLD_INPUTS := flow/shift_hold.tcl constraints/rss_shift.sdc constraints/rss_ports.tcl constraints/rss_grade.tcl
 
 .PHONY: functional functional-base functional-reshape
 
@@ -53,14 +54,14 @@ $(1)_ECO_RESULTS := $(FLOW_WORK)/results/asap7/rss/$(2)
 $(1)_ECO_FLOW := $(FLOW) FLOW_VARIANT=$(2) ECO_START_ODB=$(3)/6_final.odb \
 	ROUTE_ACCESS_TCL=$(abspath tools/route_access.tcl)
 
-$$($(1)_ECO_RESULTS)/functional_1_grt.odb: $(3)/6_final.def $(call stamp,eco/functional.tcl eco/config.mk)
+$$($(1)_ECO_RESULTS)/functional_1_grt.odb: $(3)/6_final.def $(call stamp,eco/functional.tcl eco/config.mk $(SHIFT_HOLD_INPUTS))
 	@test -x "$(LAYOUT_TOOL)" || { echo "functional: laypnr is not on PATH"; exit 1; }
 	rm -rf $$($(1)_ECO_RESULTS) $(FLOW_WORK)/logs/asap7/rss/$(2) $(FLOW_WORK)/reports/asap7/rss/$(2)
 	mkdir -p $$($(1)_ECO_RESULTS)
 	$$($(1)_ECO_FLOW) run RUN_SCRIPT=$(abspath eco/functional.tcl) RUN_LOG_NAME_STEM=functional_1_grt
 
 $$($(1)_ECO_RESULTS)/6_1_fill.odb: $$($(1)_ECO_RESULTS)/functional_1_grt.odb \
-  $(call stamp,eco/functional_route.tcl tools/route_access.tcl)
+  $(call stamp,eco/functional_route.tcl tools/route_access.tcl $(SHIFT_HOLD_INPUTS))
 	$$($(1)_ECO_FLOW) run RUN_SCRIPT=$(abspath eco/functional_route.tcl) RUN_LOG_NAME_STEM=functional_2_route
 	cp $(3)/6_final.sdc $$($(1)_ECO_RESULTS)/6_1_fill.sdc
 
