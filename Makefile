@@ -24,7 +24,7 @@ EQUIV_SYNTH_DIR := $(BUILD)/eco/synth
 HANDOFF_OUTLINES := base reshape
 HOLD_OUTLINES := rss_fast rss_fast_reshape
 ROUTE_ECO_TCL := flow/slew_eco.tcl
-SHIFT_HOLD_TCL := flow/shift_hold_eco.tcl
+SHIFT_ECO_TCL := flow/shift_eco.tcl
 SIGNOFF_BASE := rss_fast
 SIGNOFF_RESHAPE := rss_fast_reshape
 OWN_BASE := fast
@@ -47,7 +47,7 @@ OWN_BASE := compact
 SIGNOFF_DESIGN := $(BUILD)/eco/src/applied.txt
 FLOOR_CONFIG := flow/compact.mk
 ROUTE_ECO_TCL := flow/hold_eco.tcl
-SHIFT_HOLD_TCL := flow/shift_hold_eco.tcl
+SHIFT_ECO_TCL := flow/shift_eco.tcl
 else ifeq ($(GRADE),low_power)
 # Release 1.5: the release 1.2 RTL with clock gating (eco/low_power.patch,
 # applied after the 1.2 patch) at 893 MHz in the base outline (flow variant
@@ -65,7 +65,7 @@ SIGNOFF_BASE := rss_low_power
 OWN_BASE := low_power
 SIGNOFF_DESIGN := $(BUILD)/eco/src/applied.txt
 ROUTE_ECO_TCL := flow/hold_eco.tcl
-SHIFT_HOLD_TCL := flow/shift_hold_eco.tcl
+SHIFT_ECO_TCL := flow/shift_eco.tcl
 FLOOR_CONFIG := flow/low_power.mk
 else ifeq ($(GRADE),)
 SIGNOFF_BASE := rss
@@ -80,7 +80,7 @@ endif
 # Shift-mode hold, timed and repaired on the routed database of each layout
 # built from the patched RTL. The 1.1 outlines are frozen; their patched
 # copies get it in the functional ECO.
-SHIFT_HOLD_FILES := $(if $(SHIFT_HOLD_TCL),$(SHIFT_HOLD_TCL) flow/shift_hold.tcl flow/eco_cells.tcl \
+SHIFT_ECO_FILES := $(if $(SHIFT_ECO_TCL),$(SHIFT_ECO_TCL) flow/shift_hold.tcl flow/eco_cells.tcl \
   constraints/rss_shift.sdc constraints/rss_ports.tcl constraints/rss_grade.tcl)
 
 RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
@@ -146,7 +146,8 @@ help:
 	@echo "make spare-eco-report spares used and left by the patch (OUTLINE=base or reshape)"
 	@echo "make eco-picture     the patch's area with its spares and nets (OUTLINE=eco or reshape_eco)"
 	@echo "make ci              what CI runs"
-	@echo "make signoff         all eight configurations from a clean checkout, the whole sign-off run and own checks of each"
+	@echo "make signoff         every configuration from a clean checkout: the sign-off run of the six patched"
+	@echo "                     outlines and the own checks of each, and the own checks of the frozen 1.1 outlines"
 	@echo "GRADE=fast make ...  the same targets for the 1 GHz grade, built in build/fast"
 	@echo "GRADE=compact make ... the base targets for the compact outline, built in build/compact"
 	@echo "GRADE=low_power make ... the base targets for the low-power derivative, built in build/low_power"
@@ -195,10 +196,20 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff-base signoff-reshape signoff-eco signoff-reshape-eco signoff-fast signoff-fast-reshape
 
-# One outline's miss does not stop the others' runs.
+# One outline's miss does not stop the others' runs. The frozen 1.1 base
+# and reshape are built as the start of the functional patch and get their
+# own checks; under the shift constraints their scan_en port has no buffer
+# of its own, so the sign-off command runs on the patched outlines alone.
 signoff: signoff-preflight
-	$(MAKE) --no-print-directory -k signoff-base signoff-reshape signoff-eco signoff-reshape-eco \
+	$(MAKE) --no-print-directory -k own-base own-reshape signoff-eco signoff-reshape-eco \
 	  signoff-fast signoff-fast-reshape signoff-compact signoff-low-power
+
+.PHONY: own-base own-reshape
+own-base: layout
+	scripts/own_checks.sh $(OWN_BASE) $(FINAL_NETLIST) $(FINAL_DEF) $(PLACED_DEF)
+
+own-reshape: reshape handoff-reshape
+	scripts/own_checks.sh $(OWN_RESHAPE) $(RESHAPE_RESULTS)/6_final.v $(RESHAPE_DEF) $(FINAL_DEF)
 
 signoff-base: layout $(SIGNOFF_DESIGN)
 	@mkdir -p $(BUILD)/signoff

@@ -1,7 +1,8 @@
 # Functional patch on a routed 1.1 database, made with spare cells and pin
 # moves only: the release 1.2 change (EPOCH_LEN floor 16,384 and ID
-# 0x0002_5253), then every saturation reported in ERR, and spare buffers
-# in front of the scan inputs whose shift-mode hold is under the margin.
+# 0x0002_5253), then every saturation reported in ERR, a buffer on the
+# scan_en port and buffers in front of the scan inputs whose shift-mode
+# hold is under the margin.
 #
 # The patch follows from the fan-in cones of the changed registers in the
 # 1.1 netlist. EPOCH_LEN bits 0 to 12 load wdata & hi (hi: wdata[18:13] not
@@ -411,6 +412,19 @@ lassign [lindex $readers 0] reader pin
 set report_high [use_spare inv [center $reader] {} eco_saturation_report_high \
   "logic 1 for the saturation report's first-saturation term"]
 move_pin $reader $pin $report_high
+
+# The shift constraints leave scan_en free, since it switches between shift
+# and capture, so its port gets a spare buffer in front of the scan enable
+# tree.
+set scan_en_port [$block findBTerm scan_en]
+set scan_en_loads [[$scan_en_port getNet] getITerms]
+set pin_box [[lindex [$scan_en_port getBPins] 0] getBBox]
+set pin_center [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+set scan_en_buffered [use_spare buf $pin_center [list A [$scan_en_port getNet]] eco_scan_en_buffered \
+  "scan_en port buffer"]
+foreach iterm $scan_en_loads {
+  move_pin [$iterm getInst] [[$iterm getMTerm] getName] $scan_en_buffered
+}
 
 # shift-mode hold: a spare buffer in front of each scan input under the margin
 set index 0

@@ -104,11 +104,12 @@ export CONSTRAINTS_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 14
 export SETUP_SLACK_MARGIN = 0
 
-# Shift-mode hold is repaired on the routed wires to the 6 ps of flat chip
-# timing. Those wires read up to 2 ps under sign-off's figure (run
-# compact_b), and the hold uncertainty is in the SDC.
+# Shift-mode hold is repaired where it is short of zero on the routed wires,
+# which read scan-input hold 2 to 5 ps under sign-off (runs compact_b and
+# fix_a), beside the 8 ps of uncertainty in the SDC. The 6 ps that flat chip
+# timing asks is judged on sign-off's parasitics (make hold-paths).
 export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/rss_shift.sdc
-export SHIFT_HOLD_MARGIN = 6
+export SHIFT_HOLD_MARGIN = 0
 
 # global and detailed routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl

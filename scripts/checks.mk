@@ -142,7 +142,7 @@ $(RESHAPE_RESULTS)/moved_instances.txt: $(RESHAPE_DEF) scripts/moved_instances.p
 
 # Worst fast-corner hold of register-to-register and of port paths, on the
 # database and parasitics of each outline's sign-off run
-HOLD_OUTLINES ?= rss rss_reshape rss_eco rss_reshape_eco
+HOLD_OUTLINES ?= rss_eco rss_reshape_eco
 .PHONY: hold-paths
 hold-paths:
 	@for run in $(HOLD_OUTLINES); do \

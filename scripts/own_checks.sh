@@ -19,6 +19,13 @@ mkdir -p "$log"
 passed=0
 failed=0
 
+# the RTL files that patches change, in a patched copy
+patched_rtl() {
+  local copy=$1
+  shift
+  sed -n 's|^+++ b/\(rtl/.*\)|\1|p' "$@" | sort -u | sed "s|^|$copy/|" | tr '\n' ' '
+}
+
 check() {
   local name=$1
   shift
@@ -58,7 +65,7 @@ case $outline in
     # four-state check runs on the patched RTL with the base ECO alone.
     spare_outline=base
     if [ "$outline" = eco ]; then
-      check xprop make -s check-xprop XPROP_REPLACE="build/eco/src/rtl/rss_pkg.sv build/eco/src/rtl/rss_regs.sv" \
+      check xprop make -s check-xprop XPROP_REPLACE="$(patched_rtl build/eco/src eco/rtl.patch eco/saturation.patch)" \
         XPROP_DIR=build/checks/xprop_eco
     else
       spare_outline=reshape
@@ -76,7 +83,7 @@ case $outline in
     # The 1 GHz grade (GRADE=fast) of the patched RTL. The four-state check
     # runs on that RTL with the base alone.
     check scan make -s check-scan SCAN_NETLIST="$netlist" SCAN_DIR=build/checks/scan_fast
-    check xprop make -s check-xprop XPROP_REPLACE="build/fast/eco/src/rtl/rss_pkg.sv build/fast/eco/src/rtl/rss_regs.sv" \
+    check xprop make -s check-xprop XPROP_REPLACE="$(patched_rtl build/fast/eco/src eco/rtl.patch eco/saturation.patch)" \
       XPROP_DIR=build/checks/xprop_fast
     check clock make -s check-clock CLOCK_DEF="$final_def" CLOCK_SPEF="${final_def%.def}.spef" \
       CLOCK_DIR=build/checks/clock_fast
@@ -100,7 +107,7 @@ case $outline in
     # check runs on that RTL, and the pins are held to the 893 MHz base's
     # sides, layers and order.
     check scan make -s check-scan SCAN_NETLIST="$netlist" SCAN_DIR=build/checks/scan_compact
-    check xprop make -s check-xprop XPROP_REPLACE="build/compact/eco/src/rtl/rss_pkg.sv build/compact/eco/src/rtl/rss_regs.sv" \
+    check xprop make -s check-xprop XPROP_REPLACE="$(patched_rtl build/compact/eco/src eco/rtl.patch eco/saturation.patch)" \
       XPROP_DIR=build/checks/xprop_compact
     check clock make -s check-clock CLOCK_DEF="$final_def" CLOCK_SPEF="${final_def%.def}.spef" \
       CLOCK_DIR=build/checks/clock_compact
@@ -113,7 +120,7 @@ case $outline in
     # The low-power derivative (GRADE=low_power) in the base outline. The
     # four-state check runs on its RTL, the clock check counts the sinks
     # behind the gates, and pins and macros are held to the base's.
-    patched=$(sed -n 's|^+++ b/||p' eco/rtl.patch eco/low_power.patch | sort -u | sed 's|^|build/low_power/eco/src/|')
+    patched=$(patched_rtl build/low_power/eco/src eco/rtl.patch eco/low_power.patch eco/saturation.patch)
     check scan make -s check-scan SCAN_NETLIST="$netlist" SCAN_DIR=build/checks/scan_low_power
     check xprop make -s check-xprop XPROP_REPLACE="$(echo $patched)" XPROP_DIR=build/checks/xprop_low_power
     check clock make -s check-clock CLOCK_DEF="$final_def" CLOCK_SPEF="${final_def%.def}.spef" \

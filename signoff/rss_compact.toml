@@ -3,7 +3,7 @@ name = "rss_compact"
 design = "build/compact/eco/src/design.json"
 patience = 3
 
-# release 1.4: the release 1.2 RTL at 893 MHz in the compact outline, a slot
+# the patched RTL of release 1.6 at 893 MHz in the compact outline, a slot
 # of 227.88 x 113.94 um in the top's floorplan (flow variant compact)
 [files]
 synth = "build/compact/eco/synth/rss.v"

@@ -3,7 +3,8 @@ name = "rss_eco"
 design = "build/eco/src/design.json"
 patience = 3
 
-# release 1.2: the metal-only change on the routed 1.1 base, against the
+# release 1.6: the metal-only change on the routed 1.1 base (the 1.2 change,
+# every saturation reported, spare buffers for shift-mode hold), against the
 # patched RTL's synthesized netlist
 [files]
 synth = "build/eco/synth/rss.v"
@@ -127,6 +128,143 @@ build = '''perl -0777 -i -pe 's/(- eco_id_bit17 [^;]*?\+ ROUTED )/$1M8 ( 34000 1
 command = "make check-masks OUTLINE=base"
 says = "held layer M8 changed"
 needs = ["build/flow/results/asap7/rss/eco/6_final.def", "build/flow/results/asap7/rss/base/6_final.def"]
+release = true
+
+# own checks of the frozen 1.1 base and of the flow, each on its bad input
+# The layout targets get their DEF by a relative path and -o, because the
+# copy's inputs.txt names other folders and would otherwise start a new
+# placement. The release runs them only.
+[[fault]]
+name = "scan_swapped_si"
+build = '''perl -0777 -i -pe 's/(\\u_hold\.g_file\[1\]\.entries\[3\]\[23\]\$_DFFE_PP_ .*?\.SI\()([^)]*)(\).*?\\u_xbar\.g_bank\[10\]\.u_queue\.ring\[74\]\$_DFFE_PP_ .*?\.SI\()([^)]*)/$1$4$3$2/s' build/flow/rss_placed.v'''
+command = "make check-scan"
+says = "after edge"
+needs = ["build/flow/rss_placed.v"]
+release = true
+
+[[fault]]
+name = "xprop_credit_reset"
+patch = "tests/cases/faults/xprop_credit_reset.patch"
+command = "make check-xprop"
+says = "core outputs parse_ready x"
+release = true
+
+[[fault]]
+name = "clock_east_branch_small"
+build = '''sed -i -E 's/^(    - clk_(h_east|tap_northeast|tap_southeast) )BUFx[0-9a-z]+_ASAP7_75t_([RLS]+) /\1BUFx2_ASAP7_75t_\3 /' build/flow/results/asap7/rss/base/6_final.def'''
+command = "make check-clock CLOCK_CORNERS=slow"
+says = "clock: FAIL at the slow corner"
+needs = ["build/flow/results/asap7/rss/base/6_final.def", "build/flow/results/asap7/rss/base/6_final.spef"]
+release = true
+
+[[fault]]
+name = "vt_slvt_rename"
+build = '''sed -i -E '/^COMPONENTS/,/^END COMPONENTS/s/^(    - \S+ [A-N]\w*_ASAP7_75t_)R /\1SL /' build/flow/rss_placed.def'''
+command = "make check-vt"
+says = "vt: FAIL, SLVT share"
+needs = ["build/flow/rss_placed.def"]
+release = true
+
+[[fault]]
+name = "floorplan_pin_north"
+build = '''perl -0777 -i -pe '($height) = /^DIEAREA \( 0 0 \) \( \d+ (\d+) \)/m; s/(- qm_link_up \+ NET qm_link_up .*?\+ LAYER )\w+ \( -?\d+ -?\d+ \) \( \d+ \d+ \)(\s+\+ FIXED \( )\d+ \d+ \)/$1 . "M5 ( -12 -96 ) ( 12 96 )" . $2 . "24000 " . ($height - 96) . " )"/se' build/flow/rss_placed.def'''
+command = "make check-floorplan PLACED_DEF=build/flow/rss_placed.def -o build/flow/rss_placed.def"
+says = "qm_link_up on north, expected east"
+needs = ["build/flow/rss_placed.def"]
+release = true
+
+[[fault]]
+name = "placed_bank_overlap"
+build = '''perl -0777 -i -pe '($spot) = /u_xbar\.g_bank\\\[0\\\]\.u_bank\.u_ram\.u_ram \w+ \+ FIXED (\( \d+ \d+ \))/; s/(u_xbar\.g_bank\\\[1\\\]\.u_bank\.u_ram\.u_ram \w+ \+ FIXED )\( \d+ \d+ \)/$1$spot/' build/flow/rss_placed.def'''
+command = "make check-placed PLACED_DEF=build/flow/rss_placed.def -o build/flow/rss_placed.def"
+says = "1 overlaps"
+needs = ["build/flow/rss_placed.def"]
+release = true
+
+[[fault]]
+name = "equiv_link_up_gate"
+build = "python3 tests/cases/faults/invert_driver.py build/synth/rss.v qm_link_up"
+command = "make equiv -o build/synth/rss.v"
+says = "Verdict: NOT-EQUIVALENT"
+needs = ["build/synth/rss.v", "build/synth/lib/*.lib", "build/synth/stages/*"]
+release = true
+
+[[fault]]
+name = "model_release_stage_t"
+patch = "tests/cases/faults/model_release_stage_t.patch"
+command = "make model"
+says = "error(s) found"
+release = true
+
+[[fault]]
+name = "spare_in_strip"
+build = '''perl -i -pe 's/^(    - spare_c\d+_\w+ \w+ \+ (?:SOURCE \w+ \+ )?FIXED \( )\d+/${1}228960/ and $done++ unless $done' build/flow/rss_placed.def'''
+command = "make check-spares PLACED_DEF=build/flow/rss_placed.def -o build/flow/rss_placed.def"
+says = "in the strip (1)"
+needs = ["build/flow/rss_placed.def"]
+release = true
+
+[[fault]]
+name = "cover_r7_sweep_gap"
+patch = "tests/cases/faults/cover_r7_sweep_gap.patch"
+command = "tests/cases/faults/bench_run.sh +test=migration"
+says = "R7: no APB MOVE reached the programming port in the rebalancer's request cycle"
+release = true
+
+[[fault]]
+name = "hold_write_queue_file"
+patch = "tests/cases/faults/hold_write_queue_file.patch"
+command = "tests/cases/faults/bench_run.sh +test=rebal_skew"
+says = "rss_hold: write queue 0 overflow"
+release = true
+
+[[fault]]
+name = "hold_read_unlanded"
+patch = "tests/cases/faults/hold_read_unlanded.patch"
+command = "tests/cases/faults/bench_run.sh +test=release"
+says = "read and written in one cycle"
+release = true
+
+[[fault]]
+name = "bank_queue_older_merge"
+patch = "tests/cases/faults/bank_queue_older_merge.patch"
+command = "tests/cases/faults/bench_run.sh +test=workload"
+says = "merge and new entry in one column"
+release = true
+
+[[fault]]
+name = "xbar_join_credit"
+patch = "tests/cases/faults/xbar_join_credit.patch"
+command = "tests/cases/faults/bench_run.sh +test=workload"
+says = "credits out of range"
+release = true
+
+[[fault]]
+name = "ingress_replay_credit"
+patch = "tests/cases/faults/ingress_replay_credit.patch"
+command = "tests/cases/faults/bench_run.sh +test=release"
+says = "dispatch credit above 63"
+release = true
+
+[[fault]]
+name = "lane_match_idle_slot"
+patch = "tests/cases/faults/lane_match_idle_slot.patch"
+command = "tests/cases/faults/bench_starts.sh +test=workload"
+says = "3 of 3 starts failed, 3 of them first at an assertion"
+release = true
+
+[[fault]]
+name = "slots_grant_held"
+patch = "tests/cases/faults/slots_grant_held.patch"
+command = "tests/cases/faults/bench_run.sh +test=registers"
+says = "hold one bucket"
+release = true
+
+[[fault]]
+name = "drain_release_in_flight"
+patch = "tests/cases/faults/drain_release_in_flight.patch"
+command = "tests/cases/faults/bench_run.sh +test=release"
+says = "park or replay into an idle slot"
 release = true
 
 [power]

@@ -3,8 +3,8 @@ name = "rss_fast_reshape"
 design = "build/fast/design.json"
 patience = 3
 
-# release 1.3: the reshape of the routed 1 GHz base, against the grade's
-# frozen synthesized netlist
+# the reshape of the routed 1 GHz base, against the grade's frozen
+# synthesized netlist
 [files]
 synth = "build/fast/eco/synth/rss.v"
 def = "build/fast/flow/results/asap7/rss/fast_reshape/6_final.def"

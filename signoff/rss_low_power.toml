@@ -3,7 +3,7 @@ name = "rss_low_power"
 design = "build/low_power/eco/src/design.json"
 patience = 3
 
-# release 1.5: the release 1.2 RTL with clock gating at 893 MHz in the base
+# the patched RTL of release 1.6 with clock gating at 893 MHz in the base
 # outline, pins and macro places (flow variant low_power)
 [files]
 synth = "build/low_power/eco/synth/rss.v"

@@ -3,8 +3,9 @@ name = "rss_reshape_eco"
 design = "build/eco/src/design.json"
 patience = 3
 
-# release 1.2: the metal-only change on the routed 1.1 reshape, against the
-# patched RTL's synthesized netlist
+# release 1.6: the metal-only change on the routed 1.1 reshape (the 1.2
+# change, every saturation reported, spare buffers for shift-mode hold),
+# against the patched RTL's synthesized netlist
 [files]
 synth = "build/eco/synth/rss.v"
 def = "build/flow/results/asap7/rss/reshape_eco/6_final.def"
@@ -139,6 +140,61 @@ build = '''perl -0777 -i -pe 's/(- eco_id_bit17 [^;]*?\+ ROUTED )/$1M8 ( 34000 1
 command = "make check-masks OUTLINE=reshape"
 says = "held layer M8 changed"
 needs = ["build/flow/results/asap7/rss/reshape_eco/6_final.def", "build/flow/results/asap7/rss/reshape/6_final.def"]
+release = true
+
+# own checks of the frozen 1.1 reshape, each on its bad input
+# The targets read the reshape's files by relative paths and have no
+# prerequisites, so no layout or synthesis run starts in the copy. The
+# release runs them only.
+[[fault]]
+name = "reshape_scan_swapped_si"
+build = '''perl -0777 -i -pe 's/(\\u_hold\.g_file\[1\]\.entries\[3\]\[23\]\$_DFFE_PP_ .*?\.SI\()([^)]*)(\).*?\\u_xbar\.g_bank\[10\]\.u_queue\.ring\[74\]\$_DFFE_PP_ .*?\.SI\()([^)]*)/$1$4$3$2/s' build/flow/results/asap7/rss/reshape/6_final.v'''
+command = "make check-scan SCAN_NETLIST=build/flow/results/asap7/rss/reshape/6_final.v SCAN_DIR=build/checks/scan_reshape"
+says = "after edge"
+needs = ["build/flow/results/asap7/rss/reshape/6_final.v", "build/flow/results/asap7/rss/base/scan_chains.txt"]
+release = true
+
+[[fault]]
+name = "reshape_clock_east_branch_small"
+build = '''sed -i -E 's/^(    - clk_(h_east|tap_northeast|tap_southeast) )BUFx[0-9a-z]+_ASAP7_75t_([RLS]+) /\1BUFx2_ASAP7_75t_\3 /' build/flow/results/asap7/rss/reshape/6_final.def'''
+command = "make check-clock CLOCK_DEF=build/flow/results/asap7/rss/reshape/6_final.def CLOCK_SPEF=build/flow/results/asap7/rss/reshape/6_final.spef CLOCK_DIR=build/checks/clock_reshape CLOCK_CORNERS=slow"
+says = "clock: FAIL at the slow corner"
+needs = ["build/flow/results/asap7/rss/reshape/6_final.def", "build/flow/results/asap7/rss/reshape/6_final.spef"]
+release = true
+
+[[fault]]
+name = "reshape_vt_slvt_rename"
+build = '''sed -i -E '/^COMPONENTS/,/^END COMPONENTS/s/^(    - \S+ [A-N]\w*_ASAP7_75t_)R /\1SL /' build/flow/results/asap7/rss/reshape/6_final.def'''
+command = "make check-vt VT_DESIGN=build/flow/results/asap7/rss/reshape/6_final.def"
+says = "vt: FAIL, SLVT share"
+needs = ["build/flow/results/asap7/rss/reshape/6_final.def"]
+release = true
+
+[[fault]]
+name = "reshape_east_pins_swapped"
+build = '''perl -0777 -i -pe '($valid) = /- qm_disp_valid\[0\] \+ NET .*?\+ FIXED (\( \d+ \d+ \))/s; ($credit) = /- qm_disp_credit\[0\] \+ NET .*?\+ FIXED (\( \d+ \d+ \))/s; s/(- qm_disp_valid\[0\] \+ NET .*?\+ FIXED )\( \d+ \d+ \)/$1$credit/s; s/(- qm_disp_credit\[0\] \+ NET .*?\+ FIXED )\( \d+ \d+ \)/$1$valid/s' build/flow/results/asap7/rss/reshape/6_final.def'''
+command = "make check-reshape RESHAPE_BASE_DEF=build/flow/results/asap7/rss/base/6_final.def RESHAPE_CHECK_DEF=build/flow/results/asap7/rss/reshape/6_final.def"
+says = "FAIL east pins in order"
+needs = ["build/flow/results/asap7/rss/base/6_final.def", "build/flow/results/asap7/rss/reshape/6_final.def"]
+release = true
+
+# The difference takes the checker six to seven minutes to find, close to
+# its 600 s budget, so this fault runs with twice the budget.
+[[fault]]
+name = "reshape_equiv_link_up_gate"
+build = "python3 tests/cases/faults/invert_driver.py build/flow/results/asap7/rss/reshape/6_final.v qm_link_up --def build/flow/results/asap7/rss/reshape/6_final.def"
+command = "make equiv-reshape RESHAPE_CHECK_DEF=build/flow/results/asap7/rss/reshape/6_final.def EQUIV_BUDGET_S=1200"
+says = "Verdict: NOT-EQUIVALENT"
+needs = ["build/flow/results/asap7/rss/reshape/6_final.v", "build/flow/results/asap7/rss/reshape/6_final.def",
+         "build/synth/rss.v", "build/synth/lib/*.lib", "build/synth/stages/*"]
+release = true
+
+[[fault]]
+name = "reshape_spare_moved"
+build = '''perl -i -pe 's/^(    - spare_c\d+_\w+ \w+ \+ (?:SOURCE \w+ \+ )?FIXED \( )(\d+)/$1 . ($2 - 540)/e and $done++ unless $done' build/flow/results/asap7/rss/reshape/6_final.def'''
+command = "make check-spares SPARES_DEF=build/flow/results/asap7/rss/reshape/6_final.def SPARES_BASE_DEF=build/flow/results/asap7/rss/base/6_final.def"
+says = "moved from the base (1)"
+needs = ["build/flow/results/asap7/rss/reshape/6_final.def", "build/flow/results/asap7/rss/base/6_final.def"]
 release = true
 
 [power]
