@@ -44,11 +44,12 @@ $(RESHAPE_GRT): $(RESHAPE_REPAIR) $(call stamp,eco/global_route.tcl flow/global_
 	$(RESHAPE_FLOW) run RUN_SCRIPT=$(abspath eco/global_route.tcl) RUN_LOG_NAME_STEM=reshape_4_grt
 
 # detailed route and fill, written as the variant's 6_1_fill.odb and .sdc
-# (and, where the grade sets SHIFT_HOLD_TCL, shift-mode hold repaired there)
-$(RESHAPE_FILL): $(RESHAPE_GRT) $(call stamp,eco/detail_route.tcl tools/route_access.tcl $(SHIFT_HOLD_FILES))
+# (and, where the grade sets SHIFT_ECO_TCL, scan_en buffered and shift-mode
+# hold repaired there)
+$(RESHAPE_FILL): $(RESHAPE_GRT) $(call stamp,eco/detail_route.tcl tools/route_access.tcl $(SHIFT_ECO_FILES))
 	$(RESHAPE_FLOW) run RUN_SCRIPT=$(abspath eco/detail_route.tcl) RUN_LOG_NAME_STEM=reshape_5_route
-	$(if $(SHIFT_HOLD_TCL),$(RESHAPE_FLOW) SHIFT_HOLD_ODB=6_1_fill.odb \
-	  run RUN_SCRIPT=$(abspath $(SHIFT_HOLD_TCL)) RUN_LOG_NAME_STEM=reshape_5_shift_hold)
+	$(if $(SHIFT_ECO_TCL),$(RESHAPE_FLOW) SHIFT_ECO_ODB=6_1_fill.odb \
+	  run RUN_SCRIPT=$(abspath $(SHIFT_ECO_TCL)) RUN_LOG_NAME_STEM=reshape_5_shift_eco)
 
 # the flow's own final report and GDS merge for the variant, and the
 # slack at each corner on its extraction

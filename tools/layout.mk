@@ -92,14 +92,15 @@ $(GRT_ODB): $(CTS_ODB) $(call stamp,flow/global_route.tcl flow/free_test_ports.t
 
 # ROUTE_ECO_TCL, where a grade or outline sets it, repairs the routed
 # database before the final report and is kept as 5_4_<script name>.odb.
-# SHIFT_HOLD_TCL then repairs shift-mode hold on the same database.
+# SHIFT_ECO_TCL then buffers scan_en and repairs shift-mode hold on the same
+# database.
 route: $(ROUTE_ODB)
-$(ROUTE_ODB): $(GRT_ODB) $(call stamp,$(ROUTE_ECO_TCL) $(if $(ROUTE_ECO_TCL),flow/eco_cells.tcl) $(SHIFT_HOLD_FILES))
+$(ROUTE_ODB): $(GRT_ODB) $(call stamp,$(ROUTE_ECO_TCL) $(if $(ROUTE_ECO_TCL),flow/eco_cells.tcl) $(SHIFT_ECO_FILES))
 	$(FLOW) FLOW_VARIANT=$(LAYOUT_VARIANT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(if $(ROUTE_ECO_TCL),$(FLOW) FLOW_VARIANT=$(LAYOUT_VARIANT) run RUN_SCRIPT=$(abspath $(ROUTE_ECO_TCL)) \
 	  RUN_LOG_NAME_STEM=5_4_$(basename $(notdir $(ROUTE_ECO_TCL))))
-	$(if $(SHIFT_HOLD_TCL),$(FLOW) FLOW_VARIANT=$(LAYOUT_VARIANT) SHIFT_HOLD_ODB=5_route.odb \
-	  run RUN_SCRIPT=$(abspath $(SHIFT_HOLD_TCL)) RUN_LOG_NAME_STEM=5_5_shift_hold)
+	$(if $(SHIFT_ECO_TCL),$(FLOW) FLOW_VARIANT=$(LAYOUT_VARIANT) SHIFT_ECO_ODB=5_route.odb \
+	  run RUN_SCRIPT=$(abspath $(SHIFT_ECO_TCL)) RUN_LOG_NAME_STEM=5_5_shift_eco)
 
 # final report, DEF for sign-off and the merged GDS (the register files
 # have no layout, GDS_ALLOW_EMPTY)
