@@ -238,7 +238,7 @@ spare-eco-report:
 # The hold list is the [frozen] layers of the ECO's sign-off configurations.
 MASKS_DEF ?= $(SPARES_ECO_DEF_$(OUTLINE))
 MASKS_START_DEF ?= $(SPARES_ECO_START_$(OUTLINE))
-MASKS_HOLD ?= V6,M7,V7,M8,V8,M9,V9
+MASKS_HOLD ?= V7,M8,V8,M9,V9
 MASKS_DIR := $(BUILD)/checks/masks
 MASKS_REPORT ?= $(MASKS_DIR)/$(OUTLINE).txt
 MASKS_TECH_LEF ?= $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef

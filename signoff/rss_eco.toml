@@ -14,8 +14,8 @@ gds = "build/flow/results/asap7/rss/eco/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/rss/base/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["V6", "M7", "V7", "M8", "V8", "M9", "V9"]
-reason = "the patch rewires spare cells and the gates whose inputs change, so logic, netlist and clock tree differ by those connections; its nets are routed on M1 to M6, since the touched nets' routes of 1.1 reach M5 and M6"
+layers = ["V7", "M8", "V8", "M9", "V9"]
+reason = "the patch rewires spare cells and the gates whose inputs change, so logic, netlist and clock tree differ by those connections; its nets are routed on M1 to M7, since the route of 1.1 of the scan_en port net, which gets a spare buffer, reaches M7; M8 and M9 carry the power grid"
 
 [[goal]]
 figure = "cells_added"
