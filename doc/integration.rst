@@ -397,8 +397,14 @@ load. The sign-off ``sdc`` group held the SDC to these budgets (sign-off).
 The two clocks are asynchronous to each other. Every crossing goes through a
 two-flop synchronizer or a held handshake word, and is bounded to one core
 period without a hold check. In the shift mode (``rss_shift.sdc``) both
-clocks run at 10 ns with ``scan_en``, ``scan_mode`` and both resets held
-at 1.
+clocks run at 10 ns, with ``scan_mode`` and both resets held at 1 on their
+ports and ``scan_en`` held at 1 on the SE pins of the scan flops. The
+``scan_en`` port and the clock gates' test enables are left free, because
+the timer passes no clock edge through a gate whose test enable is held at
+1, and with them free the registers behind every gate are timed in shift.
+A top that reads ``rss_shift.sdc`` into its own shift constraints should
+hold ``scan_en`` the same way, at the scan flops' SE pins and not at the
+port.
 
 Both outlines close with these budgets in place. The worst slacks are below.
 
@@ -779,8 +785,8 @@ can feed a constant to a changed gate.
 ``spare_cells.txt`` in each outline's hand-off folder lists every spare:
 instance, type, master, the lower-left corner in um and the orientation.
 
-Release 1.2
-===========
+Releases 1.2 and 1.6
+====================
 
 Release 1.2 changes two things that software sees, and nothing at the
 ports. EPOCH_LEN keeps its width and reset value (0x7_FFFF), but a write
@@ -812,11 +818,32 @@ The views of the patched outlines are in ``build/handoff/eco/`` (base) and
 ``build/handoff/reshape_eco/`` (reshape), beside those of 1.1, with the
 same file names.
 
+Release 1.6 adds one change that software sees to the same metal-only
+patch: ``ERR.SATURATED`` is set by every saturation, not only by the first
+after a core reset, while ``SAT_BUCKET`` keeps the first bucket and ``ID``
+stays 0x0002_5253 (*rss interface*, Registers). A spare inverter on its
+cluster's tie-low now gives a logic 1 to the report gate's input that read
+the first-saturation flag. The flag's flop stays in place and on its scan
+chain, and no output sees it. The patch also puts a spare buffer between
+the ``scan_en`` port and the scan enable tree, and would put one in front
+of any scan input whose shift-mode hold is short of zero; neither outline
+has such an input (*rss specification*, Timing). For the top this changes
+three things against 1.2:
+
+* The masks M1 to M7 and the vias V1 to V6 differ from 1.1. The port net of
+  ``scan_en`` ran partly on M7 in 1.1 and was routed again. V7, M8, M9 and
+  their vias, the power grid's, are as in 1.1.
+* The shift constraints hold ``scan_en`` at the scan flops' SE pins, so
+  the top's shift-mode timing must read the block's ``rss_shift.sdc`` of
+  1.6 (Hand-off files).
+* The views of 1.6 take the place of 1.2's in the same folders, and the
+  top must read those.
+
 1 GHz grade
 ===========
 
 Release 1.3 adds a grade of the block that runs ``core_clk`` at 1.000 GHz
-(1.000 ns), with the function of release 1.2. Its two outlines have exactly
+(1.000 ns), with the function of release 1.6. Its two outlines have exactly
 the footprint and pins of the 893 MHz grade's: the base of 240.84 x 120.42 um
 and the reshape of 229.338 x 120.42 um, with every pin on the same track,
 side and layer and in the same order (sign-off ``frozen`` against the
@@ -917,7 +944,7 @@ Compact outline
 
 Release 1.4 adds the block in a compact outline for a floorplan that has
 less room for it: die 227.88 x 113.94 um (25,964.6 um2), 10.5% less than the
-base, with the function of release 1.2 (the patched RTL) at 893 MHz, all 21
+base, with the function of release 1.6 (the patched RTL) at 893 MHz, all 21
 macros and the limits of the 893 MHz grade (``make GRADE=compact``, sign-off
 configuration ``rss_compact``). Figures below are those of run
 ``compact_b`` and its sign-off run, which the release run of 1.4 repeated.
@@ -977,7 +1004,8 @@ straps at the base's pitches, and the bumps stay on the 40 um pitch.
      - 1,536 in 128 clusters, the same types and reach rule
    * - step after routing
      - none
-     - a hold ECO for paths from the inputs (``flow/hold_eco.tcl``)
+     - a hold ECO for paths from the inputs (``flow/hold_eco.tcl``), then
+       the shift-mode ECO (``flow/shift_eco.tcl``)
 
 Hold. Every register-to-register path keeps at least 12.3 ps of hold at
 the fast corner beyond the 8 ps of uncertainty, every path from an input at
@@ -988,8 +1016,8 @@ the outputs that the synchronized core reset gates keep at least 104.5 ps
 (``qm_retire_credit[1]``) of their 525 ps.
 
 What else differs. The netlist is the patched RTL's synthesized at
-1.120 ns, as in the patched outlines of 1.2, laid out afresh, so instance
-names and places differ from the base's; equivalence with the patched RTL
+1.120 ns, as in the patched outlines, laid out afresh, so instance names
+and places differ from the base's; equivalence with the patched RTL
 is proved (sign-off ``equiv``). There is no reshape of this outline and no
 moved-cell list. Its design repair saw the scan test trees with the test
 ports free, so their slew is repaired in the layout itself.
@@ -999,9 +1027,9 @@ Hand-off files
 ==============
 
 ``make handoff`` writes the views of all seven outlines: the two of 1.1,
-their patched 1.2 versions, the two of the 1 GHz grade and the compact
-outline. ``make handoff-base``, ``make handoff-reshape``, ``make
-handoff-eco`` and ``make handoff-reshape_eco`` build one each, ``make
+their patched versions (releases 1.2 and 1.6), the two of the 1 GHz grade
+and the compact outline. ``make handoff-base``, ``make handoff-reshape``,
+``make handoff-eco`` and ``make handoff-reshape_eco`` build one each, ``make
 handoff-fast`` the 1 GHz pair and ``make handoff-compact-grade`` the compact
 outline. Each outline has its own folder, ``build/handoff/base/``,
 ``build/handoff/reshape/``, ``build/handoff/eco/``,
@@ -1032,7 +1060,9 @@ the same file names.
      - parasitics, extracted in each corner's session. ASAP7 has one set of
        extraction rules, so both carry the same RC.
    * - ``rss_func.sdc``, ``rss_shift.sdc``
-     - constraints of each mode as read on the routed block
+     - constraints of each mode as read on the routed block. The shift
+       constraints hold ``scan_en`` at 1 on the scan flops' SE pins, not on
+       the port (Port budgets).
    * - ``rss_slow.rpt``, ``rss_fast.rpt``
      - worst slack, clock insertion and leakage at each corner
    * - ``moved_instances.txt``
@@ -1076,7 +1106,7 @@ Low-power derivative
 
 Release 1.5 adds a low-power derivative of the 893 MHz block for the same
 slot: the base's die (240.84 x 120.42 um), pins on the base's tracks and
-macros at the base's places, with the function of release 1.2 and clock
+macros at the base's places, with the function of release 1.6 and clock
 gating on the SRAM ports and on 374 register groups (``make
 GRADE=low_power``, sign-off configuration ``rss_low_power``). It is a drop-in
 replacement for the base at the top: the LEF abstract has the same
@@ -1129,7 +1159,8 @@ by part at the workload.
      - the same lattice and types
    * - step after routing
      - none
-     - a hold ECO for paths from the inputs (``flow/hold_eco.tcl``)
+     - a hold ECO for paths from the inputs (``flow/hold_eco.tcl``), then
+       the shift-mode ECO (``flow/shift_eco.tcl``)
 
 Power. The figure is sign-off's power at typical on the workload's activity
 with each SRAM at the limits' 1.5 mW, which sign-off counts on top of the
@@ -1150,9 +1181,11 @@ corner and no generated clock. In scan shift ``scan_en`` opens every gate,
 so the chains shift as in the base. A gate's functional enable comes from
 registers inside the block, and its test enable from ``scan_en``, which
 the functional mode holds at 0, so the top has no path of its own to a
-gate. The corner
-reports' clock lines count the gates' own clock pins too, and so read
-257.3 ps as the earliest at SS, before the registers.
+gate. The shift constraints hold ``scan_en`` at the scan flops' SE pins
+and leave the gates' test enable free, so that the clock passes every gate
+and the 7,270 registers behind the gates are timed in shift too (Port
+budgets). The corner reports' clock lines count the gates' own clock pins
+too, and so read 257.3 ps as the earliest at SS, before the registers.
 
 Hold. At the fast corner every register-to-register path keeps at least
 10.3 ps beyond the 8 ps of uncertainty (13.1 ps into gated registers), every
@@ -1164,6 +1197,7 @@ What else differs. The netlist is the low-power RTL's synthesized at
 1.120 ns, laid out afresh, so instance and register names differ from the
 base's (the gated ring entries are ``g_column[c].g_row[r].entry`` in each
 bank queue). Equivalence of the netlist with the low-power RTL is proved
-(sign-off ``equiv``); equivalence with the 1.2 RTL is not (the plan,
-section Low-power derivative). Its design repair ran with the test ports
-free, as in the compact outline, so no slew step follows routing.
+(sign-off ``equiv``); equivalence with the patched RTL without gating is
+not (*rss specification*, Low-power derivative). Its design repair ran with
+the test ports free, as in the compact outline, so no slew step follows
+routing.

@@ -475,10 +475,11 @@ reset. An APB reset leaves them as they are. ``STATUS`` reads 0x0000_0001 when
 it first becomes readable after a core reset.
 
 ``ERR`` bits are set by the hardware and cleared by writing 1. A set in the
-same cycle as a clearing write wins. ``SATURATED`` is set when a count first
-reaches 4,095, and ``SAT_BUCKET`` records the first such bucket until the next
-core reset, whatever is written to ``ERR``. ``UNDERFLOW`` is set, and
-``UNDERFLOW_CNT`` counts, when a retire would take a count below zero.
+same cycle as a clearing write wins. ``SATURATED`` is set by every count
+that reaches 4,095, also after software has cleared it, and ``SAT_BUCKET``
+keeps the first such bucket until the next core reset, whatever is written
+to ``ERR``. ``UNDERFLOW`` is set, and ``UNDERFLOW_CNT`` counts, when a
+retire would take a count below zero.
 
 ``irq`` is ``|(ERR & IRQ_EN)`` taken through a two-flop synchronizer and an
 output register in the APB domain. It rises within four ``apb_pclk`` cycles
@@ -554,7 +555,9 @@ and changed ``ID`` from 0x0001_5253 to 0x0002_5253. Software tells the
 releases apart by ``ID``. Releases 1.0 and 1.1 store a write of 8,192 to
 16,383 as written and a smaller one as 8,192, where 1.2 stores 16,384 for
 any write below 16,384. Nothing else at the ports or in the registers
-changed.
+changed. Release 1.6 sets ``ERR.SATURATED`` on every saturation, where
+earlier releases set it only on the first after a core reset, and keeps
+``ID`` at 0x0002_5253, so ``ID`` does not tell it from 1.2.
 
 
 Resets

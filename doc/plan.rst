@@ -512,12 +512,13 @@ probe answer may include later events of its word that merged ahead of it,
 which only makes the slot wait longer.
 
 Counts saturate at 4,095. A saturated count is sticky through dispatches and
-retires, never reports zero, and records the first saturated bucket until the
-next core reset. A retire that would take a count below zero leaves it at
-zero and is counted as an underflow. Loads saturate at 2^20-1. A
-write-back that leaves either half at zero is reported on the bank's report
-bus, with a flag for each half, and each slot watches the bank of its own
-bucket.
+retires and never reports zero. Every count that reaches 4,095 sets
+``ERR.SATURATED``, also after software has cleared it, while ``SAT_BUCKET``
+keeps the first saturated bucket until the next core reset. A retire that
+would take a count below zero leaves it at zero and is counted as an
+underflow. Loads saturate at 2^20-1. A write-back that leaves either half
+at zero is reported on the bank's report bus, with a flag for each half, and
+each slot watches the bank of its own bucket.
 
 The queue model (``model/bank_queue.py``) gives the depth that uniform
 traffic needs. It runs the acceptance path, the crossbar and the bank queues
@@ -933,7 +934,10 @@ held up in busy bank queues, could run back to back with the next. Release
 1.1 layouts, so that a sweep that is not held up takes three eighths of the
 shortest epoch. A write below the floor stores the floor. The release also
 changed ``ID`` from 0x0001_5253 to 0x0002_5253, by which software tells the
-releases apart (*rss interface*, Registers).
+releases apart (*rss interface*, Registers). Release 1.6 added the
+saturation change of Counting to the same metal-only patch, where a spare
+inverter on its cluster's tie-low gives a logic 1 to the report gate's input
+that read the first-saturation flag, and left ``ID`` at 0x0002_5253.
 
 A queue's score is the sum of its four fields. After a sweep, a scan of R
 picks the hot queue (highest score) and the cold queue (lowest score among
@@ -1003,9 +1007,10 @@ The block has two modes:
      - Setting
    * - ``func``
      - ``core_clk`` at 1.120 ns, ``apb_clk`` at 10 ns and asynchronous to it,
-       ``scan_en`` and ``scan_mode`` at 0
+       ``scan_en`` and ``scan_mode`` at 0 on their ports
    * - ``shift``
-     - both clocks at 10 ns, ``scan_en`` and ``scan_mode`` at 1, each chain
+     - both clocks at 10 ns, ``scan_mode`` and both resets at 1 on their
+       ports, ``scan_en`` at 1 on the SE pins of the scan flops, each chain
        shifted by its own domain's clock
 
 
@@ -1712,6 +1717,24 @@ The reshape's worst input path, ``scan_in[11]``, lost its margin in the
 ECO's detailed routing, and the top covers it with a minimum scan-in delay
 of 2 ps (*rss integration*, Port budgets).
 
+That repair runs in the functional mode, where ``scan_en`` is 0 and every
+scan-input path is off, so the scan hops get none. From release 1.6 on,
+shift-mode hold is timed at SS and FF on every routed database but the two
+frozen 1.1 outlines, and each scan input (SI pin) that is short of zero gets
+a buffer in front of it (``SHIFT_HOLD_MARGIN`` = 0 in ``flow/config.mk``).
+Only shift uses those pins, so the functional paths keep their timing. The
+layouts built from the patched RTL get a ``BUFx2`` in a step after routing
+(``flow/shift_eco.tcl``) that also routes it. The step follows the
+grade's route ECO, and in the 1 GHz reshape the reshape's route. The
+893 MHz base and reshape take a spare buffer in their metal-only functional
+patch (``eco/functional.tcl``), which checks the hold again after routing
+(``eco/functional_route.tcl``).
+
+The routed wires read scan-input hold 2 to 5 ps under sign-off (run
+``fix_a``), beside the 8 ps of uncertainty in the SDC, so the repair aims
+at zero and the 6 ps of flat chip timing is judged on sign-off's
+parasitics by ``make hold-paths``.
+
 
 Scan
 ====
@@ -1723,6 +1746,27 @@ flop. ``scan_mode`` bypasses the reset synchronizers. Synchronizer flops (of
 ``rss_sync`` and ``rss_reset_sync``) stay out of the chains and are listed,
 and no chain ends on the first stage of a synchronizer. ``scan_out`` is tied
 to 0 in the RTL, and the chains are stitched in the layout.
+
+The shift constraints (``constraints/rss_shift.sdc``) hold ``scan_en`` at 1
+on the SE pins of the scan flops, not on its port. Every clock gate
+(``rss_clock_gate``, an ICG) has its SE on ``scan_en``, and OpenSTA passes
+no clock edge through an ICG whose SE is held at 1. With the port held, the
+registers behind the gates had no timing in shift (406 behind the
+rebalancer's two gates in every outline, 7,270 behind the 374 register
+gates and 37 macro gates of the low-power derivative). With the port and
+the gates' SE left free, the clock passes every gate and those hops are
+timed. The spare flops are left out, because their SE is tied low.
+``scan_mode`` and both resets stay held at 1 on their ports. ``make
+hold-paths`` fails when a class of gated captures has no paths in either
+mode.
+
+With its port free in shift, ``scan_en`` is a port that switches, as it does
+on the tester between shift and capture, so it gets a buffer of its own in
+front of the scan enable tree. The layouts built from the patched RTL get a
+``BUFx4`` in the same step after routing as the shift-mode hold, and the
+893 MHz base and reshape a spare buffer in their functional patch. The
+frozen 1.1 layouts have none, which is why they are the start of the patch
+and are no longer signed off on their own.
 
 
 Reshape
@@ -1926,9 +1970,9 @@ signoff/rss_reshape.toml``.
 ===========
 
 Release 1.3 adds a second speed grade of the block, with ``core_clk`` at
-1.000 GHz (1.000 ns). It keeps the function of release 1.2 (the frozen RTL
-with the release 1.2 patch, ``eco/rtl.patch``), all 21 macros and the spare
-cells of release 1.1. It comes in the same two outlines, the base of
+1.000 GHz (1.000 ns). It has the function of release 1.6 (the frozen RTL
+with ``eco/rtl.patch`` and ``eco/saturation.patch``), all 21 macros and the
+spare cells of release 1.1. It comes in the same two outlines, the base of
 240.84 x 120.42 um and the reshape of 229.338 x 120.42 um, with every pin on
 the same track, side and layer and in the same order, so either grade fits
 the same place in the DPU. Two descriptors a cycle are 2.0 G
@@ -2086,8 +2130,9 @@ layouts from placement on. A trial build of the 1 GHz base with it (run
 after routing, but only 15,252 of 76,097 instances kept their master and
 place, and the flow's final setup slack came out +20.0 ps against
 +28.1 ps. Adopting it means two new layouts of the grade, with their own
-sign-off runs, hand-off views and release; it is the change for the grade's
-next layout, not for the released one.
+sign-off runs, hand-off views and release. The new layouts of release 1.6
+are built from the patched RTL with the same scripts, so they keep the slew
+step, and the fix at the cause is left for a later layout.
 
 Any other RTL change needs a placed report that shows a path class these
 levers cannot reach. It must keep the dispatch latency within 6 cycles and
@@ -2156,9 +2201,10 @@ Compact outline
 ===============
 
 Release 1.4 adds a derivative of the block in an outline 10.5% smaller, for
-a floorplan that has less room for it. It has the function of release 1.2
-(the frozen RTL with ``eco/rtl.patch``, synthesized at 1.120 ns), all 21
-macros, the 893 MHz clock and every limit of the 893 MHz grade: 35 ps of
+a floorplan that has less room for it. It has the function of release 1.6
+(the frozen RTL with ``eco/rtl.patch`` and ``eco/saturation.patch``,
+synthesized at 1.120 ns), all 21 macros, the 893 MHz clock and every limit
+of the 893 MHz grade: 35 ps of
 setup and 8 ps of hold uncertainty, 5% OCV (10% on the SRAMs), the same
 port delays, insertion delay at most 350 ps and skew at most 80 ps, static
 drop at most 3% per rail with each SRAM at 1.5 mW, SLVT at most 32%, signals
@@ -2360,9 +2406,10 @@ open with its overflow or violations and their cause. The first floorplan
 (run ``compact_a``) routed without overflow, so no lever beyond the
 floorplan was used. Its worst hold path from an input lost the repair's
 margin in detailed routing (+2.6 ps at FF in sign-off), so the compact
-outline has one step after routing: a hold ECO that puts a buffer in front
-of each endpoint of an input path under the margin (``flow/hold_eco.tcl``,
-run ``compact_b``, 12 buffers).
+outline has a hold ECO after routing that puts a buffer in front of each
+endpoint of an input path under the margin (``flow/hold_eco.tcl``, run
+``compact_b``, 12 buffers). From release 1.6 the shift-mode hold step of
+Timing follows it.
 
 As built (run ``compact_b``) the outline routes at 60.9%, with 61.7% in the
 bank band; the drop reads 1.83% on VSS as built and 1.57 to 1.83% over the
@@ -2384,17 +2431,17 @@ Low-power derivative
 
 Release 1.5 adds a derivative of the 893 MHz block that draws at most 90 mW
 at the workload at typical, against the 154.1 mW of the released base, and
-gets there by clock gating. It has the function of release 1.2, all 21
+gets there by clock gating. It has the function of release 1.6, all 21
 macros and the base's exact outline (240.84 x 120.42 um), pins (sides,
 layers, order and tracks) and macro places and orientations, so it drops
 into the base's slot. Every limit of the 893 MHz grade holds, as listed for
 the compact outline above. The change is ``eco/low_power.patch``, which
-make applies to the patched copy after ``eco/rtl.patch``, so the frozen RTL
-and the 1.2 patch stay as they are. It is built with
-``make GRADE=low_power ...`` into ``build/low_power`` as the flow variant
-``low_power`` (``flow/low_power.mk``) and signed off with
-``signoff/rss_low_power.toml``. The seven released configurations rebuild
-byte-identical.
+make applies to the patched copy after ``eco/rtl.patch`` and before
+``eco/saturation.patch``, so the frozen RTL and both release patches stay
+as they are. It is built with ``make GRADE=low_power ...`` into
+``build/low_power`` as the flow variant ``low_power`` (``flow/low_power.mk``)
+and signed off with ``signoff/rss_low_power.toml``. The seven released
+configurations rebuild byte-identical.
 
 Where the power goes
 --------------------
@@ -2573,23 +2620,25 @@ Gated groups
 With the rebalancer's two gates of release 1.0 (406 bits) and the 37 macro
 gates the derivative has 413 gates. The queue enable words are the only
 gated group with a reset value, and their enable holds the reset, so they
-are clocked while the synchronized reset is asserted. The other groups
-have no reset in the 1.2 RTL either. Left on the free-running clock are the
-line-rate words of ingress, the lanes and dispatch (63 to 134 bits at
-duty 0.94 to 0.95, which the test above passes only just, so the gate and
+are clocked while the synchronized reset is asserted. The other groups have
+no reset in the RTL without gating either. Left on the free-running clock
+are the line-rate words of ingress, the lanes and dispatch (63 to 134 bits
+at duty 0.94 to 0.95, which the test above passes only just, so the gate and
 its enable path would buy less than a tenth of a milliwatt), the banks'
-write data (duty 0.999), and groups of up to six bits and the counters
-whose enable the tool could not separate from their adders. The bank
-queue window copies (317 bits, duty 0.13) pass the test and are not gated
-in this release.
+write data (duty 0.999), and groups of up to six bits and the counters whose
+enable the tool could not separate from their adders. The bank queue window
+copies (317 bits, duty 0.13) pass the test and are not gated in this
+release.
 
 Each gate's test enable is ``scan_en``, so every gated clock runs in shift
-and every chain shifts. A gated group has no enable mux, so the patched RTL
-checks each gate against the write it stands for: a port clock or entry
-clock must have an edge exactly where its write (or the port's enable) is
-set, or the chains shift. These checks are in the SRAM wrappers, the ring
-entries, the retire FIFO entries and the hold write queue entries, and each
-was seen to fire on a planted fault (``tests/cases/faults/low_power_*``).
+and every chain shifts. The shift constraints leave that test enable free,
+so that the gated registers are timed in shift too (Scan). A gated group has
+no enable mux, so the patched RTL checks each gate against the write it
+stands for: a port clock or entry clock must have an edge exactly where its
+write (or the port's enable) is set, or the chains shift. These checks are
+in the SRAM wrappers, the ring entries, the retire FIFO entries and the hold
+write queue entries, and each was seen to fire on a planted fault
+(``tests/cases/faults/low_power_*``).
 
 Macro gates and the clock tree
 ------------------------------
@@ -2636,18 +2685,19 @@ Equivalence
 -----------
 
 The netlist is proved equal to the low-power RTL by ``make equiv
-GRADE=low_power``. The low-power RTL against the 1.2 RTL cannot be matched
-flop for flop, because a gated register's next state depends on its clock.
-The equivalence tool can read a register gate as an enable, and ``make
-equiv-low-power-rtl GRADE=low_power`` asks it to prove the 1.2 RTL against
-the low-power netlist that way. It does not prove it: the macros are black
+GRADE=low_power``. The low-power RTL against the patched RTL without gating
+cannot be matched flop for flop, because a gated register's next state
+depends on its clock. The equivalence tool can read a register gate as an
+enable, and ``make equiv-low-power-rtl GRADE=low_power`` asks it to prove
+the patched RTL (releases 1.2 and 1.6, without gating) against the
+low-power netlist that way. It does not prove it: the macros are black
 boxes compared at their pins, and a gated macro clock pin differs from a
 free-running one whatever the enable (the first difference is
 ``u_hold.g_ram[0].u_ram.u_ram.rclk``). With the 37 macro gates made
 buffers in a copy of the netlist (``LOW_POWER_EQUIV_MACRO_GATES=buffered``),
 so that only the register gates stay, it gives no answer within 900 s
 (run ``low_power_equiv``), so the register gating is not proved against
-the 1.2 RTL either. Both steps stay in as listed misses.
+the patched RTL either. Both steps stay in as listed misses.
 What stands instead is the released bench on the patched RTL and the
 netlists (16 items, throughput 2.0, latency 5), the gate checks above, and
 the four-state check after reset.
