@@ -68,6 +68,11 @@ there. The passing figures on the signed-off layout are in
        reworded, and with VSS at 3.409% and the check failed
      - FAIL: no run for the alignment (exit 2); "no result (unread item
        drop/VSS ...)"; "FAIL, worst rail VSS 3.409 % (limit 3)"
+   * - ``make hold-paths``, a class with no paths
+     - the shift constraints of release 1.5, with ``scan_en`` held on its
+       port, over the sign-off database of ``rss_eco`` (run ``fix_a``)
+     - "hold: shift FF gated no paths", exit 1; with the constraints of
+       1.6 the same database gives 812 gated end points, worst +14.6 ps
    * - ``make check-reshape``
      - sixteen broken copies of a hand cut of the base DEF
        (``make check-reshape-inputs``: pins moved, swapped, on M6, off
@@ -130,8 +135,10 @@ shrunk to BUFx2 (below).
 The bad inputs as faults
 ------------------------
 
-Each of these checks now has a bad input that the sign-off configuration
-plants as a fault at every release. The sign-off command copies the project
+Each of these checks now has a bad input that a sign-off configuration
+plants as a fault at every release: those of the base's flow and of the
+frozen 1.1 base in ``signoff/rss_eco.toml``, since the frozen 1.1 outlines
+are no longer signed off on their own. The sign-off command copies the project
 with its build, applies the patch or damages the built file, and requires the
 check to fail there with the text below and to pass on an unchanged copy.
 
@@ -191,8 +198,8 @@ and fails unless the run ends in BENCH PASS, because a failing run still
 exits with 0. It builds at ``-O0``, which takes about 40 s against five
 minutes at ``-O1``, and a run then takes about six times as long.
 
-The reshaped outline's configuration, ``signoff/rss_reshape.toml``, plants
-six more: a swapped SI pair in the reshape's netlist, the east branch of
+The configuration of the patched reshape, ``signoff/rss_reshape_eco.toml``,
+plants six more on the frozen 1.1 reshape: a swapped SI pair in the reshape's netlist, the east branch of
 its H-tree downsized, its cells renamed to SLVT, two of its east pins
 swapped, the driver of ``qm_link_up`` inverted in its DEF, and one spare
 moved from its base place (``moved from the base (1)``). Each fails
