@@ -8,7 +8,7 @@ THREADS ?= 4
 export THREADS
 
 # Speed grade. The 893 MHz grade builds in $(BUILD). GRADE=fast builds the
-# 1 GHz grade of the release 1.2 RTL in a folder of its own, with the flow
+# 1 GHz grade of the patched RTL in a folder of its own, with the flow
 # variants fast and fast_reshape and sign-off configurations of its own.
 GRADE ?=
 export GRADE
@@ -31,7 +31,7 @@ OWN_BASE := fast
 OWN_RESHAPE := fast_reshape
 SIGNOFF_DESIGN := $(BUILD)/design.json
 else ifeq ($(GRADE),compact)
-# Release 1.4: the release 1.2 RTL at 893 MHz in the compact outline (flow
+# Release 1.4: the patched RTL at 893 MHz in the compact outline (flow
 # variant compact, settings in flow/compact.mk), built in a folder of its
 # own. It has no reshape.
 BUILD := build/compact
@@ -49,7 +49,7 @@ FLOOR_CONFIG := flow/compact.mk
 ROUTE_ECO_TCL := flow/hold_eco.tcl
 SHIFT_ECO_TCL := flow/shift_eco.tcl
 else ifeq ($(GRADE),low_power)
-# Release 1.5: the release 1.2 RTL with clock gating (eco/low_power.patch,
+# Release 1.5: the patched RTL with clock gating (eco/low_power.patch,
 # applied after the 1.2 patch) at 893 MHz in the base outline (flow variant
 # low_power, settings in flow/low_power.mk), built in a folder of its own.
 BUILD := build/low_power
@@ -140,8 +140,8 @@ help:
 	@echo "make check-clone     a cloned register, compared by name and paired with its original"
 	@echo "make model           queue model and the two Murphi models (outside CI)"
 	@echo "make ir-alignments   sign-off drop at the four alignments of the bump grid (-j 2)"
-	@echo "make eco-synth       synthesis of the release 1.2 RTL, patched from eco/ into a copy"
-	@echo "make functional      the release 1.2 patch on both routed outlines (variants eco, reshape_eco)"
+	@echo "make eco-synth       synthesis of the patched RTL (releases 1.2 and 1.6), patched from eco/ into a copy"
+	@echo "make functional      the functional patch on both routed 1.1 outlines (variants eco, reshape_eco)"
 	@echo "make check-masks     layers that a patched outline changed against 1.1 (OUTLINE=base or reshape)"
 	@echo "make spare-eco-report spares used and left by the patch (OUTLINE=base or reshape)"
 	@echo "make eco-picture     the patch's area with its spares and nets (OUTLINE=eco or reshape_eco)"
@@ -163,7 +163,7 @@ lint:
 signoff-ci:
 	signoff run signoff/rss.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci
 
-# the patched bench on the patched RTL of release 1.2
+# the patched bench on the patched RTL
 signoff-eco-ci: eco-sources
 	signoff run signoff/rss_eco.toml --only bench -j 4 --out $(BUILD)/signoff/ci_eco
 
@@ -274,7 +274,7 @@ endif
 handoff-low-power-grade:
 	$(MAKE) --no-print-directory GRADE=low_power handoff-low_power
 
-# release 1.2: the functional patch on each outline, against the patched RTL
+# the functional patch on each 1.1 outline, against the patched RTL
 ECO_CONFIG_eco := rss_eco
 ECO_CONFIG_reshape_eco := rss_reshape_eco
 ECO_START_DEF_eco := $(FINAL_DEF)

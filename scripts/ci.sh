@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: sign-off's source groups, the patched bench of release 1.2,
+# Landing checks: sign-off's source groups, the patched bench,
 # the flow through global placement, equivalence, early sign-off, the
 # floorplan check and the spare cells, the 1 GHz grade's placement with its
 # early sign-off, and the placement of the compact outline and of the
