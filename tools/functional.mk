@@ -1,4 +1,4 @@
-# Release 1.2 functional change: the patched copy of the RTL and bench, and
+# Functional change (releases 1.2 and 1.6): the patched copy of the RTL and bench, and
 # its synthesis with gatesyn (tools/synth.tcl), whose netlist is the ECO's
 # files.synth. The frozen sources are only read.
 

@@ -13,7 +13,7 @@ HANDOFF_RESULTS_base := $(FLOW_RESULTS)
 HANDOFF_RESULTS_reshape := $(FLOW_WORK)/results/asap7/rss/$(RESHAPE_VARIANT)
 RESHAPE_MOVED ?= $(HANDOFF_RESULTS_reshape)/moved_instances.txt
 
-# Release 1.2: the functional patch on each outline (make functional), with
+# The functional patch on each 1.1 outline (make functional), with
 # the same views and the patch's own report
 HANDOFF_RESULTS_eco := $(FLOW_WORK)/results/asap7/rss/eco
 HANDOFF_RESULTS_reshape_eco := $(FLOW_WORK)/results/asap7/rss/reshape_eco
