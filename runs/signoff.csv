@@ -40,19 +40,19 @@ rss_compact,bench_line_pair_sweep_lag0_backlog,6
 rss_compact,bench_line_pair_sweep_lag0_descriptors_per_cycle,1.3332
 rss_compact,bench_line_pair_sweep_lag1_backlog,6
 rss_compact,bench_line_pair_sweep_lag1_descriptors_per_cycle,1.3333
-rss_compact,cell_area_um2,10874.9
+rss_compact,cell_area_um2,10848.9
 rss_compact,core_area_um2,25231
 rss_compact,die_area_um2,25964.6
-rss_compact,excepted_endpoints,360
+rss_compact,excepted_endpoints,362
 rss_compact,exceptions,14
-rss_compact,hold_slack_ns,0.012335
+rss_compact,hold_slack_ns,0.012884
 rss_compact,max_delays_ns,1.12
 rss_compact,period_ns,1.12
-rss_compact,power_mw,154.088
-rss_compact,setup_slack_ns,0.040629
-rss_compact,synth_cells,64004
-rss_compact,timed_endpoints,61727
-rss_compact,wire_length_um,506668
+rss_compact,power_mw,153.94
+rss_compact,setup_slack_ns,0.043583
+rss_compact,synth_cells,64382
+rss_compact,timed_endpoints,61726
+rss_compact,wire_length_um,500687
 rss_eco,bench_descriptors_per_cycle,2
 rss_eco,bench_dispatch_latency,5
 rss_eco,bench_line_pair_lag0_backlog,2
@@ -72,14 +72,14 @@ rss_eco,core_area_um2,28226.3
 rss_eco,die_area_um2,29002
 rss_eco,excepted_endpoints,360
 rss_eco,exceptions,14
-rss_eco,hold_slack_ns,0.010946
+rss_eco,hold_slack_ns,0.011044
 rss_eco,max_delays_ns,1.12
 rss_eco,period_ns,1.12
-rss_eco,power_mw,154.118
-rss_eco,setup_slack_ns,0.061813
-rss_eco,synth_cells,64004
-rss_eco,timed_endpoints,61727
-rss_eco,wire_length_um,517180
+rss_eco,power_mw,154.119
+rss_eco,setup_slack_ns,0.061814
+rss_eco,synth_cells,64382
+rss_eco,timed_endpoints,61729
+rss_eco,wire_length_um,517203
 rss_fast,bench_descriptors_per_cycle,2
 rss_fast,bench_dispatch_latency,5
 rss_fast,bench_line_pair_lag0_backlog,2
@@ -94,19 +94,19 @@ rss_fast,bench_line_pair_sweep_lag0_backlog,6
 rss_fast,bench_line_pair_sweep_lag0_descriptors_per_cycle,1.3334
 rss_fast,bench_line_pair_sweep_lag1_backlog,6
 rss_fast,bench_line_pair_sweep_lag1_descriptors_per_cycle,1.3333
-rss_fast,cell_area_um2,10964.5
+rss_fast,cell_area_um2,10994.6
 rss_fast,core_area_um2,28226.3
 rss_fast,die_area_um2,29002
-rss_fast,excepted_endpoints,366
+rss_fast,excepted_endpoints,364
 rss_fast,exceptions,14
-rss_fast,hold_slack_ns,0.00258
+rss_fast,hold_slack_ns,0.011551
 rss_fast,max_delays_ns,1
 rss_fast,period_ns,1
-rss_fast,power_mw,168.471
-rss_fast,setup_slack_ns,0.035022
-rss_fast,synth_cells,64145
-rss_fast,timed_endpoints,61730
-rss_fast,wire_length_um,523217
+rss_fast,power_mw,168.462
+rss_fast,setup_slack_ns,0.032603
+rss_fast,synth_cells,64209
+rss_fast,timed_endpoints,61727
+rss_fast,wire_length_um,518045
 rss_fast_reshape,bench_descriptors_per_cycle,2
 rss_fast_reshape,bench_dispatch_latency,5
 rss_fast_reshape,bench_line_pair_lag0_backlog,2
@@ -149,19 +149,19 @@ rss_low_power,bench_line_pair_sweep_lag0_backlog,6
 rss_low_power,bench_line_pair_sweep_lag0_descriptors_per_cycle,1.3332
 rss_low_power,bench_line_pair_sweep_lag1_backlog,6
 rss_low_power,bench_line_pair_sweep_lag1_descriptors_per_cycle,1.3333
-rss_low_power,cell_area_um2,10343.6
+rss_low_power,cell_area_um2,10276.8
 rss_low_power,core_area_um2,28226.3
 rss_low_power,die_area_um2,29002
 rss_low_power,excepted_endpoints,360
 rss_low_power,exceptions,14
-rss_low_power,hold_slack_ns,0.010344
+rss_low_power,hold_slack_ns,0.009071
 rss_low_power,max_delays_ns,1.12
 rss_low_power,period_ns,1.12
-rss_low_power,power_mw,76.2598
-rss_low_power,setup_slack_ns,0.033394
-rss_low_power,synth_cells,52834
-rss_low_power,timed_endpoints,62549
-rss_low_power,wire_length_um,488576
+rss_low_power,power_mw,76.3483
+rss_low_power,setup_slack_ns,0.056637
+rss_low_power,synth_cells,52427
+rss_low_power,timed_endpoints,62958
+rss_low_power,wire_length_um,484552
 rss_reshape,bench_descriptors_per_cycle,2
 rss_reshape,bench_dispatch_latency,5
 rss_reshape,bench_line_pair_lag0_backlog,2
