@@ -121,20 +121,20 @@ rss_fast_reshape,bench_line_pair_sweep_lag0_backlog,6
 rss_fast_reshape,bench_line_pair_sweep_lag0_descriptors_per_cycle,1.3334
 rss_fast_reshape,bench_line_pair_sweep_lag1_backlog,6
 rss_fast_reshape,bench_line_pair_sweep_lag1_descriptors_per_cycle,1.3333
-rss_fast_reshape,cell_area_um2,10992.8
+rss_fast_reshape,cell_area_um2,11006
 rss_fast_reshape,core_area_um2,26866.1
 rss_fast_reshape,die_area_um2,27616.9
-rss_fast_reshape,excepted_endpoints,366
+rss_fast_reshape,excepted_endpoints,364
 rss_fast_reshape,exceptions,14
-rss_fast_reshape,hold_slack_ns,0.006803
+rss_fast_reshape,hold_slack_ns,0.011315
 rss_fast_reshape,max_delays_ns,1
-rss_fast_reshape,moved_share,0.0529945
+rss_fast_reshape,moved_share,0.0617757
 rss_fast_reshape,period_ns,1
-rss_fast_reshape,power_mw,168.843
-rss_fast_reshape,setup_slack_ns,0.024876
-rss_fast_reshape,synth_cells,64145
-rss_fast_reshape,timed_endpoints,61730
-rss_fast_reshape,wire_length_um,557480
+rss_fast_reshape,power_mw,168.842
+rss_fast_reshape,setup_slack_ns,0.018597
+rss_fast_reshape,synth_cells,64209
+rss_fast_reshape,timed_endpoints,61727
+rss_fast_reshape,wire_length_um,561378
 rss_low_power,bench_descriptors_per_cycle,2
 rss_low_power,bench_dispatch_latency,5
 rss_low_power,bench_line_pair_lag0_backlog,2
