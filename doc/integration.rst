@@ -854,8 +854,8 @@ floorplan without touching its pins, grid or bump map, and its choice
 between the outlines is the same as at 893 MHz (Outlines). ``make handoff``
 writes the grade's views into ``build/fast/handoff/base/`` and
 ``build/fast/handoff/reshape/``, with the file names of the 893 MHz views
-(Hand-off files). Figures below are those of run ``fast_e`` and its
-sign-off runs.
+(Hand-off files). Figures below are those of run ``fix_b``, the layouts of
+release 1.6, and their sign-off runs, unless another run is named.
 
 What changes for the top is the clock, the time left inside at the ports,
 the power and the hold needs:
@@ -884,40 +884,40 @@ the power and the hold needs:
      - 1,000 ps
    * - clock insertion at SS (base)
      - 281.5 to 323.7 ps
-     - 281.1 to 311.1 ps (reshape 282.0 to 311.2 ps)
+     - 275.9 to 312.1 ps (reshape 275.5 to 315.4 ps)
    * - clock insertion at FF (base)
      - 171.7 to 192.2 ps
-     - 172.0 to 190.9 ps (reshape 172.0 to 191.0 ps)
+     - 170.0 to 195.4 ps (reshape 169.7 to 197.6 ps)
    * - power at the workload, TT (base)
      - 154.1 mW
      - 168.5 mW (reshape 168.8 mW), 139.3 mW of it in the SRAMs
    * - leakage at SS (base)
      - 2.879 mW, 0.172 mW of it in standard cells
-     - 2.895 mW, 0.188 mW of it in standard cells
+     - 2.890 mW, 0.184 mW of it in standard cells
    * - static drop, worst rail (base, as built)
      - 2.01% VSS
-     - 2.19% VSS (reshape 2.20%), 1.58 to 2.20% over the four bump alignments
+     - 2.19% VSS (reshape 2.21%), and 1.58 to 2.20% over the four bump
+       alignments in run ``fast_e`` (not measured again)
    * - descriptors a second
      - 1.786 G
      - 2.0 G
 
 Port timing holds the same budgets at the new period. The tightest port
-paths are the outputs that the synchronized core reset gates, which keep at
-least 88.9 ps (``qm_link_up`` on the reshape) of their 405 ps, and
-``parse_ready`` at least 117.2 ps of its 515 ps (sign-off, ``slack``). Setup
-slack at SS is +35.0 ps on the base and +24.9 ps on the reshape.
+path is a dispatch word output on the reshape, ``qm_disp_word0[36]``, which
+keeps 76.9 ps of its 405 ps. The outputs that the synchronized core reset
+gates keep at least 98.3 ps (``qm_disp_valid[1]`` on the reshape) of their
+405 ps, and ``parse_ready`` at least 113.7 ps (on the base) of its 515 ps
+(sign-off, ``slack``). Setup slack at SS is +32.6 ps on the base and
++18.6 ps on the reshape.
 
-Every register-to-register path keeps at least 11.5 ps of hold at the fast
-corner beyond the 8 ps of uncertainty (``make GRADE=fast hold-paths``), so
-flat chip timing has the 6 ps that it may take. Inputs are another matter on
-the base: its worst hold path from an input, ``scan_in[7]``, has 2.6 ps, so
-the top must give ``scan_in`` a minimum delay of at least 4 ps after our
-mean clock arrival there. The reshape's worst input path, ``scan_in[11]``,
-has 6.8 ps and needs nothing. This is the reverse of the 893 MHz grade,
-where the reshape needs 2 ps on ``scan_in`` and the base nothing, so a top
-that takes both grades can give ``scan_in`` 4 ps throughout.
+Every register-to-register path keeps at least 12.6 ps of hold at the fast
+corner beyond the 8 ps of uncertainty, and every path from an input at
+least 11.3 ps (``scan_in[15]`` on the reshape), in both modes. Flat chip
+timing therefore has the 6 ps that it may take, and the top needs to give
+no input of either outline a minimum delay. A top that takes both grades
+gives ``scan_in`` the 2 ps that the 893 MHz reshape asks (Port budgets).
 
-.. list-table:: Worst hold at FF by path class (``make GRADE=fast hold-paths``)
+.. list-table:: Worst hold at FF by path class (base by ``make GRADE=fast hold-paths``, reshape from sign-off's ``slack``)
    :header-rows: 1
    :widths: 28 36 36
 
@@ -925,14 +925,16 @@ that takes both grades can give ``scan_in`` 4 ps throughout.
      - 1 GHz base
      - 1 GHz reshape
    * - register to register
-     - +11.5 ps, bank 5's read probe to a scan input of its add probe
-     - +11.6 ps, the same path
+     - +12.7 ps, one ring entry of bank 1's queue to a scan input of the
+       next
+     - +12.6 ps, the same path
    * - from an input
-     - +2.6 ps, ``scan_in[7]`` to a scan input of bank 2's write data
-     - +6.8 ps, ``scan_in[11]`` to a scan input of bank 6's write data
+     - +11.6 ps, ``scan_in[15]`` to a scan input of the APB bridge's write
+       data
+     - +11.3 ps, the same path
    * - to an output
-     - +46.8 ps, ``irq``
-     - +46.7 ps, ``irq``
+     - +48.3 ps, ``scan_out[0]``
+     - +47.3 ps, ``scan_out[0]``
 
 The grade has no SLVT cells, so its leakage at SS is close to the 893 MHz
 grade's. The leakage of the SRAMs is that of their typical view at every
@@ -946,8 +948,9 @@ Release 1.4 adds the block in a compact outline for a floorplan that has
 less room for it: die 227.88 x 113.94 um (25,964.6 um2), 10.5% less than the
 base, with the function of release 1.6 (the patched RTL) at 893 MHz, all 21
 macros and the limits of the 893 MHz grade (``make GRADE=compact``, sign-off
-configuration ``rss_compact``). Figures below are those of run
-``compact_b`` and its sign-off run, which the release run of 1.4 repeated.
+configuration ``rss_compact``). Figures below are those of run ``fix_b``,
+the layout of release 1.6, and its sign-off run, unless another run is
+named.
 ``make handoff`` writes its views into ``build/compact/handoff/compact/``,
 with the file names of the other outlines (Hand-off files).
 
@@ -974,7 +977,7 @@ straps at the base's pitches, and the bumps stay on the 40 um pitch.
      - 227.88 x 113.94 um
    * - utilization, routed
      - 52.6%
-     - 60.9%
+     - 60.7%
    * - history RAM (R)
      - centred in height, x = 69.9 um
      - against the north edge, x = 63.9 um
@@ -983,19 +986,20 @@ straps at the base's pitches, and the bumps stay on the 40 um pitch.
      - centred on the core, 3.216 um lower
    * - clock insertion at SS
      - 281.5 to 323.7 ps
-     - 274.2 to 318.9 ps
+     - 271.4 to 311.6 ps
    * - clock insertion at FF
      - 171.7 to 192.2 ps
-     - 168.6 to 192.6 ps
+     - 166.8 to 186.1 ps
    * - power at the workload, TT
      - 154.1 mW
-     - 154.1 mW, 128.1 mW of it in the SRAMs
+     - 153.9 mW, 128.1 mW of it in the SRAMs
    * - leakage at SS
      - 2.879 mW
      - 2.878 mW, 0.171 mW of it in standard cells
    * - static drop, worst rail
      - 2.01% VSS as built
-     - 1.83% VSS as built, 1.57 to 1.83% over the four bump alignments
+     - 1.83% VSS as built, and 1.57 to 1.83% over the four bump alignments
+       in run ``compact_b`` (not measured again)
    * - minimum input delay asked of the top
      - none
      - none
@@ -1007,13 +1011,13 @@ straps at the base's pitches, and the bumps stay on the 40 um pitch.
      - a hold ECO for paths from the inputs (``flow/hold_eco.tcl``), then
        the shift-mode ECO (``flow/shift_eco.tcl``)
 
-Hold. Every register-to-register path keeps at least 12.3 ps of hold at
+Hold. Every register-to-register path keeps at least 12.9 ps of hold at
 the fast corner beyond the 8 ps of uncertainty, every path from an input at
-least 13.4 ps and every path to an output 49.0 ps (``make GRADE=compact
+least 14.0 ps and every path to an output 48.0 ps (``make GRADE=compact
 hold-paths``), so flat chip timing has the 6 ps that it may take and the
-top needs to give no input a minimum delay. Setup at SS is +40.6 ps, and
-the outputs that the synchronized core reset gates keep at least 104.5 ps
-(``qm_retire_credit[1]``) of their 525 ps.
+top needs to give no input a minimum delay. Setup at SS is +43.6 ps, and
+the outputs that the synchronized core reset gates keep at least 131.2 ps
+(``qm_link_up``) of their 525 ps.
 
 What else differs. The netlist is the patched RTL's synthesized at
 1.120 ns, as in the patched outlines, laid out afresh, so instance names
@@ -1087,9 +1091,8 @@ Known limitations
   SRAM views and Hand-off files).
 * Hold at the fast corner of the reshaped outline has 4.7 ps on
   ``scan_in[11]``, so the top must give ``scan_in`` a minimum delay of
-  2 ps there (Port budgets). The 1 GHz base has 2.6 ps on ``scan_in[7]``
-  and needs 4 ps (1 GHz grade). The compact outline needs none (Compact
-  outline).
+  2 ps there (Port budgets). The 1 GHz grade and the compact outline need
+  none (1 GHz grade, Compact outline).
 * The compact outline's input paths keep their hold margin through a hold
   ECO after routing (run ``compact_b``); its first layout had 2.6 ps on
   ``scan_in[9]``.
@@ -1112,10 +1115,10 @@ GRADE=low_power``, sign-off configuration ``rss_low_power``). It is a drop-in
 replacement for the base at the top: the LEF abstract has the same
 outline, pins and blockage layers, and the ports, registers and software
 view of the interface specification do not change. Figures below are those
-of run ``low_power_d`` and its sign-off run. ``make handoff`` writes its
-views into ``build/low_power/handoff/low_power/``, with the file names of
-the other outlines (Hand-off files), and ``power_parts.txt`` with the power
-by part at the workload.
+of run ``fix_b``, the layout of release 1.6, and its sign-off run. ``make
+handoff`` writes its views into ``build/low_power/handoff/low_power/``, with
+the file names of the other outlines (Hand-off files), and
+``power_parts.txt`` with the power by part at the workload.
 
 .. list-table:: The low-power derivative against the base
    :header-rows: 1
@@ -1132,28 +1135,28 @@ by part at the workload.
      - 76.3 mW, an estimate (see below)
    * - leakage at SS
      - 2.879 mW
-     - 2.896 mW, 0.189 mW of it in standard cells
+     - 2.904 mW, 0.197 mW of it in standard cells
    * - static drop, worst rail
      - 2.01% as built
-     - 1.17% as built
+     - 0.89% as built
    * - clock insertion at SS, registers and macro pins
      - 281.5 to 323.7 ps
-     - 275.0 to 323.9 ps
+     - 275.5 to 325.5 ps
    * - clock insertion at FF
      - 171.7 to 192.2 ps
-     - 169.6 to 201.0 ps
+     - 169.7 to 203.4 ps
    * - setup at SS
-     - +61.8 ps (1.2 patch)
-     - +33.4 ps
+     - +61.8 ps (1.6 patch)
+     - +56.6 ps
    * - minimum input delay asked of the top
      - none
      - none
    * - cells, synthesized
-     - 64,004 (1.2 RTL)
-     - 52,834
+     - 64,382 (1.6 RTL)
+     - 52,427
    * - utilization, routed
      - 52.6%
-     - 49.8%
+     - 49.5%
    * - spare cells
      - 1,812 in 151 clusters
      - the same lattice and types
@@ -1169,8 +1172,8 @@ fake views count it: they charge each clock edge whether or not the port is
 enabled. A compiled macro with an internal enable already draws less in
 an idle cycle, so on real views the base would draw less than 154 mW and the
 saving would be smaller. Power planning at the top should take 76 mW as an
-estimate and use the register part (sequential 8.7, clock tree and gates
-5.8, combinational 3.6 mW) as the firmer figure.
+estimate and use the register part (sequential 8.6, clock tree and gates
+6.0, combinational 3.6 mW) as the firmer figure.
 
 The clock gates as the top's timing sees them. There are 413 gates inside
 the block. Each macro clock pin has its own ICGx8DC, enabled by that port's
@@ -1185,13 +1188,15 @@ gate. The shift constraints hold ``scan_en`` at the scan flops' SE pins
 and leave the gates' test enable free, so that the clock passes every gate
 and the 7,270 registers behind the gates are timed in shift too (Port
 budgets). The corner reports' clock lines count the gates' own clock pins
-too, and so read 257.3 ps as the earliest at SS, before the registers.
+too, and so read 261.0 ps as the earliest at SS, before the registers.
 
 Hold. At the fast corner every register-to-register path keeps at least
-10.3 ps beyond the 8 ps of uncertainty (13.1 ps into gated registers), every
-path from an input 13.5 ps and every path to an output 42.0 ps (``make
-GRADE=low_power hold-paths``), so flat chip timing has the 6 ps that it may
-take and the top gives no input a minimum delay.
+9.1 ps beyond the 8 ps of uncertainty, every path from an input 13.8 ps and
+every path to an output 47.0 ps, in both modes (sign-off, ``slack``), so
+flat chip timing has the 6 ps that it may take and the top gives no input a
+minimum delay. The worst register path is a scan hop into a gated ring
+entry of bank 11. ``make GRADE=low_power hold-paths``, which splits the
+gated registers from the others, was not run again on this layout.
 
 What else differs. The netlist is the low-power RTL's synthesized at
 1.120 ns, laid out afresh, so instance and register names differ from the

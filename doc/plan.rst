@@ -2411,12 +2411,14 @@ endpoint of an input path under the margin (``flow/hold_eco.tcl``, run
 ``compact_b``, 12 buffers). From release 1.6 the shift-mode hold step of
 Timing follows it.
 
-As built (run ``compact_b``) the outline routes at 60.9%, with 61.7% in the
-bank band; the drop reads 1.83% on VSS as built and 1.57 to 1.83% over the
-four bump alignments, below the expected 2.5%, because the die's top row of
-VSS feed points comes lower with the die and shortens the span over the
-north bank row (*rss design review*, R25); insertion delay is 274.2 to
-318.9 ps at SS and the power at the workload 154.1 mW.
+As built (run ``fix_b``, the layout of release 1.6) the outline routes at
+60.7%. The drop reads 1.83% on VSS as built, below the expected 2.5%,
+because the die's top row of VSS feed points comes lower with the die and
+shortens the span over the north bank row (*rss design review*, R25).
+Insertion delay is 271.4 to 311.6 ps at SS and the power at the workload
+153.9 mW. The bank band's routed share and the drop at the four bump
+alignments were not measured again; on the layout of run ``compact_b`` they
+were 61.7% and 1.57 to 1.83%.
 
 
 Hierarchy
@@ -2477,11 +2479,11 @@ typical with the workload's activity:
      -
    * - Sequential
      - 15.41
-     - 8.71
+     - 8.64
      - flops, clock pin and output
    * - Clock tree
      - 6.88
-     - 5.32
+     - 5.50
      - buffers and inverters on clock nets
    * - Clock gates
      - 0.00
@@ -2489,7 +2491,7 @@ typical with the workload's activity:
      - 2 gates in the base, 413 in the derivative
    * - Combinational
      - 3.75
-     - 3.64
+     - 3.63
      -
    * - Cell leakage
      - 0.02
@@ -2497,10 +2499,10 @@ typical with the workload's activity:
      -
    * - Total
      - 154.12
-     - 76.26
+     - 76.35
      - sign-off ``power_mw``
 
-The derivative's column is the sign-off of run ``low_power_d``. The SRAM clock pins are 61%
+The derivative's column is the sign-off of run ``fix_b``. The SRAM clock pins are 61%
 of the base. Each pin takes 2.40 mW at 893 MHz whatever its port does,
 because the fake views charge each edge whether or not the port is
 enabled. The SRAM part of the saving is therefore an estimate as the fake
@@ -2650,7 +2652,7 @@ BUFx12f for that macro: it comes off the clock net with the macro pins,
 and after the tree is built it is fed from the net that feeds the nearest
 register leaf and placed just outside the macro edge beside its pin, in
 the tree's LVT cells. The macro branches keep about the base's delay: at SS
-the derivative's sinks reach 323.9 ps (run ``low_power_d``) and the base's
+the derivative's sinks reach 325.5 ps (run ``fix_b``) and the base's
 323.7 ps.
 
 The register gates hang on four gate taps, one a quadrant, placed on the
@@ -2666,8 +2668,8 @@ the answer) keep a buffer on the arm and a tree below, as the rebalancer's
 gates have in the base. Above 40 registers a gate alone gave the clock
 more than the 60 ps slew limit at typical (run ``low_power_d``). The
 design repair later upsizes most register gates for their enable timing.
-At SS the sinks run from 275.0 to 323.9 ps (48.9 ps of skew), at FF from
-169.6 to 201.0 ps (31.5 ps). The base keeps its clock
+At SS the sinks run from 275.5 to 325.5 ps (50.0 ps of skew), at FF from
+169.7 to 203.4 ps (33.8 ps), in run ``fix_b``. The base keeps its clock
 tree, because the gate taps are a setting of the variant (``GATE_TAPS``).
 
 Enable timing
@@ -2679,7 +2681,8 @@ SS. The worst enable paths are an OR over the events of the cycle with the
 window compare and the allocation, into the ring entries' gates. The
 placed slack gets two classes of its own (``make place-slack``): into the
 macro gate enables +212.8 ps and into the register gate enables +202.8 ps
-at SS in run ``low_power_d``, against +45.3 ps register to register.
+at SS in run ``low_power_d``, against +45.3 ps register to register. These
+placed slacks were not measured again on the layout of run ``fix_b``.
 
 Equivalence
 -----------
