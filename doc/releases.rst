@@ -7,6 +7,49 @@ SIGNOFF_FLAGS=--release``), whose record is in ``runs/signoff.rst``
 together with the tables of targets and results of every configuration.
 The notes of 1.0 and 1.1 are those that the README gave at each release.
 
+Release 1.6
+-----------
+
+Release 1.6 is signed off. Its release sign-off ran with the release bars
+on the build of a clean checkout of b1920e6, moved to the commits that add
+the records, and gave SIGNOFF PASS on all six patched configurations with
+every planted fault caught (``rss_eco`` 20 of 20) and every record matched;
+the own checks passed on all eight layouts (``runs/signoff.rst``, Release
+1.6 run). Release 1.6 is tag ``v1.6``.
+
+Release 1.6 changed, against 1.5:
+
+* ``ERR.SATURATED`` is set by every saturation, not only by the first
+  after a core reset, and ``SAT_BUCKET`` still keeps the first bucket
+  (``eco/saturation.patch``, applied after the 1.2 and low-power patches;
+  run ``saturation_a``). The ``saturate`` run clears ``ERR`` after a first
+  saturation, saturates a second bucket and expects the bit again
+  (``eco/saturation_bench.patch``); that check fails on the 1.2 RTL.
+* The shift constraints hold ``scan_en`` at the scan flops' SE pins instead
+  of its port, so the clock passes every clock gate in shift and the
+  registers behind the gates are timed (run ``shift_a``: none had been,
+  406 in every outline and 7,270 in the low-power derivative). ``make
+  hold-paths`` fails again on an empty gated class.
+* Shift-mode hold is timed and repaired on every routed database, and
+  ``scan_en`` gets a port buffer, since it now switches in shift: in the
+  893 MHz base and reshape by the metal-only functional patch (spare
+  cells), which now also carries the saturation change and may change M7
+  and V6; in the other layouts by ``flow/shift_eco.tcl`` after routing
+  (runs ``fix_a`` and ``fix_b``). The 1 GHz base and reshape, the compact
+  outline and the low-power derivative are new layouts of the patched RTL
+  with the same scripts.
+* ``make signoff`` runs the sign-off command on the six patched outlines
+  and the own checks on all eight; the frozen 1.1 base and reshape are the
+  start of the functional patch and are no longer signed off on their own,
+  because their ``scan_en`` port has no buffer. Their planted faults moved
+  to ``rss_eco`` and ``rss_reshape_eco``.
+* The documents were corrected where they were false or silent: the
+  move-cost bound and retires into the bank, line rate in one bank, the
+  least dispatch credit, ``STATUS`` slot count, the cost of table accesses
+  and sweeps under traffic, ``TBL_DATA`` wait states, stopping
+  ``apb_pclk``, an access at a core reset, rebalancer ties, when the move
+  counters change, both resets at once, and ``REBAL_LAST``.
+
 Release 1.5
 -----------
 

@@ -1,5 +1,5 @@
 Low power d: gates sized to their registers, and the derivative's sign-off
-=========================================================================
+==========================================================================
 
 Run ``low_power_c`` left the small gated groups two or three tree levels
 late. This run changes only the clock tree of the variant
@@ -139,9 +139,11 @@ vt, floorplan, pins, macros, spares). Final DEF ``ec6766bf...``.
 ``make GRADE=low_power hold-paths`` at FF on the sign-off database: func
 register to register +10.3 ps, into gated registers +13.1 ps, from the
 inputs +13.5 ps and to the outputs +42.0 ps; shift register +11.7 ps and
-inputs +13.5 ps. In shift every gate's test enable is held at 1 and OpenSTA
-passes no edge through such a gate, so the gated registers are not timed
-by this script in shift; sign-off's ``slack`` times them. No minimum input
+inputs +13.5 ps. In shift every gate's test enable was held at 1 and OpenSTA
+passes no edge through such a gate, so the gated registers had no shift-mode
+timing in this script, and sign-off's ``slack``, which reads the same
+constraints in OpenROAD, is not shown to have timed them either. Run
+``shift_a`` found this and release 1.6 changed the shift constraints. No minimum input
 delay is asked of the top. Spare cells: 1,812 in 151 clusters, every type
 within 15 um (worst 14.85 um, NOR2). SLVT 0%.
 

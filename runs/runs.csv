@@ -78,3 +78,17 @@ low_power_c,detailed route,,,,0,0,
 low_power_d,hold ECO,33.4,0,10.3,0,0,10344
 sign-off low_power_d (dev --record),sign-off (low_power_d),33.4,0,10.3,0,0,10344
 release 1.5 rss_low_power,sign-off (release),33.4,0,10.3,0,0,10344
+fix_a reshape_eco (margin 6 ps),functional patch,,,6.56,,,
+fix_a 1 GHz reshape,shift ECO,,,9.86,0,,
+sign-off fix_a rss_eco (margin 0),sign-off (electrical failed: scan_en port),61.8,0,10.9,0,0,10943
+fix_b rss_eco,sign-off (dev --record),61.8,0,11.0,0,0,10943
+fix_b rss_fast,sign-off (dev --record),32.6,0,11.6,0,0,10995
+fix_b rss_fast_reshape,sign-off (dev --record),18.6,0,11.3,0,0,11006
+fix_b rss_compact,sign-off (dev --record),43.6,0,12.9,0,0,10849
+fix_b rss_low_power,sign-off (dev --record),56.6,0,9.1,0,0,10277
+release 1.6 rss_eco,sign-off (release),61.8,0,11.0,0,0,10943
+release 1.6 rss_reshape_eco,sign-off (release),52.5,0,4.8,0,0,10943
+release 1.6 rss_fast,sign-off (release),32.6,0,11.6,0,0,10995
+release 1.6 rss_fast_reshape,sign-off (release),18.6,0,11.3,0,0,11006
+release 1.6 rss_compact,sign-off (release),43.6,0,12.9,0,0,10849
+release 1.6 rss_low_power,sign-off (release),56.6,0,9.1,0,0,10277
