@@ -470,14 +470,30 @@ RTL whose first replay read waits one cycle more (60 cycles at ``+seed=9``).
 The stall reaches its bound in four of the nine runs, each time with three
 sweep table reads during the replay.
 
-These figures rest on the short retire latency of the model. With every word
-retired 64 cycles after its dispatch, the latency of the queue model in
-Counting, the same schedule has 114 to 121 descriptors waiting against 86,
-and its replays hold ``parse_ready`` low for 80 to 85 cycles against bounds
-of 66 to 72. The retires of the pair then reach bank 8 during each replay
-and go ahead of its reads (see Move cost). The moves, ``MOVE_CNT`` and
-``REBAL_LAST`` are still right, and the accepted count stays within 16 of
-the offer. The bench has no run with this latency.
+These figures rest on the short retire latency of the model and are those of
+its draws. The replayed bucket's own retires reach bank 8 during its replay
+here too, so with a queue manager that retires every word a cycle after its
+dispatch the stall can pass the replay bound by a cycle and one or two more
+descriptors can wait than the limit. Take the run's schedule at 1.120 ns with
+each dispatch credit returned two cycles after its word and each lane
+retiring, in every cycle, the oldest word of a random queue among those that
+hold a word dispatched at least one cycle earlier. Bucket 17 then parks 88
+to 113 descriptors. Over 16 draws, one or two more descriptors wait than the
+limit in eight (81 against 80 for a list of 88, 94 against 92 for a list of
+106), and the longest stall is one cycle over the bound in five (57 against
+56 for a list of 89, 65 against 64 for 106, 68 against 67 for 112). In all
+16 the accepted count is within 16 of the offer, ``MOVE_CNT`` reads 3,
+``REBAL_LAST`` reads 0x8151_51C8 and each moved bucket changes queue once.
+The block meets Move cost as written; the run's limits hold for the draws of
+the bench's own model, not for every queue manager that retires quickly.
+
+With every word retired 64 cycles after its dispatch, the latency of the
+queue model in Counting, the same schedule has 114 to 121 descriptors
+waiting against 86, and its replays hold ``parse_ready`` low for 80 to 85
+cycles against bounds of 66 to 72. The retires of the pair then reach bank 8
+during each replay and go ahead of its reads (see Move cost). The moves,
+``MOVE_CNT`` and ``REBAL_LAST`` are still right, and the accepted count stays
+within 16 of the offer. The bench has no run of either case.
 
 Counting
 ========
