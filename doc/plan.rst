@@ -473,25 +473,25 @@ sweep table reads during the replay.
 These figures rest on the short retire latency of the model and are those of
 its draws. The replayed bucket's own retires reach bank 8 during its replay
 here too, so with a queue manager that retires every word a cycle after its
-dispatch the stall can pass the replay bound by a cycle and one or two more
-descriptors can wait than the limit. Take the run's schedule at 1.120 ns with
-each dispatch credit returned two cycles after its word and each lane
-retiring, in every cycle, the oldest word of a random queue among those that
-hold a word dispatched at least one cycle earlier. Bucket 17 then parks 88
-to 113 descriptors. Over 16 draws, one or two more descriptors wait than the
-limit in eight (81 against 80 for a list of 88, 94 against 92 for a list of
-106), and the longest stall is one cycle over the bound in five (57 against
-56 for a list of 89, 65 against 64 for 106, 68 against 67 for 112). In all
-16 the accepted count is within 16 of the offer, ``MOVE_CNT`` reads 3,
-``REBAL_LAST`` reads 0x8151_51C8 and each moved bucket changes queue once.
-The block meets Move cost as written; the run's limits hold for the draws of
-the bench's own model, not for every queue manager that retires quickly.
+dispatch the run's limits are not kept, and no bound is stated for that case
+(Move cost). Take the run's schedule at 1.120 ns with each dispatch credit
+returned two cycles after its word and each lane retiring, in every cycle,
+the oldest word of a random queue among those that hold a word dispatched at
+least one cycle earlier. In 100 draws bucket 17 parked 85 to 113
+descriptors. More descriptors waited than the limit in 38, by up to four
+(100 against 96 for a list of 112, 96 against 92 for 106), and the longest
+stall was one cycle over the bound in 14. In all 100 the accepted count was
+within 16 of the offer, ``MOVE_CNT`` read 3, ``REBAL_LAST`` read 0x8151_51C8
+and each moved bucket changed queue once. The block meets Move cost as
+written; the run's limits hold for the draws of the bench's own model, not
+for every queue manager that retires quickly.
 
 With every word retired 64 cycles after its dispatch, the latency of the
-queue model in Counting, the same schedule has 114 to 121 descriptors
-waiting against 86, and its replays hold ``parse_ready`` low for 80 to 85
-cycles against bounds of 66 to 72. The retires of the pair then reach bank 8
-during each replay and go ahead of its reads (see Move cost). The moves,
+queue model in Counting, the retires of the pair reach bank 8 during each
+replay and go ahead of its reads (see Move cost). In 100 draws the same
+schedule had 108 to 132 descriptors waiting, for lists of 104 to 133, and
+its replays held ``parse_ready`` low for 76 to 93 cycles against bounds of
+63 to 79. These are the figures of those draws, not bounds. The moves,
 ``MOVE_CNT`` and ``REBAL_LAST`` are still right, and the accepted count stays
 within 16 of the offer. The bench has no run of either case.
 
@@ -758,10 +758,12 @@ Two line-rate flows show how far retires stretch the hold. Buckets 17 and 81
 the same two cycles, credits come back two cycles after each word and every
 word is retired 64 cycles after its dispatch. After 2,000 cycles bucket 17
 is moved to queue 0x91, with queue 0x11 held from the ``MOVE`` write until
-the ``MOVE_STATUS`` read. Then 108 to 119 descriptors park, the replay holds
-``parse_ready`` low for 75 to 83 cycles against bounds of 65 to 71, and up
-to 114 descriptors wait at the parser. In a replay of 75 cycles, 13 were lost
-to the pair's retire pops. With uniform traffic and retires a few cycles
+the ``MOVE_STATUS`` read. In 100 draws 101 to 127 descriptors parked, the
+replay held ``parse_ready`` low for 72 to 87 cycles against bounds of 62 to
+76, and up to 120 descriptors waited at the parser. No bound is stated for
+the hold while retires reach the bank, and these figures are those of the
+draws, not bounds. In one replay of 75 cycles, 13 were lost to the pair's
+retire pops. With uniform traffic and retires a few cycles
 after dispatch, the same cause stretches the replay of a list of 156 to 92
 cycles against a bound of 90. The bench has no run of these cases.
 
