@@ -139,6 +139,7 @@ help:
 	@echo "                     (LOW_POWER_EQUIV_MACRO_GATES=buffered: macro gates made buffers in a copy)"
 	@echo "make check-clone     a cloned register, compared by name and paired with its original"
 	@echo "make model           queue model and the two Murphi models (outside CI)"
+	@echo "make packages        install the Debian packages that make signoff and make model need, where missing"
 	@echo "make ir-alignments   sign-off drop at the four alignments of the bump grid (-j 2)"
 	@echo "make eco-synth       synthesis of the patched RTL (releases 1.2 and 1.6), patched from eco/ into a copy"
 	@echo "make functional      the functional patch on both routed 1.1 outlines (variants eco, reshape_eco)"
@@ -186,7 +187,8 @@ ci:
 	scripts/ci.sh
 
 # Every outline of both grades, the compact outline and the low-power derivative from the sources,
-# the ECO included, after a check that every tool and package is installed: the whole
+# the ECO included, after installing the Debian packages that are missing and a
+# check that every tool and package is installed: the whole
 # sign-off run and the own checks of each. SIGNOFF_FLAGS=--release makes it
 # the release.
 FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
@@ -195,6 +197,13 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff-base signoff-reshape signoff-eco signoff-reshape-eco signoff-fast signoff-fast-reshape
+
+# The Debian packages that make signoff and make model need (SIGNOFF_PACKAGES),
+# installed where they are missing; the preflight check runs after them.
+.PHONY: packages
+packages:
+	scripts/install_packages.sh $(SIGNOFF_PACKAGES)
+signoff-preflight: packages
 
 # One outline's miss does not stop the others' runs. The frozen 1.1 base
 # and reshape are built as the start of the functional patch and get their

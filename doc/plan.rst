@@ -822,7 +822,8 @@ Protocol models
 
 The lane pipeline and the message protocol (slot, bank, table maintenance,
 queue manager) are model-checked in Murphi with rumur 2025.02.02 (``make
-model``, outside CI), at the smallest size at which requests collide. Each
+model``, outside CI, which installs the Debian package rumur where it is
+missing), at the smallest size at which requests collide. Each
 model has a design variant that must pass and broken variants that must fail
 with a named property, so the check is seen to catch each fault.
 

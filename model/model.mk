@@ -12,7 +12,7 @@ MODEL_CC ?= cc
 model: model-pipeline model-messages model-sizing
 	@echo "model: all checks behaved as expected"
 
-model-tools:
+model-tools: packages
 	@command -v $(RUMUR) >/dev/null 2>&1 || { echo "model: rumur is not installed (Debian package rumur)" >&2; exit 1; }
 	@command -v $(MODEL_CC) >/dev/null 2>&1 || { echo "model: no C compiler ($(MODEL_CC))" >&2; exit 1; }
 	@command -v python3 >/dev/null 2>&1 || { echo "model: python3 is not installed" >&2; exit 1; }
