@@ -147,8 +147,8 @@ help:
 	@echo "make spare-eco-report spares used and left by the patch (OUTLINE=base or reshape)"
 	@echo "make eco-picture     the patch's area with its spares and nets (OUTLINE=eco or reshape_eco)"
 	@echo "make ci              what CI runs"
-	@echo "make signoff         every configuration from a clean checkout: the sign-off run of the six patched"
-	@echo "                     outlines and the own checks of each, and the own checks of the frozen 1.1 outlines"
+	@echo "make signoff         every configuration from a clean checkout: the sign-off run and the own checks"
+	@echo "                     of all eight (the frozen 1.1 outlines give SIGNOFF OPEN, their misses pending)"
 	@echo "GRADE=fast make ...  the same targets for the 1 GHz grade, built in build/fast"
 	@echo "GRADE=compact make ... the base targets for the compact outline, built in build/compact"
 	@echo "GRADE=low_power make ... the base targets for the low-power derivative, built in build/low_power"
@@ -206,11 +206,13 @@ packages:
 signoff-preflight: packages
 
 # One outline's miss does not stop the others' runs. The frozen 1.1 base
-# and reshape are built as the start of the functional patch and get their
-# own checks; under the shift constraints their scan_en port has no buffer
-# of its own, so the sign-off command runs on the patched outlines alone.
+# and reshape (rss, rss_reshape), the start of the functional patch, get the
+# sign-off run and their own checks like the rest; what they fail stands in
+# signoff/pending, so their verdict is SIGNOFF OPEN. No release since 1.2
+# ships them, so a release run (--release, under which nothing may be open)
+# gives its bars to the six patched outlines and runs the frozen two without.
 signoff: signoff-preflight
-	$(MAKE) --no-print-directory -k own-base own-reshape signoff-eco signoff-reshape-eco \
+	$(MAKE) --no-print-directory -k signoff-base signoff-reshape signoff-eco signoff-reshape-eco \
 	  signoff-fast signoff-fast-reshape signoff-compact signoff-low-power
 
 .PHONY: own-base own-reshape
@@ -220,9 +222,17 @@ own-base: layout
 own-reshape: reshape handoff-reshape
 	scripts/own_checks.sh $(OWN_RESHAPE) $(RESHAPE_RESULTS)/6_final.v $(RESHAPE_DEF) $(FINAL_DEF)
 
+# the sign-off flags of the base and reshape: the frozen 1.1 outlines of the
+# 893 MHz grade take no release bars
+ifeq ($(GRADE),)
+OUTLINE_SIGNOFF_FLAGS = $(filter-out --release,$(SIGNOFF_FLAGS))
+else
+OUTLINE_SIGNOFF_FLAGS = $(SIGNOFF_FLAGS)
+endif
+
 signoff-base: layout $(SIGNOFF_DESIGN)
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/$(SIGNOFF_BASE).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(SIGNOFF_BASE) \
+	signoff run signoff/$(SIGNOFF_BASE).toml -j $(SIGNOFF_CORES) $(OUTLINE_SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(SIGNOFF_BASE) \
 	  | tee $(BUILD)/signoff/$(SIGNOFF_BASE).log; \
 	  echo $${PIPESTATUS[0]} >$(BUILD)/signoff/$(SIGNOFF_BASE).rc
 	scripts/own_checks.sh $(OWN_BASE) $(FINAL_NETLIST) $(FINAL_DEF) $(PLACED_DEF)
@@ -230,7 +240,7 @@ signoff-base: layout $(SIGNOFF_DESIGN)
 
 signoff-reshape: reshape handoff-reshape $(SIGNOFF_DESIGN)
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/$(SIGNOFF_RESHAPE).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(SIGNOFF_RESHAPE) \
+	signoff run signoff/$(SIGNOFF_RESHAPE).toml -j $(SIGNOFF_CORES) $(OUTLINE_SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(SIGNOFF_RESHAPE) \
 	  | tee $(BUILD)/signoff/$(SIGNOFF_RESHAPE).log; \
 	  echo $${PIPESTATUS[0]} >$(BUILD)/signoff/$(SIGNOFF_RESHAPE).rc
 	scripts/own_checks.sh $(OWN_RESHAPE) $(RESHAPE_RESULTS)/6_final.v $(RESHAPE_DEF) $(FINAL_DEF)
