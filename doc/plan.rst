@@ -1784,8 +1784,11 @@ on the tester between shift and capture, so it gets a buffer of its own in
 front of the scan enable tree. The layouts built from the patched RTL get a
 ``BUFx4`` in the same step after routing as the shift-mode hold, and the
 893 MHz base and reshape a spare buffer in their functional patch. The
-frozen 1.1 layouts have none, which is why they are the start of the patch
-and are no longer signed off on their own.
+frozen 1.1 layouts have none, which is why they are the start of the patch.
+``make signoff`` runs the sign-off command on them as on the rest; their
+``port_buffers`` miss stands in ``signoff/pending``, so their verdict is
+SIGNOFF OPEN, and a release run gives its bars to the patched outlines
+alone.
 
 
 Reshape

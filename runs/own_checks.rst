@@ -135,12 +135,13 @@ shrunk to BUFx2 (below).
 The bad inputs as faults
 ------------------------
 
-Each of these checks now has a bad input that a sign-off configuration
-plants as a fault at every release: those of the base's flow and of the
-frozen 1.1 base in ``signoff/rss_eco.toml``, since the frozen 1.1 outlines
-are no longer signed off on their own. The sign-off command copies the project
-with its build, applies the patch or damages the built file, and requires the
-check to fail there with the text below and to pass on an unchanged copy.
+Each of these checks now has a bad input that a sign-off configuration plants
+as a fault at every release: those of the base's flow and of the frozen 1.1
+base in ``signoff/rss_eco.toml``, since a release run gives its bars to the
+patched outlines and not to the frozen 1.1 outlines. The sign-off command
+copies the project with its build, applies the patch or damages the built
+file, and requires the check to fail there with the text below and to pass on
+an unchanged copy.
 
 .. list-table::
    :header-rows: 1

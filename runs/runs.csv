@@ -92,3 +92,11 @@ release 1.6 rss_fast,sign-off (release),32.6,0,11.6,0,0,10995
 release 1.6 rss_fast_reshape,sign-off (release),18.6,0,11.3,0,0,11006
 release 1.6 rss_compact,sign-off (release),43.6,0,12.9,0,0,10849
 release 1.6 rss_low_power,sign-off (release),56.6,0,9.1,0,0,10277
+all_eight rss,sign-off (make signoff --record),61.8,0,10.9,0,0,10943
+all_eight rss_reshape,sign-off (make signoff --record),52.5,0,4.7,0,0,10943
+all_eight rss_eco,sign-off (make signoff --record),61.8,0,11.0,0,0,10943
+all_eight rss_reshape_eco,sign-off (make signoff --record),52.5,0,4.8,0,0,10943
+all_eight rss_fast,sign-off (make signoff --record),32.6,0,11.6,0,0,10995
+all_eight rss_fast_reshape,sign-off (make signoff --record),18.6,0,11.3,0,0,11006
+all_eight rss_compact,sign-off (make signoff --record),43.6,0,12.9,0,0,10849
+all_eight rss_low_power,sign-off (make signoff --record),56.6,0,9.1,0,0,10277

@@ -24,7 +24,7 @@ rss,period_ns,1.12
 rss,power_mw,154.088
 rss,setup_slack_ns,0.061814
 rss,synth_cells,64250
-rss,timed_endpoints,61727
+rss,timed_endpoints,61729
 rss,wire_length_um,517133
 rss_compact,bench_descriptors_per_cycle,2
 rss_compact,bench_dispatch_latency,5
@@ -188,7 +188,7 @@ rss_reshape,period_ns,1.12
 rss_reshape,power_mw,154.427
 rss_reshape,setup_slack_ns,0.05245
 rss_reshape,synth_cells,64250
-rss_reshape,timed_endpoints,61727
+rss_reshape,timed_endpoints,61729
 rss_reshape,wire_length_um,556550
 rss_reshape_eco,bench_descriptors_per_cycle,2
 rss_reshape_eco,bench_dispatch_latency,5
@@ -209,12 +209,12 @@ rss_reshape_eco,core_area_um2,26866.1
 rss_reshape_eco,die_area_um2,27616.9
 rss_reshape_eco,excepted_endpoints,360
 rss_reshape_eco,exceptions,14
-rss_reshape_eco,hold_slack_ns,0.004723
+rss_reshape_eco,hold_slack_ns,0.00477
 rss_reshape_eco,max_delays_ns,1.12
 rss_reshape_eco,moved_share,0
 rss_reshape_eco,period_ns,1.12
 rss_reshape_eco,power_mw,154.46
 rss_reshape_eco,setup_slack_ns,0.05245
-rss_reshape_eco,synth_cells,64004
-rss_reshape_eco,timed_endpoints,61727
-rss_reshape_eco,wire_length_um,556599
+rss_reshape_eco,synth_cells,64382
+rss_reshape_eco,timed_endpoints,61729
+rss_reshape_eco,wire_length_um,556619
